@@ -1,0 +1,566 @@
+Ballarat-AEC design plan
+========================
+
+Ballarat-AEC removes loudspeaker echo from four microphones. Microphone samples arrive on a 16 kHz TDM8
+bus, the loudspeaker reference arrives as 48 kHz I2S on its own clock, and the cleaned microphones leave on
+the same TDM frame together with the aligned reference in slot 4. All processing runs on ``clk`` at
+87.5 MHz. The chip is implemented flat in IHP SG13G2 with its pad ring as one level, ``ballarat``.
+
+This plan is the specification of the design. Ports, framings, registers and resets are specified in the
+interface specification (doc/interface.rst). The Python reference model (``model/``) follows this plan
+bit for bit, and the testbench compares the chip against it.
+
+Data flow
+---------
+
+We process audio in hops of 16 samples (1 ms, 87,500 ``clk`` cycles). A hop starts when the 16th
+microphone frame of the hop has been received. The engine then runs its phases in a fixed order and goes
+idle until the next hop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - unit
+     - work
+   * - resample
+     - ``ref_resampler``
+     - reference FIFO check, 16 resampled reference samples, slot-4 copy
+   * - analysis
+     - ``filterbank``
+     - 32 complex bands of the reference and of each microphone
+   * - history
+     - ``hop_sequencer``
+     - reference bands into ``u_history``
+   * - step
+     - ``step_control``
+     - band power and step size of every band
+   * - drift
+     - ``drift_estimator``, ``drift_tracker``
+     - envelope correlation, delay measurement, tracker update
+   * - lanes
+     - ``lane_cluster`` x 2
+     - filter and update of 128 taps in every band of every microphone
+   * - synthesis
+     - ``filterbank``
+     - error bands back to 16 samples per microphone, into the transmit buffer
+
+Samples of hop n are received in frames 16n to 16n+15 and the outputs of hop n are transmitted in frames
+16(n+2) to 16(n+2)+15, so the port latency is 32 frames. The filterbank adds 112 samples, so an echo-free
+microphone sample leaves the chip 144 frames (9 ms) after it arrived. Slot 4 carries the resampled
+reference delayed by the same 112 samples, so it lines up with the cleaned microphones.
+
+Number formats
+--------------
+
+Audio samples, band samples, window and twiddle values are 16-bit two's complement (Q15). A complex value
+is a pair of 16-bit parts, stored real part in the low half. We use two helper operations everywhere:
+
+- ``rnd(v, s)`` is ``floor((v + 2**(s-1)) / 2**s)`` for s >= 1 (round half up), and ``v`` for s = 0.
+- ``satN(v)`` clamps v to the N-bit two's complement range.
+
+``>>>`` below is an arithmetic shift (floor). Division is specified where it is used.
+
+Reference decimator
+-------------------
+
+``ref_decimator`` takes the left I2S samples at 48 kHz and keeps the last 24 of them, x[0] the newest.
+After every third input (the 3rd, 6th, 9th ... sample since the engine reset ended) it produces
+
+``y = sat16(rnd(sum(h[i] * x[i] for i in 0..23), 15))``
+
+with the fixed symmetric low-pass coefficients h[0..11] = -65, -19, 107, 277, 254, -231, -1027, -1339,
+-157, 2817, 6569, 9198 and h[23-i] = h[i] (sum 32768, cut-off 7 kHz). The history starts at zero. Each
+output is written into the reference FIFO.
+
+Reference FIFO
+--------------
+
+The FIFO holds 128 decimated samples in ``u_frames`` (see the word map). The write count W counts
+decimated samples since the engine reset ended (16 bits, wrapping). Sample number i is stored at FIFO
+position i mod 128. The resampler's read position is a 40-bit number p: bits 39:24 are the integer sample
+number P (16 bits, wrapping) and bits 23:0 the fraction. At the end of the engine reset p = -56 * 2**24
+(P = 0xFFC8, fraction 0), so reading starts 56 samples behind the first sample written.
+
+At the start of every resample phase the sequencer's snapshot of W (taken at the hop boundary) is
+compared:
+
+1. A = W - W_previous (16-bit) is the number of samples that arrived during the last hop. If A < 8 the
+   reference is missing: the 16 resampled samples of this hop are zero, p is set to (W - 56) * 2**24, the
+   flag ``ref_missing`` is set, and the next hop recentres unconditionally (rule 2 with F ignored).
+2. Otherwise the fill F = W - P (16-bit, signed) is checked. If F < 24 or F > 88, or a recentre is pending
+   after a missing reference, p is set to (W - 56) * 2**24 and the flag ``fifo_recentre`` is set. Then the
+   hop is resampled normally.
+
+For the first hop W_previous is 0 and the rule-1 test is skipped. In steady state the fill stays near 56:
+between 24 and 88 the resampler's 32-sample span never reaches a sample not yet written, nor one already
+overwritten. A sample that arrives within a few cycles of the hop boundary may count in either hop. This
+changes A and F by one, and the result only where they sit on a limit.
+
+Resampler
+---------
+
+``ref_resampler`` produces 16 samples per hop. For output j (0 to 15), with P and the fraction of p:
+
+- the phase is ``phi = fraction[23:18]`` (0 to 63);
+- ``y_j = sat16(rnd(sum(c[phi*32 + t] * x[P - 31 + t] for t in 0..31), 15))``, where x[i] is FIFO
+  position i mod 128 and c[k] is coefficient k (Q15) of ``u_coef``;
+- then ``p = p + s`` (40-bit, wrapping), with the step s fixed for the whole hop.
+
+``u_coef`` holds coefficient k at word k >> 1, in the low half for even k. The host loads the 2048
+coefficients while the engine is stopped; the model generates the standard set (a 64-phase windowed-sinc
+prototype). The step is ``s = 2**24 + (r >>> 16)``, where r is the tracker's rate (Q40, see below),
+latched at the start of the resample phase. The 16 outputs of the hop are written into the reference
+analysis frame.
+
+Before writing, the resampler copies slot 4 of the hop: the 16 reference frame samples at positions
+16((n+1) mod 8) to 16((n+1) mod 8)+15 (these are s[0..15] of this hop's analysis window, the reference of
+112 samples ago) go to slot 4 of transmit half n mod 2.
+
+Filterbank
+----------
+
+The filterbank is an odd-stacked DFT bank with 64 bins, of which the 32 with positive frequency are kept
+(band k is centred on (k + 0.5) * 250 Hz), a window of 128 samples and a hop of 16 (four times
+oversampled). ``u_window`` holds the analysis window ha[0..127] at addresses 0 to 127 and the synthesis
+window hs[0..127] at 128 to 255 (Q15). The host loads them; the model generates the standard pair, designed
+for unity gain with the shifts below.
+
+The twiddle tables are fixed: for a in 0..127, ``Tc[a] = floor(32767 * cos(pi*a/64) + 0.5)`` and
+``Ts[a] = floor(32767 * sin(pi*a/64) + 0.5)``.
+
+Analysis of one channel at hop n. s[0..127] is the channel's last 128 samples, s[127] the newest.
+
+- ``u[i] = rnd(s[i] * ha[i], 15)`` for i in 0..127 (no saturation, 17 bits at most)
+- ``v[m] = u[m] + u[m+64]`` for m in 0..63
+- for band k in 0..31, with ``a = ((2k+1) * m) mod 128``:
+  ``X_k.re = sat16(rnd(sum(v[m] * Tc[a]), 20))`` and ``X_k.im = sat16(rnd(-sum(v[m] * Ts[a]), 20))``,
+  the sums over m in 0..63 in 40 bits.
+
+The reference is analysed first, then microphones 0 to 3. Each band sample goes to the band-value area of
+``u_frames``. The microphone bands are the desired signals d of the canceller, and the reference bands
+feed the history and the step control.
+
+Synthesis of microphone c at hop n, from its 32 error bands E_k:
+
+- ``z[m] = sat16(rnd(sum(E_k.re * Tc[a] - E_k.im * Ts[a]), 15))`` for m in 0..63, a as above, the sum
+  over k in 0..31 in 40 bits
+- ``g[i] = rnd(z[i] * hs[i], 15)`` and ``g[i+64] = rnd(-z[i] * hs[i+64], 15)`` for i in 0..63
+- the overlap-add buffer o[0..111] of microphone c (zero after the engine reset) is updated as
+  ``o[i] = sat16(o[i] + g[i])`` for i in 0..111, and the outputs of the hop are ``out[j] = o[j]`` for j
+  in 0..15 after that update. The buffer then moves on by 16: ``o[i] = o[i+16]`` for i in 0..95 and
+  ``o[96+j] = g[112+j]`` for j in 0..15.
+- out[0..15] go to slot c of transmit half n mod 2.
+
+In ``u_frames`` the overlap-add buffer is circular: logical o[i] is at position (16n + i) mod 112 of the
+microphone's area during hop n, so the shift costs nothing.
+
+Step control
+------------
+
+For each band k, ``step_control`` updates the smoothed reference power (32-bit unsigned, zero after the
+engine reset) and the step:
+
+- ``pw = X_k.re**2 + X_k.im**2`` (up to 2**31)
+- ``P_k = P_k + ((pw - P_k) >>> 4)`` (the difference taken in 33 bits)
+- ``mu_k = min(65535, floor(MU * 2**19 / (P_k + DELTA)))``, with the register values MU (16 bits) and
+  DELTA (32 bits, at least 1) and the division exact in 35 / 34 bits.
+
+mu_k is the normalised step in Q4.12: the update below multiplies by mu_k / 4096. With P_k an estimate of
+the mean band power in Q30, 128 * P_k / 2**30 is the norm of the 128-tap history, and
+MU / 2**16 / (128 * P_k / 2**30 + DELTA / 2**23) = mu_k / 2**12. MU = 0x2000 (0.125) and DELTA = 0x800
+are the reset values.
+
+Canceller lanes
+---------------
+
+Each tap macro holds one microphone's even or odd bands: 16 bands x 128 complex taps. Tap t of band pair
+k (band 2k + parity) is at address k*128 + t, real part in bits 31:0 and imaginary part in 63:32 (Q31).
+``u_history`` holds the reference bands: at address k*128 + (n mod 128) the hop-n samples of bands 2k
+(bits 31:0, real low) and 2k+1 (bits 63:32). The history sample of delay t is at k*128 + ((n - t) mod 128).
+The history of hop n is written before the lanes run in hop n, so delay 0 is the current hop.
+
+For band b of microphone c (parity p = b mod 2, pair k = b >> 1), every hop:
+
+Filter, t = 0 to 127, with wh = the upper 16 bits of each 32-bit part of w_t and x_t the history sample of
+delay t:
+
+- ``acc.re += wh.re * x.re - wh.im * x.im`` and ``acc.im += wh.re * x.im + wh.im * x.re``, each pair of
+  products summed in 33 bits, the accumulators 40 bits, starting at zero.
+
+Error, with d = X_b of microphone c from this hop's analysis:
+
+- ``e.re = sat16(d.re - rnd(acc.re, 15))`` and ``e.im = sat16(d.im - rnd(acc.im, 15))``
+
+Update, with mu_b from step control:
+
+- ``me.re = sat16(rnd(mu_b * e.re, 12))``, ``me.im = sat16(rnd(mu_b * e.im, 12))`` (step multiply)
+- for t = 0 to 127: ``delta.re = me.re * x.re + me.im * x.im`` and ``delta.im = me.im * x.re - me.re * x.im``
+  (this is mu e x*, the conjugate on the history sample; each sum in 33 bits)
+- ``w.re = sat32(w.re + 2 * delta.re)`` and ``w.im = sat32(w.im + 2 * delta.im)``
+
+With ADAPT = 0 in the control register, delta is zero and the taps are written back unchanged. The
+filter of every tap uses the taps as they were before this hop's update. Bands are independent, so the
+order of bands does not change any result.
+
+The error e is the cleaned band of microphone c and goes back to the filterbank on the error return
+bus. The conjugate sits on the history sample. Conjugating the error instead ((mu e)* x) diverges on every
+band whose echo path has a phase other than 0 or 180 degrees, so the lane and the model are both written
+from the formulas above, not from a pipeline table.
+
+Lane schedule and the error loop
+--------------------------------
+
+A lane serves four streams (tap macros) in a fixed four-cycle rotation. With LANES = 2, lane 0 serves
+microphones 0 and 1 (streams m0 even, m0 odd, m1 even, m1 odd in slots 0 to 3) and lane 1 microphones 2
+and 3. In its slot a stream issues one operation: filter (read tap) or update (read tap, write it five
+cycles later). For band pair k a stream runs filter taps 0 to 127 and then update taps 0 to 127 of its
+own band, so a pair takes 256 x 4 = 1,024 cycles and the lane phase 16,384 cycles. All streams move in
+lockstep, even streams on band 2k and odd streams on 2k+1. One history read per rotation serves all eight
+streams (the history broadcast).
+
+The error loop is counted at the tap macro wrapper pins, from the edge at which the macro takes the read
+of a band's last filter tap (edge 0) to the edge at which it takes the write of the band's first updated
+tap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - macro takes the read of filter tap 127
+   * - 1
+     - read station at the macro pins captures the data (2048x64 access is 9.0 ns at the slow corner)
+   * - 2
+     - tap reaches the lane and is multiplied (four 16x16 products)
+   * - 3
+     - accumulate, y complete
+   * - 4
+     - e = d - y; the macro takes the read of update tap 0
+   * - 5
+     - mu e (step multiply); the read station captures update tap 0
+   * - 6
+     - (mu e) x* (update multiply)
+   * - 7
+     - w + delta, saturated
+   * - 8
+     - write station at the macro pins
+   * - 9
+     - macro takes the write of update tap 0
+
+The loop is exactly 9 cycles and leaves no room for another stage, so every multiply is a single 16x16
+stage and the error subtract and step multiply stay inside ``lane_cluster``. An assertion in
+``lane_cluster`` checks the bound at the wrapper pins on every band, and a project script measures it at
+the top level. d and mu of the next band pair arrive ahead of time on the band parameter bus. One lane
+running eight streams would stretch the loop to 13 cycles; with one lane the design runs two four-stream
+passes instead (32,768 cycles), which needs its own floorplan. LANES other than 1 and 2 is rejected at
+elaboration; the floorplan is for 2.
+
+Drift estimator
+---------------
+
+The estimator runs once per hop on the 16 resampled reference samples r_j and the 16 microphone 0
+samples m_j of the hop.
+
+- Envelopes: ``E_r = (sum |r_j|) >> 4`` and ``E_m = (sum |m_j|) >> 4`` (0 to 32768).
+- Means (24-bit, Q8, zero after the engine reset): ``M = M + rnd((E << 8) - M, 5)``.
+- Centred envelopes: ``c = sat16(E - (M >> 8))``, using the mean after its update.
+- ``u_frames`` keeps the last 64 centred reference envelopes. The hop-n value goes to slot n mod 64, and
+  cr(n - l) is the value l hops old.
+- Lag sums (32-bit signed, zero after the engine reset), for l in 0..63:
+  ``S[l] = sat32(S[l] - (S[l] >>> 6) + ((c_m(n) * c_r(n - l)) >>> 8))``.
+- Peak: l* is the smallest l with the largest S[l]. The measurement is valid if S[l*] >= PEAK_MIN
+  (register) and 1 <= l* <= 62.
+- Interpolation: with a = S[l*-1], b = S[l*], c = S[l*+1], ``den = a - 2b + c`` and ``num = a - c``;
+  f = 0 if den = 0, else ``f = clamp(trunc(num * 128 / den), -128, 127)``, truncated toward zero. The
+  measured delay is ``D = l* * 256 + f`` in Q8 hops.
+
+Drift tracker
+-------------
+
+``drift_tracker`` is a two-state Kalman filter in its steady state: delay d (Q16 hops, 32-bit signed)
+and rate r (Q40, 32-bit signed, in hops per hop, which is the fractional clock offset). The tracker
+always applies its own rate estimate to the resampler, so the delay prediction is the last delay. On each
+valid measurement, with TRACK = 1:
+
+- the first valid measurement after the engine reset sets ``d = D << 8`` and leaves r;
+- later ones form the innovation ``nu = clamp((D << 8) - d, -131072, 131071)`` (two hops at most),
+  then ``d = d + (nu >>> ALPHA)`` and ``r = clamp(r - (nu << (24 - BETA)), -2**30, 2**30)``, with ALPHA
+  (0 to 15) and BETA (8 to 24) from the tracker register.
+
+The sign follows from the drift: with the reference fast by e, the echo of a resampled hop arrives e
+hops earlier every hop, so a falling delay must raise the rate. 2**30 in Q40 is 977 ppm, so the range
+covers +-500 ppm with margin. Invalid measurements (silence) change nothing, so the rate stays at 0 until
+the reference carries signal. The reset values ALPHA = 8 and BETA = 17 give a loop of a few hundred hops.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_taps_m0_even`` to ``u_taps_m3_odd``
+     - 2048x64 single port
+     - taps, one microphone's even or odd bands each
+   * - ``u_history``
+     - 2048x64 single port
+     - reference band history, 16 pairs x 128 delays
+   * - ``u_coef``
+     - 1024x32 single port
+     - 2048 resampler coefficients, host-loaded
+   * - ``u_window``
+     - 256x16 single port
+     - analysis and synthesis windows, host-loaded
+   * - ``u_frames``
+     - 1024x32 two port
+     - frames, FIFO, overlap-add, transmit buffer, band values, drift state
+
+``u_frames`` holds two 16-bit samples a word, the even sample in the low half, and writes single samples
+with the bit mask. Port A belongs to the engine phase that is running, port B to the sample input and
+output (microphone writes, decimator writes, transmit reads).
+
+.. list-table:: u_frames word map
+   :header-rows: 1
+
+   * - words
+     - count
+     - contents
+   * - 0x000 to 0x03F
+     - 64
+     - reference analysis frame, 128 samples, hop n written at 16(n mod 8)
+   * - 0x040 to 0x15F
+     - 288
+     - microphone frames 0 to 3, 144 samples each (72 words), hop n written at 16(n mod 9)
+   * - 0x160 to 0x19F
+     - 64
+     - reference FIFO, 128 decimated samples
+   * - 0x1A0 to 0x27F
+     - 224
+     - overlap-add buffers of microphones 0 to 3, 112 samples each (56 words)
+   * - 0x280 to 0x2CF
+     - 80
+     - transmit buffer, two halves of 40 words; sample slot*16 + frame of the half
+   * - 0x2D0 to 0x36F
+     - 160
+     - band values: channel*32 + band (reference, then microphones 0 to 3), one complex value a word
+   * - 0x370 to 0x38F
+     - 32
+     - smoothed reference power P_k, one 32-bit word a band
+   * - 0x390 to 0x3CF
+     - 64
+     - lag sums S[0..63], one 32-bit word a lag
+   * - 0x3D0 to 0x3EF
+     - 32
+     - centred reference envelopes, 64 samples
+   * - 0x3F0 to 0x3FF
+     - 16
+     - step sizes mu_k, 32 samples
+
+The map has no spare word. A microphone frame holds nine hops, so the samples of hop n+1, which arrive
+while hop n is analysed, never overwrite the window of hop n. The analysis window s[0..127] of microphone
+c at hop n is at positions (16(n mod 9) + 16 + i) mod 144. The microphone band values are overwritten by
+the errors as the lanes return them, and synthesis reads the errors from there.
+
+The sequencer writes zero to every word of the eight tap macros and ``u_history`` in parallel (2,048
+cycles) and to ``u_frames`` through both ports (512 cycles) when the engine reset ends, with busy high.
+The outputs are then independent of the SRAMs' power-up contents. ``u_coef`` and ``u_window`` are never
+cleared.
+
+Unit interfaces
+---------------
+
+Every unit runs on ``clk`` and is reset by the engine reset ``engine_reset_n`` (active low, asserted
+asynchronously, released on a ``clk`` edge), except the ports and the register file. Every unit's clock
+gate takes ``scan_en`` as its test enable through a port named ``test_enable``.
+
+Phases. ``hop_sequencer`` starts each phase with a one-cycle ``start`` and waits for a one-cycle
+``done``, issued after the unit's last memory write. It also gives every phase unit ``hop[31:0]`` (the hop
+number n since the engine reset) and ``hop_mod9[3:0]`` (n mod 9), both stable during the hop.
+
+``u_frames`` port A. While its phase runs a unit drives ``frames_enable``, ``frames_write``,
+``frames_address[9:0]``, ``frames_write_data[31:0]`` and ``frames_bit_mask[31:0]`` (1 writes the bit).
+Outside its phase these outputs are zero, and the sequencer ORs all units' outputs into the macro.
+``frames_read_data[31:0]`` is the macro's output: data read at clock edge k is valid after edge k and
+must be registered at edge k+1 with no logic in front. Port B belongs to the sequencer (sample writes
+and transmit reads) and is never used by a phase unit.
+
+.. list-table:: unit ports besides clock, reset, test enable, phase handshake and port A
+   :header-rows: 1
+
+   * - unit
+     - inputs
+     - outputs
+   * - ``ref_decimator``
+     - ``sample_valid`` (one cycle), ``sample[15:0]`` (left I2S sample)
+     - ``decimated_valid`` (one cycle), ``decimated_sample[15:0]``
+   * - ``ref_resampler``
+     - ``write_count[15:0]`` (W at the hop boundary), ``rate[31:0]``; host port ``host_coef_enable``,
+       ``host_coef_write``, ``host_coef_address[9:0]``, ``host_coef_write_data[31:0]``
+     - ``host_coef_read_data[31:0]`` (one cycle after a host read), ``fifo_fill[15:0]`` (F at the last
+       check), ``fifo_recentre`` and ``ref_missing`` (one-cycle flag pulses)
+   * - ``filterbank``
+     - ``start_analysis``, ``start_synthesis`` (two phases); host port ``host_window_enable``,
+       ``host_window_write``, ``host_window_address[7:0]``, ``host_window_write_data[15:0]``
+     - ``done_analysis``, ``done_synthesis``, ``host_window_read_data[15:0]``
+   * - ``step_control``
+     - ``mu[15:0]``, ``delta[31:0]`` (registers)
+     -
+   * - ``drift_estimator``
+     - ``peak_min[31:0]`` (register)
+     - ``measurement_valid``, ``measured_delay[15:0]`` (D, signed, with ``done``), ``peak_lag[5:0]``
+       (l* of the last hop)
+   * - ``drift_tracker``
+     - ``start`` (the estimator's ``done``), ``measurement_valid``, ``measured_delay[15:0]``, ``track``,
+       ``alpha[4:0]``, ``beta[4:0]``
+     - ``done``, ``rate[31:0]`` (r), ``delay[31:0]`` (d), ``tracking`` (a valid measurement has been
+       taken since the engine reset)
+   * - ``lane_cluster``
+     - parameter ``LANE`` (0 or 1); ``adapt``; ``sweep_start``; ``pair_start``, ``pair_index[3:0]``,
+       ``history_valid``, ``history_data[63:0]``; ``param_valid``, ``param_stream[2:0]``,
+       ``param_d[31:0]``, ``param_mu[15:0]``
+     - ``error_valid``, ``error_stream[2:0]``, ``error_band[4:0]``, ``error_value[31:0]``
+
+The host ports of ``ref_resampler`` and ``filterbank`` reach their macros only while the engine is idle;
+the register file never drives them otherwise. A host read returns data one cycle after the request.
+
+Lane timing. All times are at the inputs of one ``lane_cluster``, after its stations. Pair k starts
+with ``pair_start`` and ``pair_index`` = k in cycle c(k), and pairs follow each other exactly 1,024
+cycles apart. History sample j of the pair (j = 0 to 127 the filter taps t = j, j = 128 to 255 the update
+taps t = j - 128) is valid with ``history_valid`` in cycle c(k) + 4 + 4j. The band parameters of pair k
+(one ``param_valid`` word for each stream of the lane; ``param_stream`` is lane * 4 + slot, slots 0 to 3
+being microphone 2*lane even, 2*lane odd, 2*lane+1 even and 2*lane+1 odd; ``param_d`` is d with the
+real part in bits 15:0, ``param_mu`` the stream's band step) arrive after c(k-1) + 600 and before c(k);
+those of pair 0 arrive before c(0). The lane returns each stream's error e of pair k once on its error
+bus (real part in bits 15:0, ``error_band`` = 2k + parity) before c(k) + 700. ``sweep_start`` starts the
+zero sweep of the lane's four tap macros (2,048 cycles), and no pair starts within 2,100 cycles of it.
+Streams 0 to 3 of lane 0 are ``u_taps_m0_even``, ``u_taps_m0_odd``, ``u_taps_m1_even`` and
+``u_taps_m1_odd``; lane 1 has microphones 2 and 3.
+
+Hop schedule. The sequencer runs, for each hop: resample, analysis, history (the reference bands of
+the hop into ``u_history`` at address k*128 + (n mod 128)), step, drift (estimator then tracker), lanes
+(16 pairs, with the band parameters read from ``u_frames`` and the errors written back over the
+microphone band values), synthesis. ``busy`` is high from the hop's start to the synthesis ``done``.
+A hop is due when the sequencer has written the 16th microphone frame of the hop. A hop that is due
+while ``busy`` is high sets ``hop_overrun`` and starts when the running hop ends.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - pad
+     - 11.428 ns
+     - engine, registers, memories
+   * - ``mic_bclk``
+     - pad
+     - 244.14 ns
+     - TDM shift logic
+   * - ``ref_bclk``
+     - pad
+     - 325.52 ns
+     - I2S shift logic
+   * - ``spi_sclk``
+     - pad
+     - 40 ns
+     - SPI shift logic
+   * - ``scan_clk``
+     - pad ``clk`` in shift mode
+     - 50 ns
+     - every domain, through its ``clock_mux``
+
+The four functional clocks are mutually asynchronous. Every crossing is a toggle handshake with a held
+data register, or a two-flop synchronizer behind ``sync_2ff``, bounded by one ``clk`` period in the SDC.
+``rst_n`` asserts asynchronously everywhere and is released through ``reset_sync`` in the ``clk``,
+``mic_bclk`` and ``ref_bclk`` domains. The SPI shift logic is held in reset while ``rst_n`` is low, while
+``spi_cs_n`` is high, or until the ``clk`` domain has seen ``spi_cs_n`` high through ``sync_2ff`` after
+the chip reset. It is released by the fall of ``spi_cs_n``. A chip reset in the middle of an SPI frame
+therefore drops the rest of that frame.
+
+Soft resets for the engine, the TDM port and the I2S port come from the register file. Each lasts 96
+``clk`` cycles (1.097 us). A port reset acts on both halves of every crossing it touches, each released
+through its own domain's ``reset_sync``. A sender starts no transfer until it has seen, through a
+synchronizer, that the receiving half has left reset, and a receiver reloads its acknowledge from the
+synchronized request when it leaves reset. A reset of one port alone then neither creates nor loses a
+transfer. Their effects are listed in the interface specification.
+
+Clock gates (``clock_gate``, test enable from ``scan_en``) sit on each lane, the filterbank, the
+resampler, the drift estimator and the tracker. The lanes are idle about 80% of a hop.
+
+Test
+----
+
+Full scan with two chains of equal length stitched by placement. In the ``shift`` mode (test_mode = 1,
+scan_en = 1) every domain's clock is ``clk`` through its ``clock_mux`` and every reset is held inactive.
+A lockup latch sits where a chain changes clock tree, and no chain ends on a synchronizer's first stage.
+``scan_out`` is held low while ``test_mode`` is low. Capture is not a signed-off mode.
+
+Floorplan
+---------
+
+Sizes and margins are derived in the floorplan section below once the first synthesis has given the
+logic area; the numbers here are the plan.
+
+- Macros: nine 2048x64 at 784.5 x 626.7 um, the two-port 1024x32 at 685.5 x 385.4 um, the 1024x32 at
+  416.6 x 336.5 um and the 256x16 at 236.8 x 118.8 um, 4.857 mm2 in total.
+- Logic: about 31,000 cells, 0.83 mm2 with scan, clock tree and repair. At 52% utilisation the core is
+  about 10.9 mm2, 6.2 x 1.77 mm at 3.5:1.
+- Two macro rows along the north and south core edges, pins facing a central channel of about 450 um.
+  North row, west to east: m0 even, m1 even, gap, history, gap, m2 even, m3 even. South row: m0 odd,
+  m1 odd, gap, frames, coefficients, window, gap, m2 odd, m3 odd.
+- Lane 0 sits in the channel at the west end between its four macros, lane 1 at the east end, the front
+  end (filterbank, resampler, drift, tracker, registers) in the centre under the history macro. Read and
+  write stations sit against each macro's pin edge. History stations about every 1.5 mm along the channel.
+- North signal pads sit over the gaps beside the history macro, so the serial ports and their capture
+  flops are close to their pads. The south test and GPIO pads likewise.
+- Power: the pad ring feeds a core ring on TopMetal1 and TopMetal2; TopMetal2 horizontal and TopMetal1
+  vertical straps; Metal5 horizontal straps over the macros to reach their Metal4 supply pins; Metal1
+  rails. Signals on Metal1 to Metal5. TopMetal2 lines wider than 5 um keep 5 um spacing. Static drop at
+  most 3% on each rail.
+
+The ``clk`` tree starts at the north-centre pad with a buffered trunk east and west along the channel and
+taps at each cluster; insertion at most 3.5 ns at the slow corner. SRAM clock pins hang on the register
+tree.
+
+Long buses
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - from, to
+     - width
+     - stations
+   * - tap read (8)
+     - tap macro to its lane
+     - 64
+     - one at the macro pins
+   * - tap write (8)
+     - lane to tap macro
+     - 64 + 11 address + controls
+     - one at the macro pins
+   * - history broadcast
+     - ``u_history`` to both lanes
+     - 64 + valid
+     - at the macro pins, then about every 1.5 mm
+   * - band parameters
+     - sequencer to lanes
+     - d 32, mu 16, stream 3, valid
+     - as placement needs
+   * - error return
+     - lanes to sequencer
+     - e 32, stream 3, band 5, valid
+     - as placement needs
+
+The bus plan table (routed length, stations, repeaters, layers, worst routed stage slack) is produced by a
+project script from the routed database.

@@ -1,0 +1,55 @@
+// Two-port 1024x32 SRAM wrapper for the frame buffers.
+module sram_dp_1024x32 (
+  input  logic        clk,
+  input  logic        a_enable,      // port A: engine
+  input  logic        a_write,
+  input  logic [9:0]  a_address,
+  input  logic [31:0] a_write_data,
+  input  logic [31:0] a_bit_mask,
+  output logic [31:0] a_read_data,
+  input  logic        b_enable,      // port B: sample input and output
+  input  logic        b_write,
+  input  logic [9:0]  b_address,
+  input  logic [31:0] b_write_data,
+  input  logic [31:0] b_bit_mask,
+  output logic [31:0] b_read_data
+);
+
+  RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (a_enable),
+    .A_WEN       (a_write),
+    .A_REN       (~a_write),
+    .A_ADDR      (a_address),
+    .A_DIN       (a_write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_read_data),
+    .A_BM        (a_bit_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (10'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (b_enable),
+    .B_WEN       (b_write),
+    .B_REN       (~b_write),
+    .B_ADDR      (b_address),
+    .B_DIN       (b_write_data),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_read_data),
+    .B_BM        (b_bit_mask),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (10'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule

@@ -1,0 +1,32 @@
+// Single-port 1024x32 SRAM wrapper for the resampler coefficient memory.
+module sram_sp_1024x32 (
+  input  logic        clk,
+  input  logic        enable,        // memory enable
+  input  logic        write,         // write when enabled, else read
+  input  logic [9:0] address,
+  input  logic [31:0] write_data,
+  input  logic [31:0] bit_mask,
+  output logic [31:0] read_data
+);
+
+  RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (bit_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (10'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+endmodule
