@@ -212,7 +212,7 @@ Address map
 
    * - word addresses
      - contents
-   * - 0x0000 to 0x000F
+   * - 0x0000 to 0x0010
      - registers
    * - 0x1000 to 0x13FF
      - ``u_coef``, resampler coefficients (coefficient 2i in bits 15:0 and 2i+1 in bits 31:16 of word i)
@@ -321,6 +321,12 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
      - R
      - 0
      - bits 5:0 peak lag l* of the last hop, bit 8 the measurement was valid
+   * - 0x10
+     - ``LOOP``
+     - R
+     - 0
+     - bits 3:0 the longest error loop seen at the tap macro pins since the engine reset, in ``clk``
+       cycles from the read of a band's last filter tap to the write of its first updated tap
 
 The engine copies ``ADAPT``, ``TRACK``, ``MU``, ``DELTA``, ``TRACK_GAINS`` and ``PEAK_MIN`` at the start
 of every hop, so a write during a hop takes effect from the next hop. ``gpio_irq`` is high while any flag
