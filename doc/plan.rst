@@ -92,7 +92,8 @@ compared:
    after a missing reference, p is set to (W - 56) * 2**24 and the flag ``fifo_recentre`` is set. Then the
    hop is resampled normally.
 
-For the first hop W_previous is 0 and the rule-1 test is skipped. In steady state the fill stays near 56:
+For the first hop W_previous is 0 and the rule-1 test is skipped. F = W - P is formed at every check,
+before any recentre, also on a hop with the reference missing, and is the fill reported. In steady state the fill stays near 56:
 between 24 and 88 the resampler's 32-sample span never reaches a sample not yet written, nor one already
 overwritten. A sample that arrives within a few cycles of the hop boundary may count in either hop. This
 changes A and F by one, and the result only where they sit on a limit.
@@ -132,7 +133,8 @@ The twiddle tables are fixed: for a in 0..127, ``Tc[a] = floor(32767 * cos(pi*a/
 Analysis of one channel at hop n. s[0..127] is the channel's last 128 samples, s[127] the newest.
 
 - ``u[i] = rnd(s[i] * ha[i], 15)`` for i in 0..127 (no saturation, 17 bits at most)
-- ``v[m] = u[m] + u[m+64]`` for m in 0..63
+- ``v[m] = u[m] - u[m+64]`` for m in 0..63 (odd stacking: the twiddle of m + 64 is the negative of
+  that of m, the same sign that synthesis applies to g[i+64])
 - for band k in 0..31, with ``a = ((2k+1) * m) mod 128``:
   ``X_k.re = sat16(rnd(sum(v[m] * Tc[a]), 20))`` and ``X_k.im = sat16(rnd(-sum(v[m] * Ts[a]), 20))``,
   the sums over m in 0..63 in 40 bits.
@@ -271,7 +273,7 @@ samples m_j of the hop.
 - Lag sums (32-bit signed, zero after the engine reset), for l in 0..63:
   ``S[l] = sat32(S[l] - (S[l] >>> 6) + ((c_m(n) * c_r(n - l)) >>> 8))``.
 - Peak: l* is the smallest l with the largest S[l]. The measurement is valid if S[l*] >= PEAK_MIN
-  (register) and 1 <= l* <= 62.
+  (register, compared as a signed 32-bit number) and 1 <= l* <= 62.
 - Interpolation: with a = S[l*-1], b = S[l*], c = S[l*+1], ``den = a - 2b + c`` and ``num = a - c``;
   f = 0 if den = 0, else ``f = clamp(trunc(num * 128 / den), -128, 127)``, truncated toward zero. The
   measured delay is ``D = l* * 256 + f`` in Q8 hops.
@@ -362,7 +364,7 @@ output (microphone writes, decimator writes, transmit reads).
 
 The map has no spare word. A microphone frame holds nine hops, so the samples of hop n+1, which arrive
 while hop n is analysed, never overwrite the window of hop n. The analysis window s[0..127] of microphone
-c at hop n is at positions (16(n mod 9) + 16 + i) mod 144. The microphone band values are overwritten by
+c at hop n is at positions (16(n mod 9) + 32 + i) mod 144, so s[112..127] are the samples of hop n. The microphone band values are overwritten by
 the errors as the lanes return them, and synthesis reads the errors from there.
 
 The sequencer writes zero to every word of the eight tap macros and ``u_history`` in parallel (2,048
