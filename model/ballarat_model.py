@@ -200,9 +200,7 @@ def synthesis_block(real, imag, synthesis_window, overlap):
     hs = np.asarray(synthesis_window, dtype=np.int64)
     z = sat(rnd(real @ COS_MATRIX - imag @ SIN_MATRIX, 15), 16)
     g = np.concatenate([rnd(z * hs[:64], 15), rnd(-z * hs[64:], 15)], axis=1)
-    summed = overlap.copy()
-    for i in range(112):
-        summed[:, i] = sat(summed[:, i] + g[:, i], 16)
+    summed = sat(overlap + g[:, :112], 16)
     outputs = summed[:, :16].copy()
     new_overlap = np.concatenate([summed[:, 16:112], g[:, 112:128]], axis=1)
     return outputs, new_overlap
@@ -315,3 +313,129 @@ class DriftTracker:
                 self.delay = wrap(self.delay + (innovation >> alpha), 32)
                 self.rate = clamp(self.rate - (innovation << (24 - beta)), -RATE_LIMIT, RATE_LIMIT)
         return self.delay, self.rate
+
+
+# WHOLE CHAIN
+
+RESET_REGISTERS = {
+    "adapt": 1,
+    "track": 1,
+    "mu": 0x2000,
+    "delta": 0x800,
+    "alpha": 8,
+    "beta": 17,
+    "peak_min": 0x1000,
+}
+
+MICROPHONES = 4
+BANDS = 32
+TAPS = 128
+
+
+class Chain:
+    def __init__(self, coefficients, analysis_window, synthesis_window, registers=None):
+        self.coefficients = list(coefficients)
+        self.analysis_window = list(analysis_window)
+        self.synthesis_window = list(synthesis_window)
+        self.registers = dict(RESET_REGISTERS)
+        if registers:
+            self.registers.update(registers)
+
+        self.decimator = Decimator()
+        self.fifo = [0] * FIFO_SIZE
+        self.write_count = 0
+        self.resampler = Resampler()
+        self.reference_frame = [0] * 128
+        self.microphone_frames = np.zeros((MICROPHONES, 128), dtype=np.int64)
+        self.history_re = np.zeros((BANDS, TAPS), dtype=np.int64)
+        self.history_im = np.zeros((BANDS, TAPS), dtype=np.int64)
+        self.power = np.zeros(BANDS, dtype=np.int64)
+        self.taps_re = np.zeros((MICROPHONES, BANDS, TAPS), dtype=np.int64)
+        self.taps_im = np.zeros((MICROPHONES, BANDS, TAPS), dtype=np.int64)
+        self.overlap = np.zeros((MICROPHONES, 112), dtype=np.int64)
+        self.transmit = np.zeros((2, 5, 16), dtype=np.int64)
+        self.estimator = DriftEstimator()
+        self.tracker = DriftTracker()
+        self.hop_number = 0
+        self.recentre_count = 0
+
+    def write_registers(self, **values):
+        self.registers.update(values)
+
+    def push_reference(self, sample):
+        decimated = self.decimator.push(sample)
+        if decimated is not None:
+            self.fifo[self.write_count % FIFO_SIZE] = decimated
+            self.write_count = (self.write_count + 1) & 0xFFFF
+
+    def transmit_frame(self, frame):
+        half = (frame >> 4) & 1
+        return [int(v) for v in self.transmit[half, :, frame & 15]]
+
+    def hop(self, microphone_block):
+        n = self.hop_number
+        half = n % 2
+        registers = dict(self.registers)
+        delta = max(1, registers["delta"])
+        alpha = registers["alpha"] & 15
+        beta = clamp(registers["beta"], 8, 24)
+        peak_min = wrap(registers["peak_min"], 32)
+        block = np.asarray(microphone_block, dtype=np.int64).reshape(16, MICROPHONES)
+
+        # resample
+        resampled, resampler_flags = self.resampler.hop(
+            self.write_count, self.fifo, self.coefficients, self.tracker.rate)
+        if resampler_flags["fifo_recentre"]:
+            self.recentre_count = min(self.recentre_count + 1, 0xFFFF)
+        self.transmit[half, 4, :] = self.reference_frame[:16]
+        self.reference_frame = self.reference_frame[16:] + resampled
+
+        # analysis
+        self.microphone_frames = np.concatenate([self.microphone_frames[:, 16:], block.T], axis=1)
+        frames = np.vstack([np.array(self.reference_frame, dtype=np.int64)[None, :], self.microphone_frames])
+        band_re, band_im = analysis_block(frames, self.analysis_window)
+
+        # history
+        column = n % TAPS
+        self.history_re[:, column] = band_re[0]
+        self.history_im[:, column] = band_im[0]
+
+        # step
+        self.power, steps = step_block(self.power, band_re[0], band_im[0], registers["mu"], delta)
+
+        # drift
+        valid, measured, peak_lag = self.estimator.update(resampled, [int(v) for v in block[:, 0]], peak_min)
+        self.tracker.update(valid, measured, registers["track"], alpha, beta)
+
+        # lanes
+        order = (n - np.arange(TAPS)) % TAPS
+        x_re = self.history_re[:, order][None, :, :]
+        x_im = self.history_im[:, order][None, :, :]
+        e_re, e_im, self.taps_re, self.taps_im = nlms_block(
+            self.taps_re, self.taps_im, x_re, x_im, band_re[1:], band_im[1:], steps[None, :],
+            registers["adapt"])
+
+        # synthesis
+        outputs, self.overlap = synthesis_block(e_re, e_im, self.synthesis_window, self.overlap)
+        self.transmit[half, 0:4, :] = outputs
+
+        self.hop_number += 1
+        return {
+            "hop": n,
+            "write_count": self.write_count,
+            "fill": resampler_flags["fill"],
+            "fifo_recentre": resampler_flags["fifo_recentre"],
+            "ref_missing": resampler_flags["ref_missing"],
+            "recentre_count": self.recentre_count,
+            "resampled": resampled,
+            "valid": valid,
+            "measured_delay": measured,
+            "peak_lag": peak_lag,
+            "rate": self.tracker.rate,
+            "delay": self.tracker.delay,
+            "tracking": self.tracker.tracking,
+            "microphone_bands": (band_re[1:], band_im[1:]),
+            "error_bands": (e_re, e_im),
+            "outputs": outputs,
+            "steps": steps,
+        }
