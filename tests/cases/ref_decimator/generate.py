@@ -6,7 +6,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
-from model.ballarat_model import decimate  # noqa: E402
+from model.ballarat_model import Decimator  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
 H_SIGNS = [-1, -1, 1, 1, 1, -1, -1, -1, -1, 1, 1, 1]
@@ -22,6 +22,12 @@ def saturating_patterns():
         out += [-32768 * s if s > 0 else 32767 for s in reversed(signs)]
         out += [-32768] * 30
     return out
+
+
+def decimate(samples):
+    decimator = Decimator()
+    outputs = [decimator.push(x) for x in samples]
+    return [y for y in outputs if y is not None]
 
 
 def main():
