@@ -1,0 +1,136 @@
+// Two-state delay and rate tracker that sets the resampler's phase step.
+module drift_tracker (
+  input  logic        clk,
+  input  logic        engine_reset_n,
+  input  logic        test_enable,
+  input  logic        start,
+  output logic        done,
+  input  logic        measurement_valid,
+  input  logic [15:0] measured_delay,
+  input  logic        track,
+  input  logic [4:0]  alpha,
+  input  logic [4:0]  beta,
+  output logic [31:0] rate,
+  output logic [31:0] delay,
+  output logic        tracking
+);
+
+  localparam logic signed [34:0] RATE_HIGH = 35'sd1073741824;
+  localparam logic signed [34:0] RATE_LOW = -35'sd1073741824;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DIFFERENCE,
+    LIMIT,
+    SHIFT,
+    ACCUMULATE,
+    RATE_CLAMP
+  } state_t;
+
+  state_t             state;
+  logic               gated_clk;
+  logic signed [23:0] measured_q16;      // D << 8
+  logic [3:0]         alpha_held;
+  logic [4:0]         rate_shift;        // 24 - BETA
+  logic signed [32:0] difference;
+  logic signed [17:0] innovation;
+  logic signed [31:0] delay_increment;
+  logic signed [34:0] rate_decrement;
+  logic signed [34:0] rate_next;
+  logic [4:0]         beta_limited;
+
+  // CLOCK GATE
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (start | done | (state != IDLE)),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  assign beta_limited = (beta < 5'd8) ? 5'd8 : ((beta > 5'd24) ? 5'd24 : beta);
+
+  // UPDATE SEQUENCE
+  always_ff @(posedge gated_clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      state <= IDLE;
+      done <= 1'b0;
+      tracking <= 1'b0;
+      delay <= '0;
+      rate <= '0;
+      measured_q16 <= '0;
+      alpha_held <= '0;
+      rate_shift <= '0;
+      difference <= '0;
+      innovation <= '0;
+      delay_increment <= '0;
+      rate_decrement <= '0;
+      rate_next <= '0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            measured_q16 <= {measured_delay, 8'd0};
+            alpha_held <= alpha[3:0];
+            rate_shift <= 5'd24 - beta_limited;
+            if (!(measurement_valid && track)) begin
+              done <= 1'b1;
+            end else if (!tracking) begin
+              // first measurement seeds the delay and leaves the rate
+              delay <= {{8{measured_delay[15]}}, measured_delay, 8'd0};
+              tracking <= 1'b1;
+              done <= 1'b1;
+            end else begin
+              state <= DIFFERENCE;
+            end
+          end
+        end
+
+        DIFFERENCE: begin
+          difference <= 33'(measured_q16) - 33'(signed'(delay));
+          state <= LIMIT;
+        end
+
+        LIMIT: begin
+          if (difference > 33'sd131071) begin
+            innovation <= 18'sd131071;
+          end else if (difference < -33'sd131072) begin
+            innovation <= -18'sd131072;
+          end else begin
+            innovation <= difference[17:0];
+          end
+          state <= SHIFT;
+        end
+
+        SHIFT: begin
+          delay_increment <= 32'(innovation) >>> alpha_held;
+          rate_decrement <= 35'(innovation) <<< rate_shift;
+          state <= ACCUMULATE;
+        end
+
+        ACCUMULATE: begin
+          delay <= delay + delay_increment;
+          rate_next <= 35'(signed'(rate)) - rate_decrement;
+          state <= RATE_CLAMP;
+        end
+
+        RATE_CLAMP: begin
+          if (rate_next > RATE_HIGH) begin
+            rate <= 32'(RATE_HIGH);
+          end else if (rate_next < RATE_LOW) begin
+            rate <= 32'(RATE_LOW);
+          end else begin
+            rate <= rate_next[31:0];
+          end
+          done <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

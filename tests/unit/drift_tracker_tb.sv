@@ -1,0 +1,137 @@
+// Unit testbench of drift_tracker against the model's vectors.
+module drift_tracker_tb;
+
+  localparam realtime PERIOD = 11.428ns;
+  localparam int MAX_STEPS = 1024;
+
+  logic        clk = 1'b0;
+  logic        engine_reset_n = 1'b0;
+  logic        start = 1'b0;
+  logic        done;
+  logic        measurement_valid = 1'b0;
+  logic [15:0] measured_delay = '0;
+  logic        track = 1'b0;
+  logic [4:0]  alpha = '0;
+  logic [4:0]  beta = '0;
+  logic [31:0] rate;
+  logic [31:0] delay;
+  logic        tracking;
+
+  logic [31:0] stimulus [MAX_STEPS + 1];
+  logic [31:0] expected [3 * MAX_STEPS];
+  string       cases;
+  int          mismatches = 0;
+  int          done_count = 0;
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  drift_tracker dut (
+    .clk               (clk),
+    .engine_reset_n    (engine_reset_n),
+    .test_enable       (1'b0),
+    .start             (start),
+    .done              (done),
+    .measurement_valid (measurement_valid),
+    .measured_delay    (measured_delay),
+    .track             (track),
+    .alpha             (alpha),
+    .beta              (beta),
+    .rate              (rate),
+    .delay             (delay),
+    .tracking          (tracking)
+  );
+
+  always @(posedge clk) begin
+    if (done) begin
+      done_count++;
+    end
+  end
+
+  task automatic check(input int step, input string name, input logic [31:0] seen, input logic [31:0] want);
+    if (seen !== want) begin
+      $display("drift_tracker: step %0d %s is %h, expected %h", step, name, seen, want);
+      mismatches++;
+    end
+  endtask
+
+  initial begin
+    int steps;
+    int cycles;
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/drift_tracker";
+    end
+    for (int i = 0; i <= MAX_STEPS; i++) begin
+      stimulus[i] = '1;
+    end
+    $readmemh({cases, "/stimulus.hex"}, stimulus);
+    $readmemh({cases, "/expected.hex"}, expected);
+    steps = stimulus[0];
+    if (steps <= 0 || steps > MAX_STEPS) begin
+      $fatal(1, "drift_tracker: cannot read vectors from %s", cases);
+    end
+
+    repeat (4) @(negedge clk);
+    engine_reset_n = 1'b1;
+    for (int k = 0; k < steps; k++) begin
+      logic [31:0] word;
+      word = stimulus[k + 1];
+      if (word[28]) begin
+        engine_reset_n = 1'b0;
+        repeat (2) @(negedge clk);
+        engine_reset_n = 1'b1;
+        check(k, "rate after reset", rate, 0);
+        check(k, "delay after reset", delay, 0);
+        check(k, "tracking after reset", 32'(tracking), 0);
+      end
+      repeat ($urandom_range(1, 4)) @(negedge clk);
+      measured_delay = word[15:0];
+      beta = word[20:16];
+      alpha = word[25:21];
+      measurement_valid = word[26];
+      track = word[27];
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+      // inputs are only guaranteed with start
+      measured_delay = ~measured_delay;
+      measurement_valid = ~measurement_valid;
+      track = ~track;
+      alpha = ~alpha;
+      beta = ~beta;
+      cycles = 1;
+      while (!done && cycles < 20) begin
+        @(negedge clk);
+        cycles++;
+      end
+      if (!done) begin
+        $display("drift_tracker: step %0d no done", k);
+        mismatches++;
+      end
+      @(negedge clk);
+      if (done) begin
+        $display("drift_tracker: step %0d done longer than one cycle", k);
+        mismatches++;
+      end
+      check(k, "rate", rate, expected[3 * k]);
+      check(k, "delay", delay, expected[3 * k + 1]);
+      check(k, "tracking", 32'(tracking), expected[3 * k + 2]);
+    end
+
+    if (done_count != steps) begin
+      $display("drift_tracker: %0d done pulses for %0d starts", done_count, steps);
+      mismatches++;
+    end
+    $display("drift_tracker: %0d updates checked, %0d mismatches", steps, mismatches);
+    if (mismatches != 0) begin
+      $fatal(1, "drift_tracker: FAIL");
+    end
+    $display("drift_tracker: PASS");
+    $finish;
+  end
+
+  initial begin
+    #(2ms);
+    $fatal(1, "drift_tracker: watchdog expired");
+  end
+
+endmodule
