@@ -5,7 +5,7 @@ module ref_decimator_tb;
   localparam int MAX_WORDS = 4096;
 
   logic        clk = 1'b0;
-  logic        engine_reset_n = 1'b0;
+  logic        engine_reset_n = 1'b1;   // falls at 1 ns, so every flop sees the reset edge
   logic        sample_valid = 1'b0;
   logic [15:0] sample = '0;
   logic        decimated_valid;
@@ -19,6 +19,8 @@ module ref_decimator_tb;
   int          seed = 1;
 
   always #(PERIOD / 2) clk = ~clk;
+
+  initial #1ns engine_reset_n = 1'b0;
 
   ref_decimator dut (
     .clk              (clk),

@@ -1,0 +1,339 @@
+// Reference FIFO check, 64-phase polyphase resampler and slot-4 copy.
+module ref_resampler (
+  input  logic        clk,
+  input  logic        engine_reset_n,
+  input  logic        test_enable,
+  input  logic [31:0] hop,
+  input  logic [3:0]  hop_mod9,
+  input  logic        start,
+  output logic        done,
+  output logic        frames_enable,
+  output logic        frames_write,
+  output logic [9:0]  frames_address,
+  output logic [31:0] frames_write_data,
+  output logic [31:0] frames_bit_mask,
+  input  logic [31:0] frames_read_data,
+  input  logic [15:0] write_count,
+  input  logic [31:0] rate,
+  input  logic        host_coef_enable,
+  input  logic        host_coef_write,
+  input  logic [9:0]  host_coef_address,
+  input  logic [31:0] host_coef_write_data,
+  output logic [31:0] host_coef_read_data,
+  output logic [15:0] fifo_fill,
+  output logic        fifo_recentre,
+  output logic        ref_missing
+);
+
+  localparam logic [9:0]  FIFO_BASE = 10'h160;
+  localparam logic [9:0]  SLOT4_BASE = 10'h2A0;   // transmit half 0, sample 64
+  localparam logic [15:0] FIFO_CENTRE = 16'd56;
+  localparam logic [5:0]  COPY_LAST = 6'd17;
+  localparam logic [5:0]  FILTER_LAST = 6'd36;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CHECK,
+    DECIDE,
+    COPY,
+    ZERO,
+    FILTER,
+    FINISH
+  } state_t;
+
+  state_t             state;
+  logic               gated_clk;
+  logic [5:0]         step;
+  logic [3:0]         output_index;
+
+  // FIFO state
+  logic [15:0]        write_held;
+  logic [24:0]        phase_step;          // s, below 2**25
+  logic [15:0]        position_integer;    // P
+  logic [23:0]        position_fraction;
+  logic               fraction_carry;
+  logic [15:0]        write_previous;
+  logic               first_checked;
+  logic               recentre_pending;
+  logic               missing_hop;
+  logic [15:0]        arrived;
+  logic [15:0]        recentre_position;
+  logic signed [15:0] fill;
+
+  // tap pipeline
+  logic [6:0]         tap_position;
+  logic               request_valid;       // tap read at the macro pins
+  logic               request_first;
+  logic               request_sample_high;
+  logic               request_coef_high;
+  logic [1:0]         tap_valid;           // [1]: data registered
+  logic [1:0]         tap_first;
+  logic [1:0]         sample_high;
+  logic [1:0]         coef_high;
+  logic [31:0]        frames_data;
+  logic [31:0]        coef_data;
+  logic signed [15:0] tap_sample;
+  logic signed [15:0] tap_coef;
+  logic signed [31:0] product;
+  logic               product_valid;
+  logic               product_first;
+  logic signed [36:0] accumulator;
+  logic [15:0]        resampled;
+
+  // coefficient memory
+  logic               coef_enable;
+  logic [9:0]         coef_address;
+  logic               engine_owns_coef;
+  logic [31:0]        coef_read_data;
+
+  // CLOCK GATE
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (start | done | (state != IDLE) | host_coef_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // COEFFICIENT MEMORY
+  // The host reaches the macro only while the engine is idle, so the engine takes the pins while busy.
+  assign engine_owns_coef = (state != IDLE);
+
+  sram_sp_1024x32 u_coef (
+    .clk        (gated_clk),
+    .enable     (engine_owns_coef ? coef_enable : host_coef_enable),
+    .write      (engine_owns_coef ? 1'b0 : host_coef_write),
+    .address    (engine_owns_coef ? coef_address : host_coef_address),
+    .write_data (host_coef_write_data),
+    .bit_mask   (32'hFFFFFFFF),
+    .read_data  (coef_read_data)
+  );
+
+  assign host_coef_read_data = coef_read_data;
+  assign fifo_fill = fill;
+
+  // READ DATA REGISTERS
+  always_ff @(posedge gated_clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      frames_data <= '0;
+      coef_data <= '0;
+    end else begin
+      frames_data <= frames_read_data;
+      coef_data <= coef_read_data;
+    end
+  end
+
+  // TAP ADDRESS
+  assign tap_position = position_integer[6:0] + 7'd97 + {2'b00, step[4:0]};
+
+  // SEQUENCE
+  always_ff @(posedge gated_clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      state <= IDLE;
+      step <= '0;
+      output_index <= '0;
+      done <= 1'b0;
+      fifo_recentre <= 1'b0;
+      ref_missing <= 1'b0;
+      write_held <= '0;
+      phase_step <= '0;
+      position_integer <= 16'hFFC8;
+      position_fraction <= '0;
+      fraction_carry <= 1'b0;
+      write_previous <= '0;
+      first_checked <= 1'b0;
+      recentre_pending <= 1'b0;
+      missing_hop <= 1'b0;
+      arrived <= '0;
+      recentre_position <= '0;
+      fill <= '0;
+      frames_enable <= 1'b0;
+      frames_write <= 1'b0;
+      frames_address <= '0;
+      frames_write_data <= '0;
+      frames_bit_mask <= '0;
+      coef_enable <= 1'b0;
+      coef_address <= '0;
+      request_valid <= 1'b0;
+      request_first <= 1'b0;
+      request_sample_high <= 1'b0;
+      request_coef_high <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      fifo_recentre <= 1'b0;
+      ref_missing <= 1'b0;
+      frames_enable <= 1'b0;
+      frames_write <= 1'b0;
+      frames_address <= '0;
+      frames_write_data <= '0;
+      frames_bit_mask <= '0;
+      coef_enable <= 1'b0;
+      coef_address <= '0;
+      request_valid <= 1'b0;
+      request_first <= 1'b0;
+      request_sample_high <= 1'b0;
+      request_coef_high <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            write_held <= write_count;
+            // s = 2**24 + (r >>> 16) needs no adder
+            phase_step <= {~rate[31], {8{rate[31]}}, rate[31:16]};
+            state <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          arrived <= write_held - write_previous;
+          fill <= write_held - position_integer;
+          recentre_position <= write_held - FIFO_CENTRE;
+          state <= DECIDE;
+        end
+
+        DECIDE: begin
+          write_previous <= write_held;
+          first_checked <= 1'b1;
+          if (first_checked && (arrived < 16'd8)) begin
+            missing_hop <= 1'b1;
+            ref_missing <= 1'b1;
+            recentre_pending <= 1'b1;
+            position_integer <= recentre_position;
+            position_fraction <= '0;
+          end else begin
+            missing_hop <= 1'b0;
+            recentre_pending <= 1'b0;
+            if ((fill < 16'sd24) || (fill > 16'sd88) || recentre_pending) begin
+              fifo_recentre <= 1'b1;
+              position_integer <= recentre_position;
+              position_fraction <= '0;
+            end
+          end
+          step <= '0;
+          state <= COPY;
+        end
+
+        // slot 4: the oldest hop of the reference frame into the transmit half
+        COPY: begin
+          if (!step[0] && (step < 6'd16)) begin
+            frames_enable <= 1'b1;
+            frames_address <= {4'b0000, 3'(hop[2:0] + 3'd1), step[3:1]};
+          end
+          if (step[0] && (step >= 6'd3)) begin
+            frames_enable <= 1'b1;
+            frames_write <= 1'b1;
+            frames_address <= SLOT4_BASE + (hop[0] ? 10'd40 : 10'd0) + {7'd0, 3'(step[4:1] - 4'd1)};
+            frames_write_data <= frames_data;
+            frames_bit_mask <= 32'hFFFFFFFF;
+          end
+          if (step == COPY_LAST) begin
+            step <= '0;
+            output_index <= '0;
+            state <= missing_hop ? ZERO : FILTER;
+          end else begin
+            step <= step + 6'd1;
+          end
+        end
+
+        ZERO: begin
+          frames_enable <= 1'b1;
+          frames_write <= 1'b1;
+          frames_address <= {4'b0000, hop[2:0], step[2:0]};
+          frames_bit_mask <= 32'hFFFFFFFF;
+          if (step == 6'd7) begin
+            state <= FINISH;
+          end
+          step <= step + 6'd1;
+        end
+
+        FILTER: begin
+          if (step < 6'd32) begin
+            frames_enable <= 1'b1;
+            frames_address <= FIFO_BASE + {4'd0, tap_position[6:1]};
+            coef_enable <= 1'b1;
+            coef_address <= {position_fraction[23:18], step[4:1]};
+            request_valid <= 1'b1;
+            request_first <= (step == 6'd0);
+            request_sample_high <= tap_position[0];
+            request_coef_high <= step[0];
+          end
+
+          // advance p by s in two halves
+          if (step == 6'd32) begin
+            {fraction_carry, position_fraction} <= {1'b0, position_fraction} + {1'b0, phase_step[23:0]};
+          end
+          if (step == 6'd33) begin
+            position_integer <= position_integer + {15'd0, phase_step[24]} + {15'd0, fraction_carry};
+          end
+
+          if (step == FILTER_LAST) begin
+            frames_enable <= 1'b1;
+            frames_write <= 1'b1;
+            frames_address <= {4'b0000, hop[2:0], output_index[3:1]};
+            frames_write_data <= {resampled, resampled};
+            frames_bit_mask <= output_index[0] ? 32'hFFFF0000 : 32'h0000FFFF;
+            step <= '0;
+            output_index <= output_index + 4'd1;
+            if (output_index == 4'd15) begin
+              state <= FINISH;
+            end
+          end else begin
+            step <= step + 6'd1;
+          end
+        end
+
+        // the last write is at the macro pins in this cycle
+        FINISH: begin
+          done <= 1'b1;
+          state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // TAP PIPELINE
+  always_ff @(posedge gated_clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      tap_valid <= '0;
+      tap_first <= '0;
+      sample_high <= '0;
+      coef_high <= '0;
+      product <= '0;
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      accumulator <= '0;
+    end else begin
+      tap_valid <= {tap_valid[0], request_valid};
+      tap_first <= {tap_first[0], request_first};
+      sample_high <= {sample_high[0], request_sample_high};
+      coef_high <= {coef_high[0], request_coef_high};
+
+      product <= tap_sample * tap_coef;
+      product_valid <= tap_valid[1];
+      product_first <= tap_first[1];
+
+      // the accumulator starts at the rounding constant
+      if (product_valid) begin
+        accumulator <= (product_first ? 37'sd16384 : accumulator) + 37'(product);
+      end
+    end
+  end
+
+  assign tap_sample = sample_high[1] ? frames_data[31:16] : frames_data[15:0];
+  assign tap_coef = coef_high[1] ? coef_data[31:16] : coef_data[15:0];
+
+  // SATURATE
+  always_comb begin
+    if (accumulator[36:30] == {7{accumulator[36]}}) begin
+      resampled = accumulator[30:15];
+    end else if (accumulator[36]) begin
+      resampled = 16'h8000;
+    end else begin
+      resampled = 16'h7FFF;
+    end
+  end
+
+endmodule
