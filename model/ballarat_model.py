@@ -244,8 +244,8 @@ def nlms_block(w_re, w_im, x_re, x_im, d_re, d_im, mu, adapt):
     if not adapt:
         return e_re, e_im, w_re, w_im
 
-    me_re = sat(rnd(mu * e_re, 12), 16)[..., None]
-    me_im = sat(rnd(mu * e_im, 12), 16)[..., None]
+    me_re = np.asarray(sat(rnd(mu * e_re, 12), 16), dtype=np.int64)[..., None]
+    me_im = np.asarray(sat(rnd(mu * e_im, 12), 16), dtype=np.int64)[..., None]
     delta_re = me_re * x_re + me_im * x_im
     delta_im = me_im * x_re - me_re * x_im
     w_re = sat(w_re + 2 * delta_re, 32)
@@ -387,8 +387,8 @@ class Chain:
             self.write_count, self.fifo, self.coefficients, self.tracker.rate)
         if resampler_flags["fifo_recentre"]:
             self.recentre_count = min(self.recentre_count + 1, 0xFFFF)
-        self.transmit[half, 4, :] = self.reference_frame[:16]
         self.reference_frame = self.reference_frame[16:] + resampled
+        self.transmit[half, 4, :] = self.reference_frame[:16]
 
         # analysis
         self.microphone_frames = np.concatenate([self.microphone_frames[:, 16:], block.T], axis=1)

@@ -1,0 +1,190 @@
+import os
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+from ballarat_model import (Chain, Decimator, DriftEstimator, DriftTracker, Resampler, analysis,  # noqa: E402
+                            nlms_band, rnd, sat, standard_coefficients, standard_windows, step_update,
+                            synthesis)
+from scenario import Timing  # noqa: E402
+
+
+def wrong_conjugate_update(taps, history, d, mu, adapt):
+    error, _ = nlms_band(taps, history, d, mu, False)
+    me_re = sat(rnd(mu * error[0], 12), 16)
+    me_im = sat(rnd(mu * error[1], 12), 16)
+    updated = []
+    for (w_re, w_im), (x_re, x_im) in zip(taps, history):
+        delta_re = me_re * x_re + me_im * x_im
+        delta_im = me_re * x_im - me_im * x_re
+        updated.append((sat(w_re + 2 * delta_re, 32), sat(w_im + 2 * delta_im, 32)))
+    return error, updated
+
+
+def single_tap_errors(update, hops=12):
+    taps = [(0, 0)] * 128
+    history = [(0, 0)] * 128
+    history[0] = (23170, 0)
+    errors = []
+    for _ in range(hops):
+        x = history[0]
+        d = (rnd(-x[1], 1), rnd(x[0], 1))
+        error, taps = update(taps, history, d, 0x1000, True)
+        errors.append(abs(complex(*error)))
+    return errors
+
+
+class Helpers(unittest.TestCase):
+    def test_rounding_is_half_up(self):
+        self.assertEqual([rnd(v, 1) for v in (-3, -2, -1, 1, 3)], [-1, -1, 0, 1, 2])
+        self.assertEqual(rnd(7, 0), 7)
+
+    def test_saturation_limits(self):
+        self.assertEqual(sat(-40000, 16), -32768)
+        self.assertEqual(sat(40000, 16), 32767)
+        self.assertEqual(sat(1 << 31, 32), (1 << 31) - 1)
+
+
+class Decimation(unittest.TestCase):
+    def test_impulse_gives_every_third_coefficient_rounded(self):
+        decimator = Decimator()
+        outputs = [decimator.push(32767 if i == 0 else 0) for i in range(24)]
+        self.assertEqual([v for v in outputs if v is not None],
+                         [107, -231, -157, 9198, 2817, -1027, 277, -65])
+
+
+class FullScale(unittest.TestCase):
+    def test_decimator_keeps_negative_full_scale(self):
+        decimator = Decimator()
+        outputs = [decimator.push(-32768) for _ in range(72)]
+        self.assertEqual([v for v in outputs if v is not None][-8:], [-32768] * 8)
+
+    def test_tap_update_saturates_instead_of_wrapping(self):
+        taps = [((1 << 31) - 1 - 5, (1 << 31) - 1 - 5)] + [(0, 0)] * 127
+        history = [(-32768, -32768)] + [(0, 0)] * 127
+        _, updated = nlms_band(taps, history, (-32768, 32767), 0xFFFF, True)
+        self.assertTrue(all(-(1 << 31) <= v < (1 << 31) for v in updated[0]))
+        self.assertIn((1 << 31) - 1, updated[0])
+
+
+class Filterbank(unittest.TestCase):
+    def test_analysis_then_synthesis_returns_the_input_112_samples_later(self):
+        analysis_window, synthesis_window = standard_windows()
+        rng = np.random.default_rng(7)
+        signal = np.clip(np.round(rng.standard_normal(16 * 40) * 5000), -32768, 32767).astype(np.int64)
+        frame = np.zeros(128, dtype=np.int64)
+        overlap = [0] * 112
+        outputs = []
+        for hop in range(40):
+            frame = np.concatenate([frame[16:], signal[16 * hop:16 * hop + 16]])
+            bands = analysis(frame, analysis_window)
+            block, overlap = synthesis(bands, synthesis_window, overlap)
+            outputs.extend(block)
+        error = np.array(outputs[112:]) - signal[:-112]
+        self.assertLess(np.sqrt(np.mean(error[128:] ** 2)), 4.0)
+        self.assertLess(np.max(np.abs(error[128:])), 16)
+
+    def test_windows_and_coefficients_fit_their_formats(self):
+        analysis_window, synthesis_window = standard_windows()
+        self.assertEqual(len(analysis_window) + len(synthesis_window), 256)
+        self.assertEqual(analysis_window, analysis_window[::-1])
+        coefficients = standard_coefficients()
+        self.assertEqual(len(coefficients), 2048)
+        self.assertTrue(all(-32768 <= c <= 32767 for c in coefficients))
+        for phase in range(64):
+            self.assertEqual(sum(coefficients[32 * phase:32 * phase + 32]), 32768)
+
+
+class Canceller(unittest.TestCase):
+    def test_update_with_conjugate_on_history_converges_on_h_equal_j(self):
+        errors = single_tap_errors(nlms_band)
+        self.assertLess(errors[-1], errors[0] / 100)
+
+    def test_conjugate_on_error_diverges_on_h_equal_j(self):
+        errors = single_tap_errors(wrong_conjugate_update)
+        self.assertGreater(errors[-1], errors[0])
+
+    def test_step_is_normalised_and_limited(self):
+        power, step = step_update(1 << 20, (1024, 0), 0x2000, 0x800)
+        self.assertEqual(power, 1 << 20)
+        self.assertEqual(step, (0x2000 << 19) // ((1 << 20) + 0x800))
+        self.assertEqual(step_update(0, (0, 0), 0xFFFF, 1)[1], 65535)
+
+
+class ReferencePath(unittest.TestCase):
+    def test_missing_reference_gives_zeros_then_recentres(self):
+        resampler = Resampler()
+        coefficients = standard_coefficients()
+        fifo = [1000] * 128
+        resampler.hop(16, fifo, coefficients, 0)
+        outputs, flags = resampler.hop(20, fifo, coefficients, 0)
+        self.assertTrue(flags["ref_missing"])
+        self.assertEqual(outputs, [0] * 16)
+        _, flags = resampler.hop(36, fifo, coefficients, 0)
+        self.assertTrue(flags["fifo_recentre"])
+        self.assertEqual(flags["fill"], 36 - (20 - 56))
+
+    def test_estimator_finds_a_known_lag(self):
+        rng = np.random.default_rng(3)
+        envelope = rng.uniform(0, 4000, 400)
+        estimator = DriftEstimator()
+        for n in range(200, 400):
+            reference = [int(envelope[n])] * 16
+            microphone = [int(envelope[n - 5])] * 16
+            valid, measured, lag = estimator.update(reference, microphone, 0x1000)
+        self.assertTrue(valid)
+        self.assertEqual(lag, 5)
+        self.assertLess(abs(measured - 5 * 256), 64)
+
+    def test_falling_delay_raises_the_rate(self):
+        tracker = DriftTracker()
+        tracker.update(True, 1280, 1, 8, 17)
+        delay, rate = tracker.update(True, 1270, 1, 8, 17)
+        self.assertGreater(rate, 0)
+        self.assertLess(delay, 1280 << 8)
+
+
+class WholeChain(unittest.TestCase):
+    def test_unadapted_chain_passes_microphones_and_reference_with_112_samples_delay(self):
+        analysis_window, synthesis_window = standard_windows()
+        chain = Chain(standard_coefficients(), analysis_window, synthesis_window, {"adapt": 0})
+        rng = np.random.default_rng(9)
+        microphones = rng.integers(-4000, 4000, size=(16 * 24, 4))
+        reference = np.round(3000 * np.sin(2 * np.pi * 700 * np.arange(48 * 24) / 48000)).astype(int)
+        transmitted = []
+        resampled = []
+        for n in range(24):
+            for k in range(48 * n, 48 * n + 48):
+                chain.push_reference(int(reference[k]))
+            record = chain.hop(microphones[16 * n:16 * n + 16])
+            resampled.extend(record["resampled"])
+            transmitted.extend(chain.transmit_frame(16 * (n + 2) + j) for j in range(16))
+        transmitted = np.array(transmitted)
+        error = transmitted[112:, :4] - microphones[:len(transmitted) - 112]
+        self.assertLess(np.max(np.abs(error[128:])), 16)
+        self.assertEqual(list(transmitted[112:, 4]), resampled[:len(transmitted) - 112])
+
+
+class BenchTiming(unittest.TestCase):
+    def test_case_timing_is_accepted(self):
+        Timing(48 + 16 * 10, ref_first_rise=100_000).check()
+
+    def test_reference_handoff_at_a_hop_boundary_is_refused(self):
+        refused = 0
+        for phase in range(100_000, 62_600_000, 250_000):
+            timing = Timing(48 + 16 * 10, ref_first_rise=phase)
+            first = timing.first_counted_ref()
+            handoffs = [timing.ref_handoff(k) for k in range(first + 2, timing.ref_frames(), 3)]
+            colliding = any(abs(t - timing.hop_boundary(0)) < 2_000_000 for t in handoffs)
+            if colliding:
+                refused += 1
+                with self.assertRaisesRegex(ValueError, "hop 0 boundary"):
+                    timing.check()
+        self.assertGreater(refused, 0)
+
+
+if __name__ == "__main__":
+    unittest.main()
