@@ -1,0 +1,201 @@
+// Smoothed reference band power and normalised step size of every band.
+module step_control (
+  input  logic        clk,
+  input  logic        engine_reset_n,
+  input  logic        test_enable,
+  input  logic [31:0] hop,
+  input  logic [3:0]  hop_mod9,
+  input  logic        start,
+  output logic        done,
+  input  logic [15:0] mu,
+  input  logic [31:0] delta,
+  output logic        frames_enable,
+  output logic        frames_write,
+  output logic [9:0]  frames_address,
+  output logic [31:0] frames_write_data,
+  output logic [31:0] frames_bit_mask,
+  input  logic [31:0] frames_read_data
+);
+
+  localparam logic [9:0] REFERENCE_BANDS = 10'h2D0;
+  localparam logic [9:0] BAND_POWER = 10'h370;
+  localparam logic [9:0] STEP_SIZES = 10'h3F0;
+
+  // Steps of one band. Reads go out at READ_BAND and READ_POWER, their data is registered two edges
+  // later, and the 16 quotient bits take two cycles each from DIVIDE_FIRST on.
+  localparam logic [5:0] READ_BAND = 6'd0;
+  localparam logic [5:0] READ_POWER = 6'd1;
+  localparam logic [5:0] TAKE_BAND = 6'd2;
+  localparam logic [5:0] TAKE_POWER = 6'd3;
+  localparam logic [5:0] SQUARE_IMAGINARY = 6'd4;
+  localparam logic [5:0] ADD_SQUARES = 6'd5;
+  localparam logic [5:0] DIFFERENCE = 6'd6;
+  localparam logic [5:0] SMOOTH = 6'd7;
+  localparam logic [5:0] WRITE_POWER = 6'd8;
+  localparam logic [5:0] LIMIT = 6'd9;
+  localparam logic [5:0] DIVIDE_FIRST = 6'd10;
+  localparam logic [5:0] DIVIDE_LAST = 6'd41;
+  localparam logic [5:0] WRITE_STEP = 6'd42;
+  localparam logic [5:0] BAND_END = 6'd43;
+
+  logic               running;
+  logic [4:0]         band;
+  logic [5:0]         step;
+
+  logic [31:0]        band_value;
+  logic [31:0]        power;
+  logic signed [15:0] square_operand;
+  logic [31:0]        square;
+  logic [31:0]        band_power;      // pw, at most 2^31
+  logic signed [32:0] power_change;
+  logic [31:0]        new_power;
+  logic [32:0]        denominator;     // P + DELTA
+  logic [32:0]        partial;         // division remainder, below the denominator
+  logic signed [34:0] trial;
+  logic [15:0]        quotient;
+  logic               saturated;
+
+  logic signed [32:0] smoothed;
+
+  assign square_operand = (step == TAKE_POWER) ? band_value[15:0] : band_value[31:16];
+  assign smoothed = signed'({1'b0, power}) + (power_change >>> 4);
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      running <= 1'b0;
+      band <= '0;
+      step <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        running <= 1'b1;
+        band <= '0;
+        step <= READ_BAND;
+      end else if (running) begin
+        if (step == BAND_END) begin
+          step <= READ_BAND;
+          band <= band + 5'd1;
+          if (band == 5'd31) begin
+            running <= 1'b0;
+            done <= 1'b1;
+          end
+        end else begin
+          step <= step + 6'd1;
+        end
+      end
+    end
+  end
+
+  // PORT A
+  always_ff @(posedge clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      frames_enable <= 1'b0;
+      frames_write <= 1'b0;
+      frames_address <= '0;
+      frames_write_data <= '0;
+      frames_bit_mask <= '0;
+    end else begin
+      frames_enable <= 1'b0;
+      frames_write <= 1'b0;
+      frames_address <= '0;
+      frames_write_data <= '0;
+      frames_bit_mask <= '0;
+      if (running) begin
+        case (step)
+          READ_BAND: begin
+            frames_enable <= 1'b1;
+            frames_address <= REFERENCE_BANDS + 10'(band);
+          end
+          READ_POWER: begin
+            frames_enable <= 1'b1;
+            frames_address <= BAND_POWER + 10'(band);
+          end
+          WRITE_POWER: begin
+            frames_enable <= 1'b1;
+            frames_write <= 1'b1;
+            frames_address <= BAND_POWER + 10'(band);
+            frames_write_data <= new_power;
+            frames_bit_mask <= '1;
+          end
+          WRITE_STEP: begin
+            frames_enable <= 1'b1;
+            frames_write <= 1'b1;
+            frames_address <= STEP_SIZES + 10'(band[4:1]);
+            frames_write_data <= saturated ? 32'hFFFF_FFFF : {quotient, quotient};
+            frames_bit_mask <= band[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // POWER AND STEP
+  // mu_k = floor(MU 2^19 / (P + DELTA)) is 65535 or more exactly when MU 2^3 >= P + DELTA. Otherwise
+  // the dividend's top bits MU 2^3 are already below the denominator and its low 16 bits are zero,
+  // so 16 shift-and-subtract steps give the quotient.
+  always_ff @(posedge clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      band_value <= '0;
+      power <= '0;
+      square <= '0;
+      band_power <= '0;
+      power_change <= '0;
+      new_power <= '0;
+      denominator <= '0;
+      partial <= '0;
+      trial <= '0;
+      quotient <= '0;
+      saturated <= 1'b0;
+    end else if (running) begin
+      case (step)
+        TAKE_BAND: begin
+          band_value <= frames_read_data;
+        end
+        TAKE_POWER: begin
+          power <= frames_read_data;
+          square <= square_operand * square_operand;
+        end
+        SQUARE_IMAGINARY: begin
+          square <= square_operand * square_operand;
+          band_power <= square;
+        end
+        ADD_SQUARES: begin
+          band_power <= band_power + square;
+        end
+        DIFFERENCE: begin
+          power_change <= signed'({1'b0, band_power}) - signed'({1'b0, power});
+        end
+        SMOOTH: begin
+          new_power <= smoothed[31:0];
+        end
+        WRITE_POWER: begin
+          denominator <= {1'b0, new_power} + {1'b0, delta};
+        end
+        LIMIT: begin
+          saturated <= {14'b0, mu, 3'b000} >= denominator;
+          partial <= {14'b0, mu, 3'b000};
+          quotient <= '0;
+        end
+        default: begin
+          if (step >= DIVIDE_FIRST && step <= DIVIDE_LAST) begin
+            if (step[0] == DIVIDE_FIRST[0]) begin
+              trial <= signed'({1'b0, partial, 1'b0}) - signed'({2'b00, denominator});
+            end else begin
+              if (!trial[34]) begin
+                partial <= trial[32:0];
+              end else begin
+                partial <= {partial[31:0], 1'b0};
+              end
+              quotient <= {quotient[14:0], !trial[34]};
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
