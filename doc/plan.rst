@@ -110,7 +110,8 @@ Resampler
 
 ``u_coef`` holds coefficient k at word k >> 1, in the low half for even k. The host loads the 2048
 coefficients while the engine is stopped; the model generates the standard set (a 64-phase windowed-sinc
-prototype). The step is ``s = 2**24 + (r >>> 16)``, where r is the tracker's rate (Q40, see below),
+prototype). In the standard set, phase phi interpolates the input at P + phi/64 - 16 with a Kaiser-windowed
+(beta 8) sinc cut off at 0.9 of the 8 kHz Nyquist frequency, and every phase sums to exactly 32768. The step is ``s = 2**24 + (r >>> 16)``, where r is the tracker's rate (Q40, see below),
 latched at the start of the resample phase. The 16 outputs of the hop are written into the reference
 analysis frame.
 
@@ -125,7 +126,10 @@ The filterbank is an odd-stacked DFT bank with 64 bins, of which the 32 with pos
 (band k is centred on (k + 0.5) * 250 Hz), a window of 128 samples and a hop of 16 (four times
 oversampled). ``u_window`` holds the analysis window ha[0..127] at addresses 0 to 127 and the synthesis
 window hs[0..127] at 128 to 255 (Q15). The host loads them; the model generates the standard pair, designed
-for unity gain with the shifts below.
+for unity gain with the shifts below. The standard pair is one symmetric prototype (a Kaiser-windowed sinc)
+used for both windows, adjusted so that for every j in 0..15 the products h[j+16r] h[j+16r+64] cancel and
+the squares h[j+16r]**2 sum to one over r. Analysis followed by synthesis then returns the input 112 samples
+later, within about 2 LSB rms.
 
 The twiddle tables are fixed: for a in 0..127, ``Tc[a] = floor(32767 * cos(pi*a/64) + 0.5)`` and
 ``Ts[a] = floor(32767 * sin(pi*a/64) + 0.5)``.
