@@ -111,7 +111,8 @@ Resampler
 ``u_coef`` holds coefficient k at word k >> 1, in the low half for even k. The host loads the 2048
 coefficients while the engine is stopped; the model generates the standard set (a 64-phase windowed-sinc
 prototype). In the standard set, phase phi interpolates the input at P + phi/64 - 16 with a Kaiser-windowed
-(beta 8) sinc cut off at 0.9 of the 8 kHz Nyquist frequency, and every phase sums to exactly 32768. The step is ``s = 2**24 + (r >>> 16)``, where r is the tracker's rate (Q40, see below),
+(beta 8) sinc cut off at 0.9 of the 8 kHz Nyquist frequency, and every phase sums to exactly 32768.
+The step is ``s = 2**24 + (r >>> 16)``, where r is the tracker's rate (Q40, see below),
 latched at the start of the resample phase. The 16 outputs of the hop are written into the reference
 analysis frame.
 
