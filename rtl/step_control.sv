@@ -21,44 +21,57 @@ module step_control (
   localparam logic [9:0] BAND_POWER = 10'h370;
   localparam logic [9:0] STEP_SIZES = 10'h3F0;
 
-  // Steps of one band. Reads go out at READ_BAND and READ_POWER, their data is registered two edges
-  // later, and the 16 quotient bits take two cycles each from DIVIDE_FIRST on.
-  localparam logic [5:0] READ_BAND = 6'd0;
-  localparam logic [5:0] READ_POWER = 6'd1;
-  localparam logic [5:0] TAKE_BAND = 6'd2;
-  localparam logic [5:0] TAKE_POWER = 6'd3;
-  localparam logic [5:0] SQUARE_IMAGINARY = 6'd4;
-  localparam logic [5:0] ADD_SQUARES = 6'd5;
-  localparam logic [5:0] DIFFERENCE = 6'd6;
-  localparam logic [5:0] SMOOTH = 6'd7;
-  localparam logic [5:0] WRITE_POWER = 6'd8;
-  localparam logic [5:0] LIMIT = 6'd9;
-  localparam logic [5:0] DIVIDE_FIRST = 6'd10;
-  localparam logic [5:0] DIVIDE_LAST = 6'd41;
-  localparam logic [5:0] WRITE_STEP = 6'd42;
-  localparam logic [5:0] BAND_END = 6'd43;
+  // Steps of one band. Reads go out at READ_BAND and READ_POWER and their data is registered two edges
+  // later. Each square takes 16 shift-and-add steps and each of the 16 quotient bits two cycles.
+  localparam logic [6:0] READ_BAND = 7'd0;
+  localparam logic [6:0] READ_POWER = 7'd1;
+  localparam logic [6:0] TAKE_BAND = 7'd2;
+  localparam logic [6:0] TAKE_POWER = 7'd3;
+  localparam logic [6:0] SQUARE_REAL_FIRST = 7'd4;
+  localparam logic [6:0] SQUARE_REAL_LAST = 7'd19;
+  localparam logic [6:0] TAKE_REAL = 7'd20;
+  localparam logic [6:0] SQUARE_IMAGINARY_FIRST = 7'd21;
+  localparam logic [6:0] SQUARE_IMAGINARY_LAST = 7'd36;
+  localparam logic [6:0] ADD_SQUARES = 7'd37;
+  localparam logic [6:0] DIFFERENCE = 7'd38;
+  localparam logic [6:0] SMOOTH = 7'd39;
+  localparam logic [6:0] WRITE_POWER = 7'd40;
+  localparam logic [6:0] LIMIT = 7'd41;
+  localparam logic [6:0] DIVIDE_FIRST = 7'd42;
+  localparam logic [6:0] DIVIDE_LAST = 7'd73;
+  localparam logic [6:0] WRITE_STEP = 7'd74;
+  localparam logic [6:0] BAND_END = 7'd75;
 
   logic               running;
   logic [4:0]         band;
-  logic [5:0]         step;
+  logic [6:0]         step;
 
   logic [31:0]        band_value;
   logic [31:0]        power;
   logic signed [15:0] square_operand;
-  logic [31:0]        square;
-  logic [31:0]        band_power;      // pw, at most 2^31
-  logic signed [32:0] power_change;
-  logic [31:0]        new_power;
+  logic               square_last;
+  logic signed [17:0] square_sum;
+  logic signed [32:0] band_power;      // pw, then pw - P
   logic [32:0]        denominator;     // P + DELTA
-  logic [32:0]        partial;         // division remainder, below the denominator
+  logic [32:0]        partial;         // x x while squaring, then the division remainder
   logic signed [34:0] trial;
   logic [15:0]        quotient;
   logic               saturated;
 
   logic signed [32:0] smoothed;
+  logic               mask_upper;
+  logic               mask_lower;
 
-  assign square_operand = (step == TAKE_POWER) ? band_value[15:0] : band_value[31:16];
-  assign smoothed = signed'({1'b0, power}) + (power_change >>> 4);
+  assign frames_bit_mask = {{16{mask_upper}}, {16{mask_lower}}};
+
+  // SHIFT-AND-ADD SQUARE
+  // x x over the two's complement bits of x: the sign bit, in the last step, subtracts.
+  assign square_operand = (step <= TAKE_REAL) ? band_value[15:0] : band_value[31:16];
+  assign square_last = (step == SQUARE_REAL_LAST) || (step == SQUARE_IMAGINARY_LAST);
+  assign square_sum = !partial[0] ? 18'(signed'(partial[32:16])) :
+                      square_last ? 18'(signed'(partial[32:16])) - 18'(square_operand) :
+                      18'(signed'(partial[32:16])) + 18'(square_operand);
+  assign smoothed = signed'({1'b0, power}) + (band_power >>> 4);
 
   // SEQUENCE
   always_ff @(posedge clk or negedge engine_reset_n) begin
@@ -82,7 +95,7 @@ module step_control (
             done <= 1'b1;
           end
         end else begin
-          step <= step + 6'd1;
+          step <= step + 7'd1;
         end
       end
     end
@@ -95,13 +108,15 @@ module step_control (
       frames_write <= 1'b0;
       frames_address <= '0;
       frames_write_data <= '0;
-      frames_bit_mask <= '0;
+      mask_upper <= 1'b0;
+      mask_lower <= 1'b0;
     end else begin
       frames_enable <= 1'b0;
       frames_write <= 1'b0;
       frames_address <= '0;
       frames_write_data <= '0;
-      frames_bit_mask <= '0;
+      mask_upper <= 1'b0;
+      mask_lower <= 1'b0;
       if (running) begin
         case (step)
           READ_BAND: begin
@@ -116,15 +131,17 @@ module step_control (
             frames_enable <= 1'b1;
             frames_write <= 1'b1;
             frames_address <= BAND_POWER + 10'(band);
-            frames_write_data <= new_power;
-            frames_bit_mask <= '1;
+            frames_write_data <= power;
+            mask_upper <= 1'b1;
+            mask_lower <= 1'b1;
           end
           WRITE_STEP: begin
             frames_enable <= 1'b1;
             frames_write <= 1'b1;
             frames_address <= STEP_SIZES + 10'(band[4:1]);
             frames_write_data <= saturated ? 32'hFFFF_FFFF : {quotient, quotient};
-            frames_bit_mask <= band[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+            mask_upper <= band[0];
+            mask_lower <= !band[0];
           end
           default: begin
           end
@@ -141,10 +158,7 @@ module step_control (
     if (!engine_reset_n) begin
       band_value <= '0;
       power <= '0;
-      square <= '0;
       band_power <= '0;
-      power_change <= '0;
-      new_power <= '0;
       denominator <= '0;
       partial <= '0;
       trial <= '0;
@@ -157,30 +171,37 @@ module step_control (
         end
         TAKE_POWER: begin
           power <= frames_read_data;
-          square <= square_operand * square_operand;
+          partial <= {17'b0, band_value[15:0]};
         end
-        SQUARE_IMAGINARY: begin
-          square <= square_operand * square_operand;
-          band_power <= square;
+        TAKE_REAL: begin
+          band_power <= {1'b0, partial[31:0]};
+          partial <= {17'b0, band_value[31:16]};
         end
         ADD_SQUARES: begin
-          band_power <= band_power + square;
+          band_power <= band_power + signed'({1'b0, partial[31:0]});
         end
         DIFFERENCE: begin
-          power_change <= signed'({1'b0, band_power}) - signed'({1'b0, power});
+          band_power <= band_power - signed'({1'b0, power});
         end
         SMOOTH: begin
-          new_power <= smoothed[31:0];
+          power <= smoothed[31:0];
         end
         WRITE_POWER: begin
-          denominator <= {1'b0, new_power} + {1'b0, delta};
+          denominator <= {1'b0, power} + {1'b0, delta};
         end
         LIMIT: begin
-          saturated <= {14'b0, mu, 3'b000} >= denominator;
+          trial <= signed'({16'b0, mu, 3'b000}) - signed'({2'b00, denominator});
           partial <= {14'b0, mu, 3'b000};
           quotient <= '0;
         end
         default: begin
+          if ((step >= SQUARE_REAL_FIRST && step <= SQUARE_REAL_LAST) ||
+              (step >= SQUARE_IMAGINARY_FIRST && step <= SQUARE_IMAGINARY_LAST)) begin
+            partial <= {square_sum, partial[15:1]};
+          end
+          if (step == DIVIDE_FIRST) begin
+            saturated <= !trial[34];
+          end
           if (step >= DIVIDE_FIRST && step <= DIVIDE_LAST) begin
             if (step[0] == DIVIDE_FIRST[0]) begin
               trial <= signed'({1'b0, partial, 1'b0}) - signed'({2'b00, denominator});
