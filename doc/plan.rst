@@ -96,7 +96,9 @@ For the first hop W_previous is 0 and the rule-1 test is skipped. F = W - P is f
 before any recentre, also on a hop with the reference missing, and is the fill reported. In steady state the fill stays near 56:
 between 24 and 88 the resampler's 32-sample span never reaches a sample not yet written, nor one already
 overwritten. A sample that arrives within a few cycles of the hop boundary may count in either hop. This
-changes A and F by one, and the result only where they sit on a limit.
+changes A and F by one, and the result only where they sit on a limit. On a hop with the reference
+missing p is only set, not advanced. ``fifo_fill`` holds F from the check until the next one, and the flags
+pulse during the check, before any output is written.
 
 Resampler
 ---------
@@ -119,6 +121,11 @@ analysis frame.
 Before writing, the resampler copies slot 4 of the hop: the 16 reference frame samples at positions
 16((n+1) mod 8) to 16((n+1) mod 8)+15 (these are s[0..15] of this hop's analysis window, the reference of
 112 samples ago) go to slot 4 of transmit half n mod 2.
+
+The phase takes 614 cycles from ``start`` to ``done``, and a hop with the reference missing 30. The copy
+moves the eight words whole, from word 8((n+1) mod 8) to word 0x2A0 + 40(n mod 2). Each output then takes
+37 cycles: one read of ``u_coef`` and one of the FIFO per tap (the word holding the tap, so a FIFO word is
+read twice), a single multiplier, and a write of the output's half word.
 
 Filterbank
 ----------
@@ -283,6 +290,12 @@ samples m_j of the hop.
   f = 0 if den = 0, else ``f = clamp(trunc(num * 128 / den), -128, 127)``, truncated toward zero. The
   measured delay is ``D = l* * 256 + f`` in Q8 hops.
 
+The new centred reference envelope is written before the lag sums are formed, so cr(n) for l = 0 is the
+value of this hop. The lag sum cannot leave 32 bits (S - (S >>> 6) stays within 2**31 - 2**25 and the
+product term within 2**22), so sat32 never acts and the RTL has none. When l* is 0 or 63, f = 0 and D =
+l* * 256 is reported with ``measurement_valid`` low. The estimator takes 624 cycles a hop when the peak
+needs the division, and 544 otherwise.
+
 Drift tracker
 -------------
 
@@ -300,6 +313,10 @@ The sign follows from the drift: with the reference fast by e, the echo of a res
 hops earlier every hop, so a falling delay must raise the rate. 2**30 in Q40 is 977 ppm, so the range
 covers +-500 ppm with margin. Invalid measurements (silence) change nothing, so the rate stays at 0 until
 the reference carries signal. The reset values ALPHA = 8 and BETA = 17 give a loop of a few hundred hops.
+
+A measurement counts as taken only when it is valid and TRACK is 1, so ``tracking`` rises with the first such
+one. The tracker uses ``alpha[3:0]`` and limits ``beta`` to 8 to 24 itself, as the register does. An update
+takes six cycles, and a hop without one a single cycle.
 
 Memories
 --------
