@@ -181,6 +181,9 @@ module drift_estimator_tb;
         $fatal(1, "drift_estimator: hop %0d never finished", k);
       end
       longest = (cycles > longest) ? cycles : longest;
+      if ($test$plusargs("verbose")) begin
+        $display("drift_estimator: hop %0d took %0d cycles", k, cycles);
+      end
       check(k, "measurement_valid", 32'(measurement_valid), expected[RESULT * k]);
       check(k, "measured_delay", 32'(measured_delay), expected[RESULT * k + 1]);
       check(k, "peak_lag", 32'(peak_lag), expected[RESULT * k + 2]);

@@ -226,6 +226,9 @@ module ref_resampler_tb;
         $fatal(1, "ref_resampler: hop %0d never finished", k);
       end
       longest = (cycles > longest) ? cycles : longest;
+      if ($test$plusargs("verbose")) begin
+        $display("ref_resampler: hop %0d took %0d cycles", k, cycles);
+      end
       @(negedge clk);
 
       check(k, "done pulses", done_pulses, 1);
