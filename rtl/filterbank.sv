@@ -22,11 +22,16 @@ module filterbank (
   output logic [15:0] host_window_read_data
 );
 
-  // Analysis runs 80 passes (5 channels x 16 band pairs) of 130 slots: two slots per m for the window
-  // products of s[m] and s[m+64], then two write slots for the previous pass. The tail pass only writes.
+  // Analysis runs 80 passes (5 channels x 16 band pairs) of 130 slots. Slots 0 to 127 read the window
+  // samples s[j], s[j+64], s[64-j] and s[128-j] for j = 0 to 31 (s[32] and s[96] for j = 0), slots 128
+  // and 129 write the two bands of the previous pass. The tail pass only writes.
   localparam int ANALYSIS_PASSES = 80;
   localparam int ANALYSIS_LAST_SLOT = 129;
-  localparam int ANALYSIS_TAIL_START = 112;
+  localparam int ANALYSIS_TAIL_START = 108;
+
+  // The twiddle products of pair j run 11 cycles after its first window read, once v[j] and v[64-j]
+  // are formed, on a second counter that repeats the first.
+  localparam logic [3:0] TWIDDLE_DELAY = 4'd11;
 
   // Synthesis runs 258 periods (4 microphones x 64 m, plus two to drain) of 36 slots: 32 error reads
   // for z[m], two overlap reads for m - 1 and two writes for m - 2.
@@ -43,14 +48,22 @@ module filterbank (
 
   typedef struct packed {
     logic       window_valid;      // product on the window multiplier
-    logic       dft_valid;         // products on the twiddle multipliers
+    logic       error_valid;       // error band products (synthesis)
     logic       phase;             // u[m+64] in analysis, g[i+64] in synthesis
+    logic       second;            // v[64-j] in analysis
     logic       half;              // sample in bits 31:16 of the word
     logic       overlap_valid;     // overlap-add word read
     logic       first;
     logic       last;
     logic [6:0] twiddle;
   } operation_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] sum;               // {band, imaginary}
+    logic       first;
+    logic       last;
+  } product_t;
 
   logic               gated_clk;
   logic               clock_enable;
@@ -63,6 +76,11 @@ module filterbank (
   logic [8:0]         period_count;
   logic [7:0]         slot_count;
 
+  logic               twiddle_running;
+  logic [3:0]         twiddle_delay;
+  logic [6:0]         twiddle_pass;
+  logic [7:0]         twiddle_slot;
+
   logic [2:0]         reference_block;   // (n + 1) mod 8
   logic [3:0]         microphone_block;  // (n + 2) mod 9
   logic [2:0]         overlap_block;     // n mod 7
@@ -72,16 +90,18 @@ module filterbank (
   logic               next_frames_write;
   logic [9:0]         next_frames_address;
   logic [31:0]        next_frames_write_data;
-  logic [31:0]        next_frames_bit_mask;
+  logic [1:0]         next_frames_halves;
   logic               next_window_enable;
   logic [7:0]         next_window_address;
   operation_t         next_operation;
+  logic [1:0]         frames_halves;
 
   logic               window_enable;
   logic [7:0]         window_address;
   logic [15:0]        window_read_data;
 
-  operation_t         operation [12];
+  operation_t         operation [8];
+  product_t           product_tag [1:4];
 
   logic [31:0]        frames_word;
   logic [15:0]        window_word;
@@ -90,24 +110,22 @@ module filterbank (
   logic signed [31:0] window_product;
   logic signed [16:0] rounded;
   logic signed [16:0] rounded_previous;
-  logic signed [17:0] folded_sample;     // v[m]
+  logic signed [17:0] folded;            // v[j], then v[64-j]
+  logic signed [17:0] folded_first;      // v[j] beside v[64-j]
+  logic signed [18:0] fold_difference;   // v[j] - v[64-j]
+  logic signed [18:0] fold_sum;          // v[j] + v[64-j]
   logic signed [15:0] overlap_sample [3:5];
   logic signed [15:0] time_sample;       // z[m]
 
   logic [6:0]         twiddle_index;
   logic signed [15:0] twiddle_cosine;
   logic signed [15:0] twiddle_sine;
-  logic signed [15:0] cosine_operand;
-  logic signed [15:0] sine_operand;
-  logic signed [17:0] real_operand;
-  logic signed [17:0] imaginary_operand;
-  logic signed [33:0] cosine_product;
-  logic signed [33:0] sine_product;
+  logic signed [18:0] dft_sample;
+  logic signed [15:0] dft_twiddle;
+  logic signed [34:0] dft_product;
   logic signed [34:0] product_difference;
-  logic signed [39:0] accumulator_real [2];
-  logic signed [39:0] accumulator_imaginary [2];
-  logic signed [25:0] round_real;
-  logic signed [20:0] round_imaginary;
+  logic signed [39:0] accumulator [4];
+  logic signed [25:0] round_value;
   logic [31:0]        band_result [2];
 
   // HELPERS
@@ -152,10 +170,6 @@ module filterbank (
       default: base = 8'd168;
     endcase
     overlap_address = OVERLAP_BUFFERS + 10'(base) + 10'(position[7:1]);
-  endfunction
-
-  function automatic logic [31:0] half_mask(input logic upper);
-    half_mask = upper ? 32'hFFFF_0000 : 32'h0000_FFFF;
   endfunction
 
   // CLOCK GATE
@@ -253,12 +267,42 @@ module filterbank (
     end
   end
 
+  // TWIDDLE COUNTER
+  always_ff @(posedge gated_clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      twiddle_running <= 1'b0;
+      twiddle_delay <= '0;
+      twiddle_pass <= '0;
+      twiddle_slot <= '0;
+    end else begin
+      if (start_analysis) begin
+        twiddle_delay <= TWIDDLE_DELAY;
+      end else if (twiddle_delay != 4'd0) begin
+        twiddle_delay <= twiddle_delay - 4'd1;
+        if (twiddle_delay == 4'd1) begin
+          twiddle_running <= 1'b1;
+          twiddle_pass <= '0;
+          twiddle_slot <= '0;
+        end
+      end else if (twiddle_running) begin
+        if (twiddle_slot == 8'(ANALYSIS_LAST_SLOT)) begin
+          twiddle_slot <= '0;
+          twiddle_pass <= twiddle_pass + 7'd1;
+          if (twiddle_pass == 7'(ANALYSIS_PASSES - 1)) begin
+            twiddle_running <= 1'b0;
+          end
+        end else begin
+          twiddle_slot <= twiddle_slot + 8'd1;
+        end
+      end
+    end
+  end
+
   // ISSUE DECODE
   logic [2:0]  analysis_channel;
+  logic [4:0]  analysis_pair;
   logic [5:0]  analysis_m;
   logic [6:0]  analysis_index;
-  logic [5:0]  analysis_odd;
-  logic [11:0] analysis_twiddle;
   logic [6:0]  reference_position;
   logic [7:0]  microphone_sum;
   logic [7:0]  microphone_position;
@@ -274,11 +318,12 @@ module filterbank (
   logic [6:0]  overlap_index;
   logic [6:0]  write_index;
 
+  // window sample of slot 4j + q: m = j, 64 - j (32 for j = 0), plus 64 for odd q
   assign analysis_channel = pass_count[6:4];
-  assign analysis_m = slot_count[6:1];
-  assign analysis_index = {slot_count[0], slot_count[6:1]};
-  assign analysis_odd = {pass_count[3:0], slot_count[0], 1'b1};
-  assign analysis_twiddle = analysis_odd * analysis_m;
+  assign analysis_pair = slot_count[6:2];
+  assign analysis_m = !slot_count[1] ? {1'b0, analysis_pair} :
+                      (analysis_pair == 5'd0) ? 6'd32 : 6'd0 - {1'b0, analysis_pair};
+  assign analysis_index = {slot_count[0], analysis_m};
   assign reference_position = {reference_block, 4'b0000} + analysis_index;
   assign microphone_sum = {microphone_block, 4'b0000} + {1'b0, analysis_index};
   assign microphone_position = (microphone_sum >= 8'd144) ? microphone_sum - 8'd144 : microphone_sum;
@@ -309,14 +354,13 @@ module filterbank (
     next_frames_write = 1'b0;
     next_frames_address = '0;
     next_frames_write_data = '0;
-    next_frames_bit_mask = '0;
+    next_frames_halves = 2'b00;
     next_window_enable = 1'b0;
     next_window_address = '0;
     next_operation = '0;
 
     if (issuing && analysis_running) begin
       if (pass_count != 7'(ANALYSIS_PASSES) && !slot_count[7]) begin
-        // window product of s[i], and the twiddle products of band 2p + phase at m
         next_frames_enable = 1'b1;
         if (analysis_channel == 3'd0) begin
           next_frames_address = {4'b0000, reference_position[6:1]};
@@ -326,19 +370,17 @@ module filterbank (
         next_window_enable = 1'b1;
         next_window_address = {1'b0, analysis_index};
         next_operation.window_valid = 1'b1;
-        next_operation.dft_valid = 1'b1;
         next_operation.phase = slot_count[0];
+        next_operation.second = slot_count[1];
         next_operation.half = analysis_index[0];
-        next_operation.first = (analysis_m == 6'd0);
-        next_operation.last = (analysis_m == 6'd63);
-        next_operation.twiddle = analysis_twiddle[6:0];
+        next_operation.first = (analysis_pair == 5'd0);
       end else if (slot_count[7] && pass_count != 7'd0) begin
         // bands of the previous pass
         next_frames_enable = 1'b1;
         next_frames_write = 1'b1;
         next_frames_address = BAND_VALUES + {2'b00, previous_pass, slot_count[0]};
         next_frames_write_data = band_result[slot_count[0]];
-        next_frames_bit_mask = '1;
+        next_frames_halves = 2'b11;
       end
     end
 
@@ -347,7 +389,7 @@ module filterbank (
         // error band k for z[m]
         next_frames_enable = 1'b1;
         next_frames_address = ERROR_BANDS + {3'b000, synthesis_microphone, slot_count[4:0]};
-        next_operation.dft_valid = 1'b1;
+        next_operation.error_valid = 1'b1;
         next_operation.first = (slot_count[4:0] == 5'd0);
         next_operation.last = (slot_count[4:0] == 5'd31);
         next_operation.twiddle = synthesis_twiddle[6:0];
@@ -369,7 +411,7 @@ module filterbank (
         next_frames_enable = 1'b1;
         next_frames_write = 1'b1;
         next_frames_write_data = {band_result[slot_count[0]][15:0], band_result[slot_count[0]][15:0]};
-        next_frames_bit_mask = half_mask(write_index[0]);
+        next_frames_halves = {write_index[0], !write_index[0]};
         if (slot_count[0] == 1'b0 && write_period[5:0] < 6'd16) begin
           next_frames_address = TRANSMIT_BUFFER + (transmit_half ? 10'd40 : 10'd0) +
                                 {5'b00000, write_period[7:6], write_period[3:1]};
@@ -381,16 +423,18 @@ module filterbank (
   end
 
   // ISSUE REGISTERS
+  assign frames_bit_mask = {{16{frames_halves[1]}}, {16{frames_halves[0]}}};
+
   always_ff @(posedge gated_clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
       frames_enable <= 1'b0;
       frames_write <= 1'b0;
       frames_address <= '0;
       frames_write_data <= '0;
-      frames_bit_mask <= '0;
+      frames_halves <= '0;
       window_enable <= 1'b0;
       window_address <= '0;
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 8; i++) begin
         operation[i] <= '0;
       end
     end else begin
@@ -398,11 +442,11 @@ module filterbank (
       frames_write <= next_frames_write;
       frames_address <= next_frames_address;
       frames_write_data <= next_frames_write_data;
-      frames_bit_mask <= next_frames_bit_mask;
+      frames_halves <= next_frames_halves;
       window_enable <= next_window_enable;
       window_address <= next_window_address;
       operation[0] <= next_operation;
-      for (int i = 1; i < 12; i++) begin
+      for (int i = 1; i < 8; i++) begin
         operation[i] <= operation[i - 1];
       end
     end
@@ -420,8 +464,9 @@ module filterbank (
   end
 
   // WINDOW MULTIPLIER
-  // u[i] = rnd(s[i] ha[i], 15) in analysis; g[i] = rnd(z hs[i], 15) and g[i+64] = rnd(-z hs[i+64], 15) in
-  // synthesis, where rnd(-p, 15) is formed as (~p + 2^14 + 1) >>> 15.
+  // Analysis: u[i] = rnd(s[i] ha[i], 15), then v[m] = u[m] - u[m+64] and the pair sums of v[j] and v[64-j].
+  // Synthesis: E.im Ts for the error reads, g[i] = rnd(z hs[i], 15) and g[i+64] = rnd(-z hs[i+64], 15)
+  // for the overlap reads, where rnd(-p, 15) is formed as (~p + 2^14 + 1) >>> 15.
   logic               negate_product;
   logic signed [31:0] rounding_operand;
   logic signed [31:0] rounding_sum;
@@ -439,17 +484,24 @@ module filterbank (
       window_product <= '0;
       rounded <= '0;
       rounded_previous <= '0;
-      folded_sample <= '0;
+      folded <= '0;
+      folded_first <= '0;
+      fold_difference <= '0;
+      fold_sum <= '0;
       for (int i = 3; i <= 5; i++) begin
         overlap_sample[i] <= '0;
       end
     end else begin
-      if (synthesis_running) begin
-        window_sample <= time_sample;
-      end else begin
+      if (analysis_running) begin
         window_sample <= operation[2].half ? frames_word[31:16] : frames_word[15:0];
+        window_coefficient <= window_word;
+      end else if (operation[2].window_valid) begin
+        window_sample <= time_sample;
+        window_coefficient <= window_word;
+      end else begin
+        window_sample <= frames_word[31:16];
+        window_coefficient <= twiddle_sine;
       end
-      window_coefficient <= window_word;
       window_product <= window_sample * window_coefficient;
       rounded <= rounding_sum[31:15];
       rounded_previous <= rounded;
@@ -463,15 +515,44 @@ module filterbank (
       overlap_sample[5] <= overlap_sample[4];
 
       if (analysis_running && operation[5].window_valid && operation[5].phase) begin
-        folded_sample <= 18'(rounded_previous) - 18'(rounded);
+        folded <= 18'(rounded_previous) - 18'(rounded);
+        if (operation[5].second) begin
+          folded_first <= folded;
+        end
+      end
+
+      // pair j = 0 holds v[0] and v[32], whose twiddles are Tc[0] and Ts[32 (2k + 1)]
+      if (operation[6].window_valid && operation[6].phase && operation[6].second) begin
+        fold_difference <= 19'(folded_first) - (operation[6].first ? 19'sd0 : 19'(folded));
+        fold_sum <= (operation[6].first ? 19'sd0 : 19'(folded_first)) + 19'(folded);
       end
     end
   end
 
-  // TWIDDLE MULTIPLIERS
-  // Analysis multiplies v[m] by both twiddles of a band; synthesis multiplies E.re by the cosine and
-  // E.im by the sine. The operands load in stage 8 in analysis and stage 3 in synthesis.
-  assign twiddle_index = analysis_running ? operation[7].twiddle : operation[2].twiddle;
+  // TWIDDLE MULTIPLIER
+  // Analysis: (v[j] - v[64-j]) Tc[a] and (v[j] + v[64-j]) Ts[a] of bands 2p and 2p + 1 in turn, with
+  // a = (2k + 1) j mod 128. Synthesis: E.re Tc[a].
+  logic [1:0]  twiddle_sum;
+  logic [4:0]  twiddle_pair;
+  logic [4:0]  twiddle_band;
+  logic [11:0] analysis_twiddle;
+  logic        twiddle_product;
+
+  assign twiddle_product = twiddle_running && !twiddle_slot[7];
+  assign twiddle_sum = twiddle_slot[1:0];
+  assign twiddle_pair = twiddle_slot[6:2];
+  assign twiddle_band = {twiddle_pass[3:0], twiddle_sum[1]};
+  assign analysis_twiddle = {1'b0, twiddle_band, 1'b1} * {1'b0, twiddle_pair};
+
+  always_comb begin
+    if (!analysis_running) begin
+      twiddle_index = operation[2].twiddle;
+    end else if (twiddle_sum[0] && twiddle_pair == 5'd0) begin
+      twiddle_index = {twiddle_band[0], 6'b100000};
+    end else begin
+      twiddle_index = analysis_twiddle[6:0];
+    end
+  end
 
   twiddle_table u_twiddle_table (
     .index  (twiddle_index),
@@ -481,81 +562,82 @@ module filterbank (
 
   always_ff @(posedge gated_clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
-      cosine_operand <= '0;
-      sine_operand <= '0;
-      real_operand <= '0;
-      imaginary_operand <= '0;
-      cosine_product <= '0;
-      sine_product <= '0;
+      dft_sample <= '0;
+      dft_twiddle <= '0;
+      dft_product <= '0;
       product_difference <= '0;
-    end else begin
-      cosine_operand <= twiddle_cosine;
-      sine_operand <= twiddle_sine;
-      if (analysis_running) begin
-        real_operand <= folded_sample;
-        imaginary_operand <= folded_sample;
-      end else begin
-        real_operand <= 18'(signed'(frames_word[15:0]));
-        imaginary_operand <= 18'(signed'(frames_word[31:16]));
+      for (int i = 1; i <= 4; i++) begin
+        product_tag[i] <= '0;
       end
-      cosine_product <= real_operand * cosine_operand;
-      sine_product <= imaginary_operand * sine_operand;
-      product_difference <= 35'(cosine_product) - 35'(sine_product);
+    end else begin
+      if (analysis_running) begin
+        dft_sample <= twiddle_sum[0] ? fold_sum : fold_difference;
+        dft_twiddle <= twiddle_sum[0] ? twiddle_sine : twiddle_cosine;
+        product_tag[1].valid <= twiddle_product;
+        product_tag[1].sum <= twiddle_sum;
+        product_tag[1].first <= (twiddle_pair == 5'd0);
+        product_tag[1].last <= (twiddle_pair == 5'd31);
+      end else begin
+        dft_sample <= 19'(signed'(frames_word[15:0]));
+        dft_twiddle <= twiddle_cosine;
+        product_tag[1] <= '0;
+      end
+      dft_product <= dft_sample * dft_twiddle;
+      product_difference <= dft_product - 35'(window_product);
+      for (int i = 2; i <= 4; i++) begin
+        product_tag[i] <= product_tag[i - 1];
+      end
     end
   end
 
   // ACCUMULATORS
-  // Analysis sums v Tc into the real part and -v Ts into the imaginary part of band 2p + phase.
-  // Synthesis sums E.re Tc - E.im Ts into accumulator_real[0].
-  logic signed [39:0] analysis_real;
-  logic signed [39:0] analysis_imaginary;
+  // Analysis sums into accumulator {band, imaginary}: Tc products add, Ts products subtract.
+  // Synthesis sums E.re Tc - E.im Ts into accumulator 0.
+  logic               accumulate;
+  logic               accumulate_first;
+  logic [1:0]         accumulate_select;
+  logic signed [39:0] accumulate_base;
+  logic signed [39:0] accumulate_term;
+  logic signed [39:0] finished;
 
-  assign analysis_real = accumulator_real[operation[10].phase];
-  assign analysis_imaginary = accumulator_imaginary[operation[10].phase];
+  assign accumulate = analysis_running ? product_tag[2].valid : operation[5].error_valid;
+  assign accumulate_first = analysis_running ? product_tag[2].first : operation[5].first;
+  assign accumulate_select = analysis_running ? product_tag[2].sum : 2'd0;
+  assign accumulate_base = accumulate_first ? 40'sd0 : accumulator[accumulate_select];
+  assign accumulate_term = !analysis_running ? 40'(product_difference) :
+                           product_tag[2].sum[0] ? -40'(dft_product) : 40'(dft_product);
+  assign finished = analysis_running ? accumulator[product_tag[3].sum] : accumulator[0];
 
   always_ff @(posedge gated_clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
-      for (int b = 0; b < 2; b++) begin
-        accumulator_real[b] <= '0;
-        accumulator_imaginary[b] <= '0;
+      for (int i = 0; i < 4; i++) begin
+        accumulator[i] <= '0;
       end
-      round_real <= '0;
-      round_imaginary <= '0;
+      round_value <= '0;
       time_sample <= '0;
       band_result[0] <= '0;
       band_result[1] <= '0;
     end else begin
-      if (analysis_running && operation[9].dft_valid) begin
-        if (operation[9].first) begin
-          accumulator_real[operation[9].phase] <= 40'(cosine_product);
-          accumulator_imaginary[operation[9].phase] <= -40'(sine_product);
-        end else begin
-          accumulator_real[operation[9].phase] <= accumulator_real[operation[9].phase] + 40'(cosine_product);
-          accumulator_imaginary[operation[9].phase] <= accumulator_imaginary[operation[9].phase] -
-                                                       40'(sine_product);
-        end
-      end
-      if (synthesis_running && operation[5].dft_valid) begin
-        if (operation[5].first) begin
-          accumulator_real[0] <= 40'(product_difference);
-        end else begin
-          accumulator_real[0] <= accumulator_real[0] + 40'(product_difference);
-        end
+      if (accumulate) begin
+        accumulator[accumulate_select] <= accumulate_base + accumulate_term;
       end
 
       // rnd(x, 20) in analysis and rnd(x, 15) in synthesis
       if (analysis_running) begin
-        round_real <= 26'(signed'(analysis_real[39:20])) + 26'(analysis_real[19]);
-        round_imaginary <= 21'(signed'(analysis_imaginary[39:20])) + 21'(analysis_imaginary[19]);
+        round_value <= 26'(signed'(finished[39:20])) + 26'(finished[19]);
       end else begin
-        round_real <= 26'(signed'(accumulator_real[0][39:15])) + 26'(accumulator_real[0][14]);
+        round_value <= 26'(signed'(finished[39:15])) + 26'(finished[14]);
       end
 
-      if (analysis_running && operation[11].dft_valid && operation[11].last) begin
-        band_result[operation[11].phase] <= {saturate16(26'(round_imaginary)), saturate16(round_real)};
+      if (product_tag[4].valid && product_tag[4].last) begin
+        if (product_tag[4].sum[0]) begin
+          band_result[product_tag[4].sum[1]][31:16] <= saturate16(round_value);
+        end else begin
+          band_result[product_tag[4].sum[1]][15:0] <= saturate16(round_value);
+        end
       end
-      if (synthesis_running && operation[7].dft_valid && operation[7].last) begin
-        time_sample <= saturate16(round_real);
+      if (synthesis_running && operation[7].error_valid && operation[7].last) begin
+        time_sample <= saturate16(round_value);
       end
       if (synthesis_running && operation[5].window_valid) begin
         band_result[operation[5].phase] <= {16'h0000, saturate16(overlap_sum)};
