@@ -1,0 +1,33 @@
+# CLOCKS
+# Scan shift: every domain runs on the clk port through its clock mux.
+create_clock -name scan_clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.34 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# The tree exists once this file is read again after clock tree synthesis, and at sign-off.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode: the clock muxes select clk and the resets are held inactive.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: the scan flops take SCD and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# BOARD
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 10.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# SCAN_CLK: ALL PORTS
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 10.0 [all_inputs -no_clocks]
+set_input_delay {*}$scan_outside -min 2.0 [all_inputs -no_clocks]
+set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
