@@ -1,0 +1,79 @@
+# SYNTHESIS, FLOORPLAN AND PLACEMENT OF THE LEVEL ballarat
+# Each stage restarts from the first one whose inputs changed: synth, floorplan (outline, pads, macros,
+# stations, scan swap, grid), place (first placement, scan stitch, placement, repair, legalization).
+
+THREADS ?= 6
+BALLARAT_BUILD := $(CURDIR)/build/ballarat
+ORFS_WORK := $(BALLARAT_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ballarat/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/ballarat/base
+ORFS_LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/ballarat/base
+DEF_DIR := $(BALLARAT_BUILD)/def
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/ballarat_func.sdc
+SHIFT_SDC := constraints/ballarat_shift.sdc
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(wildcard $(KIT)/sg13g2_sram/lef/RM_IHPSG13_*P_*_c2_bm_bist.lef)
+FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/fastroute.tcl flow/stations.tcl flow/scan_swap.tcl \
+  $(wildcard flow/hooks/*.tcl)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) BALLARAT_BUILD=$(BALLARAT_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place flow-ci equivalence early check-floorplan test-check-floorplan
+
+# SYNTHESIS
+synth: $(BALLARAT_BUILD)/synth.v
+
+$(BALLARAT_BUILD)/synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(BALLARAT_BUILD)
+	rm -rf $(BALLARAT_BUILD)/stages
+	$(call synthesize,$(BALLARAT_BUILD),$(FUNC_SDC),$(RTL_FILES))
+	@grep -h "^cells\|^area\|^worst" $(BALLARAT_BUILD)/synth_results.txt
+
+# FLOORPLAN
+floorplan: $(BALLARAT_BUILD)/floorplan.done
+
+$(BALLARAT_BUILD)/floorplan/floorplan.json: $(BALLARAT_BUILD)/synth.v flow/floorplan.py
+	python3 flow/floorplan.py --netlist $< $(foreach lef,$(KIT_LEFS),--lef $(lef)) --out $(dir $@)
+
+$(BALLARAT_BUILD)/floorplan.done: $(BALLARAT_BUILD)/floorplan/floorplan.json $(FLOW_INPUTS)
+	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS) $(DEF_DIR) $(BALLARAT_BUILD)/place.done
+	mkdir -p $(ORFS_RESULTS)
+	cp -p $(BALLARAT_BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp -p $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+	touch $@
+
+# PLACEMENT
+place: $(BALLARAT_BUILD)/place.done
+
+$(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.tcl
+	rm -f $(ORFS_RESULTS)/3_* $(DEF_DIR)/3_*
+	$(ORFS) place
+	cp $(DEF_DIR)/3_5_place_dp.def $(BALLARAT_BUILD)/placed.def
+	BALLARAT_BUILD=$(BALLARAT_BUILD) BALLARAT_SDC=$(FUNC_SDC) $(call layout_script,flow/report_place.tcl) > $(BALLARAT_BUILD)/place_timing.txt 2>&1 \
+	  || { tail -20 $(BALLARAT_BUILD)/place_timing.txt; exit 1; }
+	@grep "^figure" $(BALLARAT_BUILD)/place_timing.txt
+	touch $@
+
+# CHECKS
+check-floorplan: $(BALLARAT_BUILD)/place.done
+	python3 scripts/check_floorplan.py --def $(BALLARAT_BUILD)/placed.def \
+	  --plan $(BALLARAT_BUILD)/floorplan/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef))
+
+# The bad floorplan must be refused.
+test-check-floorplan:
+	! python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/bad_placed.def \
+	  --plan tests/cases/check_floorplan/bad_floorplan.json --config tests/cases/check_floorplan/bad_config.mk \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef))
+
+early: $(BALLARAT_BUILD)/place.done
+	signoff run signoff/ballarat.toml --early $(BALLARAT_BUILD)/placed.def
+
+flow-ci: place check-floorplan test-check-floorplan early
+	@grep -q "^figure setup_check_warnings 0$$" $(BALLARAT_BUILD)/place_timing.txt \
+	  || { echo "flow-ci: unconstrained endpoints or unclocked registers"; exit 1; }
+	@grep -q "^figure unmatched_constraints 0$$" $(BALLARAT_BUILD)/place_timing.txt \
+	  || { echo "flow-ci: constraints that match nothing"; exit 1; }
