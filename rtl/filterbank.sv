@@ -30,8 +30,9 @@ module filterbank (
   localparam int ANALYSIS_TAIL_START = 108;
 
   // The twiddle products of pair j run 11 cycles after its first window read, once v[j] and v[64-j]
-  // are formed, on a second counter that repeats the first.
-  localparam logic [3:0] TWIDDLE_DELAY = 4'd11;
+  // are formed, on a second counter that repeats the first. The counter runs one cycle earlier still,
+  // because its decode is registered before the twiddle lookup.
+  localparam logic [3:0] TWIDDLE_DELAY = 4'd10;
 
   // Synthesis runs 258 periods (4 microphones x 64 m, plus two to drain) of 36 slots: 32 error reads
   // for z[m], two overlap reads for m - 1 and two writes for m - 2.
@@ -536,23 +537,31 @@ module filterbank (
   logic [4:0]  twiddle_pair;
   logic [4:0]  twiddle_band;
   logic [11:0] analysis_twiddle;
-  logic        twiddle_product;
+  product_t    twiddle_tag;
+  logic [6:0]  analysis_index_next;
+  logic [6:0]  analysis_twiddle_index;
 
-  assign twiddle_product = twiddle_running && !twiddle_slot[7];
   assign twiddle_sum = twiddle_slot[1:0];
   assign twiddle_pair = twiddle_slot[6:2];
   assign twiddle_band = {twiddle_pass[3:0], twiddle_sum[1]};
   assign analysis_twiddle = {1'b0, twiddle_band, 1'b1} * {1'b0, twiddle_pair};
+  assign analysis_index_next = (twiddle_sum[0] && twiddle_pair == 5'd0) ? {twiddle_band[0], 6'b100000} :
+                               analysis_twiddle[6:0];
 
-  always_comb begin
-    if (!analysis_running) begin
-      twiddle_index = operation[2].twiddle;
-    end else if (twiddle_sum[0] && twiddle_pair == 5'd0) begin
-      twiddle_index = {twiddle_band[0], 6'b100000};
+  always_ff @(posedge gated_clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      twiddle_tag <= '0;
+      analysis_twiddle_index <= '0;
     end else begin
-      twiddle_index = analysis_twiddle[6:0];
+      twiddle_tag.valid <= twiddle_running && !twiddle_slot[7];
+      twiddle_tag.sum <= twiddle_sum;
+      twiddle_tag.first <= (twiddle_pair == 5'd0);
+      twiddle_tag.last <= (twiddle_pair == 5'd31);
+      analysis_twiddle_index <= analysis_index_next;
     end
   end
+
+  assign twiddle_index = analysis_running ? analysis_twiddle_index : operation[2].twiddle;
 
   twiddle_table u_twiddle_table (
     .index  (twiddle_index),
@@ -571,12 +580,9 @@ module filterbank (
       end
     end else begin
       if (analysis_running) begin
-        dft_sample <= twiddle_sum[0] ? fold_sum : fold_difference;
-        dft_twiddle <= twiddle_sum[0] ? twiddle_sine : twiddle_cosine;
-        product_tag[1].valid <= twiddle_product;
-        product_tag[1].sum <= twiddle_sum;
-        product_tag[1].first <= (twiddle_pair == 5'd0);
-        product_tag[1].last <= (twiddle_pair == 5'd31);
+        dft_sample <= twiddle_tag.sum[0] ? fold_sum : fold_difference;
+        dft_twiddle <= twiddle_tag.sum[0] ? twiddle_sine : twiddle_cosine;
+        product_tag[1] <= twiddle_tag;
       end else begin
         dft_sample <= 19'(signed'(frames_word[15:0]));
         dft_twiddle <= twiddle_cosine;
@@ -591,22 +597,20 @@ module filterbank (
   end
 
   // ACCUMULATORS
-  // Analysis sums into accumulator {band, imaginary}: Tc products add, Ts products subtract.
-  // Synthesis sums E.re Tc - E.im Ts into accumulator 0.
+  // Analysis sums the four products of a pair into four sums in turn ({band, imaginary}: Tc products
+  // add, Ts products subtract). The sums sit in a ring that turns every cycle, so the sum of the next
+  // product is always at position 0 and the one just formed at position 3, without a selection.
+  // Synthesis sums E.re Tc - E.im Ts in position 3 alone.
   logic               accumulate;
   logic               accumulate_first;
-  logic [1:0]         accumulate_select;
   logic signed [39:0] accumulate_base;
   logic signed [39:0] accumulate_term;
-  logic signed [39:0] finished;
 
   assign accumulate = analysis_running ? product_tag[2].valid : operation[5].error_valid;
   assign accumulate_first = analysis_running ? product_tag[2].first : operation[5].first;
-  assign accumulate_select = analysis_running ? product_tag[2].sum : 2'd0;
-  assign accumulate_base = accumulate_first ? 40'sd0 : accumulator[accumulate_select];
+  assign accumulate_base = accumulate_first ? 40'sd0 : analysis_running ? accumulator[0] : accumulator[3];
   assign accumulate_term = !analysis_running ? 40'(product_difference) :
                            product_tag[2].sum[0] ? -40'(dft_product) : 40'(dft_product);
-  assign finished = analysis_running ? accumulator[product_tag[3].sum] : accumulator[0];
 
   always_ff @(posedge gated_clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
@@ -618,15 +622,20 @@ module filterbank (
       band_result[0] <= '0;
       band_result[1] <= '0;
     end else begin
-      if (accumulate) begin
-        accumulator[accumulate_select] <= accumulate_base + accumulate_term;
+      if (analysis_running) begin
+        accumulator[0] <= accumulator[1];
+        accumulator[1] <= accumulator[2];
+        accumulator[2] <= accumulator[3];
+        accumulator[3] <= accumulate ? accumulate_base + accumulate_term : accumulator[0];
+      end else if (accumulate) begin
+        accumulator[3] <= accumulate_base + accumulate_term;
       end
 
       // rnd(x, 20) in analysis and rnd(x, 15) in synthesis
       if (analysis_running) begin
-        round_value <= 26'(signed'(finished[39:20])) + 26'(finished[19]);
+        round_value <= 26'(signed'(accumulator[3][39:20])) + 26'(accumulator[3][19]);
       end else begin
-        round_value <= 26'(signed'(finished[39:15])) + 26'(finished[14]);
+        round_value <= 26'(signed'(accumulator[3][39:15])) + 26'(accumulator[3][14]);
       end
 
       if (product_tag[4].valid && product_tag[4].last) begin
