@@ -34,10 +34,8 @@ set_output_delay {*}$clk_outside -max 1.0 [get_ports {gpio_irq gpio_status[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {gpio_irq gpio_status[*]}]
 
 # SCAN PORTS
-# With scan_en at 0 the scan data pins are deselected, so scan_in has no board budget in this mode. It is timed
-# against clk with the board's 2 ns hold and half a period of setup. test_mode holds the scan outputs low.
-set_input_delay {*}$clk_outside -max 5.7 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_outside -min 2.0 [get_ports {scan_in[*]}]
+# The tester holds the scan inputs low outside test mode, where they reach only deselected scan data pins.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # MIC_BCLK: TDM
 # Data is sampled on the rising edge, and mic_sdout leaves on the falling edge, so its budget is T/2 - 12 ns.
