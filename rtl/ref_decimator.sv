@@ -10,21 +10,26 @@ module ref_decimator (
 
   localparam int TAPS = 24;
 
-  logic signed [15:0] history [TAPS];   // history[0] newest
+  // history[23] is the newest sample, x[0]
+  logic [15:0]        history [TAPS];
   logic [1:0]         input_count;
   logic               mac_active;
   logic [4:0]         tap;
+  logic [3:0]         bit_index;
+  logic               rounding;
   logic signed [15:0] coefficient;
   logic [3:0]         half_index;
 
-  logic signed [31:0] product;
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
+  logic signed [16:0] term;
+  logic               term_valid;
+  logic               term_first;
+  logic               term_double;
+  logic               term_last;
   logic signed [31:0] accumulator;
   logic               accumulator_done;
 
   // COEFFICIENTS
+  // history[0] holds x[23 - tap] at tap step k, and h is symmetric, so the coefficient is h[tap].
   assign half_index = (tap < 5'd12) ? tap[3:0] : 4'(5'd23 - tap);
 
   always_comb begin
@@ -45,75 +50,98 @@ module ref_decimator (
   end
 
   // HISTORY
-  // The MAC rotates the history once per tap, so after 24 taps it is back in place. Inputs arrive about
-  // 1,800 cycles apart, far more than the 28 cycles of one output, so a shift never meets a rotation.
+  // A new sample and a MAC step move the history the same way. The MAC rotates it once per tap, so it is
+  // back in place after every bit plane. Inputs arrive about 1,800 cycles apart, far more than the 390
+  // cycles of one output, so a sample never meets a rotation.
   always_ff @(posedge clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
       for (int i = 0; i < TAPS; i++) begin
         history[i] <= '0;
       end
-    end else if (sample_valid) begin
-      history[0] <= sample;
-      for (int i = 1; i < TAPS; i++) begin
-        history[i] <= history[i-1];
-      end
-    end else if (mac_active) begin
-      history[TAPS-1] <= history[0];
+    end else if (sample_valid || mac_active) begin
       for (int i = 0; i < TAPS - 1; i++) begin
         history[i] <= history[i+1];
       end
+      history[TAPS-1] <= sample_valid ? sample : history[0];
     end
   end
 
-  // INPUT COUNT AND TAP SEQUENCE
+  // INPUT COUNT AND MAC SEQUENCE
+  // Bit planes run from the sign bit down, taps 0 to 23 within each plane.
   always_ff @(posedge clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
       input_count <= '0;
       mac_active <= 1'b0;
       tap <= '0;
+      bit_index <= '0;
+      rounding <= 1'b0;
     end else begin
+      rounding <= 1'b0;
       if (sample_valid) begin
         if (input_count == 2'd2) begin
           input_count <= '0;
           mac_active <= 1'b1;
           tap <= '0;
+          bit_index <= 4'd15;
         end else begin
           input_count <= input_count + 2'd1;
         end
       end else if (mac_active) begin
         if (tap == 5'(TAPS - 1)) begin
-          mac_active <= 1'b0;
+          tap <= '0;
+          bit_index <= bit_index - 4'd1;
+          if (bit_index == 4'd0) begin
+            mac_active <= 1'b0;
+            rounding <= 1'b1;
+          end
+        end else begin
+          tap <= tap + 5'd1;
         end
-        tap <= tap + 5'd1;
       end
     end
   end
 
-  // MULTIPLY
+  // TERM: the coefficient where the bit is set, negated for the sign bit
   always_ff @(posedge clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
-      product <= '0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
+      term <= '0;
+      term_valid <= 1'b0;
+      term_first <= 1'b0;
+      term_double <= 1'b0;
+      term_last <= 1'b0;
     end else begin
-      product <= history[0] * coefficient;
-      product_valid <= mac_active && !sample_valid;
-      product_first <= (tap == 5'd0);
-      product_last <= (tap == 5'(TAPS - 1));
+      if (rounding) begin
+        term <= 17'sd16384;
+      end else if (!history[0][bit_index]) begin
+        term <= '0;
+      end else if (bit_index == 4'd15) begin
+        term <= -17'(coefficient);
+      end else begin
+        term <= 17'(coefficient);
+      end
+      term_valid <= (mac_active && !sample_valid) || rounding;
+      term_first <= (tap == 5'd0) && (bit_index == 4'd15) && !rounding;
+      term_double <= (tap == 5'd0) && !rounding;
+      term_last <= rounding;
     end
   end
 
-  // ACCUMULATE, starting from the rounding constant
+  // ACCUMULATE: acc = 2 acc + term at the start of each bit plane
   always_ff @(posedge clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
       accumulator <= '0;
       accumulator_done <= 1'b0;
     end else begin
-      if (product_valid) begin
-        accumulator <= (product_first ? 32'sd16384 : accumulator) + product;
+      if (term_valid) begin
+        if (term_first) begin
+          accumulator <= 32'(term);
+        end else if (term_double) begin
+          accumulator <= (accumulator <<< 1) + 32'(term);
+        end else begin
+          accumulator <= accumulator + 32'(term);
+        end
       end
-      accumulator_done <= product_valid && product_last;
+      accumulator_done <= term_valid && term_last;
     end
   end
 

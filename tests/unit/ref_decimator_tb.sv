@@ -3,6 +3,7 @@ module ref_decimator_tb;
 
   localparam realtime PERIOD = 11.428ns;
   localparam int MAX_WORDS = 4096;
+  localparam int MIN_SPACING = 400;   // cycles between inputs, the I2S frame is about 1,800
 
   logic        clk = 1'b0;
   logic        engine_reset_n = 1'b1;   // falls at 1 ns, so every flop sees the reset edge
@@ -54,7 +55,7 @@ module ref_decimator_tb;
       @(negedge clk);
       sample_valid = 1'b0;
       sample = 16'hDEAD;
-      repeat (30 + $urandom_range(0, 40)) @(negedge clk);
+      repeat ($urandom_range(MIN_SPACING, 2000)) @(negedge clk);
     end
   endtask
 
@@ -99,7 +100,7 @@ module ref_decimator_tb;
 
   // WATCHDOG
   initial begin
-    #(5ms);
+    #(50ms);
     $fatal(1, "ref_decimator: watchdog expired");
   end
 
