@@ -32,11 +32,15 @@ module drift_estimator (
     FINISH
   } state_t;
 
+  localparam logic [4:0] LAG_LAST = 5'd22;
+
   state_t             state;
   logic               gated_clk;
-  logic [5:0]         step;
+  logic [4:0]         step;
   logic [5:0]         lag;
   logic [31:0]        frames_data;
+  logic               mask_low;
+  logic               mask_high;
 
   // envelopes and means
   logic               request_valid;
@@ -54,12 +58,8 @@ module drift_estimator (
   logic [15:0]        envelope_microphone;
   logic [23:0]        mean_reference;      // Q8
   logic [23:0]        mean_microphone;
-  logic signed [24:0] mean_difference_reference;
-  logic signed [24:0] mean_difference_microphone;
-  logic signed [19:0] mean_step_reference;
-  logic signed [19:0] mean_step_microphone;
-  logic signed [16:0] centred_difference_reference;
-  logic signed [16:0] centred_difference_microphone;
+  logic signed [24:0] work_reference;      // mean difference, mean step, then centred difference
+  logic signed [24:0] work_microphone;
   logic signed [15:0] centred_reference;
   logic signed [15:0] centred_microphone;
 
@@ -67,8 +67,11 @@ module drift_estimator (
   logic [5:0]         envelope_slot;
   logic signed [15:0] envelope_old;
   logic signed [31:0] leaked;
-  logic signed [31:0] product;
-  logic signed [31:0] total;
+  logic signed [16:0] product_high;        // sequential multiplier, {high, low}
+  logic [15:0]        product_low;
+  logic signed [17:0] product_addend;
+  logic signed [17:0] product_sum;
+  logic signed [32:0] product;
   logic signed [31:0] previous_sum;
   logic signed [31:0] best_sum;
   logic signed [31:0] best_before;
@@ -79,20 +82,12 @@ module drift_estimator (
   // interpolation
   logic               in_range;
   logic               peak_enough;
-  logic signed [32:0] numerator;
-  logic signed [32:0] outer_sum;
-  logic signed [34:0] denominator;
-  logic [32:0]        numerator_magnitude;
-  logic [33:0]        denominator_magnitude;
-  logic               quotient_negative;
-  logic               denominator_zero;
-  logic [39:0]        dividend;
-  logic [33:0]        remainder;
-  logic [34:0]        remainder_shifted;
+  logic [33:0]        remainder;           // num, then |num|, then the partial remainder
+  logic [33:0]        divisor;             // a + c, then -den
   logic signed [35:0] trial;
-  logic [8:0]         quotient;
-  logic               quotient_overflow;
-  logic [6:0]         divide_count;
+  logic [7:0]         quotient;
+  logic               numerator_positive;
+  logic [3:0]         divide_count;
   logic signed [15:0] fraction;
 
   // CLOCK GATE
@@ -102,6 +97,8 @@ module drift_estimator (
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
+
+  assign frames_bit_mask = {{16{mask_high}}, {16{mask_low}}};
 
   // READ DATA REGISTER
   always_ff @(posedge gated_clk or negedge engine_reset_n) begin
@@ -140,14 +137,30 @@ module drift_estimator (
   assign envelope_slot = hop[5:0] - lag;
   assign envelope_old = envelope_slot[0] ? frames_data[31:16] : frames_data[15:0];
 
-  // QUOTIENT LIMIT
+  // c_m times the old envelope, LSB first; the sign bit of the envelope weighs -2**15
   always_comb begin
-    if (!in_range || denominator_zero) begin
-      fraction = '0;
-    end else if (!quotient_negative) begin
-      fraction = (quotient_overflow || quotient > 9'd127) ? 16'sd127 : 16'(quotient);
+    if (!product_low[0]) begin
+      product_addend = '0;
+    end else if (step == 5'd20) begin
+      product_addend = -18'(centred_microphone);
     end else begin
-      fraction = (quotient_overflow || quotient > 9'd128) ? -16'sd128 : -16'(quotient);
+      product_addend = 18'(centred_microphone);
+    end
+  end
+
+  assign product_sum = 18'(product_high) + product_addend;
+  assign product = {product_high, product_low};
+
+  // QUOTIENT LIMIT
+  // b is the first largest sum, so a < b and c <= b. The denominator is then negative and |num| <= |den|,
+  // so the quotient lies within -128 to 128 and only +128 needs the limit.
+  always_comb begin
+    if (!in_range) begin
+      fraction = '0;
+    end else if (numerator_positive) begin
+      fraction = -16'(quotient);
+    end else begin
+      fraction = (quotient > 8'd127) ? 16'sd127 : 16'(quotient);
     end
   end
 
@@ -162,24 +175,21 @@ module drift_estimator (
       frames_write <= 1'b0;
       frames_address <= '0;
       frames_write_data <= '0;
-      frames_bit_mask <= '0;
+      mask_low <= 1'b0;
+      mask_high <= 1'b0;
       request_valid <= 1'b0;
       request_microphone <= 1'b0;
       sum_reference <= '0;
       sum_microphone <= '0;
       mean_reference <= '0;
       mean_microphone <= '0;
-      mean_difference_reference <= '0;
-      mean_difference_microphone <= '0;
-      mean_step_reference <= '0;
-      mean_step_microphone <= '0;
-      centred_difference_reference <= '0;
-      centred_difference_microphone <= '0;
+      work_reference <= '0;
+      work_microphone <= '0;
       centred_reference <= '0;
       centred_microphone <= '0;
       leaked <= '0;
-      product <= '0;
-      total <= '0;
+      product_high <= '0;
+      product_low <= '0;
       previous_sum <= '0;
       best_sum <= '0;
       best_before <= '0;
@@ -188,19 +198,11 @@ module drift_estimator (
       capture_after <= 1'b0;
       in_range <= 1'b0;
       peak_enough <= 1'b0;
-      numerator <= '0;
-      outer_sum <= '0;
-      denominator <= '0;
-      numerator_magnitude <= '0;
-      denominator_magnitude <= '0;
-      quotient_negative <= 1'b0;
-      denominator_zero <= 1'b0;
-      dividend <= '0;
       remainder <= '0;
-      remainder_shifted <= '0;
+      divisor <= '0;
       trial <= '0;
       quotient <= '0;
-      quotient_overflow <= 1'b0;
+      numerator_positive <= 1'b0;
       divide_count <= '0;
       measurement_valid <= 1'b0;
       measured_delay <= '0;
@@ -211,7 +213,8 @@ module drift_estimator (
       frames_write <= 1'b0;
       frames_address <= '0;
       frames_write_data <= '0;
-      frames_bit_mask <= '0;
+      mask_low <= 1'b0;
+      mask_high <= 1'b0;
       request_valid <= 1'b0;
       request_microphone <= 1'b0;
 
@@ -227,12 +230,12 @@ module drift_estimator (
 
         // reads, sums, means and centred envelopes
         ENVELOPE: begin
-          step <= step + 6'd1;
-          if (step < 6'd8) begin
+          step <= step + 5'd1;
+          if (step < 5'd8) begin
             frames_enable <= 1'b1;
             frames_address <= {4'b0000, hop[2:0], step[2:0]};
             request_valid <= 1'b1;
-          end else if (step < 6'd16) begin
+          end else if (step < 5'd16) begin
             frames_enable <= 1'b1;
             frames_address <= MICROPHONE_BASE + {3'b000, hop_mod9, step[2:0]};
             request_valid <= 1'b1;
@@ -245,133 +248,125 @@ module drift_estimator (
               sum_reference <= sum_reference + {2'b00, word_sum};
             end
           end
-          if (step == 6'd20) begin
-            mean_difference_reference <= signed'({1'b0, envelope_reference, 8'd0}) -
-                                         signed'({1'b0, mean_reference});
-            mean_difference_microphone <= signed'({1'b0, envelope_microphone, 8'd0}) -
-                                          signed'({1'b0, mean_microphone});
+          if (step == 5'd20) begin
+            work_reference <= signed'({1'b0, envelope_reference, 8'd0}) - signed'({1'b0, mean_reference});
+            work_microphone <= signed'({1'b0, envelope_microphone, 8'd0}) - signed'({1'b0, mean_microphone});
           end
-          if (step == 6'd21) begin
-            mean_step_reference <= 20'((mean_difference_reference + 25'sd16) >>> 5);
-            mean_step_microphone <= 20'((mean_difference_microphone + 25'sd16) >>> 5);
+          if (step == 5'd21) begin
+            work_reference <= (work_reference + 25'sd16) >>> 5;
+            work_microphone <= (work_microphone + 25'sd16) >>> 5;
           end
-          if (step == 6'd22) begin
-            mean_reference <= mean_reference + 24'(mean_step_reference);
-            mean_microphone <= mean_microphone + 24'(mean_step_microphone);
+          if (step == 5'd22) begin
+            mean_reference <= mean_reference + 24'(work_reference);
+            mean_microphone <= mean_microphone + 24'(work_microphone);
           end
-          if (step == 6'd23) begin
-            centred_difference_reference <= signed'({1'b0, envelope_reference}) -
-                                            signed'({1'b0, mean_reference[23:8]});
-            centred_difference_microphone <= signed'({1'b0, envelope_microphone}) -
-                                             signed'({1'b0, mean_microphone[23:8]});
+          if (step == 5'd23) begin
+            work_reference <= 25'(signed'({1'b0, envelope_reference})) - 25'(signed'({1'b0, mean_reference[23:8]}));
+            work_microphone <= 25'(signed'({1'b0, envelope_microphone})) -
+                               25'(signed'({1'b0, mean_microphone[23:8]}));
           end
-          if (step == 6'd24) begin
-            centred_reference <= (centred_difference_reference > 17'sd32767) ? 16'sd32767 :
-                                 centred_difference_reference[15:0];
-            centred_microphone <= (centred_difference_microphone > 17'sd32767) ? 16'sd32767 :
-                                  centred_difference_microphone[15:0];
+          if (step == 5'd24) begin
+            // E is at most 32768 and M >> 8 is never negative, so only the upper limit applies
+            centred_reference <= (work_reference > 25'sd32767) ? 16'sd32767 : work_reference[15:0];
+            centred_microphone <= (work_microphone > 25'sd32767) ? 16'sd32767 : work_microphone[15:0];
           end
-          if (step == 6'd25) begin
+          if (step == 5'd25) begin
             frames_enable <= 1'b1;
             frames_write <= 1'b1;
             frames_address <= ENVELOPE_BASE + {5'd0, hop[5:1]};
             frames_write_data <= {centred_reference, centred_reference};
-            frames_bit_mask <= hop[0] ? 32'hFFFF0000 : 32'h0000FFFF;
+            mask_low <= !hop[0];
+            mask_high <= hop[0];
             step <= '0;
             lag <= '0;
             state <= LAGS;
           end
         end
 
-        // S[l] = sat32(S[l] - (S[l] >>> 6) + ((c_m * c_r(n - l)) >>> 8)), eight cycles a lag
+        // S[l] = S[l] - (S[l] >>> 6) + ((c_m * c_r(n - l)) >>> 8), 23 cycles a lag
         LAGS: begin
-          step <= (step == 6'd7) ? 6'd0 : step + 6'd1;
-          case (step[2:0])
-            3'd0: begin
-              frames_enable <= 1'b1;
-              frames_address <= LAG_SUM_BASE + {4'd0, lag};
+          step <= (step == LAG_LAST) ? 5'd0 : step + 5'd1;
+          if (step == 5'd0) begin
+            frames_enable <= 1'b1;
+            frames_address <= LAG_SUM_BASE + {4'd0, lag};
+          end
+          if (step == 5'd1) begin
+            frames_enable <= 1'b1;
+            frames_address <= ENVELOPE_BASE + {5'd0, envelope_slot[5:1]};
+          end
+          if (step == 5'd3) begin
+            leaked <= signed'(frames_data) - (signed'(frames_data) >>> 6);
+          end
+          if (step == 5'd4) begin
+            product_high <= '0;
+            product_low <= envelope_old;
+          end
+          if ((step >= 5'd5) && (step <= 5'd20)) begin
+            product_high <= product_sum[17:1];
+            product_low <= {product_sum[0], product_low[15:1]};
+          end
+          if (step == 5'd21) begin
+            // S - (S >>> 6) stays within 2**31 - 2**25 and the product term within 2**22, so the sum
+            // cannot leave 32 bits and needs no saturation
+            frames_enable <= 1'b1;
+            frames_write <= 1'b1;
+            frames_address <= LAG_SUM_BASE + {4'd0, lag};
+            frames_write_data <= leaked + 32'(product >>> 8);
+            mask_low <= 1'b1;
+            mask_high <= 1'b1;
+          end
+          if (step == LAG_LAST) begin
+            // smallest lag with the largest sum, and its neighbours
+            if ((lag == 6'd0) || (signed'(frames_write_data) > best_sum)) begin
+              best_sum <= frames_write_data;
+              best_lag <= lag;
+              best_before <= previous_sum;
+              capture_after <= 1'b1;
+            end else if (capture_after) begin
+              best_after <= frames_write_data;
+              capture_after <= 1'b0;
             end
-            3'd1: begin
-              frames_enable <= 1'b1;
-              frames_address <= ENVELOPE_BASE + {5'd0, envelope_slot[5:1]};
+            previous_sum <= frames_write_data;
+            lag <= lag + 6'd1;
+            if (lag == 6'd63) begin
+              state <= INTERPOLATE;
             end
-            3'd3: begin
-              leaked <= signed'(frames_data) - (signed'(frames_data) >>> 6);
-            end
-            3'd4: begin
-              product <= centred_microphone * envelope_old;
-            end
-            3'd5: begin
-              // S - (S >>> 6) stays within 2**31 - 2**25 and the product term within 2**22, so the sum
-              // cannot leave 32 bits and needs no saturation
-              total <= leaked + (product >>> 8);
-            end
-            3'd7: begin
-              frames_enable <= 1'b1;
-              frames_write <= 1'b1;
-              frames_address <= LAG_SUM_BASE + {4'd0, lag};
-              frames_write_data <= total;
-              frames_bit_mask <= 32'hFFFFFFFF;
-              // smallest lag with the largest sum, and its neighbours
-              if ((lag == 6'd0) || (total > best_sum)) begin
-                best_sum <= total;
-                best_lag <= lag;
-                best_before <= previous_sum;
-                capture_after <= 1'b1;
-              end else if (capture_after) begin
-                best_after <= total;
-                capture_after <= 1'b0;
-              end
-              previous_sum <= total;
-              lag <= lag + 6'd1;
-              if (lag == 6'd63) begin
-                state <= INTERPOLATE;
-              end
-            end
-            default: begin
-            end
-          endcase
+          end
         end
 
         INTERPOLATE: begin
-          step <= step + 6'd1;
-          if (step == 6'd0) begin
+          step <= step + 5'd1;
+          if (step == 5'd0) begin
             in_range <= (best_lag != 6'd0) && (best_lag != 6'd63);
             peak_enough <= (best_sum >= signed'(peak_min));
-            numerator <= 33'(best_before) - 33'(best_after);
-            outer_sum <= 33'(best_before) + 33'(best_after);
+            remainder <= 34'(best_before) - 34'(best_after);
+            divisor <= 34'(best_before) + 34'(best_after);
           end
-          if (step == 6'd1) begin
-            denominator <= 35'(outer_sum) - (35'(best_sum) <<< 1);
-          end
-          if (step == 6'd2) begin
-            numerator_magnitude <= numerator[32] ? 33'(-numerator) : 33'(numerator);
-            denominator_magnitude <= denominator[34] ? 34'(-denominator) : 34'(denominator);
-            quotient_negative <= numerator[32] ^ denominator[34];
-            denominator_zero <= (denominator == '0);
-          end
-          if (step == 6'd3) begin
-            dividend <= {numerator_magnitude, 7'd0};
-            remainder <= '0;
+          if (step == 5'd1) begin
+            numerator_positive <= !remainder[33] && (remainder != '0);
+            remainder <= remainder[33] ? -remainder : remainder;
+            divisor <= (34'(best_sum) <<< 1) - divisor;
             quotient <= '0;
-            quotient_overflow <= 1'b0;
             divide_count <= '0;
-            state <= (in_range && !denominator_zero) ? DIVIDE : FINISH;
+            state <= in_range ? DIVIDE : FINISH;
           end
         end
 
-        // restoring division of |num| * 128 by |den|, one bit in two cycles
+        // |num| * 128 / |den| by restoring division, the integer bit then seven fraction bits, two cycles a bit
         DIVIDE: begin
-          divide_count <= divide_count + 7'd1;
+          divide_count <= divide_count + 4'd1;
           if (!divide_count[0]) begin
-            remainder_shifted <= {remainder[33:0], dividend[39]};
-            trial <= signed'({1'b0, remainder[33:0], dividend[39]}) - signed'({2'b00, denominator_magnitude});
-            dividend <= {dividend[38:0], 1'b0};
+            if (divide_count != 4'd0) begin
+              remainder <= {remainder[32:0], 1'b0};
+            end
+            trial <= signed'({2'b00, (divide_count == 4'd0) ? remainder : {remainder[32:0], 1'b0}}) -
+                     signed'({2'b00, divisor});
           end else begin
-            remainder <= trial[35] ? remainder_shifted[33:0] : trial[33:0];
-            quotient <= {quotient[7:0], ~trial[35]};
-            quotient_overflow <= quotient_overflow | quotient[8];
-            if (divide_count == 7'd79) begin
+            if (!trial[35]) begin
+              remainder <= trial[33:0];
+            end
+            quotient <= {quotient[6:0], ~trial[35]};
+            if (divide_count == 4'd15) begin
               state <= FINISH;
             end
           end

@@ -129,6 +129,12 @@ def main():
         assert sc.results[-1][0] == (offset == 0)
     # engine reset, then a short echo at 2.5 hops
     sc.reset()
+    # silent hops after the reset leave c_m at zero, so the preloaded sums only leak: c = b takes the
+    # fraction to +128 and its limit, a just below b takes it to -127
+    sc.run(quiet, quiet, preload=spike(rng, 30, 1 << 30, (1 << 30) - 5000, 1 << 30))
+    assert sc.results[-1][1] == 30 * 256 + 127
+    sc.run(quiet, quiet, preload=spike(rng, 30, 1 << 30, (1 << 30) - 200, -(1 << 30)))
+    assert sc.results[-1][1] == 30 * 256 - 127
     sc.echo(50, 2, 0.5)
     sc.write()
 
