@@ -45,6 +45,8 @@ module ref_resampler (
   logic               gated_clk;
   logic [5:0]         step;
   logic [3:0]         output_index;
+  logic               mask_low;
+  logic               mask_high;
 
   // FIFO state
   logic [15:0]        write_held;
@@ -109,6 +111,7 @@ module ref_resampler (
   );
 
   assign host_coef_read_data = coef_read_data;
+  assign frames_bit_mask = {{16{mask_high}}, {16{mask_low}}};
   assign fifo_fill = fill;
 
   // READ DATA REGISTERS
@@ -150,7 +153,8 @@ module ref_resampler (
       frames_write <= 1'b0;
       frames_address <= '0;
       frames_write_data <= '0;
-      frames_bit_mask <= '0;
+      mask_low <= 1'b0;
+      mask_high <= 1'b0;
       coef_enable <= 1'b0;
       coef_address <= '0;
       request_valid <= 1'b0;
@@ -165,7 +169,8 @@ module ref_resampler (
       frames_write <= 1'b0;
       frames_address <= '0;
       frames_write_data <= '0;
-      frames_bit_mask <= '0;
+      mask_low <= 1'b0;
+      mask_high <= 1'b0;
       coef_enable <= 1'b0;
       coef_address <= '0;
       request_valid <= 1'b0;
@@ -223,7 +228,8 @@ module ref_resampler (
             frames_write <= 1'b1;
             frames_address <= SLOT4_BASE + (hop[0] ? 10'd40 : 10'd0) + {7'd0, 3'(step[4:1] - 4'd1)};
             frames_write_data <= frames_data;
-            frames_bit_mask <= 32'hFFFFFFFF;
+            mask_low <= 1'b1;
+            mask_high <= 1'b1;
           end
           if (step == COPY_LAST) begin
             step <= '0;
@@ -238,7 +244,8 @@ module ref_resampler (
           frames_enable <= 1'b1;
           frames_write <= 1'b1;
           frames_address <= {4'b0000, hop[2:0], step[2:0]};
-          frames_bit_mask <= 32'hFFFFFFFF;
+          mask_low <= 1'b1;
+          mask_high <= 1'b1;
           if (step == 6'd7) begin
             state <= FINISH;
           end
@@ -270,7 +277,8 @@ module ref_resampler (
             frames_write <= 1'b1;
             frames_address <= {4'b0000, hop[2:0], output_index[3:1]};
             frames_write_data <= {resampled, resampled};
-            frames_bit_mask <= output_index[0] ? 32'hFFFF0000 : 32'h0000FFFF;
+            mask_low <= !output_index[0];
+            mask_high <= output_index[0];
             step <= '0;
             output_index <= output_index + 4'd1;
             if (output_index == 4'd15) begin
