@@ -73,6 +73,10 @@ with the fixed symmetric low-pass coefficients h[0..11] = -65, -19, 107, 277, 25
 -157, 2817, 6569, 9198 and h[23-i] = h[i] (sum 32768, cut-off 7 kHz). The history starts at zero. Each
 output is written into the reference FIFO.
 
+The sum is formed bit-serially without a multiplier: one bit plane of the 24 history samples per 24 cycles,
+from the sign bit down, so an output follows its third input by about 390 cycles. Inputs must therefore be
+at least 400 cycles apart, which the I2S frame (about 1,820 cycles) always gives.
+
 Reference FIFO
 --------------
 
@@ -292,9 +296,11 @@ samples m_j of the hop.
 
 The new centred reference envelope is written before the lag sums are formed, so cr(n) for l = 0 is the
 value of this hop. The lag sum cannot leave 32 bits (S - (S >>> 6) stays within 2**31 - 2**25 and the
-product term within 2**22), so sat32 never acts and the RTL has none. When l* is 0 or 63, f = 0 and D =
-l* * 256 is reported with ``measurement_valid`` low. The estimator takes 624 cycles a hop when the peak
-needs the division, and 544 otherwise.
+product term within 2**22), so sat32 never acts and the RTL has none. Because l* is the first largest
+sum, a < b and c <= b, so den < 0 and abs(num) <= abs(den). The den = 0 case cannot occur, the quotient
+lies within -128 to 128, and eight quotient bits suffice. When l* is 0 or 63, f = 0 and D = l* * 256 is
+reported with ``measurement_valid`` low. The product c_m * c_r is formed by a 16-cycle shift-and-add, so
+the estimator takes 1,518 cycles a hop (1,502 when l* is at an end of the range).
 
 Drift tracker
 -------------
