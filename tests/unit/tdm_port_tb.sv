@@ -149,6 +149,13 @@ module tdm_port_tb;
         end
       end
       frame_samples[m] = {slot_value[3], slot_value[2], slot_value[1], slot_value[0]};
+      // no repeat within ten frames, so a lost frame cannot be mistaken for a later one
+      for (int g = (m > 10) ? m - 10 : 0; g < m; g++) begin
+        if (frame_samples[g] == frame_samples[m]) begin
+          frame_samples[m][15:0] = frame_samples[m][15:0] ^ 16'h0100;
+          frame_pattern[m][7] = ~frame_pattern[m][7];
+        end
+      end
     end
   end
 
