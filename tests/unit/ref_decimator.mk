@@ -1,5 +1,6 @@
 UNIT_BUILD ?= build/unit
 UNIT_VERILATOR ?= verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
+UNIT_TARGETS += unit-ref_decimator
 
 .PHONY: unit-ref_decimator
 unit-ref_decimator:
