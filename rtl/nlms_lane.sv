@@ -54,15 +54,14 @@ module nlms_lane (
   logic signed [15:0] operand_im;
   logic signed [15:0] sample_re;
   logic signed [15:0] sample_im;
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  logic signed [32:0] product_re;
+  logic signed [32:0] product_im;
   logic [63:0]        tap_hold;
 
   assign tap_selected = read_data[multiply_stream];
 
-  // Filter multiplies the upper half of each tap part, update multiplies mu e.
+  // Filter multiplies the upper half of each tap part by x, update multiplies
+  // mu e by the conjugate of x. Both are sums of two 16x16 products.
   assign operand_re = multiply_update ? step_ring[0][15:0] : tap_selected[31:16];
   assign operand_im = multiply_update ? step_ring[0][31:16] : tap_selected[63:48];
   assign sample_re = multiply_stream[0] ? history_sample[47:32] : history_sample[15:0];
@@ -70,16 +69,17 @@ module nlms_lane (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      product_rr <= '0;
-      product_ii <= '0;
-      product_ri <= '0;
-      product_ir <= '0;
+      product_re <= '0;
+      product_im <= '0;
       tap_hold <= '0;
     end else begin
-      product_rr <= operand_re * sample_re;
-      product_ii <= operand_im * sample_im;
-      product_ri <= operand_re * sample_im;
-      product_ir <= operand_im * sample_re;
+      if (multiply_update) begin
+        product_re <= 33'(operand_re * sample_re) + 33'(operand_im * sample_im);
+        product_im <= 33'(operand_im * sample_re) - 33'(operand_re * sample_im);
+      end else begin
+        product_re <= 33'(operand_re * sample_re) - 33'(operand_im * sample_im);
+        product_im <= 33'(operand_re * sample_im) + 33'(operand_im * sample_re);
+      end
       tap_hold <= tap_selected;
     end
   end
@@ -87,13 +87,8 @@ module nlms_lane (
   // ACCUMULATE
   logic [3:0][39:0]   accumulator_re;         // one per stream, rotating, head in entry 0
   logic [3:0][39:0]   accumulator_im;
-  logic signed [32:0] filter_re;
-  logic signed [32:0] filter_im;
   logic signed [39:0] base_re;
   logic signed [39:0] base_im;
-
-  assign filter_re = 33'(product_rr) - 33'(product_ii);
-  assign filter_im = 33'(product_ri) + 33'(product_ir);
 
   // The first tap starts from 2^14, so the error stage rounds with a plain shift.
   assign base_re = accumulate_first ? 40'sd16384 : accumulator_re[3];
@@ -104,8 +99,8 @@ module nlms_lane (
       accumulator_re <= '0;
       accumulator_im <= '0;
     end else begin
-      accumulator_re[0] <= base_re + 40'(filter_re);
-      accumulator_im[0] <= base_im + 40'(filter_im);
+      accumulator_re[0] <= base_re + 40'(product_re);
+      accumulator_im[0] <= base_im + 40'(product_im);
       for (int i = 1; i < 4; i++) begin
         accumulator_re[i] <= accumulator_re[i-1];
         accumulator_im[i] <= accumulator_im[i-1];
@@ -114,15 +109,11 @@ module nlms_lane (
   end
 
   // UPDATE
-  logic signed [32:0] delta_re;
-  logic signed [32:0] delta_im;
   logic signed [34:0] updated_re;
   logic signed [34:0] updated_im;
 
-  assign delta_re = 33'(product_rr) + 33'(product_ii);
-  assign delta_im = 33'(product_ir) - 33'(product_ri);
-  assign updated_re = 35'($signed(tap_hold[31:0])) + (35'(delta_re) <<< 1);
-  assign updated_im = 35'($signed(tap_hold[63:32])) + (35'(delta_im) <<< 1);
+  assign updated_re = 35'($signed(tap_hold[31:0])) + (35'(product_re) <<< 1);
+  assign updated_im = 35'($signed(tap_hold[63:32])) + (35'(product_im) <<< 1);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
