@@ -21,31 +21,32 @@ module step_control (
   localparam logic [9:0] BAND_POWER = 10'h370;
   localparam logic [9:0] STEP_SIZES = 10'h3F0;
 
-  // Steps of one band. Reads go out at READ_BAND and READ_POWER and their data is registered two edges
-  // later. Each square takes 16 shift-and-add steps and each of the 16 quotient bits two cycles.
+  // Steps of one band. Reads go out at READ_BAND and READ_POWER, their data is registered two edges
+  // later with no logic in front and taken a cycle after that. Each square takes 16 shift-and-add steps and each of the 16 quotient bits two cycles.
   localparam logic [6:0] READ_BAND = 7'd0;
   localparam logic [6:0] READ_POWER = 7'd1;
-  localparam logic [6:0] TAKE_BAND = 7'd2;
-  localparam logic [6:0] TAKE_POWER = 7'd3;
-  localparam logic [6:0] SQUARE_REAL_FIRST = 7'd4;
-  localparam logic [6:0] SQUARE_REAL_LAST = 7'd19;
-  localparam logic [6:0] TAKE_REAL = 7'd20;
-  localparam logic [6:0] SQUARE_IMAGINARY_FIRST = 7'd21;
-  localparam logic [6:0] SQUARE_IMAGINARY_LAST = 7'd36;
-  localparam logic [6:0] ADD_SQUARES = 7'd37;
-  localparam logic [6:0] DIFFERENCE = 7'd38;
-  localparam logic [6:0] SMOOTH = 7'd39;
-  localparam logic [6:0] WRITE_POWER = 7'd40;
-  localparam logic [6:0] LIMIT = 7'd41;
-  localparam logic [6:0] DIVIDE_FIRST = 7'd42;
-  localparam logic [6:0] DIVIDE_LAST = 7'd73;
-  localparam logic [6:0] WRITE_STEP = 7'd74;
-  localparam logic [6:0] BAND_END = 7'd75;
+  localparam logic [6:0] TAKE_BAND = 7'd3;
+  localparam logic [6:0] TAKE_POWER = 7'd4;
+  localparam logic [6:0] SQUARE_REAL_FIRST = 7'd5;
+  localparam logic [6:0] SQUARE_REAL_LAST = 7'd20;
+  localparam logic [6:0] TAKE_REAL = 7'd21;
+  localparam logic [6:0] SQUARE_IMAGINARY_FIRST = 7'd22;
+  localparam logic [6:0] SQUARE_IMAGINARY_LAST = 7'd37;
+  localparam logic [6:0] ADD_SQUARES = 7'd38;
+  localparam logic [6:0] DIFFERENCE = 7'd39;
+  localparam logic [6:0] SMOOTH = 7'd40;
+  localparam logic [6:0] WRITE_POWER = 7'd41;
+  localparam logic [6:0] LIMIT = 7'd42;
+  localparam logic [6:0] DIVIDE_FIRST = 7'd43;
+  localparam logic [6:0] DIVIDE_LAST = 7'd74;
+  localparam logic [6:0] WRITE_STEP = 7'd75;
+  localparam logic [6:0] BAND_END = 7'd76;
 
   logic               running;
   logic [4:0]         band;
   logic [6:0]         step;
 
+  logic [31:0]        read_word;
   logic [31:0]        band_value;
   logic [31:0]        power;
   logic signed [15:0] square_operand;
@@ -156,6 +157,7 @@ module step_control (
   // so 16 shift-and-subtract steps give the quotient.
   always_ff @(posedge clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
+      read_word <= '0;
       band_value <= '0;
       power <= '0;
       band_power <= '0;
@@ -164,13 +166,14 @@ module step_control (
       trial <= '0;
       quotient <= '0;
       saturated <= 1'b0;
-    end else if (running) begin
+    end else begin
+      read_word <= frames_read_data;
       case (step)
         TAKE_BAND: begin
-          band_value <= frames_read_data;
+          band_value <= read_word;
         end
         TAKE_POWER: begin
-          power <= frames_read_data;
+          power <= read_word;
           partial <= {17'b0, band_value[15:0]};
         end
         TAKE_REAL: begin
