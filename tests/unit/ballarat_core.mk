@@ -15,11 +15,13 @@ CORE_KIT_MODELS := \
   $(CORE_CELL_MODELS)/sg13g2_stdcell.v
 CORE_RTL := $(filter-out rtl/ballarat.sv,$(wildcard rtl/*.sv))
 
-# Assertions are compiled in, so the error loop check in lane_cluster stops the run when it fails.
+# Assertions are compiled in, so the error loop check in lane_cluster stops the run when it fails. The
+# simulator applies an asynchronous reset only on an edge, and rst_n is low from time zero, so the
+# initial values must give that edge.
 .PHONY: unit-ballarat_core
 unit-ballarat_core:
 	rm -rf $(UNIT_BUILD)/ballarat_core
 	mkdir -p $(UNIT_BUILD)/ballarat_core
-	$(UNIT_VERILATOR) --assert --timescale 1ns/1ps -DFUNCTIONAL --top-module ballarat_core_smoke_tb \
+	$(UNIT_VERILATOR) --assert --x-initial-edge --timescale 1ns/1ps -DFUNCTIONAL --top-module ballarat_core_smoke_tb \
 	  --Mdir $(UNIT_BUILD)/ballarat_core -o sim $(CORE_RTL) $(CORE_KIT_MODELS) tests/unit/ballarat_core_smoke_tb.sv
 	$(UNIT_BUILD)/ballarat_core/sim $(CORE_SMOKE_ARGS)

@@ -210,6 +210,11 @@ module ballarat_core_smoke_tb;
       fail("outputs unknown after reset");
     end
 
+    spi_read(ADDRESS_STATUS, read_word);
+    if (read_word[1:0] !== 2'b11 || gpio_status[0] !== 1'b1) begin
+      fail($sformatf("STATUS reads %h and busy is %b during the sweep", read_word, gpio_status[0]));
+    end
+
     spi_read(ADDRESS_ID, read_word);
     $display("ballarat_core_smoke: ID %h", read_word);
     if (read_word !== 32'h4241_0001) begin
