@@ -465,7 +465,8 @@ module filterbank (
   end
 
   // WINDOW MULTIPLIER
-  // Analysis: u[i] = rnd(s[i] ha[i], 15), then v[m] = u[m] - u[m+64] and the pair sums of v[j] and v[64-j].
+  // Analysis: u[i] = rnd(s[i] ha[i], 15), then v[m] = u[m] - u[m+64] and the sum and difference of
+  // v[j] and v[64-j].
   // Synthesis: E.im Ts for the error reads, g[i] = rnd(z hs[i], 15) and g[i+64] = rnd(-z hs[i+64], 15)
   // for the overlap reads, where rnd(-p, 15) is formed as (~p + 2^14 + 1) >>> 15.
   logic               negate_product;

@@ -22,7 +22,8 @@ module step_control (
   localparam logic [9:0] STEP_SIZES = 10'h3F0;
 
   // Steps of one band. Reads go out at READ_BAND and READ_POWER, their data is registered two edges
-  // later with no logic in front and taken a cycle after that. Each square takes 16 shift-and-add steps and each of the 16 quotient bits two cycles.
+  // later with no logic in front and taken a cycle after that. Each square takes 16 shift-and-add
+  // steps and each of the 16 quotient bits two cycles.
   localparam logic [6:0] READ_BAND = 7'd0;
   localparam logic [6:0] READ_POWER = 7'd1;
   localparam logic [6:0] TAKE_BAND = 7'd3;

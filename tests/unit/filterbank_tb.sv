@@ -132,7 +132,8 @@ module filterbank_tb;
     end
   endtask
 
-  task automatic compare(input string label, input int hop_index, ref logic [31:0] expected [MAX_HOPS * WORDS]);
+  task automatic compare(input string label, input int hop_index,
+                         ref logic [31:0] expected [MAX_HOPS * WORDS]);
     int shown = 0;
     for (int a = 0; a < WORDS; a++) begin
       if (memory[a] !== expected[hop_index * WORDS + a]) begin

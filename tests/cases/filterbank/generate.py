@@ -68,8 +68,8 @@ def fill_samples(rng, style, count):
         # full scale at the centre of band 3, which saturates that band
         frequency = 3.5 / 64
         phase = rng.random() * 2 * math.pi
-        return [max(-32768, min(32767, int(math.floor(32768 * math.cos(2 * math.pi * frequency * i + phase)))))
-                for i in range(count)]
+        values = [math.floor(32768 * math.cos(2 * math.pi * frequency * i + phase)) for i in range(count)]
+        return [max(-32768, min(32767, int(v))) for v in values]
     if style == "split":
         # opposite full-scale halves give v[m] at its 18-bit extreme with a negative window
         return [-32768 if (i % 144) < 72 else 32767 for i in range(count)]
@@ -97,7 +97,8 @@ def write_frames(rng, image, n, window, styles):
             base, size, offset = MICROPHONE_FRAMES + 72 * (channel - 1), 144, 16 * (n % 9) + 32
         if style.startswith("matched"):
             samples = fill_samples(rng, "random", size)
-            window_samples = matched(window, rng.randrange(32), style.endswith("imaginary"), rng.choice([1, -1]))
+            band = rng.randrange(32)
+            window_samples = matched(window, band, style.endswith("imaginary"), rng.choice([1, -1]))
             for i in range(128):
                 samples[(offset + i) % size] = window_samples[i]
         else:
