@@ -67,8 +67,10 @@ module lane_cluster #(
   end
 
   // OPERATION PIPELINE
-  // Stage 0 issues the read, stage 3 meets the read station, stage 4 holds
-  // the products, stage 5 the sums, stage 6 the error and the tap write.
+  // Entry i holds an operation i cycles after its issue. Entry 0 drives
+  // the read request, entry 3 selects the multiply operands, entry 4 starts
+  // the accumulator, entry 5 loads the error and drives the tap write, and
+  // entry 6 loads the step.
   typedef struct packed {
     logic       valid;
     logic [1:0] stream;

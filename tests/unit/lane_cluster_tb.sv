@@ -377,25 +377,8 @@ module lane_cluster_tb #(
     end
   endtask
 
-  // SEQUENCE
-  initial begin
-    if (!$value$plusargs("cases=%s", cases)) begin
-      cases = "tests/cases/lane_cluster";
-    end
-    $readmemh({cases, "/pairs.hex"}, pairs);
-    $readmemh({cases, "/taps_initial.hex"}, taps_initial);
-    $readmemh({cases, "/taps_final.hex"}, taps_final);
-    pair_count = int'(pairs[0]);
-    if (pair_count <= 0 || pair_count > MAXIMUM_PAIRS) begin
-      $display("BENCH FAIL: no vectors in %s", cases);
-      $finish;
-    end
-
-    repeat (5) @(negedge clk);
-    reset_n = 1'b1;
-    repeat (5) @(negedge clk);
-
-    // zero sweep over random contents
+  // Random contents, then a sweep that must write zero to every word once.
+  task automatic sweep_and_check();
     for (int m = 0; m < 4; m++) begin
       for (int a = 0; a < WORDS; a++) begin
         g_backdoor.store(m, a, {$urandom(), $urandom()});
@@ -422,6 +405,28 @@ module lane_cluster_tb #(
     if (dut.gate_enable) begin
       fail("clock gate still enabled after the sweep");
     end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/lane_cluster";
+    end
+    $readmemh({cases, "/pairs.hex"}, pairs);
+    $readmemh({cases, "/taps_initial.hex"}, taps_initial);
+    $readmemh({cases, "/taps_final.hex"}, taps_final);
+    pair_count = int'(pairs[0]);
+    if (pair_count <= 0 || pair_count > MAXIMUM_PAIRS) begin
+      $display("BENCH FAIL: no vectors in %s", cases);
+      $finish;
+    end
+
+    repeat (5) @(negedge clk);
+    reset_n = 1'b1;
+    repeat (5) @(negedge clk);
+
+    // zero sweep over random contents
+    sweep_and_check();
 
     // taps of the scenario
     for (int m = 0; m < 4; m++) begin
@@ -462,6 +467,25 @@ module lane_cluster_tb #(
     if (echo_power.size() < 2 || echo_power[echo_power.size() - 1] * 100 >= echo_power[0]) begin
       fail("echo error power did not fall by 20 dB");
     end
+
+    // engine reset in the middle of a pair's filter phase
+    @(negedge clk);
+    pair_start = 1'b1;
+    pair_index = 4'd6;
+    pair_record.push_back(0);
+    @(negedge clk);
+    idle_inputs();
+    repeat (300) @(negedge clk);
+    reset_n = 1'b0;
+    for (int m = 0; m < 4; m++) begin
+      pin_expected[m].delete();
+    end
+    error_expected.delete();
+    repeat (3) @(negedge clk);
+    reset_n = 1'b1;
+    gap(100, 1'b1);
+    sweep_and_check();
+
     $display("lane %0d: %0d pairs, %0d errors, %0d reads, %0d writes, last error %0d cycles after its pair start",
              LANE, pair_count, errors_seen, reads_seen, writes_seen, latest_error_offset);
     $display("echo error power by hop: %p", echo_power);
