@@ -1,0 +1,32 @@
+# Ballarat-AEC build, test and sign-off
+
+SHELL := /bin/bash
+BUILD := build
+SIGNOFF_CONFIG := signoff/ballarat.toml
+
+.PHONY: all ci test model-check unit bench-signoff mutants signoff clean
+
+all: place
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+-include tb/tb.mk
+-include $(wildcard tests/unit/*.mk)
+
+# CI
+ci: model-check unit bench-signoff flow-ci
+
+model-check: model-test
+
+unit: $(UNIT_TARGETS)
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# SIGN-OFF
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*
