@@ -124,7 +124,6 @@ module lane_cluster #(
   // LANE DATAPATH
   logic [3:0][63:0] read_data;
   logic [63:0]      tap_write_data;
-  logic [31:0]      lane_error;
   logic             multiply_update;
   logic             accumulate_first;
   logic             error_load;
@@ -149,10 +148,8 @@ module lane_cluster #(
     .step_mu          (band_mu[operation[6].stream]),
     .adapt            (adapt),
     .write_data       (tap_write_data),
-    .error_value      (lane_error)
+    .error_value      (error_value)
   );
-
-  assign error_value = lane_error;
 
   // ERROR RETURN
   always_ff @(posedge gated_clk or negedge reset_n) begin
