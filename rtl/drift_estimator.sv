@@ -91,9 +91,11 @@ module drift_estimator (
   logic signed [15:0] fraction;
 
   // CLOCK GATE
+  // The clock also runs during the engine reset. The simulator applies an asynchronous reset only on an
+  // edge, so a reset that is low from time zero reaches these flops through the clock instead.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | done | (state != IDLE)),
+    .enable      (start | done | (state != IDLE) | !engine_reset_n),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );

@@ -89,9 +89,11 @@ module ref_resampler (
   logic [31:0]        coef_read_data;
 
   // CLOCK GATE
+  // The clock also runs during the engine reset. The simulator applies an asynchronous reset only on an
+  // edge, so a reset that is low from time zero reaches these flops through the clock instead.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | done | (state != IDLE) | host_coef_enable),
+    .enable      (start | done | (state != IDLE) | host_coef_enable | !engine_reset_n),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );

@@ -8,7 +8,7 @@ module drift_estimator_tb;
   localparam int MAX_PRELOADS = 32;
 
   logic        clk = 1'b0;
-  logic        engine_reset_n = 1'b1;   // falls at 1 ns, so every flop sees the reset edge
+  logic        engine_reset_n = 1'b0;   // low from time zero, with no edge, as in the chip
   logic [31:0] hop = '0;
   logic [3:0]  hop_mod9 = '0;
   logic        start = 1'b0;
@@ -35,8 +35,6 @@ module drift_estimator_tb;
   int          done_pulses = 0;
 
   always #(PERIOD / 2) clk = ~clk;
-
-  initial #1ns engine_reset_n = 1'b0;
 
   drift_estimator dut (
     .clk               (clk),

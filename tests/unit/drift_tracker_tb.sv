@@ -5,7 +5,7 @@ module drift_tracker_tb;
   localparam int MAX_STEPS = 1024;
 
   logic        clk = 1'b0;
-  logic        engine_reset_n = 1'b1;   // falls at 1 ns, so every flop sees the reset edge
+  logic        engine_reset_n = 1'b0;   // low from time zero, with no edge, as in the chip
   logic        start = 1'b0;
   logic        done;
   logic        measurement_valid = 1'b0;
@@ -24,8 +24,6 @@ module drift_tracker_tb;
   int          done_count = 0;
 
   always #(PERIOD / 2) clk = ~clk;
-
-  initial #1ns engine_reset_n = 1'b0;
 
   drift_tracker dut (
     .clk               (clk),

@@ -6,7 +6,7 @@ module ref_decimator_tb;
   localparam int MIN_SPACING = 400;   // cycles between inputs, the I2S frame is about 1,800
 
   logic        clk = 1'b0;
-  logic        engine_reset_n = 1'b1;   // falls at 1 ns, so every flop sees the reset edge
+  logic        engine_reset_n = 1'b0;   // low from time zero, with no edge, as in the chip
   logic        sample_valid = 1'b0;
   logic [15:0] sample = '0;
   logic        decimated_valid;
@@ -20,8 +20,6 @@ module ref_decimator_tb;
   int          seed = 1;
 
   always #(PERIOD / 2) clk = ~clk;
-
-  initial #1ns engine_reset_n = 1'b0;
 
   ref_decimator dut (
     .clk              (clk),

@@ -7,7 +7,7 @@ module ref_resampler_tb;
   localparam int MAX_HOPS = 128;
 
   logic        clk = 1'b0;
-  logic        engine_reset_n = 1'b1;   // falls at 1 ns, so every flop sees the reset edge
+  logic        engine_reset_n = 1'b0;   // low from time zero, with no edge, as in the chip
   logic [31:0] hop = '0;
   logic [3:0]  hop_mod9 = '0;
   logic        start = 1'b0;
@@ -42,8 +42,6 @@ module ref_resampler_tb;
   int          done_pulses = 0;
 
   always #(PERIOD / 2) clk = ~clk;
-
-  initial #1ns engine_reset_n = 1'b0;
 
   ref_resampler dut (
     .clk                  (clk),
