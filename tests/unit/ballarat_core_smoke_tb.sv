@@ -46,6 +46,8 @@ module ballarat_core_smoke_tb;
   logic [31:0] hop_count;
   logic [31:0] hop_cycles;
   logic [31:0] flags;
+  logic [31:0] window_words [$];
+  logic [31:0] coefficient_words [$];
 
   always #(CLK_PERIOD / 2) clk = ~clk;
 
@@ -82,8 +84,9 @@ module ballarat_core_smoke_tb;
   // TDM8 MICROPHONE BUS
   // A sine-like ramp per microphone in slots 0 to 3, MSB first after a one-bit frame sync.
   initial begin
-    int frame = 0;
+    int frame;
     logic [15:0] sample [4];
+    frame = 0;
     forever begin
       for (int s = 0; s < 4; s++) begin
         sample[s] = 16'((frame * (97 + 31 * s)) % 8192 - 4096);
@@ -106,8 +109,9 @@ module ballarat_core_smoke_tb;
 
   // I2S REFERENCE BUS
   initial begin
-    int word = 0;
+    int word;
     logic [15:0] left;
+    word = 0;
     forever begin
       left = 16'((word * 211) % 16384 - 8192);
       for (int bit_index = 0; bit_index < 64; bit_index++) begin
@@ -144,6 +148,25 @@ module ballarat_core_smoke_tb;
     #(SPI_PERIOD);
     for (int i = 55; i >= 0; i--) begin
       spi_bit(frame[i], ignored);
+    end
+    #(SPI_PERIOD);
+    spi_cs_n = 1'b1;
+    #(4 * SPI_PERIOD);
+  endtask
+
+  task automatic spi_write_burst(input logic [15:0] address, input logic [31:0] data [$]);
+    logic [23:0] header;
+    logic        ignored;
+    header = {8'h02, address};
+    spi_cs_n = 1'b0;
+    #(SPI_PERIOD);
+    for (int i = 23; i >= 0; i--) begin
+      spi_bit(header[i], ignored);
+    end
+    foreach (data[w]) begin
+      for (int i = 31; i >= 0; i--) begin
+        spi_bit(data[w][i], ignored);
+      end
     end
     #(SPI_PERIOD);
     spi_cs_n = 1'b1;
@@ -228,14 +251,18 @@ module ballarat_core_smoke_tb;
       fail($sformatf("STATUS reads %h after the sweep", read_word));
     end
 
-    // short windows and a pass-through resampler, so every path carries signal
-    for (int i = 0; i < 16; i++) begin
-      spi_write(ADDRESS_WINDOW + 16'(112 + i), 32'h0000_2000);
-      spi_write(ADDRESS_WINDOW + 16'(128 + i), 32'h0000_2000);
+    // Short windows and a pass-through resampler, so every path carries signal. Both memories are
+    // written in full because the chip never clears them.
+    window_words = {};
+    for (int i = 0; i < 256; i++) begin
+      window_words.push_back((i >= 112 && i < 144) ? 32'h0000_2000 : 32'h0000_0000);
     end
-    for (int phase = 0; phase < 64; phase++) begin
-      spi_write(ADDRESS_COEFFICIENTS + 16'(16 * phase + 15), 32'h7FFF_0000);
+    spi_write_burst(ADDRESS_WINDOW, window_words);
+    coefficient_words = {};
+    for (int i = 0; i < 1024; i++) begin
+      coefficient_words.push_back((i % 16 == 15) ? 32'h7FFF_0000 : 32'h0000_0000);
     end
+    spi_write_burst(ADDRESS_COEFFICIENTS, coefficient_words);
     spi_read(ADDRESS_FLAGS, flags);
     if (flags[0] !== 1'b0) begin
       fail("memory write dropped while the engine is stopped");
