@@ -19,7 +19,8 @@ module lane_cluster #(
   output logic        error_valid,
   output logic [2:0]  error_stream,
   output logic [4:0]  error_band,
-  output logic [31:0] error_value
+  output logic [31:0] error_value,
+  output logic [3:0]  longest_loop            // LOOP status
 );
 
   // SIZE CHECK
@@ -448,13 +449,18 @@ module lane_cluster #(
   assign gate_enable = pair_start || sweep_start || param_valid || history_valid || schedule_active
                        || sweep_active || pipeline_busy || station_busy || error_valid;
 
-  // ERROR LOOP CHECK
+  // ERROR LOOP MEASUREMENT
   // At each memory's pins, the write of update tap 0 must follow the read of
   // filter tap 127 of the same band within 9 cycles. A write of tap 127 ends
-  // the band, so the read of update tap 127 leaves nothing pending.
+  // the band, so the read of update tap 127 leaves nothing pending. The
+  // longest loop seen since the reset is kept for the LOOP status register,
+  // and a loop that ends without its write counts as 10.
   logic [3:0]      loop_pending;
   logic [3:0][3:0] loop_pair;
   logic [3:0][3:0] loop_cycles;
+  logic [3:0][3:0] loop_length;
+  logic [3:0]      loop_seen;
+  logic [3:0]      loop_longest_now;
 
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -484,5 +490,38 @@ module lane_cluster #(
       end
     end
   end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      loop_length[m] = 4'd0;
+      if (loop_pending[m] && macro_enable[m] && macro_write[m] && macro_address[m][6:0] == 7'd0) begin
+        loop_length[m] = loop_cycles[m];
+        if (loop_pair[m] != macro_address[m][10:7]) begin
+          loop_length[m] = 4'd10;
+        end
+      end else if (loop_pending[m] && loop_cycles[m] >= 4'd9) begin
+        loop_length[m] = 4'd10;
+      end
+    end
+  end
+
+  always_comb begin
+    loop_longest_now = loop_seen;
+    for (int m = 0; m < 4; m++) begin
+      if (loop_length[m] > loop_longest_now) begin
+        loop_longest_now = loop_length[m];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      loop_seen <= '0;
+    end else begin
+      loop_seen <= loop_longest_now;
+    end
+  end
+
+  assign longest_loop = loop_seen;
 
 endmodule
