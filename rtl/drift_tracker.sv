@@ -32,11 +32,8 @@ module drift_tracker (
   logic signed [23:0] measured_q16;      // D << 8
   logic [3:0]         alpha_held;
   logic [4:0]         rate_shift;        // 24 - BETA
-  logic signed [32:0] difference;
-  logic signed [17:0] innovation;
-  logic signed [31:0] delay_increment;
-  logic signed [34:0] rate_decrement;
-  logic signed [34:0] rate_next;
+  logic signed [34:0] delay_work;        // difference, innovation, then the delay increment
+  logic signed [34:0] rate_work;         // rate decrement, then the new rate before its limit
   logic [4:0]         beta_limited;
 
   // CLOCK GATE
@@ -62,11 +59,8 @@ module drift_tracker (
       measured_q16 <= '0;
       alpha_held <= '0;
       rate_shift <= '0;
-      difference <= '0;
-      innovation <= '0;
-      delay_increment <= '0;
-      rate_decrement <= '0;
-      rate_next <= '0;
+      delay_work <= '0;
+      rate_work <= '0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -89,40 +83,39 @@ module drift_tracker (
         end
 
         DIFFERENCE: begin
-          difference <= 33'(measured_q16) - 33'(signed'(delay));
+          delay_work <= 35'(measured_q16) - 35'(signed'(delay));
           state <= LIMIT;
         end
 
         LIMIT: begin
-          if (difference > 33'sd131071) begin
-            innovation <= 18'sd131071;
-          end else if (difference < -33'sd131072) begin
-            innovation <= -18'sd131072;
-          end else begin
-            innovation <= difference[17:0];
+          if (delay_work > 35'sd131071) begin
+            delay_work <= 35'sd131071;
+          end else if (delay_work < -35'sd131072) begin
+            delay_work <= -35'sd131072;
           end
           state <= SHIFT;
         end
 
         SHIFT: begin
-          delay_increment <= 32'(innovation) >>> alpha_held;
-          rate_decrement <= 35'(innovation) <<< rate_shift;
+          // the innovation fits in 18 bits, so the shifters take only those
+          delay_work <= 35'(signed'(delay_work[17:0])) >>> alpha_held;
+          rate_work <= 35'(signed'(delay_work[17:0])) <<< rate_shift;
           state <= ACCUMULATE;
         end
 
         ACCUMULATE: begin
-          delay <= delay + delay_increment;
-          rate_next <= 35'(signed'(rate)) - rate_decrement;
+          delay <= delay + delay_work[31:0];
+          rate_work <= 35'(signed'(rate)) - rate_work;
           state <= RATE_CLAMP;
         end
 
         RATE_CLAMP: begin
-          if (rate_next > RATE_HIGH) begin
+          if (rate_work > RATE_HIGH) begin
             rate <= 32'(RATE_HIGH);
-          end else if (rate_next < RATE_LOW) begin
+          end else if (rate_work < RATE_LOW) begin
             rate <= 32'(RATE_LOW);
           end else begin
-            rate <= rate_next[31:0];
+            rate <= rate_work[31:0];
           end
           done <= 1'b1;
           state <= IDLE;
