@@ -25,6 +25,9 @@ export CORNERS = slow fast
 export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_sdf* sg13g2_dllrq_1
 export DONT_BUFFER_PORTS = 1
 
+# Synthesis buffers go before placement; repair rebuilds what the placement needs.
+export REMOVE_ABC_BUFFERS = 1
+
 # FLOORPLAN
 # The outline, pads and macros come from flow/floorplan.py, which writes these files.
 FLOORPLAN_OUT = $(BALLARAT_BUILD)/floorplan

@@ -41,6 +41,15 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 3 > $build/place_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $build/place_paths.txt
+# Worst slack of each path group: the clock groups, asynchronous (recovery, removal) and path delay (crossings).
+foreach {side delay} {setup max hold min} {
+  with_output_to_variable text {report_checks -path_delay $delay -format slack_only}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S.*\S)\s+(-?[0-9.]+|INF)$} $line -> group slack] && $group ne "Group"} {
+      puts "figure ${side}_slack_[string map {" " _} $group]_ns $slack"
+    }
+  }
+}
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
   > $build/place_setup.txt
 set setup_report [read [open $build/place_setup.txt]]

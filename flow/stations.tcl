@@ -132,19 +132,28 @@ dict for {name cells} $at_macro {
 }
 
 # ALONG THE CHANNEL
-# West stations share the way from the history macro to lane 0, east ones to lane 1, in index order.
+# A bus's stations count from the centre outward (west_0 is the one nearest the history macro) and share the
+# way from the history macro to their lane equally.
 set middle [expr {round(([lindex $channel 0] + [lindex $channel 1]) / 2.0 * $dbu)}]
 set low_rows [rows_from $rows $middle down 12]
 set high_rows [rows_from $rows $middle up 12]
 set channel_rows {}
 foreach low $low_rows high $high_rows { lappend channel_rows $high $low }
-foreach side {west east} lane {lane_cluster_0 lane_cluster_1} {
-  set groups [lsort -dictionary [lsearch -all -inline [dict keys $in_channel] *_${side}*]]
-  set count [llength $groups]
-  set index 0
-  foreach group $groups {
-    incr index
-    set x [expr {$history_x + $index * ([dict get $lane_x $lane] - $history_x) / ($count + 1)}]
+set buses {}
+dict for {group cells} $in_channel {
+  if {[regexp {u_([a-z0-9]+)_station_(west|east)_([0-9]+)$} $group -> bus side index]} {
+    dict lappend buses "$bus $side" [list $index $group]
+  } else {
+    utl::info FLW 902 "station $group: no macro pin and no channel slot, left to the placer"
+  }
+}
+dict for {key stations} $buses {
+  lassign $key bus side
+  set lane [expr {$side eq "west" ? "lane_cluster_0" : "lane_cluster_1"}]
+  set count [llength $stations]
+  foreach station [lsort -integer -index 0 $stations] {
+    lassign $station index group
+    set x [expr {$history_x + ($index + 1) * ([dict get $lane_x $lane] - $history_x) / ($count + 1)}]
     set cells {}
     foreach inst [dict get $in_channel $group] { lappend cells [list $inst [expr {round($x * $dbu)}]] }
     place_group $cells $channel_rows
