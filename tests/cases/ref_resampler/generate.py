@@ -149,7 +149,8 @@ def fullscale_case():
 def main():
     for sc in (standard_case(), fullscale_case()):
         statuses = sc.expected[0::18]
-        print(sc.hop, "hops,", sum(s & 1 for s in statuses), "recentres,", sum(s >> 1 for s in statuses), "missing")
+        print(len(statuses), "hops,", sum(s & 1 for s in statuses), "recentres,", sum(s >> 1 for s in statuses),
+              "missing")
 
 
 if __name__ == "__main__":
