@@ -115,6 +115,7 @@ module drift_estimator_tb;
     int cycles;
     int longest = 0;
     int valid_count = 0;
+    int abandoned;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/drift_estimator";
     end
@@ -140,9 +141,22 @@ module drift_estimator_tb;
       logic [31:0] control;
       control = stimulus[1 + RECORD * k];
       if (control[0]) begin
-        // engine reset, followed by the sweep's zeros
+        // engine reset in the middle of a phase, which it abandons, then the sweep's zeros
+        abandoned = $urandom_range(1, 1500);
         @(negedge clk);
+        phase_active = 1'b1;
+        start = 1'b1;
+        @(negedge clk);
+        start = 1'b0;
+        repeat (abandoned) @(negedge clk);
         engine_reset_n = 1'b0;
+        phase_active = 1'b0;
+        @(posedge clk);
+        #1;
+        check(k, "done in the reset", 32'(done), 0);
+        check(k, "port A enable in the reset", 32'(frames_enable), 0);
+        check(k, "measurement_valid in the reset", 32'(measurement_valid), 0);
+        @(negedge clk);
         repeat (2) @(negedge clk);
         engine_reset_n = 1'b1;
         for (int i = 0; i < 1024; i++) begin

@@ -150,6 +150,7 @@ module ref_resampler_tb;
     int run_hop;
     int cycles;
     int longest = 0;
+    int abandoned;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/ref_resampler/standard";
     end
@@ -182,9 +183,23 @@ module ref_resampler_tb;
       logic [31:0] control;
       control = stimulus[1 + RECORD * k];
       if (control[0] && k != 0) begin
-        // engine reset, followed by the sweep's zeros
+        // engine reset in the middle of a phase, which it abandons, then the sweep's zeros
+        abandoned = $urandom_range(1, 600);
+        write_count = stimulus[1 + RECORD * k][31:16];
+        rate = stimulus[1 + RECORD * k + 1];
         @(negedge clk);
+        phase_active = 1'b1;
+        start = 1'b1;
+        @(negedge clk);
+        start = 1'b0;
+        repeat (abandoned) @(negedge clk);
         engine_reset_n = 1'b0;
+        phase_active = 1'b0;
+        @(posedge clk);
+        #1;
+        check(k, "done in the reset", 32'(done), 0);
+        check(k, "port A enable in the reset", 32'(frames_enable), 0);
+        @(negedge clk);
         repeat (2) @(negedge clk);
         engine_reset_n = 1'b1;
         for (int i = 0; i < 1024; i++) begin
