@@ -58,6 +58,12 @@ set_input_delay {*}$spi_outside -min 2.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_outside -max 8.0 [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
 
+# Chip select falls at least half a period before the first rising edge of spi_sclk, and the first falling
+# edge follows that rising edge, so falling-edge registers leave reset a full period before they capture.
+set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+# Hold and removal stay at the falling edge before the one that the setup check moved to.
+set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+
 # Chip select leads the first rising edge of spi_sclk by at least half a period, so the pad's output enable
 # is no sclk path. Its enable time (at most 12 ns into 10 pF) is held by a project timing script and a bench assertion.
 set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]
