@@ -160,6 +160,7 @@ module hop_sequencer (
   logic        collecting;
   logic [3:0]  frame_index;
   logic [31:0] collect_hop;
+  logic [31:0] collect_hop_next;
   logic [3:0]  collect_mod9;
   logic        rx_counted;
   logic        tx_read;
@@ -202,6 +203,7 @@ module hop_sequencer (
   logic [1:0]  wait_counter;
   logic        hop_busy;
   logic [31:0] cycle_counter;
+  logic [31:0] hop_count_next;
 
   // HISTORY PHASE
   logic        history_go;
@@ -346,6 +348,17 @@ module hop_sequencer (
   assign tx_half = collect_hop[0] ^ (frame_index == 4'd15);
   assign tx_index = frame_index + 4'd1;
 
+  // The hop counters change at most once a frame, so their increments are taken a cycle ahead.
+  always_ff @(posedge clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      collect_hop_next <= 32'd1;
+      hop_count_next <= 32'd1;
+    end else begin
+      collect_hop_next <= collect_hop + 32'd1;
+      hop_count_next <= hop_count + 32'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge engine_reset_n) begin
     if (!engine_reset_n) begin
       collecting <= 1'b0;
@@ -357,7 +370,7 @@ module hop_sequencer (
         collecting <= 1'b0;
         frame_index <= '0;
         if (run) begin
-          collect_hop <= collect_hop + 32'd1;
+          collect_hop <= collect_hop_next;
           collect_mod9 <= (collect_mod9 == 4'd8) ? 4'd0 : collect_mod9 + 4'd1;
         end
       end else begin
@@ -645,7 +658,7 @@ module hop_sequencer (
         end
         HOP_END: begin
           hop_state <= HOP_IDLE;
-          hop_count <= hop_count + 32'd1;
+          hop_count <= hop_count_next;
           hop_cycles <= cycle_counter;
         end
         default: begin
