@@ -10,6 +10,7 @@ module ballarat_core_smoke_tb;
   // registers
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_CTRL = 16'h0001;
+  localparam logic [15:0] ADDRESS_SOFT_RESET = 16'h0002;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0003;
   localparam logic [15:0] ADDRESS_FLAGS = 16'h0004;
   localparam logic [15:0] ADDRESS_HOP_COUNT = 16'h000A;
@@ -39,6 +40,7 @@ module ballarat_core_smoke_tb;
   int         busy_rises = 0;
   int         busy_falls = 0;
   int         toggles = 0;
+  int         resumed_toggles = 0;
   int         sdout_ones = 0;
   logic       busy_seen = 1'b0;
   logic       toggle_seen = 1'b0;
@@ -301,6 +303,38 @@ module ballarat_core_smoke_tb;
       fail("mic_sdout stayed low");
     end
 
+    // engine reset in the middle of a hop: the hop is dropped, the sweep runs again and hops resume
+    wait (gpio_status[0] == 1'b1);
+    #(100us);
+    spi_write(ADDRESS_SOFT_RESET, 32'h0000_0001);
+    #(3us);
+    spi_read(ADDRESS_STATUS, read_word);
+    if (read_word[1] !== 1'b1) begin
+      fail($sformatf("STATUS reads %h after the engine reset, expected sweeping", read_word));
+    end
+    spi_read(ADDRESS_HOP_COUNT, hop_count);
+    if (hop_count !== 32'd0) begin
+      fail($sformatf("HOP_COUNT is %0d after the engine reset", hop_count));
+    end
+    resumed_toggles = toggles;
+    wait (toggles >= resumed_toggles + 2);
+    wait (gpio_status[0] == 1'b0);
+    #(2us);
+    spi_read(ADDRESS_HOP_COUNT, hop_count);
+    spi_read(ADDRESS_HOP_CYCLES, hop_cycles);
+    spi_read(ADDRESS_FLAGS, flags);
+    $display("ballarat_core_smoke: after the engine reset hops %0d, hop cycles %0d, flags %h",
+             hop_count, hop_cycles, flags);
+    if (hop_count !== 32'd2) begin
+      fail($sformatf("HOP_COUNT is %0d two hops after the engine reset", hop_count));
+    end
+    if (hop_cycles < 32'd16384 || hop_cycles > 32'd60000) begin
+      fail($sformatf("HOP_CYCLES is %0d after the engine reset", hop_cycles));
+    end
+    if (flags[4:3] !== 2'b00) begin
+      fail("hop_overrun or tx_underrun set after the engine reset");
+    end
+
     if (failures == 0) begin
       $display("ballarat_core_smoke: PASS");
       $finish;
@@ -311,7 +345,7 @@ module ballarat_core_smoke_tb;
 
   // time-out
   initial begin
-    #(HOPS * 1ms + 4ms);
+    #(HOPS * 1ms + 8ms);
     $fatal(1, "ballarat_core_smoke: time-out after %0d hop toggles", toggles);
   end
 
