@@ -263,12 +263,13 @@ module drift_estimator (
             mean_microphone <= mean_microphone + 24'(work_microphone);
           end
           if (step == 5'd23) begin
-            work_reference <= 25'(signed'({1'b0, envelope_reference})) - 25'(signed'({1'b0, mean_reference[23:8]}));
+            work_reference <= 25'(signed'({1'b0, envelope_reference})) -
+                              25'(signed'({1'b0, mean_reference[23:8]}));
             work_microphone <= 25'(signed'({1'b0, envelope_microphone})) -
                                25'(signed'({1'b0, mean_microphone[23:8]}));
           end
           if (step == 5'd24) begin
-            // E is at most 32768 and M >> 8 is never negative, so only the upper limit applies
+            // E and M >> 8 both lie within 0 to 32768, so only the upper limit applies
             centred_reference <= (work_reference > 25'sd32767) ? 16'sd32767 : work_reference[15:0];
             centred_microphone <= (work_microphone > 25'sd32767) ? 16'sd32767 : work_microphone[15:0];
           end
