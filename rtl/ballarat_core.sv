@@ -131,6 +131,11 @@ module ballarat_core #(
   logic [31:0] delay;
   logic        tracking;
 
+  // ERROR LOOP STATUS
+  logic [3:0]  lane0_longest_loop;
+  logic [3:0]  lane1_longest_loop;
+  logic [3:0]  longest_loop;
+
   // HISTORY BROADCAST: {sweep_start, pair_start, pair_index, history_valid, history_data}
   localparam int HISTORY_WIDTH = 71;
   logic [HISTORY_WIDTH-1:0] history_bus;
@@ -629,7 +634,8 @@ module ballarat_core #(
     .error_valid    (error_lane0_out[40]),
     .error_stream   (error_lane0_out[39:37]),
     .error_band     (error_lane0_out[36:32]),
-    .error_value    (error_lane0_out[31:0])
+    .error_value    (error_lane0_out[31:0]),
+    .longest_loop   (lane0_longest_loop)
   );
 
   lane_cluster #(
@@ -652,7 +658,12 @@ module ballarat_core #(
     .error_valid    (error_lane1_out[40]),
     .error_stream   (error_lane1_out[39:37]),
     .error_band     (error_lane1_out[36:32]),
-    .error_value    (error_lane1_out[31:0])
+    .error_value    (error_lane1_out[31:0]),
+    .longest_loop   (lane1_longest_loop)
   );
+
+  // LOOP STATUS
+  assign longest_loop = (lane1_longest_loop > lane0_longest_loop) ? lane1_longest_loop
+                                                                  : lane0_longest_loop;
 
 endmodule
