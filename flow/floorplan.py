@@ -233,7 +233,7 @@ def main():
         "core_width": core_width, "core_height": core_height,
         "channel": [channel_low, channel_high], "north_gap": round(north_gap, 1), "south_gap": round(south_gap, 1),
         "macros": macros, "keepouts": keepouts, "lane_x": lane_x, "history_x": history_x,
-        "pad_pitch": pitch, "pads": {edge: [[e[1], e[2], x] for e, x in entries] for edge, entries in pads.items()},
+        "pad_pitch": pitch, "pads": {edge: [[e[0], e[1], e[2], x] for e, x in entries] for edge, entries in pads.items()},
         "pin_keepout": PIN_KEEPOUT, "side_keepout": SIDE_KEEPOUT,
     }
     (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")

@@ -13,8 +13,11 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/ballarat_func.sdc
 SHIFT_SDC := constraints/ballarat_shift.sdc
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x16_c2_bm_bist
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(wildcard $(KIT)/sg13g2_sram/lef/RM_IHPSG13_*P_*_c2_bm_bist.lef)
+  $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/fastroute.tcl flow/stations.tcl flow/scan_swap.tcl \
   $(wildcard flow/hooks/*.tcl)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -63,11 +66,16 @@ check-floorplan: $(BALLARAT_BUILD)/place.done
 	python3 scripts/check_floorplan.py --def $(BALLARAT_BUILD)/placed.def \
 	  --plan $(BALLARAT_BUILD)/floorplan/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef))
 
-# The bad floorplan must be refused.
+# The bad case must be refused, for each fault planted in it.
+CHECK_CASE := tests/cases/check_floorplan
 test-check-floorplan:
-	! python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/bad_placed.def \
-	  --plan tests/cases/check_floorplan/bad_floorplan.json --config tests/cases/check_floorplan/bad_config.mk \
-	  $(foreach lef,$(KIT_LEFS),--lef $(lef))
+	@mkdir -p $(BALLARAT_BUILD)
+	python3 scripts/check_floorplan.py --def $(CHECK_CASE)/bad_placed.def --plan $(CHECK_CASE)/bad_floorplan.json \
+	  --config $(CHECK_CASE)/bad_config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef)) > $(BALLARAT_BUILD)/check_case.txt; \
+	  test $$? -eq 1 || { echo "test-check-floorplan: the bad case was not refused"; exit 1; }
+	@while read -r fault; do grep -qF "$$fault" $(BALLARAT_BUILD)/check_case.txt \
+	  || { echo "test-check-floorplan: missed '$$fault'"; exit 1; }; done < $(CHECK_CASE)/expected_faults.txt
+	@echo "test-check-floorplan: the bad case is refused for each planted fault"
 
 early: $(BALLARAT_BUILD)/place.done
 	signoff run signoff/ballarat.toml --early $(BALLARAT_BUILD)/placed.def

@@ -77,7 +77,7 @@ set illegal_macros 0
 set macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match PAD* [$master getType]]} continue
+  if {[string match PAD* [$master getType]] || [string match COVER* [$master getType]]} continue
   if {![$inst isPlaced]} { incr unplaced }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected_supply }
