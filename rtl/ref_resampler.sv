@@ -29,15 +29,17 @@ module ref_resampler (
   localparam logic [9:0]  SLOT4_BASE = 10'h2A0;   // transmit half 0, sample 64
   localparam logic [15:0] FIFO_CENTRE = 16'd56;
   localparam logic [5:0]  COPY_LAST = 6'd17;
-  localparam logic [5:0]  FILTER_LAST = 6'd36;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     CHECK,
     DECIDE,
     COPY,
     ZERO,
-    FILTER,
+    PRIME,
+    TAPS,
+    SUM,
+    WRITE,
     FINISH
   } state_t;
 
@@ -62,23 +64,21 @@ module ref_resampler (
   logic [15:0]        recentre_position;
   logic signed [15:0] fill;
 
-  // tap pipeline
+  // taps and the sequential multiplier
+  logic [4:0]         tap;
+  logic [4:0]         cycle;
+  logic [4:0]         read_tap;
   logic [6:0]         tap_position;
-  logic               request_valid;       // tap read at the macro pins
-  logic               request_first;
-  logic               request_sample_high;
-  logic               request_coef_high;
-  logic [1:0]         tap_valid;           // [1]: data registered
-  logic [1:0]         tap_first;
-  logic [1:0]         sample_high;
-  logic [1:0]         coef_high;
+  logic               sample_high;         // half of the word read for the next tap
+  logic               coef_high;
   logic [31:0]        frames_data;
   logic [31:0]        coef_data;
-  logic signed [15:0] tap_sample;
-  logic signed [15:0] tap_coef;
-  logic signed [31:0] product;
-  logic               product_valid;
-  logic               product_first;
+  logic signed [15:0] multiplicand;        // coefficient
+  logic signed [16:0] product_high;        // {high, low} holds the sample, then the product
+  logic [15:0]        product_low;
+  logic signed [17:0] product_addend;
+  logic signed [17:0] product_sum;
+  logic signed [36:0] product;
   logic signed [36:0] accumulator;
   logic [15:0]        resampled;
 
@@ -128,7 +128,22 @@ module ref_resampler (
   end
 
   // TAP ADDRESS
-  assign tap_position = position_integer[6:0] + 7'd97 + {2'b00, step[4:0]};
+  assign read_tap = (state == PRIME) ? 5'd0 : tap + 5'd1;
+  assign tap_position = position_integer[6:0] + 7'd97 + {2'b00, read_tap};
+
+  // MULTIPLY STEP: coefficient times sample, LSB first; the sample's sign bit weighs -2**15
+  always_comb begin
+    if (!product_low[0]) begin
+      product_addend = '0;
+    end else if (cycle == 5'd16) begin
+      product_addend = -18'(multiplicand);
+    end else begin
+      product_addend = 18'(multiplicand);
+    end
+  end
+
+  assign product_sum = 18'(product_high) + product_addend;
+  assign product = 37'(signed'({product_high, product_low}));
 
   // SEQUENCE
   always_ff @(posedge gated_clk or negedge engine_reset_n) begin
@@ -159,10 +174,14 @@ module ref_resampler (
       mask_high <= 1'b0;
       coef_enable <= 1'b0;
       coef_address <= '0;
-      request_valid <= 1'b0;
-      request_first <= 1'b0;
-      request_sample_high <= 1'b0;
-      request_coef_high <= 1'b0;
+      tap <= '0;
+      cycle <= '0;
+      sample_high <= 1'b0;
+      coef_high <= 1'b0;
+      multiplicand <= '0;
+      product_high <= '0;
+      product_low <= '0;
+      accumulator <= '0;
     end else begin
       done <= 1'b0;
       fifo_recentre <= 1'b0;
@@ -175,10 +194,6 @@ module ref_resampler (
       mask_high <= 1'b0;
       coef_enable <= 1'b0;
       coef_address <= '0;
-      request_valid <= 1'b0;
-      request_first <= 1'b0;
-      request_sample_high <= 1'b0;
-      request_coef_high <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -236,7 +251,7 @@ module ref_resampler (
           if (step == COPY_LAST) begin
             step <= '0;
             output_index <= '0;
-            state <= missing_hop ? ZERO : FILTER;
+            state <= missing_hop ? ZERO : PRIME;
           end else begin
             step <= step + 6'd1;
           end
@@ -254,41 +269,79 @@ module ref_resampler (
           step <= step + 6'd1;
         end
 
-        FILTER: begin
-          if (step < 6'd32) begin
+        // read tap 0, whose data is registered three cycles later
+        PRIME: begin
+          if (step == 6'd0) begin
             frames_enable <= 1'b1;
             frames_address <= FIFO_BASE + {4'd0, tap_position[6:1]};
             coef_enable <= 1'b1;
-            coef_address <= {position_fraction[23:18], step[4:1]};
-            request_valid <= 1'b1;
-            request_first <= (step == 6'd0);
-            request_sample_high <= tap_position[0];
-            request_coef_high <= step[0];
+            coef_address <= {position_fraction[23:18], 4'd0};
+            sample_high <= tap_position[0];
+            coef_high <= 1'b0;
+          end
+          if (step == 6'd2) begin
+            tap <= '0;
+            cycle <= '0;
+            state <= TAPS;
+          end
+          step <= step + 6'd1;
+        end
+
+        // 17 cycles a tap: load the multiplier and add the last product, then 16 multiply steps, with the
+        // next tap's reads issued in the first of them
+        TAPS: begin
+          cycle <= cycle + 5'd1;
+          if (cycle == 5'd0) begin
+            multiplicand <= coef_high ? coef_data[31:16] : coef_data[15:0];
+            product_high <= '0;
+            product_low <= sample_high ? frames_data[31:16] : frames_data[15:0];
+            // the accumulator starts at the rounding constant
+            accumulator <= (tap == 5'd0) ? 37'sd16384 : accumulator + product;
+          end else begin
+            product_high <= product_sum[17:1];
+            product_low <= {product_sum[0], product_low[15:1]};
+          end
+          if ((cycle == 5'd1) && (tap != 5'd31)) begin
+            frames_enable <= 1'b1;
+            frames_address <= FIFO_BASE + {4'd0, tap_position[6:1]};
+            coef_enable <= 1'b1;
+            coef_address <= {position_fraction[23:18], read_tap[4:1]};
+            sample_high <= tap_position[0];
+            coef_high <= read_tap[0];
           end
 
-          // advance p by s in two halves
-          if (step == 6'd32) begin
+          // advance p by s in two halves, once the last tap has been read
+          if ((tap == 5'd31) && (cycle == 5'd2)) begin
             {fraction_carry, position_fraction} <= {1'b0, position_fraction} + {1'b0, phase_step[23:0]};
           end
-          if (step == 6'd33) begin
+          if ((tap == 5'd31) && (cycle == 5'd3)) begin
             position_integer <= position_integer + {15'd0, phase_step[24]} + {15'd0, fraction_carry};
           end
 
-          if (step == FILTER_LAST) begin
-            frames_enable <= 1'b1;
-            frames_write <= 1'b1;
-            frames_address <= {4'b0000, hop[2:0], output_index[3:1]};
-            frames_write_data <= {resampled, resampled};
-            mask_low <= !output_index[0];
-            mask_high <= output_index[0];
-            step <= '0;
-            output_index <= output_index + 4'd1;
-            if (output_index == 4'd15) begin
-              state <= FINISH;
+          if (cycle == 5'd16) begin
+            cycle <= '0;
+            tap <= tap + 5'd1;
+            if (tap == 5'd31) begin
+              state <= SUM;
             end
-          end else begin
-            step <= step + 6'd1;
           end
+        end
+
+        SUM: begin
+          accumulator <= accumulator + product;
+          state <= WRITE;
+        end
+
+        WRITE: begin
+          frames_enable <= 1'b1;
+          frames_write <= 1'b1;
+          frames_address <= {4'b0000, hop[2:0], output_index[3:1]};
+          frames_write_data <= {resampled, resampled};
+          mask_low <= !output_index[0];
+          mask_high <= output_index[0];
+          step <= '0;
+          output_index <= output_index + 4'd1;
+          state <= (output_index == 4'd15) ? FINISH : PRIME;
         end
 
         // the last write is at the macro pins in this cycle
@@ -303,37 +356,6 @@ module ref_resampler (
       endcase
     end
   end
-
-  // TAP PIPELINE
-  always_ff @(posedge gated_clk or negedge engine_reset_n) begin
-    if (!engine_reset_n) begin
-      tap_valid <= '0;
-      tap_first <= '0;
-      sample_high <= '0;
-      coef_high <= '0;
-      product <= '0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      accumulator <= '0;
-    end else begin
-      tap_valid <= {tap_valid[0], request_valid};
-      tap_first <= {tap_first[0], request_first};
-      sample_high <= {sample_high[0], request_sample_high};
-      coef_high <= {coef_high[0], request_coef_high};
-
-      product <= tap_sample * tap_coef;
-      product_valid <= tap_valid[1];
-      product_first <= tap_first[1];
-
-      // the accumulator starts at the rounding constant
-      if (product_valid) begin
-        accumulator <= (product_first ? 37'sd16384 : accumulator) + 37'(product);
-      end
-    end
-  end
-
-  assign tap_sample = sample_high[1] ? frames_data[31:16] : frames_data[15:0];
-  assign tap_coef = coef_high[1] ? coef_data[31:16] : coef_data[15:0];
 
   // SATURATE
   always_comb begin

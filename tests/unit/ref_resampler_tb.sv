@@ -184,7 +184,7 @@ module ref_resampler_tb;
       control = stimulus[1 + RECORD * k];
       if (control[0] && k != 0) begin
         // engine reset in the middle of a phase, which it abandons, then the sweep's zeros
-        abandoned = $urandom_range(1, 600);
+        abandoned = $urandom_range(1, 9000);
         write_count = stimulus[1 + RECORD * k][31:16];
         rate = stimulus[1 + RECORD * k + 1];
         @(negedge clk);
@@ -230,7 +230,7 @@ module ref_resampler_tb;
       rate = ~rate;
       write_count = ~write_count;
       cycles = 1;
-      while (!done && cycles < 2000) begin
+      while (!done && cycles < 20000) begin
         @(negedge clk);
         cycles++;
       end
