@@ -126,10 +126,12 @@ Before writing, the resampler copies slot 4 of the hop: the 16 reference frame s
 16((n+1) mod 8) to 16((n+1) mod 8)+15 (these are s[0..15] of this hop's analysis window, the reference of
 112 samples ago) go to slot 4 of transmit half n mod 2.
 
-The phase takes 614 cycles from ``start`` to ``done``, and a hop with the reference missing 30. The copy
+The phase takes 8,806 cycles from ``start`` to ``done``, and a hop with the reference missing 30. The copy
 moves the eight words whole, from word 8((n+1) mod 8) to word 0x2A0 + 40(n mod 2). Each output then takes
-37 cycles: one read of ``u_coef`` and one of the FIFO per tap (the word holding the tap, so a FIFO word is
-read twice), a single multiplier, and a write of the output's half word.
+549 cycles: every tap reads ``u_coef`` and the FIFO once (the word holding the tap, so a FIFO word is read
+twice) and takes 17 cycles of a shift-and-add multiplier, and the output's half word is written at the end.
+At most two decimated samples arrive during the phase, far fewer than the nine that could reach the oldest
+sample read, so the live FIFO writes never disturb it.
 
 Filterbank
 ----------
