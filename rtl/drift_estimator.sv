@@ -347,7 +347,7 @@ module drift_estimator (
           end
           if (step == 5'd1) begin
             numerator_positive <= !remainder[33] && (remainder != '0);
-            remainder <= remainder[33] ? -remainder : remainder;
+            remainder <= (remainder ^ {34{remainder[33]}}) + {33'd0, remainder[33]};
             divisor <= (34'(best_sum) <<< 1) - divisor;
             quotient <= '0;
             divide_count <= '0;

@@ -269,8 +269,11 @@ module ref_resampler (
           step <= step + 6'd1;
         end
 
-        // read tap 0, whose data is registered three cycles later
+        // read tap 0, whose data is registered three cycles later; the sum starts at the rounding constant
         PRIME: begin
+          accumulator <= 37'sd16384;
+          product_high <= '0;
+          product_low <= '0;
           if (step == 6'd0) begin
             frames_enable <= 1'b1;
             frames_address <= FIFO_BASE + {4'd0, tap_position[6:1]};
@@ -295,8 +298,7 @@ module ref_resampler (
             multiplicand <= coef_high ? coef_data[31:16] : coef_data[15:0];
             product_high <= '0;
             product_low <= sample_high ? frames_data[31:16] : frames_data[15:0];
-            // the accumulator starts at the rounding constant
-            accumulator <= (tap == 5'd0) ? 37'sd16384 : accumulator + product;
+            accumulator <= accumulator + product;
           end else begin
             product_high <= product_sum[17:1];
             product_low <= {product_sum[0], product_low[15:1]};
