@@ -357,7 +357,7 @@ the outputs are zero from the next frame that would have belonged to a new hop. 
 continues with the next hop number from the next complete frame. A stopped engine keeps its taps and
 tracker state.
 
-A hop normally keeps ``busy`` high for about 37,000 of its 87,500 cycles. ``HOP_CYCLES`` gives the
+A hop normally keeps ``busy`` high for about 49,000 of its 87,500 cycles. ``HOP_CYCLES`` gives the
 measured figure.
 
 Resets
