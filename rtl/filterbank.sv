@@ -174,8 +174,10 @@ module filterbank (
   endfunction
 
   // CLOCK GATE
+  // The gate also opens during the reset, so that a simulator that applies an
+  // asynchronous reset only at an edge still clears the gated flops.
   assign clock_enable = start_analysis | start_synthesis | analysis_running | synthesis_running |
-                        done_analysis | done_synthesis;
+                        done_analysis | done_synthesis | !engine_reset_n;
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -446,8 +446,10 @@ module lane_cluster #(
     end
   end
 
+  // The gate also opens during the reset, so that a simulator that applies an
+  // asynchronous reset only at an edge still clears the gated flops.
   assign gate_enable = pair_start || sweep_start || param_valid || history_valid || schedule_active
-                       || sweep_active || pipeline_busy || station_busy || error_valid;
+                       || sweep_active || pipeline_busy || station_busy || error_valid || !reset_n;
 
   // ERROR LOOP MEASUREMENT
   // At each memory's pins, the write of update tap 0 must follow the read of
