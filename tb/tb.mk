@@ -31,7 +31,7 @@ $(TB_BUILD)/obj/sim: $(TB_RTL) $(TB_FILES)
 	$(TB_VERILATOR) --timescale 1ns/1ps -DFUNCTIONAL --top-module ballarat_tb --Mdir $(TB_BUILD)/obj -o sim \
 	  $(TB_RTL) $(TB_KIT_MODELS) $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 || (tail -30 $(TB_BUILD)/build.log; exit 1)
 
-# A run passes when its last line is BENCH PASS and nothing failed before it.
+# A run passes when its last line before the simulator's report is BENCH PASS and nothing failed before it.
 bench: $(TB_BUILD)/obj/sim
 	@failed=0; \
 	for run in $(TB_RUNS); do \
@@ -39,8 +39,8 @@ bench: $(TB_BUILD)/obj/sim
 	  args=$$(echo +$$run | sed 's/,/ +/g'); \
 	  start=$$(date +%s.%N); \
 	  $(TB_BUILD)/obj/sim $$args +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/$$name.log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(tail -n 1 $(TB_BUILD)/$$name.log)" = "BENCH PASS" ] && \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  if [ "$$(grep -v '^- \|^FIGURE ' $(TB_BUILD)/$$name.log | tail -n 1)" = "BENCH PASS" ] && \
 	     ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(TB_BUILD)/$$name.log; then \
 	    printf "%-24s PASS %6.1f s\n" $$run $$seconds; \
 	  else \
