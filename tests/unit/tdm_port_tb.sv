@@ -193,8 +193,9 @@ module tdm_port_tb;
     last_fall = $realtime;
   end
 
-  always @(mic_sdout) begin
-    if (reset_n && ($realtime > 1000.0) && ($realtime - last_fall > 20.0)) begin
+  always @(posedge mic_sdout or negedge mic_sdout) begin
+    #0.001;
+    if (reset_n && ($realtime > 1000.0) && ($realtime - last_fall > 20.001)) begin
       fail($sformatf("mic_sdout changed %0.1f ns after a falling edge", $realtime - last_fall));
     end
   end
