@@ -128,6 +128,7 @@ module tdm_port_tb;
   bit           frame_synced [MAX_FRAMES];
   bit           frame_complete [MAX_FRAMES];
   bit           frame_cut [MAX_FRAMES];
+  int           frame_cut_position [MAX_FRAMES];
   bit           frame_received [MAX_FRAMES];
   int           master_frame = 0;
   int           master_position = 0;
@@ -174,6 +175,7 @@ module tdm_port_tb;
     if (mic_fsync || (master_position == 255)) begin
       if (mic_fsync && (master_position != 255)) begin
         frame_cut[master_frame] = 1'b1;
+        frame_cut_position[master_frame] = master_position;
       end
       check_transmit(master_frame, wire_bits);
       wire_bits = '0;
@@ -386,6 +388,22 @@ module tdm_port_tb;
       if (!load_index.exists(value)) begin
         if (!disturbed) begin
           fail($sformatf("frame %0d carries %h, which was never loaded", m, value));
+        end
+        // a frame cut by an early sync counts for the set whose first bits it carries
+        if (frame_cut[m]) begin
+          logic [79:0] sent_mask;
+          sent_mask = '0;
+          for (int s = 0; s < 5; s++) begin
+            for (int k = 0; k < 16; k++) begin
+              sent_mask[16 * s + 15 - k] = (32 * s + k < frame_cut_position[m]);
+            end
+          end
+          for (int j = last_tx_load + 1; j < loads; j++) begin
+            if ((load_value[j] & sent_mask) == value) begin
+              last_tx_load = j;
+              break;
+            end
+          end
         end
       end else begin
         int k = load_index[value];
