@@ -127,7 +127,7 @@ module spi_port (
     end
   end
 
-  // a read fetches the word after the one it asks for next
+  // a read runs one word ahead, for the fetch
   always_ff @(posedge sclk or negedge frame_reset_n) begin
     if (!frame_reset_n) begin
       address <= 16'd0;
