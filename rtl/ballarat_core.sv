@@ -304,6 +304,7 @@ module ballarat_core #(
     .fifo_fill              (fifo_fill),
     .peak_lag               (peak_lag),
     .lag_valid              (measurement_valid),
+    .longest_loop           (longest_loop),
     .fifo_recentre          (fifo_recentre),
     .ref_missing            (ref_missing),
     .hop_overrun            (hop_overrun),

@@ -56,6 +56,7 @@ module register_file (
   input  logic [15:0] fifo_fill,
   input  logic [5:0]  peak_lag,
   input  logic        lag_valid,
+  input  logic [3:0]  longest_loop,          // error loop at the tap macro pins
 
   // flag events, one cycle each
   input  logic        fifo_recentre,
@@ -67,22 +68,23 @@ module register_file (
   localparam logic [31:0] DESIGN_ID = 32'h42410001;
   localparam logic [6:0] SOFT_RESET_LAST = 7'd95;
 
-  localparam logic [3:0] ADDRESS_ID = 4'h0;
-  localparam logic [3:0] ADDRESS_CTRL = 4'h1;
-  localparam logic [3:0] ADDRESS_SOFT_RESET = 4'h2;
-  localparam logic [3:0] ADDRESS_STATUS = 4'h3;
-  localparam logic [3:0] ADDRESS_FLAGS = 4'h4;
-  localparam logic [3:0] ADDRESS_IRQ_MASK = 4'h5;
-  localparam logic [3:0] ADDRESS_MU = 4'h6;
-  localparam logic [3:0] ADDRESS_DELTA = 4'h7;
-  localparam logic [3:0] ADDRESS_TRACK_GAINS = 4'h8;
-  localparam logic [3:0] ADDRESS_PEAK_MIN = 4'h9;
-  localparam logic [3:0] ADDRESS_HOP_COUNT = 4'hA;
-  localparam logic [3:0] ADDRESS_HOP_CYCLES = 4'hB;
-  localparam logic [3:0] ADDRESS_RATE = 4'hC;
-  localparam logic [3:0] ADDRESS_DELAY = 4'hD;
-  localparam logic [3:0] ADDRESS_FIFO = 4'hE;
-  localparam logic [3:0] ADDRESS_LAG = 4'hF;
+  localparam logic [4:0] ADDRESS_ID = 5'h00;
+  localparam logic [4:0] ADDRESS_CTRL = 5'h01;
+  localparam logic [4:0] ADDRESS_SOFT_RESET = 5'h02;
+  localparam logic [4:0] ADDRESS_STATUS = 5'h03;
+  localparam logic [4:0] ADDRESS_FLAGS = 5'h04;
+  localparam logic [4:0] ADDRESS_IRQ_MASK = 5'h05;
+  localparam logic [4:0] ADDRESS_MU = 5'h06;
+  localparam logic [4:0] ADDRESS_DELTA = 5'h07;
+  localparam logic [4:0] ADDRESS_TRACK_GAINS = 5'h08;
+  localparam logic [4:0] ADDRESS_PEAK_MIN = 5'h09;
+  localparam logic [4:0] ADDRESS_HOP_COUNT = 5'h0A;
+  localparam logic [4:0] ADDRESS_HOP_CYCLES = 5'h0B;
+  localparam logic [4:0] ADDRESS_RATE = 5'h0C;
+  localparam logic [4:0] ADDRESS_DELAY = 5'h0D;
+  localparam logic [4:0] ADDRESS_FIFO = 5'h0E;
+  localparam logic [4:0] ADDRESS_LAG = 5'h0F;
+  localparam logic [4:0] ADDRESS_LOOP = 5'h10;
 
   // ADDRESS DECODE
   logic register_space;
@@ -93,7 +95,7 @@ module register_file (
   logic memory_access;
   logic access_dropped;
 
-  assign register_space = (host_address[15:4] == 12'h000);
+  assign register_space = (host_address[15:5] == 11'h000) && (host_address[4:0] <= ADDRESS_LOOP);
   assign coef_space = (host_address[15:10] == 6'b000100);
   assign window_space = (host_address[15:8] == 8'h20);
   assign memory_allowed = ~run & ~busy & ~sweeping & ~engine_soft_reset;
@@ -128,7 +130,7 @@ module register_file (
       run <= 1'b0;
       adapt_register <= 1'b1;
       track_register <= 1'b1;
-    end else if (register_write && (host_address[3:0] == ADDRESS_CTRL)) begin
+    end else if (register_write && (host_address[4:0] == ADDRESS_CTRL)) begin
       run <= host_write_data[0];
       adapt_register <= host_write_data[1];
       track_register <= host_write_data[2];
@@ -138,7 +140,7 @@ module register_file (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       irq_mask <= 5'd0;
-    end else if (register_write && (host_address[3:0] == ADDRESS_IRQ_MASK)) begin
+    end else if (register_write && (host_address[4:0] == ADDRESS_IRQ_MASK)) begin
       irq_mask <= host_write_data[4:0];
     end
   end
@@ -146,7 +148,7 @@ module register_file (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       mu_register <= 16'h2000;
-    end else if (register_write && (host_address[3:0] == ADDRESS_MU)) begin
+    end else if (register_write && (host_address[4:0] == ADDRESS_MU)) begin
       mu_register <= host_write_data[15:0];
     end
   end
@@ -155,7 +157,7 @@ module register_file (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       delta_register <= 32'h00000800;
-    end else if (register_write && (host_address[3:0] == ADDRESS_DELTA)) begin
+    end else if (register_write && (host_address[4:0] == ADDRESS_DELTA)) begin
       delta_register <= (host_write_data == 32'd0) ? 32'd1 : host_write_data;
     end
   end
@@ -164,7 +166,7 @@ module register_file (
     if (!reset_n) begin
       alpha_register <= 4'd8;
       beta_register <= 5'd17;
-    end else if (register_write && (host_address[3:0] == ADDRESS_TRACK_GAINS)) begin
+    end else if (register_write && (host_address[4:0] == ADDRESS_TRACK_GAINS)) begin
       alpha_register <= host_write_data[3:0];
       beta_register <= beta_written;
     end
@@ -173,7 +175,7 @@ module register_file (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       peak_min_register <= 32'h00001000;
-    end else if (register_write && (host_address[3:0] == ADDRESS_PEAK_MIN)) begin
+    end else if (register_write && (host_address[4:0] == ADDRESS_PEAK_MIN)) begin
       peak_min_register <= host_write_data;
     end
   end
@@ -208,7 +210,7 @@ module register_file (
   logic [6:0] tdm_count;
   logic [6:0] i2s_count;
 
-  assign soft_reset_start = {3{register_write && (host_address[3:0] == ADDRESS_SOFT_RESET)}}
+  assign soft_reset_start = {3{register_write && (host_address[4:0] == ADDRESS_SOFT_RESET)}}
                             & host_write_data[2:0];
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -257,7 +259,7 @@ module register_file (
   logic [4:0] flag_clear;
 
   assign flag_events = {tx_underrun, hop_overrun, ref_missing, fifo_recentre, access_dropped};
-  assign flag_clear = (register_write && (host_address[3:0] == ADDRESS_FLAGS)) ? host_write_data[4:0] : 5'd0;
+  assign flag_clear = (register_write && (host_address[4:0] == ADDRESS_FLAGS)) ? host_write_data[4:0] : 5'd0;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -354,7 +356,8 @@ module register_file (
   logic [31:0] register_value;
 
   always_comb begin
-    case (host_address[3:0])
+    register_value = 32'd0;
+    case (host_address[4:0])
       ADDRESS_ID: register_value = DESIGN_ID;
       ADDRESS_CTRL: register_value = {29'd0, track_register, adapt_register, run};
       ADDRESS_SOFT_RESET: register_value = {29'd0, i2s_soft_reset, tdm_soft_reset, engine_soft_reset};
@@ -371,6 +374,7 @@ module register_file (
       ADDRESS_DELAY: register_value = delay;
       ADDRESS_FIFO: register_value = {recentre_count, fifo_fill};
       ADDRESS_LAG: register_value = {23'd0, lag_valid, 2'd0, peak_lag};
+      ADDRESS_LOOP: register_value = {28'd0, longest_loop};
     endcase
   end
 
