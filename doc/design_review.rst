@@ -39,7 +39,7 @@ First round
      - The SPI shift logic is reset by chip select high and released by its fall; holding register and
        request toggle stay outside that reset; reads insert 8 dummy clocks.
      - ``test=spi`` (first access after every reset, every register class at 25 MHz);
-       ``unit-spi_port``
+       ``unit-spi_register``
    * - 4
      - A TDM soft reset clears one half of a handshake, so the other half accepts a frame of zeros.
      - serious
@@ -120,15 +120,15 @@ Second round
      - A 128-sample reference FIFO in ``u_frames`` with a starting fill of 56, recentring when the fill
        leaves 24 to 88, and zero samples with a recentre when fewer than 8 samples arrived in a hop. A hop
        never waits for the reference.
-     - ``unit-ref_resampler`` (both limits, missing reference); ``test=drift_fast``;
-       ``test=drift_slow``
+     - ``unit-ref_resampler`` (both limits, missing reference); ``test=control`` (reference stopped
+       for a hop and restarted); ``test=drift_fast``; ``test=drift_slow``
    * - 15
      - ``rst_n`` released during an SPI burst lets the remaining data bits decode as a command and write
        an arbitrary register.
      - serious
      - After the chip reset the SPI logic stays in reset until ``clk`` has seen chip select high
        through a synchronizer; a frame in progress is ignored to its end.
-     - ``test=spi`` (reset released mid-frame, no register changes); ``unit-spi_port``
+     - ``test=spi`` (reset released mid-frame, no register changes); ``unit-spi_register``
    * - 16
      - After a TDM port reset the ``clk`` half leaves reset about 0.4 us before the bit-clock half; a
        transmit request in that window is taken as delivered by the reloaded acknowledge and the frame
