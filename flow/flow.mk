@@ -77,10 +77,31 @@ test-check-floorplan:
 	  || { echo "test-check-floorplan: missed '$$fault'"; exit 1; }; done < $(CHECK_CASE)/expected_faults.txt
 	@echo "test-check-floorplan: the bad case is refused for each planted fault"
 
+# EQUIVALENCE
+# The placed netlist against the RTL, with scan enable and test mode held low and the scan outputs taken off
+# both sides. The checker reads the input pads from a copy of their Liberty (flow/equivalence_copy.py).
+EQUIVALENCE_DIR := $(BALLARAT_BUILD)/equivalence
+IO_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+EQUIVALENCE_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(EQUIVALENCE_DIR)/reference/io_slow.lib $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+equivalence: $(BALLARAT_BUILD)/place.done
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/reference $(EQUIVALENCE_DIR)/netlist
+	cp -r $(BALLARAT_BUILD)/stages $(EQUIVALENCE_DIR)/stages
+	python3 flow/equivalence_copy.py liberty $(IO_LIB) $(EQUIVALENCE_DIR)/reference/io_slow.lib
+	PLACED_DEF=$(BALLARAT_BUILD)/placed.def NETLIST=$(EQUIVALENCE_DIR)/placed_full.v \
+	  $(call layout_script,flow/write_netlist.tcl) > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1
+	python3 flow/equivalence_copy.py netlist $(EQUIVALENCE_DIR)/placed_full.v $(EQUIVALENCE_DIR)/netlist/placed.v \
+	  ballarat scan_out
+	$(call equivalence_reference,$(EQUIVALENCE_DIR)/reference/reference.v,$(RTL_FILES)) \
+	  > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	$(call equivalence_check,$(EQUIVALENCE_DIR))
+
 early: $(BALLARAT_BUILD)/place.done
 	signoff run signoff/ballarat.toml --early $(BALLARAT_BUILD)/placed.def
 
-flow-ci: place check-floorplan test-check-floorplan early
+flow-ci: place check-floorplan test-check-floorplan early equivalence
 	@grep -q "^figure setup_check_warnings 0$$" $(BALLARAT_BUILD)/place_timing.txt \
 	  || { echo "flow-ci: unconstrained endpoints or unclocked registers"; exit 1; }
 	@grep -q "^figure unmatched_constraints 0$$" $(BALLARAT_BUILD)/place_timing.txt \
