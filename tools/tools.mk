@@ -12,7 +12,7 @@ synthesize = SYNTH_THREADS=$(THREADS) gatesyn $(SYNTH_LOG_SCRIPT) $(1) $(2) $(3)
 # Reference for the equivalence check: the RTL as word-level cells, scan outputs off.
 # $(call equivalence_reference,OUT_FILE,RTL_FILES)
 equivalence_reference = gatesyn ref --top ballarat $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
-  --remove-port 'scan_out[0]' --remove-port 'scan_out[1]' --threads $(THREADS) -o $(1) $(2)
+  --remove-port scan_out --threads $(THREADS) -o $(1) $(2)
 
 # LAYOUT
 LAYOUT_EXE := $(shell command -v laypnr)
@@ -20,5 +20,31 @@ LAYOUT_EXE := $(shell command -v laypnr)
 layout_script = $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit $(1)
 
 # EQUIVALENCE
-# $(call equivalence_check,JOB_FILE,FOLDER) runs in the real folder, inputs one folder below.
-equivalence_check = cd $(2) && eqcheck --config $(1)
+# $(call equivalence_check,FOLDER): FOLDER holds reference/, netlist/ and stages/ one level down, and the job
+# runs in the real folder, which eqcheck needs. Scan enable and test mode are held low, so the scan outputs are
+# constant on both sides. Every clock is listed, so the control rule is off and
+# glitches and crossings stay unchecked there; the crossings have their own check at sign-off.
+equivalence_check = cd $$(realpath $(1)) && { \
+  echo "input_paths:"; \
+  echo "  - ['reference/reference.v', 'reference/reference.v.boxes']"; \
+  echo "  - ['netlist/placed.v', 'reference/reference.v.boxes']"; \
+  echo "verilog_design1_top: 'ballarat'"; \
+  echo "verilog_design2_top: 'ballarat'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(patsubst $(1)/%,%,$(EQUIVALENCE_LIBS))))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [clk, mic_bclk, ref_bclk, spi_sclk]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "hints: ['stages']"; \
+  echo "budget_wall_s: 1200"; \
+  echo "threads: $(THREADS)"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; \
+  } > job.yaml && eqcheck --config job.yaml
+space := $(subst ,, )
+comma := ,
+
+.PHONY: eqcheck
+eqcheck: equivalence
