@@ -526,8 +526,14 @@ module hop_sequencer (
         tx_samples <= '0;
         tx_load <= 1'b1;
       end else if (tx_tag_valid_2) begin
-        tx_samples[16 * tx_tag_slot_2 +: 16] <= tx_odd ? frames_b_read_register[31:16]
-                                                       : frames_b_read_register[15:0];
+        // Each slot is written through a fixed slice. A variable slice becomes a shift by a negative
+        // amount in the netlist, and the simulation of the netlist takes that as no shift.
+        for (int slot = 0; slot < 5; slot++) begin
+          if (tx_tag_slot_2 == 3'(slot)) begin
+            tx_samples[16 * slot +: 16] <= tx_odd ? frames_b_read_register[31:16]
+                                                  : frames_b_read_register[15:0];
+          end
+        end
         tx_load <= (tx_tag_slot_2 == 3'd4);
       end
     end
