@@ -52,6 +52,9 @@ export BALLARAT_FLOW_DIR = $(FLOW_DIR)
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Timing-driven placement strings the reset and scan enable nets into chains of a hundred buffers; the
+# repair after placement buffers them as trees and mends the data paths instead.
+export GPL_TIMING_DRIVEN = 0
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
