@@ -9,6 +9,8 @@ UTILIZATION_TOLERANCE = 3.0      # percent points around the plan's utilization
 SCAN_MASTER = re.compile(r"sg13g2_sdf")
 LOCKUP_MASTER = "sg13g2_dllrq_1"
 SIGNAL_LAYERS = ("Metal1", "Metal5")
+WIDE_TOP_METAL = 5.0             # TopMetal2 lines wider than this keep this spacing over long runs (TM2.bR)
+LONG_RUN = 50.0
 
 
 def unescape(name):
@@ -80,7 +82,23 @@ def read_def(path):
         name, rest = found.groups()
         rest = rest.split("+ ROUTED")[0].split("+ FIXED")[0]
         nets.setdefault(unescape(name), []).extend((unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest))
-    return {"die": die, "components": components, "nets": nets, "units": units}
+    top_metal = []
+    for layer, width, shape, points in re.findall(
+            r"(?:ROUTED|NEW) (TopMetal2) (\d+)(?: \+ SHAPE (\w+))?((?: \( [-\d*]+ [-\d*]+(?: \d+)? \))+)",
+            section(text, "SPECIALNETS")):
+        coordinates = re.findall(r"\( ([-\d*]+) ([-\d*]+)", points)
+        if len(coordinates) != 2:
+            continue
+        (x1, y1), (x2, y2) = coordinates
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        x1, y1, x2, y2 = (float(v) / units for v in (x1, y1, x2, y2))
+        half = float(width) / units / 2
+        if y1 == y2:
+            top_metal.append(("h", float(width) / units, [min(x1, x2), y1 - half, max(x1, x2), y1 + half]))
+        elif x1 == x2:
+            top_metal.append(("v", float(width) / units, [x1 - half, min(y1, y2), x1 + half, max(y1, y2)]))
+    return {"die": die, "components": components, "nets": nets, "units": units, "top_metal": top_metal}
 
 
 def read_make_variables(path):
@@ -298,6 +316,24 @@ def trace_chains(design, masters, report):
     return lengths
 
 
+def check_top_metal(design, report):
+    # Parallel TopMetal2 lines, one of them wider than 5 um, running side by side for over 50 um.
+    close = []
+    lines = design["top_metal"]
+    for i, (direction, width, box) in enumerate(lines):
+        for other_direction, other_width, other in lines[i + 1:]:
+            if direction != other_direction or max(width, other_width) <= WIDE_TOP_METAL:
+                continue
+            along, across = (0, 1) if direction == "h" else (1, 0)
+            run = min(box[along + 2], other[along + 2]) - max(box[along], other[along])
+            gap = max(other[across] - box[across + 2], box[across] - other[across + 2])
+            if run > LONG_RUN and 0 < gap < WIDE_TOP_METAL - 1e-6:
+                close.append((box, other, gap))
+    report.check(bool(lines), f"{len(lines)} TopMetal2 lines of the grid read")
+    report.check(not close, f"TopMetal2 lines wider than {WIDE_TOP_METAL:g} um keep {WIDE_TOP_METAL:g} um over runs of "
+                 f"{LONG_RUN:g} um" + (f": {len(close)} pairs closer, such as {close[0]}" if close else ""))
+
+
 def check_settings(settings, report):
     low = settings.get("MIN_ROUTING_LAYER")
     high = settings.get("MAX_ROUTING_LAYER")
@@ -320,6 +356,7 @@ def main():
     check_macros(design, plan, masters, report)
     utilization = check_cells(design, plan, masters, report)
     check_pads(design, plan, masters, report)
+    check_top_metal(design, report)
     lengths = trace_chains(design, masters, report)
     print(f"figure utilization_pct {utilization:.1f}")
     print(f"figure scan_chain_lengths {lengths[0]} {lengths[1]}")

@@ -22,6 +22,10 @@ COMPONENTS 16 ;
     - scan_out_gate_0 sg13g2_and2_1 + PLACED ( 700000 400000 ) N ;
     - scan_out_gate_1 sg13g2_and2_1 + PLACED ( 900000 400000 ) N ;
 END COMPONENTS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER + ROUTED TopMetal2 10000 + SHAPE RING ( 250000 1900000 ) ( 350000 1900000 ) ;
+    - VSS ( * VSS ) + USE GROUND + ROUTED TopMetal2 10000 + SHAPE RING ( 250000 1913000 ) ( 350000 1913000 ) ;
+END SPECIALNETS
 NETS 14 ;
     - a ( PIN a ) ( u_pad_a pad ) + USE SIGNAL ;
     - b ( PIN b ) ( u_pad_b pad ) + USE SIGNAL ;

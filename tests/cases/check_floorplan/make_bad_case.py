@@ -2,7 +2,8 @@
 # Writes a small placed design that breaks each floorplan and scan rule once:
 #   signal layers up to TopMetal1, the south macro not mirrored (pins away from the channel), a cell in a
 #   keep-out, a core far below its utilization, two north pads swapped, chains of 3 and 1 flops, chain 1 ending
-#   on a synchronizer's first stage, and one scan flop in no chain.
+#   on a synchronizer's first stage, one scan flop in no chain, and two TopMetal2 lines 10 um wide and 3 um
+#   apart over 100 um.
 import json
 from pathlib import Path
 
@@ -49,7 +50,12 @@ lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN
          f"COMPONENTS {len(components)} ;"]
 for name, master, status, x, y, orient in components:
     lines.append(f"    - {name} {master} + {status} ( {round(x * UNITS)} {round(y * UNITS)} ) {orient} ;")
-lines += ["END COMPONENTS", f"NETS {len(nets)} ;"]
+lines += ["END COMPONENTS", "SPECIALNETS 2 ;",
+          f"    - VDD ( * VDD ) + USE POWER + ROUTED TopMetal2 {10 * UNITS} + SHAPE RING ( {250 * UNITS} {1900 * UNITS} )"
+          f" ( {350 * UNITS} {1900 * UNITS} ) ;",
+          f"    - VSS ( * VSS ) + USE GROUND + ROUTED TopMetal2 {10 * UNITS} + SHAPE RING ( {250 * UNITS} {1913 * UNITS} )"
+          f" ( {350 * UNITS} {1913 * UNITS} ) ;",
+          "END SPECIALNETS", f"NETS {len(nets)} ;"]
 for name, connections in nets.items():
     lines.append(f"    - {name} " + " ".join(f"( {i} {p} )" for i, p in connections) + " + USE SIGNAL ;")
 lines += ["END NETS", "END DESIGN", ""]
