@@ -539,25 +539,68 @@ A lockup latch sits where a chain changes clock tree, and no chain ends on a syn
 Floorplan
 ---------
 
-Sizes and margins are derived in the floorplan section below once the first synthesis has given the
-logic area; the numbers here are the plan.
+The outline follows from the synthesized area. ``flow/floorplan.py`` reads the netlist and the LEF sizes,
+derives the die, core, pad and macro sites, and writes the floorplan scripts that the flow runs.
 
-- Macros: nine 2048x64 at 784.5 x 626.7 um, the two-port 1024x32 at 685.5 x 385.4 um, the 1024x32 at
-  416.6 x 336.5 um and the 256x16 at 236.8 x 118.8 um, 4.857 mm2 in total.
-- Logic: about 31,000 cells, 0.83 mm2 with scan, clock tree and repair. At 52% utilisation the core is
-  about 10.9 mm2, 6.2 x 1.77 mm at 3.5:1.
-- Two macro rows along the north and south core edges, pins facing a central channel of about 450 um.
-  North row, west to east: m0 even, m1 even, gap, history, gap, m2 even, m3 even. South row: m0 odd,
-  m1 odd, gap, frames, coefficients, window, gap, m2 odd, m3 odd.
-- Lane 0 sits in the channel at the west end between its four macros, lane 1 at the east end, the front
-  end (filterbank, resampler, drift, tracker, registers) in the centre under the history macro. Read and
-  write stations sit against each macro's pin edge. History stations about every 1.5 mm along the channel.
-- North signal pads sit over the gaps beside the history macro, so the serial ports and their capture
-  flops are close to their pads. The south test and GPIO pads likewise.
-- Power: the pad ring feeds a core ring on TopMetal1 and TopMetal2; TopMetal2 horizontal and TopMetal1
-  vertical straps; Metal5 horizontal straps over the macros to reach their Metal4 supply pins; Metal1
-  rails. Signals on Metal1 to Metal5. TopMetal2 lines wider than 5 um keep 5 um spacing. Static drop at
-  most 3% on each rail.
+Core size. At the first synthesis of the full design (all units present, commit 981aea1) we measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - logic cells (without pads and macros)
+     - 50,575, of them 9,447 flip-flops
+   * - logic area as synthesized
+     - 0.848 mm2
+   * - scan flops (3.84 um wider each, 14.5 um2)
+     - + 0.137 mm2
+   * - clock tree and repair, 15% of the above
+     - + 0.148 mm2, so 1.132 mm2 of logic
+   * - macros
+     - 4.857 mm2
+   * - core at 52% utilization
+     - (4.857 + 1.132) / 0.52 = 11.52 mm2
+   * - core at 3.5:1
+     - 6349.4 x 1814.4 um (widths on the 0.48 um site, heights on two 3.78 um rows)
+
+The logic is 1.6 times the 31,000 cells of the first estimate, so the core is 0.6 mm2 larger than
+planned. The placed design (scan flops stitched, tie cells and placement repair in) measures 51.3%
+utilization. The clock tree and the repair after it take the rest of the 15%.
+
+Die and pads. Each edge keeps 370 um between die and core: 140 um for the bond pads and the seal ring,
+180 um of pad and 50 um for the core ring and the wires from the pads. The die is 7090 x 2555 um. The
+pads stand on one pitch of 140 um, centred on each edge, with I/O fillers in every gap, so no two supply
+pads abut. The pitch puts the I2S pads over the gap west of the history macro, the SPI pads over the gap
+east of it and ``clk`` one pitch east of the centre. The east and west edges hold corners and fillers
+only.
+
+Macros. Two rows run along the north and south core edges. North, west to east: m0 even, m1 even, gap,
+history, gap, m2 even, m3 even. South: m0 odd, m1 odd, gap, frames, coefficients, window, gap, m2 odd,
+m3 odd. Lane 0 is placed in the channel between its four macros at the west end, lane 1 at the east
+end, and the front end (filterbank, resampler, drift, tracker, registers) in the centre under the history
+macro. The north row is upright and the south row mirrored, so that every pin edge faces the channel.
+Lane macros sit flush with the core's west and east ends, 40 um apart, and the middle macros are centred.
+This leaves a channel of 561 um, gaps of 1174 um beside the history macro and of 856 um beside the
+south group. Keep-outs cover the 40 um between neighbours, 20 um beside each macro and two rows (7.56 um)
+in front of the pin edges.
+
+Stations. A station flop whose D or Q net reaches a macro pin is fixed in the rows just outside the
+pin keep-out, in front of that pin. History, band parameter and error stations are numbered from the
+centre outward and split the way from the history macro to their lane's centre equally.
+
+Power. The ring on TopMetal1 and TopMetal2 is 10 um wide with 5 um spacing and connects to the supply
+pads. Straps are 4 um wide on an 80 um pitch, TopMetal1 upright and TopMetal2 across, so only the ring is
+wider than 5 um on TopMetal2 and it keeps 5 um from every strap. Over each SRAM, 2 um Metal5 straps on a
+40 um pitch cross the macro's Metal4 supply pins and reach TopMetal1. The cell rows have Metal1 rails.
+Signals route on Metal1 to Metal5. The static drop must stay within 3% on each rail.
+
+Scan. After the floorplan every flip-flop is swapped for its scan twin under the same name, with
+``scan_en`` on SCE. After the first global placement the flops are split at the median x into two chains,
+each leaving its ``scan_in`` pad along the south half of its region and returning along the north half.
+Flops of another clock tree form one block, entered and left through a lockup latch
+(``sg13g2_dllrq_1``) on the launching tree, and no chain ends on a synchronizer's first stage.
+``scan_out`` is the last flop ANDed with ``test_mode``. With 9,447 flops the chains hold 4,724 and 4,723.
 
 The ``clk`` tree starts at the north-centre pad with a buffered trunk east and west along the channel and
 taps at each cluster; insertion at most 3.5 ns at the slow corner. SRAM clock pins hang on the register
