@@ -56,9 +56,14 @@ $(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.
 	rm -f $(ORFS_RESULTS)/3_* $(DEF_DIR)/3_*
 	$(ORFS) place
 	cp $(DEF_DIR)/3_5_place_dp.def $(BALLARAT_BUILD)/placed.def
-	BALLARAT_BUILD=$(BALLARAT_BUILD) BALLARAT_SDC=$(FUNC_SDC) $(call layout_script,flow/report_place.tcl) > $(BALLARAT_BUILD)/place_timing.txt 2>&1 \
+	BALLARAT_BUILD=$(BALLARAT_BUILD) BALLARAT_SDC=$(FUNC_SDC) BALLARAT_DEF=$(BALLARAT_BUILD)/placed.def \
+	  $(call layout_script,flow/report_place.tcl) > $(BALLARAT_BUILD)/place_timing.txt 2>&1 \
 	  || { tail -20 $(BALLARAT_BUILD)/place_timing.txt; exit 1; }
+	BALLARAT_BUILD=$(BALLARAT_BUILD)/shift BALLARAT_SDC=$(SHIFT_SDC) BALLARAT_DEF=$(BALLARAT_BUILD)/placed.def \
+	  $(call layout_script,flow/report_place.tcl) > $(BALLARAT_BUILD)/place_timing_shift.txt 2>&1 \
+	  || { tail -20 $(BALLARAT_BUILD)/place_timing_shift.txt; exit 1; }
 	@grep "^figure" $(BALLARAT_BUILD)/place_timing.txt
+	@grep "^figure .*slack\|^figure setup_check" $(BALLARAT_BUILD)/place_timing_shift.txt | sed 's/^figure /figure shift_/'
 	touch $@
 
 # CHECKS
@@ -104,5 +109,7 @@ early: $(BALLARAT_BUILD)/place.done
 flow-ci: place check-floorplan test-check-floorplan early equivalence
 	@grep -q "^figure setup_check_warnings 0$$" $(BALLARAT_BUILD)/place_timing.txt \
 	  || { echo "flow-ci: unconstrained endpoints or unclocked registers"; exit 1; }
+	@grep -q "^figure setup_check_warnings 0$$" $(BALLARAT_BUILD)/place_timing_shift.txt \
+	  || { echo "flow-ci: unconstrained endpoints or unclocked registers in shift mode"; exit 1; }
 	@grep -q "^figure unmatched_constraints 0$$" $(BALLARAT_BUILD)/place_timing.txt \
 	  || { echo "flow-ci: constraints that match nothing"; exit 1; }

@@ -1,8 +1,9 @@
-# Timing and legality of the placed DEF at the slow corner, functional mode. Lines "figure NAME VALUE"
+# Timing and legality of the placed DEF at the slow corner, in the mode of the SDC given. Lines "figure NAME VALUE"
 # go to runs/ and to the CI checks.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(BALLARAT_BUILD)
+file mkdir $build
 set macros {
   RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
   RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -17,7 +18,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
 foreach macro $macros { read_lef $kit/sg13g2_sram/lef/$macro.lef }
-read_def $build/placed.def
+read_def $::env(BALLARAT_DEF)
 
 # CONSTRAINTS
 # Every query of the SDC that finds nothing is counted.
@@ -113,7 +114,19 @@ puts "figure unconnected_supply_pins $unconnected_supply"
 puts "figure illegal_macros $illegal_macros"
 set placement_faults [catch {check_placement -verbose} message]
 puts "figure placement_faults $placement_faults"
-if {$unconstrained || $::unmatched || $unplaced || $unconnected_supply || $illegal_macros || $placement_faults} {
+
+# GRID
+# Every supply net in one piece that reaches every cell's supply pins.
+set grid_faults 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} grid_message]} {
+    incr grid_faults
+    puts "grid: $net $grid_message"
+  }
+}
+puts "figure grid_faults $grid_faults"
+if {$unconstrained || $::unmatched || $unplaced || $unconnected_supply || $illegal_macros || $placement_faults
+    || $grid_faults} {
   puts "placement or constraints fail: $message"
   exit 1
 }
