@@ -18,6 +18,8 @@ MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_I
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+# The routing layers of the flow's settings, for the congestion estimate of the placement report.
+ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][NX]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
 FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/fastroute.tcl flow/stations.tcl flow/scan_swap.tcl \
   $(wildcard flow/hooks/*.tcl)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -56,10 +58,10 @@ $(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.
 	rm -f $(ORFS_RESULTS)/3_* $(DEF_DIR)/3_*
 	$(ORFS) place
 	cp $(DEF_DIR)/3_5_place_dp.def $(BALLARAT_BUILD)/placed.def
-	BALLARAT_BUILD=$(BALLARAT_BUILD) BALLARAT_SDC=$(FUNC_SDC) BALLARAT_DEF=$(BALLARAT_BUILD)/placed.def \
+	$(ROUTING_LAYERS) BALLARAT_BUILD=$(BALLARAT_BUILD) BALLARAT_SDC=$(FUNC_SDC) BALLARAT_FLOW_DIR=$(CURDIR)/flow BALLARAT_DEF=$(BALLARAT_BUILD)/placed.def \
 	  $(call layout_script,flow/report_place.tcl) > $(BALLARAT_BUILD)/place_timing.txt 2>&1 \
 	  || { tail -20 $(BALLARAT_BUILD)/place_timing.txt; exit 1; }
-	BALLARAT_BUILD=$(BALLARAT_BUILD)/shift BALLARAT_SDC=$(SHIFT_SDC) BALLARAT_DEF=$(BALLARAT_BUILD)/placed.def \
+	$(ROUTING_LAYERS) BALLARAT_BUILD=$(BALLARAT_BUILD)/shift BALLARAT_SDC=$(SHIFT_SDC) BALLARAT_FLOW_DIR=$(CURDIR)/flow BALLARAT_DEF=$(BALLARAT_BUILD)/placed.def \
 	  $(call layout_script,flow/report_place.tcl) > $(BALLARAT_BUILD)/place_timing_shift.txt 2>&1 \
 	  || { tail -20 $(BALLARAT_BUILD)/place_timing_shift.txt; exit 1; }
 	@grep "^figure" $(BALLARAT_BUILD)/place_timing.txt
