@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(ORFS_WORK) BALLARAT_BUILD=$(BALLARAT_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place flow-ci equivalence early check-floorplan test-check-floorplan
+.PHONY: synth floorplan place flow-ci equivalence early check-floorplan test-check-floorplan picture
 
 # SYNTHESIS
 synth: $(BALLARAT_BUILD)/synth.v
@@ -67,6 +67,10 @@ $(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.
 	@grep "^figure" $(BALLARAT_BUILD)/place_timing.txt
 	@grep "^figure .*slack\|^figure setup_check" $(BALLARAT_BUILD)/place_timing_shift.txt | sed 's/^figure /figure shift_/'
 	touch $@
+
+# PICTURE
+picture: $(BALLARAT_BUILD)/place.done
+	DEF=$(BALLARAT_BUILD)/placed.def LEFS="$(KIT_LEFS)" PNG=$(BALLARAT_BUILD)/placed.png python3 flow/picture.py
 
 # CHECKS
 check-floorplan: $(BALLARAT_BUILD)/place.done
