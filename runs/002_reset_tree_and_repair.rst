@@ -3,11 +3,10 @@ Runs 002 and 003: reset tree and setup repair at placement
 
 Run 001 missed clk by 0.975 ns and reset recovery by 1.69 ns at placement. Two changes followed.
 
-Setup repair after the resize step (``flow/hooks/post_resize.tcl``). A plain ``repair_timing -setup``
-brought clk to -0.17 ns but stopped early, reporting "The target was taken to be out of reach" because of
-the chip select crossing (-22 ns, see run 001). With ``set_opt_config -close_reachable 1`` it closes every
-other end it can reach: clk +0.44 ns (run 002). The reset recovery stayed at -1.28 ns, because repair
-does not rebuild the buffer chain.
+Setup repair after the resize step (``flow/hooks/post_resize.tcl``). A plain setup repair brought clk to
+-0.17 ns but stopped early: it took the target for out of reach because of the chip select crossing
+(-22 ns, see run 001). Told to close every other end within reach, it gave clk +0.44 ns (run 002). The
+reset recovery stayed at -1.28 ns, because repair does not rebuild the buffer chain.
 
 No timing-driven global placement (run 003, commit 981aea1). Timing-driven placement had inserted 8,749
 ``rebuffer`` cells, among them chains of about a hundred buffers on the engine reset and on ``scan_en``.
@@ -45,6 +44,10 @@ repair then mends the data paths:
      - 51.2%
      - 51.3%
      - 51.3%
+
+Run 004 (commit 17cc957) drops the instruction to close the reachable ends: with the placement no longer
+timing-driven, the plain repair sets the far crossing apart by itself and gives the same slack
+(clk +1.29 ns, reset recovery +2.09 ns).
 
 Run 003 was repeated, from a fresh copy of commit 981aea1 as well, and gave the same placed DEF byte for
 byte at 6 threads. Every end but the chip select
