@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/ballarat.toml
+SIGNOFF_THREADS ?= 8
 
 .PHONY: all ci test model-check unit bench-signoff mutants signoff clean
 
@@ -22,7 +23,7 @@ model-check: model-test
 unit: $(UNIT_TARGETS)
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
 signoff: gds
