@@ -14,6 +14,7 @@ all: place
 -include model/model.mk
 -include tb/tb.mk
 -include $(wildcard tests/unit/*.mk)
+-include scripts/scripts.mk
 
 # CI
 ci: model-check unit bench-signoff flow-ci

@@ -1,0 +1,68 @@
+# PROJECT SIGN-OFF SCRIPTS
+# What the sign-off command does not measure. make signoff-scripts runs them all on the routed DEF once it
+# exists, else on the placed one; SCRIPTS_DEF and SCRIPTS_GDS choose other files.
+
+SCRIPTS_BUILD := $(CURDIR)/build/scripts
+SCRIPTS_LAYOUT := build/ballarat
+SCRIPTS_DEF ?= $(if $(wildcard $(SCRIPTS_LAYOUT)/final.def),$(SCRIPTS_LAYOUT)/final.def,$(SCRIPTS_LAYOUT)/placed.def)
+SCRIPTS_GDS ?= $(wildcard $(SCRIPTS_LAYOUT)/final.gds)
+SCRIPTS_CHAINS ?= $(SCRIPTS_LAYOUT)/orfs/reports/ihp-sg13g2/ballarat/base/scan_chains.txt
+SCRIPTS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCRIPTS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SCRIPTS_TECH_LEF := $(SCRIPTS_PLATFORM)/lef/sg13g2_tech.lef
+SCRIPTS_MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+SCRIPTS_LEFS := $(SCRIPTS_TECH_LEF) $(SCRIPTS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(SCRIPTS_KIT)/sg13g2_io/lef/sg13g2_io.lef $(SCRIPTS_PLATFORM)/lef/bondpad_70x70.lef \
+  $(foreach macro,$(SCRIPTS_MACROS),$(SCRIPTS_KIT)/sg13g2_sram/lef/$(macro).lef)
+SCRIPTS_CASES := tests/cases
+SCRIPTS_PYTHON := $(or $(PYTHON_EXE),python3)
+
+SIGNOFF_SCRIPTS := utilization topmetal2_spacing
+SIGNOFF_SCRIPT_TESTS := $(addprefix test-,$(SIGNOFF_SCRIPTS))
+
+.PHONY: signoff-scripts test-signoff-scripts $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_TESTS)
+
+# Every script runs, and the target fails after the last if any failed.
+signoff-scripts:
+	@mkdir -p $(SCRIPTS_BUILD)
+	@failed=""; for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || failed="$$failed $$script"; done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: FAIL$$failed"; exit 1; fi; \
+	echo "signoff-scripts: PASS $(SIGNOFF_SCRIPTS)"
+
+# Each bad case must be refused.
+test-signoff-scripts:
+	@failed=""; for test in $(SIGNOFF_SCRIPT_TESTS); do \
+	  $(MAKE) --no-print-directory $$test || failed="$$failed $$test"; done; \
+	if [ -n "$$failed" ]; then echo "test-signoff-scripts: FAIL$$failed"; exit 1; fi; \
+	echo "test-signoff-scripts: PASS, every bad case refused"
+
+# $(call expect_failure,NAME,COMMAND): COMMAND must exit non-zero and print NAME's FAIL line.
+expect_failure = @mkdir -p $(SCRIPTS_BUILD); \
+  if $(2) > $(SCRIPTS_BUILD)/test_$(1).log 2>&1; then \
+    cat $(SCRIPTS_BUILD)/test_$(1).log; echo "test-$(1): FAIL, the bad case passed"; exit 1; fi; \
+  grep -q "^$(1): FAIL" $(SCRIPTS_BUILD)/test_$(1).log \
+    || { cat $(SCRIPTS_BUILD)/test_$(1).log; echo "test-$(1): FAIL, no FAIL line"; exit 1; }; \
+  grep "^$(1): FAIL" $(SCRIPTS_BUILD)/test_$(1).log; echo "test-$(1): PASS, the bad case is refused"
+
+# UTILIZATION
+utilization:
+	python3 scripts/utilization.py --def $(SCRIPTS_DEF) $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef))
+
+test-utilization:
+	$(call expect_failure,utilization,python3 scripts/utilization.py --def $(SCRIPTS_CASES)/utilization/crowded.def \
+	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)))
+
+# TOPMETAL2 SPACING
+# On the GDS once it exists (fill included), else on the DEF's supply and signal wires.
+topmetal2_spacing:
+	$(if $(SCRIPTS_GDS),$(SCRIPTS_PYTHON) scripts/topmetal2_spacing.py --gds $(SCRIPTS_GDS) --top ballarat,\
+	  python3 scripts/topmetal2_spacing.py --def $(SCRIPTS_DEF) --tech-lef $(SCRIPTS_TECH_LEF))
+
+test-topmetal2_spacing:
+	$(call expect_failure,topmetal2_spacing,python3 scripts/topmetal2_spacing.py \
+	  --def $(SCRIPTS_CASES)/topmetal2_spacing/bad.def --tech-lef $(SCRIPTS_TECH_LEF))
+	$(SCRIPTS_PYTHON) $(SCRIPTS_CASES)/topmetal2_spacing/make_bad_gds.py $(SCRIPTS_BUILD)/topmetal2_bad.gds
+	$(call expect_failure,topmetal2_spacing,$(SCRIPTS_PYTHON) scripts/topmetal2_spacing.py \
+	  --gds $(SCRIPTS_BUILD)/topmetal2_bad.gds)
