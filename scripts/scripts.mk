@@ -17,8 +17,13 @@ SCRIPTS_LEFS := $(SCRIPTS_TECH_LEF) $(SCRIPTS_KIT)/sg13g2_stdcell/lef/sg13g2_std
   $(foreach macro,$(SCRIPTS_MACROS),$(SCRIPTS_KIT)/sg13g2_sram/lef/$(macro).lef)
 SCRIPTS_CASES := tests/cases
 SCRIPTS_PYTHON := $(or $(PYTHON_EXE),python3)
+SCRIPTS_SPEF ?= $(if $(filter %final.def,$(SCRIPTS_DEF)),$(wildcard $(SCRIPTS_LAYOUT)/final.spef))
+SCRIPTS_SLOW_LIBERTY := $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SCRIPTS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(SCRIPTS_MACROS),$(SCRIPTS_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SCRIPTS_NETLIST := $(SCRIPTS_BUILD)/netlist.v
 
-SIGNOFF_SCRIPTS := utilization topmetal2_spacing
+SIGNOFF_SCRIPTS := utilization topmetal2_spacing miso_enable_time
 SIGNOFF_SCRIPT_TESTS := $(addprefix test-,$(SIGNOFF_SCRIPTS))
 
 .PHONY: signoff-scripts test-signoff-scripts $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_TESTS)
@@ -38,6 +43,11 @@ test-signoff-scripts:
 	if [ -n "$$failed" ]; then echo "test-signoff-scripts: FAIL$$failed"; exit 1; fi; \
 	echo "test-signoff-scripts: PASS, every bad case refused"
 
+# $(call require_pass,NAME,COMMAND): COMMAND must exit 0 and print NAME's PASS line.
+require_pass = @mkdir -p $(SCRIPTS_BUILD); $(2) 2>&1 | tee $(SCRIPTS_BUILD)/$(1).log; status=$${PIPESTATUS[0]}; \
+  if [ $$status -ne 0 ] || ! grep -q "^$(1): PASS" $(SCRIPTS_BUILD)/$(1).log; then \
+    grep -q "^$(1): FAIL" $(SCRIPTS_BUILD)/$(1).log || echo "$(1): FAIL no verdict (exit $$status)"; exit 1; fi
+
 # $(call expect_failure,NAME,COMMAND): COMMAND must exit non-zero and print NAME's FAIL line.
 expect_failure = @mkdir -p $(SCRIPTS_BUILD); \
   if $(2) > $(SCRIPTS_BUILD)/test_$(1).log 2>&1; then \
@@ -46,9 +56,19 @@ expect_failure = @mkdir -p $(SCRIPTS_BUILD); \
     || { cat $(SCRIPTS_BUILD)/test_$(1).log; echo "test-$(1): FAIL, no FAIL line"; exit 1; }; \
   grep "^$(1): FAIL" $(SCRIPTS_BUILD)/test_$(1).log; echo "test-$(1): PASS, the bad case is refused"
 
+# NETLIST
+# Written from the DEF that the scripts read; never rebuilds the layout.
+$(SCRIPTS_NETLIST): THREADS = 3
+$(SCRIPTS_NETLIST): $(SCRIPTS_DEF)
+	@mkdir -p $(SCRIPTS_BUILD)
+	PLACED_DEF=$(SCRIPTS_DEF) NETLIST=$@.tmp $(call layout_script,flow/write_netlist.tcl) > $(SCRIPTS_BUILD)/netlist.log 2>&1 \
+	  || { tail -20 $(SCRIPTS_BUILD)/netlist.log; exit 1; }
+	mv $@.tmp $@
+
 # UTILIZATION
 utilization:
-	python3 scripts/utilization.py --def $(SCRIPTS_DEF) $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef))
+	$(call require_pass,utilization,python3 scripts/utilization.py --def $(SCRIPTS_DEF) \
+	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)))
 
 test-utilization:
 	$(call expect_failure,utilization,python3 scripts/utilization.py --def $(SCRIPTS_CASES)/utilization/crowded.def \
@@ -57,8 +77,9 @@ test-utilization:
 # TOPMETAL2 SPACING
 # On the GDS once it exists (fill included), else on the DEF's supply and signal wires.
 topmetal2_spacing:
-	$(if $(SCRIPTS_GDS),$(SCRIPTS_PYTHON) scripts/topmetal2_spacing.py --gds $(SCRIPTS_GDS) --top ballarat,\
-	  python3 scripts/topmetal2_spacing.py --def $(SCRIPTS_DEF) --tech-lef $(SCRIPTS_TECH_LEF))
+	$(call require_pass,topmetal2_spacing,$(if $(SCRIPTS_GDS),\
+	  $(SCRIPTS_PYTHON) scripts/topmetal2_spacing.py --gds $(SCRIPTS_GDS) --top ballarat,\
+	  python3 scripts/topmetal2_spacing.py --def $(SCRIPTS_DEF) --tech-lef $(SCRIPTS_TECH_LEF)))
 
 test-topmetal2_spacing:
 	$(call expect_failure,topmetal2_spacing,python3 scripts/topmetal2_spacing.py \
@@ -66,3 +87,14 @@ test-topmetal2_spacing:
 	$(SCRIPTS_PYTHON) $(SCRIPTS_CASES)/topmetal2_spacing/make_bad_gds.py $(SCRIPTS_BUILD)/topmetal2_bad.gds
 	$(call expect_failure,topmetal2_spacing,$(SCRIPTS_PYTHON) scripts/topmetal2_spacing.py \
 	  --gds $(SCRIPTS_BUILD)/topmetal2_bad.gds)
+
+# MISO ENABLE TIME
+miso_enable_time: $(SCRIPTS_NETLIST)
+	$(call require_pass,miso_enable_time,SCRIPTS_NETLIST=$(SCRIPTS_NETLIST) SCRIPTS_LIBERTY="$(SCRIPTS_SLOW_LIBERTY)" \
+	  SCRIPTS_SPEF=$(SCRIPTS_SPEF) sta -no_init -no_splash -exit scripts/miso_enable_time.tcl)
+
+test-miso_enable_time:
+	@mkdir -p $(SCRIPTS_BUILD)
+	python3 $(SCRIPTS_CASES)/miso_enable_time/make_slow_netlist.py $(SCRIPTS_BUILD)/miso_slow.v
+	$(call expect_failure,miso_enable_time,SCRIPTS_NETLIST=$(SCRIPTS_BUILD)/miso_slow.v \
+	  SCRIPTS_LIBERTY="$(SCRIPTS_SLOW_LIBERTY)" sta -no_init -no_splash -exit scripts/miso_enable_time.tcl)
