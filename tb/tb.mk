@@ -21,7 +21,7 @@ TB_FILES := tb/spi_host.sv tb/tdm_bus.sv tb/i2s_bus.sv tb/ballarat_tb.sv
 
 # one entry a run, plusargs separated by commas
 TB_RUNS ?= test=workload test=convergence test=drift_fast test=drift_slow test=fullscale test=spi \
-  test=resets,seed=1 test=resets,seed=2 test=control
+  test=resets,seed=1 test=resets,seed=2 test=control test=testmode
 
 .PHONY: bench bench-build
 bench-build: $(TB_BUILD)/obj/sim
