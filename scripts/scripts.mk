@@ -22,8 +22,9 @@ SCRIPTS_SLOW_LIBERTY := $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.l
   $(SCRIPTS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(SCRIPTS_MACROS),$(SCRIPTS_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 SCRIPTS_NETLIST := $(SCRIPTS_BUILD)/netlist.v
+SCRIPTS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
-SIGNOFF_SCRIPTS := utilization topmetal2_spacing miso_enable_time
+SIGNOFF_SCRIPTS := scan_flush utilization topmetal2_spacing miso_enable_time
 SIGNOFF_SCRIPT_TESTS := $(addprefix test-,$(SIGNOFF_SCRIPTS))
 
 .PHONY: signoff-scripts test-signoff-scripts $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_TESTS)
@@ -98,3 +99,36 @@ test-miso_enable_time:
 	python3 $(SCRIPTS_CASES)/miso_enable_time/make_slow_netlist.py $(SCRIPTS_BUILD)/miso_slow.v
 	$(call expect_failure,miso_enable_time,SCRIPTS_NETLIST=$(SCRIPTS_BUILD)/miso_slow.v \
 	  SCRIPTS_LIBERTY="$(SCRIPTS_SLOW_LIBERTY)" sta -no_init -no_splash -exit scripts/miso_enable_time.tcl)
+
+# CELL MODELS FOR NETLIST SIMULATION
+# Standard cells and pads from their Liberty, macros as empty shells, and the cells that the Liberty
+# leaves out (clock gates, pad ring corners and fillers) from scripts/models/.
+SCRIPTS_MODELS := $(SCRIPTS_BUILD)/models/liberty_cells.v scripts/models/clock_gates.v scripts/models/pad_ring_cells.v
+
+$(SCRIPTS_BUILD)/models/liberty_cells.v:
+	@mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)/yosys.log -p "read_liberty -ignore_miss_func -ignore_miss_data_latch \
+	  $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  read_liberty -ignore_miss_func $(SCRIPTS_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; \
+	  $(foreach macro,$(SCRIPTS_MACROS),read_liberty -lib $(SCRIPTS_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib;) \
+	  write_verilog -noattr $@; write_verilog -noattr -blackboxes $(dir $@)/macro_shells.v"
+	cat $(dir $@)/macro_shells.v >> $@
+
+# SCAN FLUSH
+$(SCRIPTS_BUILD)/scan_flush/sim: $(SCRIPTS_NETLIST) $(SCRIPTS_MODELS) scripts/scan_flush_tb.sv
+	@mkdir -p $(dir $@)
+	$(SCRIPTS_VERILATOR) --top-module scan_flush_tb --Mdir $(dir $@) -o sim $(SCRIPTS_MODELS) $(SCRIPTS_NETLIST) \
+	  scripts/scan_flush_tb.sv > $(dir $@)/build.log 2>&1 || { tail -20 $(dir $@)/build.log; exit 1; }
+
+scan_flush: $(SCRIPTS_BUILD)/scan_flush/sim
+	$(call require_pass,scan_flush,python3 scripts/scan_flush.py --chains $(SCRIPTS_CHAINS) --sim $<)
+
+SCAN_CASE_BUILD := $(SCRIPTS_BUILD)/scan_flush_case
+test-scan_flush: $(SCRIPTS_MODELS)
+	@mkdir -p $(SCAN_CASE_BUILD)
+	python3 $(SCRIPTS_CASES)/scan_flush/make_bad_case.py $(SCAN_CASE_BUILD)
+	$(SCRIPTS_VERILATOR) --top-module scan_flush_tb --Mdir $(SCAN_CASE_BUILD)/obj -o sim $(SCRIPTS_MODELS) \
+	  $(SCAN_CASE_BUILD)/bad_netlist.v scripts/scan_flush_tb.sv > $(SCAN_CASE_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(SCAN_CASE_BUILD)/build.log; exit 1; }
+	$(call expect_failure,scan_flush,python3 scripts/scan_flush.py --chains $(SCAN_CASE_BUILD)/bad_scan_chains.txt \
+	  --sim $(SCAN_CASE_BUILD)/obj/sim)

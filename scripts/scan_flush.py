@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# Scan flush of both chains: shift cycles from the chain report, then the netlist simulation
+import argparse
+import math
+import re
+import subprocess
+import sys
+
+TIMEOUT_S = 1200
+
+
+def chain_latency(elements):
+    """Cycles from a bit driven a quarter period after a rising edge to its sample a quarter period
+    before a later one, through rising-edge flops, falling-edge flops and lockup latches that are open
+    while their clock is low. Time counts in half periods: rising edge k at 2k, falling edge k at 2k + 1."""
+    time = 0.5
+    for kind in elements:
+        if kind == "rise":
+            time = 2 * math.floor(time / 2) + 2 + 0.25
+        elif kind == "fall":
+            time = 2 * math.floor((time - 1) / 2) + 3 + 0.25
+        elif time % 2 < 1:
+            time = time - time % 2 + 1 + 0.25
+    return math.ceil((time - 1.5) / 2)
+
+
+def read_chains(path):
+    chains = {0: [], 1: []}
+    lengths = {}
+    flops = {0: 0, 1: 0}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise RuntimeError(f"cannot read the chain report: {error}")
+    for line in lines:
+        if not line.strip():
+            continue
+        lockup = re.fullmatch(r"chain (\d) lockup (\S+) from (\S+) to (\S+)", line)
+        flop = re.fullmatch(r"chain (\d) (\d+) (\S+) (\S+) (rise|fall)", line)
+        length = re.fullmatch(r"chain (\d) length (\d+)", line)
+        if lockup:
+            chains[int(lockup.group(1))].append("latch")
+        elif flop:
+            index = int(flop.group(1))
+            if int(flop.group(2)) != flops[index]:
+                raise RuntimeError(f"chain {index} position {flop.group(2)} out of order")
+            flops[index] += 1
+            chains[index].append(flop.group(5))
+        elif length:
+            lengths[int(length.group(1))] = int(length.group(2))
+        else:
+            raise RuntimeError(f"unparsed line in the chain report: {line}")
+    for index in (0, 1):
+        if lengths.get(index) != flops[index] or flops[index] == 0:
+            raise RuntimeError(f"chain {index}: {flops[index]} flops listed, length line says {lengths.get(index)}")
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--sim", required=True)
+    args = parser.parse_args()
+    try:
+        chains = read_chains(args.chains)
+    except RuntimeError as error:
+        print(f"scan_flush: FAIL {error}")
+        return 1
+    latency = {}
+    for index, elements in chains.items():
+        latency[index] = chain_latency(elements)
+        counts = {kind: elements.count(kind) for kind in ("rise", "fall", "latch")}
+        print(f"scan_flush: chain {index}: {counts['rise']} rising-edge flops, {counts['fall']} falling-edge, "
+              f"{counts['latch']} lockup latches, {latency[index]} shift cycles")
+
+    command = [args.sim, f"+latency0={latency[0]}", f"+latency1={latency[1]}", "+verilator+rand+reset+2",
+               "+verilator+seed+7"]
+    try:
+        run = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT_S)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        print(f"scan_flush: FAIL the simulation did not run: {error}")
+        return 1
+    output = run.stdout + run.stderr
+    for line in output.splitlines():
+        if line.startswith("scan_flush_tb:") or "%Error" in line:
+            print(line)
+    results = re.findall(r"chain (\d) latency \d+ cycles, (\d+) bits compared, (\d+) mismatches", output)
+    low = re.search(r"scan_out not low in (\d+) of (\d+) cycles", output)
+    if run.returncode != 0 or "scan_flush_tb: done" not in output or len(results) != 2 or not low:
+        print(f"scan_flush: FAIL the simulation ended with exit {run.returncode} and no complete result")
+        return 1
+    faults = [f"chain {chain}: {bad} of {seen} bits wrong at scan_out" for chain, seen, bad in results
+              if int(bad) > 0 or int(seen) < 256]
+    if int(low.group(1)) > 0:
+        faults.append(f"scan_out not low with test_mode low in {low.group(1)} cycles")
+    if faults:
+        print(f"scan_flush: FAIL {'; '.join(faults)}")
+        return 1
+    print(f"scan_flush: PASS both chains shift ({latency[0]} and {latency[1]} cycles), "
+          "scan_out low with test_mode low")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
