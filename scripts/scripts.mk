@@ -24,7 +24,7 @@ SCRIPTS_SLOW_LIBERTY := $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 SCRIPTS_NETLIST := $(SCRIPTS_BUILD)/netlist.v
 SCRIPTS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
-SIGNOFF_SCRIPTS := scan_flush utilization topmetal2_spacing miso_enable_time
+SIGNOFF_SCRIPTS := scan_flush error_loop utilization topmetal2_spacing miso_enable_time
 SIGNOFF_SCRIPT_TESTS := $(addprefix test-,$(SIGNOFF_SCRIPTS))
 
 .PHONY: signoff-scripts test-signoff-scripts $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_TESTS)
@@ -132,3 +132,38 @@ test-scan_flush: $(SCRIPTS_MODELS)
 	  || { tail -20 $(SCAN_CASE_BUILD)/build.log; exit 1; }
 	$(call expect_failure,scan_flush,python3 scripts/scan_flush.py --chains $(SCAN_CASE_BUILD)/bad_scan_chains.txt \
 	  --sim $(SCAN_CASE_BUILD)/obj/sim)
+
+# ERROR LOOP
+# The RTL top with the kit's macro and cell models, as the testbench builds it, and the bench's bus drivers.
+SCRIPTS_RTL := $(sort $(wildcard rtl/*.sv))
+SCRIPTS_KIT_MODELS := $(foreach macro,$(SCRIPTS_MACROS),$(SCRIPTS_KIT)/sg13g2_sram/verilog/$(macro).v) \
+  $(SCRIPTS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SCRIPTS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SCRIPTS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCRIPTS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(SCRIPTS_KIT)/sg13g2_io/verilog/sg13g2_io.v
+SCRIPTS_DRIVERS := tb/spi_host.sv tb/tdm_bus.sv tb/i2s_bus.sv
+
+SCRIPTS_RTL_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN \
+  --timescale 1ns/1ps -DFUNCTIONAL --top-module error_loop_tb
+
+$(SCRIPTS_BUILD)/error_loop/sim: $(SCRIPTS_RTL) $(SCRIPTS_DRIVERS) scripts/error_loop_tb.sv
+	@mkdir -p $(dir $@)
+	$(SCRIPTS_RTL_VERILATOR) --assert --Mdir $(dir $@) -o sim $(SCRIPTS_RTL) $(SCRIPTS_KIT_MODELS) \
+	  $(SCRIPTS_DRIVERS) scripts/error_loop_tb.sv > $(dir $@)/build.log 2>&1 || { tail -20 $(dir $@)/build.log; exit 1; }
+
+error_loop: $(SCRIPTS_BUILD)/error_loop/sim
+	$(call require_pass,error_loop,python3 scripts/error_loop.py --sim $< --hops 4)
+
+# The bad case writes every tap one cycle late. Its run goes on past the errors of the RTL's own
+# loop assertion, so that the script measures the loop.
+LOOP_CASE_BUILD := $(SCRIPTS_BUILD)/error_loop_case
+test-error_loop:
+	rm -rf $(LOOP_CASE_BUILD)
+	mkdir -p $(LOOP_CASE_BUILD)
+	cp -r rtl $(LOOP_CASE_BUILD)/rtl
+	patch -s -d $(LOOP_CASE_BUILD) -p1 < $(SCRIPTS_CASES)/error_loop/late_write.patch
+	$(SCRIPTS_RTL_VERILATOR) --Mdir $(LOOP_CASE_BUILD)/obj -o sim $(addprefix $(LOOP_CASE_BUILD)/,$(SCRIPTS_RTL)) \
+	  $(SCRIPTS_KIT_MODELS) $(SCRIPTS_DRIVERS) scripts/error_loop_tb.sv > $(LOOP_CASE_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(LOOP_CASE_BUILD)/build.log; exit 1; }
+	$(call expect_failure,error_loop,python3 scripts/error_loop.py --sim $(LOOP_CASE_BUILD)/obj/sim --hops 2 \
+	  --sim-arg +verilator+error+limit+1000000)
