@@ -17,6 +17,8 @@ SCRIPTS_LEFS := $(SCRIPTS_TECH_LEF) $(SCRIPTS_KIT)/sg13g2_stdcell/lef/sg13g2_std
   $(foreach macro,$(SCRIPTS_MACROS),$(SCRIPTS_KIT)/sg13g2_sram/lef/$(macro).lef)
 SCRIPTS_CASES := tests/cases
 SCRIPTS_PYTHON := $(or $(PYTHON_EXE),python3)
+-include tools/simulator.mk
+
 SCRIPTS_SPEF ?= $(if $(filter %final.def,$(SCRIPTS_DEF)),$(wildcard $(SCRIPTS_LAYOUT)/final.spef))
 SCRIPTS_SLOW_LIBERTY := $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SCRIPTS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -24,7 +26,7 @@ SCRIPTS_SLOW_LIBERTY := $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 SCRIPTS_NETLIST := $(SCRIPTS_BUILD)/netlist.v
 SCRIPTS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
-SIGNOFF_SCRIPTS := scan_flush error_loop utilization topmetal2_spacing miso_enable_time
+SIGNOFF_SCRIPTS := scan_flush reset_four_state error_loop utilization topmetal2_spacing miso_enable_time
 SIGNOFF_SCRIPT_TESTS := $(addprefix test-,$(SIGNOFF_SCRIPTS))
 
 .PHONY: signoff-scripts test-signoff-scripts $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_TESTS)
@@ -167,3 +169,24 @@ test-error_loop:
 	  || { tail -20 $(LOOP_CASE_BUILD)/build.log; exit 1; }
 	$(call expect_failure,error_loop,python3 scripts/error_loop.py --sim $(LOOP_CASE_BUILD)/obj/sim --hops 2 \
 	  --sim-arg +verilator+error+limit+1000000)
+
+# RESET IN FOUR STATES
+# The netlist with the kit's cell, pad and macro models, every flop and memory word unknown at the start.
+RESET_BUILD := $(SCRIPTS_BUILD)/reset_four_state
+
+$(RESET_BUILD)/files.f: $(SCRIPTS_NETLIST) scripts/reset_four_state_tb.sv
+	@mkdir -p $(dir $@)
+	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL $(SCRIPTS_KIT_MODELS) $(SCRIPTS_NETLIST) \
+	  $(CURDIR)/scripts/reset_four_state_tb.sv > $@
+
+reset_four_state: $(RESET_BUILD)/files.f
+	$(call require_pass,reset_four_state,python3 scripts/reset_four_state.py --log $(RESET_BUILD)/sim.log \
+	  --run '$(call four_state_sim,$<,reset_four_state_tb,$(RESET_BUILD)/sim.log)')
+
+test-reset_four_state:
+	@mkdir -p $(RESET_BUILD)/case
+	python3 $(SCRIPTS_CASES)/reset_four_state/make_bad_netlist.py $(RESET_BUILD)/case/bad_netlist.v
+	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL $(SCRIPTS_KIT_MODELS) $(RESET_BUILD)/case/bad_netlist.v \
+	  $(CURDIR)/scripts/reset_four_state_tb.sv > $(RESET_BUILD)/case/files.f
+	$(call expect_failure,reset_four_state,python3 scripts/reset_four_state.py --log $(RESET_BUILD)/case/sim.log \
+	  --run '$(call four_state_sim,$(RESET_BUILD)/case/files.f,reset_four_state_tb,$(RESET_BUILD)/case/sim.log)')
