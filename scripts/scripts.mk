@@ -26,7 +26,7 @@ SCRIPTS_SLOW_LIBERTY := $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 SCRIPTS_NETLIST := $(SCRIPTS_BUILD)/netlist.v
 SCRIPTS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
-SIGNOFF_SCRIPTS := scan_flush reset_four_state error_loop utilization topmetal2_spacing miso_enable_time
+SIGNOFF_SCRIPTS := scan_flush reset_four_state error_loop utilization topmetal2_spacing miso_enable_time bus_plan
 SIGNOFF_SCRIPT_TESTS := $(addprefix test-,$(SIGNOFF_SCRIPTS))
 
 .PHONY: signoff-scripts test-signoff-scripts $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_TESTS)
@@ -190,3 +190,15 @@ test-reset_four_state:
 	  $(CURDIR)/scripts/reset_four_state_tb.sv > $(RESET_BUILD)/case/files.f
 	$(call expect_failure,reset_four_state,python3 scripts/reset_four_state.py --log $(RESET_BUILD)/case/sim.log \
 	  --run '$(call four_state_sim,$(RESET_BUILD)/case/files.f,reset_four_state_tb,$(RESET_BUILD)/case/sim.log)')
+
+# BUS PLAN
+# On the routed DEF with its SPEF once they exist; on the placed DEF the lengths are estimates.
+bus_plan: THREADS = 3
+bus_plan:
+	$(call require_pass,bus_plan,SCRIPTS_DEF=$(SCRIPTS_DEF) SCRIPTS_SDC=constraints/ballarat_func.sdc \
+	  SCRIPTS_SPEF=$(SCRIPTS_SPEF) SCRIPTS_REPORT=$(SCRIPTS_BUILD)/bus_plan.txt $(call layout_script,scripts/bus_plan.tcl))
+
+test-bus_plan: THREADS = 3
+test-bus_plan:
+	$(call expect_failure,bus_plan,SCRIPTS_DEF=$(SCRIPTS_DEF) SCRIPTS_SDC=$(SCRIPTS_CASES)/bus_plan/tight_clock.sdc \
+	  SCRIPTS_REPORT=$(SCRIPTS_BUILD)/bus_plan_case.txt $(call layout_script,scripts/bus_plan.tcl))
