@@ -62,6 +62,9 @@ set_input_delay {*}$clk_outside -min 0.0 -add_delay [get_ports spi_cs_n]
 # The host's sclk-relative timing of chip select means nothing to the clk domain, which samples it through
 # a synchronizer: only the clk-relative arrival above is timed there.
 set_false_path -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
+# Toward the sclk logic (the frame reset) chip select keeps its sclk-relative budget alone; its clk-relative
+# arrival would carry the tree's latency at the reference pin into the clk to sclk bound.
+set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_clocks spi_sclk]
 set_output_delay {*}$spi_outside -max 8.0 [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
 
