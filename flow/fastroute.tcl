@@ -1,7 +1,8 @@
-# Metal1 carries the cell pins and Metal5 the straps over the macros, so both keep most of their tracks free.
+# Metal1 carries the cell pins, so it keeps most of its tracks free. Crowding Metal2 and Metal3 slows the
+# detailed router, so they keep half; Metal4 and Metal5 are open.
 set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4 0.3
-set_global_routing_layer_adjustment Metal5 0.4
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

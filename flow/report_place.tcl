@@ -117,7 +117,7 @@ puts "figure placement_faults $placement_faults"
 
 # CONGESTION
 # A global route on the placement, as an estimate; the DEF stays unrouted.
-source $platform/make_tracks.tcl
+source $::env(BALLARAT_FLOW_DIR)/tracks.tcl
 source $::env(BALLARAT_FLOW_DIR)/fastroute.tcl
 with_output_to_variable text {global_route -congestion_report_file $build/place_congestion.rpt -verbose}
 if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ /\s+\d+ /\s+(\d+)} $text -> overflow]} {
