@@ -121,6 +121,35 @@ proc block_order {ordered} {
   return [concat $lead $body]
 }
 
+# SYNCHRONIZER PAIRS
+# A synchronizer's first stage may feed its own second stage alone, so that stage follows it in the chain,
+# and no lockup latch or scan output ever hangs on a first stage.
+proc pair_synchronizers {chain} {
+  set partner {}
+  set second {}
+  foreach flop $chain {
+    set inst [lindex $flop 0]
+    if {![string match *first_stage* [$inst getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    foreach other $chain {
+      set next [lindex $other 0]
+      if {$next ne $inst && [[$next findITerm D] getNet] eq $net} {
+        dict set partner [$inst getName] $other
+        dict set second [$next getName] 1
+        break
+      }
+    }
+  }
+  set paired {}
+  foreach flop $chain {
+    set name [[lindex $flop 0] getName]
+    if {[dict exists $second $name]} continue
+    lappend paired $flop
+    if {[dict exists $partner $name]} { lappend paired [dict get $partner $name] }
+  }
+  return $paired
+}
+
 # CHAIN END
 # A synchronizer's first stage never ends a chain: it moves one place forward.
 proc clear_end {chain} {
@@ -141,7 +170,7 @@ foreach index {0 1} {
   set out_pad [pad_of $block "scan_out\[$index\]"]
   lassign [$in_pad getLocation] pad_x
   set outward [expr {$index == 0 ? -1 : 1}]
-  set chain [clear_end [block_order [geometric_order [lindex $chain_flops $index] $pad_x $outward $column_width]]]
+  set chain [clear_end [pair_synchronizers [block_order [geometric_order [lindex $chain_flops $index] $pad_x $outward $column_width]]]]
 
   # STITCH
   set previous {}
