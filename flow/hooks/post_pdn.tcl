@@ -1,2 +1,3 @@
+source $::env(BALLARAT_FLOW_DIR)/pad_straps.tcl
 file mkdir $::env(BALLARAT_DEF_DIR)
 write_def $::env(BALLARAT_DEF_DIR)/2_4_floorplan_pdn.def
