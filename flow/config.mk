@@ -35,6 +35,7 @@ FLOORPLAN_OUT = $(BALLARAT_BUILD)/floorplan
 export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pads.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
@@ -47,6 +48,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/post_global_place_skip_
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_detail_route.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/hooks/post_fillcell.tcl
 export BALLARAT_DEF_DIR = $(BALLARAT_BUILD)/def
 export BALLARAT_FLOW_DIR = $(FLOW_DIR)
 
@@ -58,3 +63,9 @@ export GPL_TIMING_DRIVEN = 0
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+
+# Settings of the later stages, one file a stage, so that a change restarts the flow from that stage.
+include $(FLOW_DIR)/config_cts.mk
+include $(FLOW_DIR)/config_route.mk
+include $(FLOW_DIR)/config_finish.mk

@@ -1,6 +1,7 @@
-# SYNTHESIS, FLOORPLAN AND PLACEMENT OF THE LEVEL ballarat
+# LAYOUT OF THE LEVEL ballarat
 # Each stage restarts from the first one whose inputs changed: synth, floorplan (outline, pads, macros,
-# stations, scan swap, grid), place (first placement, scan stitch, placement, repair, legalization).
+# stations, scan swap, grid), place (first placement, scan stitch, placement, repair, legalization), cts,
+# grt, route (detailed route, antennas, fill cells), finish and gds. flow-ci goes up to place.
 
 THREADS ?= 6
 BALLARAT_BUILD := $(CURDIR)/build/ballarat
@@ -20,13 +21,13 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 # The routing layers of the flow's settings, for the congestion estimate of the placement report.
 ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][NX]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
-FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/fastroute.tcl flow/stations.tcl flow/scan_swap.tcl \
-  $(wildcard flow/hooks/*.tcl)
+FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/pad_straps.tcl flow/tracks.tcl flow/fastroute.tcl flow/stations.tcl flow/scan_swap.tcl \
+  $(foreach hook,floorplan macro_place pdn global_place_skip_io global_place resize detail_place,flow/hooks/post_$(hook).tcl)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) BALLARAT_BUILD=$(BALLARAT_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place flow-ci equivalence early check-floorplan test-check-floorplan picture
+.PHONY: synth floorplan place cts grt route finish gds layout-picture flow-ci equivalence early check-floorplan test-check-floorplan picture
 
 # SYNTHESIS
 synth: $(BALLARAT_BUILD)/synth.v
@@ -67,6 +68,79 @@ $(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.
 	@grep "^figure" $(BALLARAT_BUILD)/place_timing.txt
 	@grep "^figure .*slack\|^figure setup_check" $(BALLARAT_BUILD)/place_timing_shift.txt | sed 's/^figure /figure shift_/'
 	touch $@
+
+# CLOCK TREE
+# Tree, SDC read again, setup and hold repair. Figures at both corners in cts_timing.txt.
+cts: $(BALLARAT_BUILD)/cts.done
+
+$(BALLARAT_BUILD)/cts.done: $(BALLARAT_BUILD)/place.done flow/config_cts.mk flow/hooks/post_cts.tcl flow/stage_report.tcl
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(DEF_DIR)/4_* $(DEF_DIR)/5_* $(BALLARAT_BUILD)/grt.done
+	$(ORFS) cts
+	@grep "^figure" $(BALLARAT_BUILD)/cts_timing.txt
+	touch $@
+
+# GLOBAL ROUTE
+# With repair on the global routes and antenna diodes. Overflow from the router's log.
+grt: $(BALLARAT_BUILD)/grt.done
+
+$(BALLARAT_BUILD)/grt.done: $(BALLARAT_BUILD)/cts.done flow/config_route.mk flow/hooks/post_global_route.tcl
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(DEF_DIR)/5_* $(BALLARAT_BUILD)/route.done
+	$(ORFS) grt
+	grep -h "^Total" $(ORFS_LOGS)/5_1_grt.log | tail -1 | awk '{print "figure global_route_overflow", $$NF}' \
+	  >> $(BALLARAT_BUILD)/grt_timing.txt
+	@grep "^figure" $(BALLARAT_BUILD)/grt_timing.txt
+	touch $@
+
+# DETAILED ROUTE AND FILL CELLS
+route: $(BALLARAT_BUILD)/route.done
+
+$(BALLARAT_BUILD)/route.done: $(BALLARAT_BUILD)/grt.done flow/hooks/post_detail_route.tcl flow/hooks/post_fillcell.tcl
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_* \
+	  $(DEF_DIR)/5_2_* $(DEF_DIR)/5_3_* $(BALLARAT_BUILD)/finish.done
+	$(ORFS) route
+	touch $@
+
+# FINISH
+# Final DEF and netlist from the routed database, then routed timing on extracted wires at both corners.
+finish: $(BALLARAT_BUILD)/finish.done
+
+$(BALLARAT_BUILD)/finish.done: $(BALLARAT_BUILD)/route.done flow/finish.tcl flow/stage_report.tcl
+	rm -f $(ORFS_RESULTS)/6_* $(BALLARAT_BUILD)/final.def $(BALLARAT_BUILD)/final.gds
+	ORFS_RESULTS=$(ORFS_RESULTS) BALLARAT_BUILD=$(BALLARAT_BUILD) BALLARAT_FLOW_DIR=$(CURDIR)/flow \
+	  $(call layout_script,flow/finish.tcl) > $(BALLARAT_BUILD)/finish.log 2>&1 || { tail -20 $(BALLARAT_BUILD)/finish.log; exit 1; }
+	grep -h "violations = " $(ORFS_LOGS)/5_2_route.log | tail -1 | awk '{print "figure router_violations", $$NF}' \
+	  | tr -d . >> $(BALLARAT_BUILD)/routed_timing.txt
+	@grep "^figure" $(BALLARAT_BUILD)/routed_timing.txt
+	touch $@
+
+# GDS
+# The merge of the final DEF with the cells', pads' and SRAMs' layouts, then the seal ring around the die
+# and metal fill, both with the kit's scripts. The seal ring's PCell takes the die's height as its width. Fill stays off Activ and GatPoly, whose own step does not end
+# in useful time on a die of this size.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) KLAYOUT_HOME=$(KIT_KLAYOUT)
+GDS_DIR := $(BALLARAT_BUILD)/gds
+
+gds: $(BALLARAT_BUILD)/final.gds
+
+$(BALLARAT_BUILD)/final.gds: $(BALLARAT_BUILD)/finish.done flow/config_finish.mk
+	rm -rf $(GDS_DIR) $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
+	mkdir -p $(GDS_DIR)
+	$(ORFS) do-gds > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
+	set -- $$(sed -n 's/^export DIE_AREA = //p' $(BALLARAT_BUILD)/floorplan/floorplan.mk); \
+	  $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$4 -rd height=$$3 -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(GDS_DIR)/sealed.gds \
+	  > $(GDS_DIR)/sealring.log 2>&1 || { tail -20 $(GDS_DIR)/sealring.log; exit 1; }
+	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
+	  -rd output_file=$(GDS_DIR)/filled.gds $(GDS_DIR)/sealed.gds > $(GDS_DIR)/filler.log 2>&1 \
+	  || { tail -20 $(GDS_DIR)/filler.log; exit 1; }
+	cp $(GDS_DIR)/filled.gds $@
+
+# LAYOUT PICTURE
+# The final GDS in the kit's layer colours, for doc/layout.png.
+layout-picture: $(BALLARAT_BUILD)/final.gds
+	GDS=$< LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp PNG=$(BALLARAT_BUILD)/layout.png \
+	  python3 flow/layout_picture.py
 
 # PICTURE
 picture: $(BALLARAT_BUILD)/place.done

@@ -1,0 +1,12 @@
+# Port budgets count from the registers' mean clock arrival, which exists only now: read the SDC again with
+# the tree built, then repair setup and hold (HOLD_SLACK_MARGIN covers the SRAM data inputs) and legalize.
+set ::clock_tree_built 1
+read_sdc $::env(BALLARAT_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+file mkdir $::env(BALLARAT_DEF_DIR)
+write_def $::env(BALLARAT_DEF_DIR)/4_1_cts.def
+source $::env(BALLARAT_FLOW_DIR)/stage_report.tcl
+stage_report cts

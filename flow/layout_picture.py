@@ -1,0 +1,16 @@
+#!/usr/bin/env python3
+# Draws the final GDS with the kit's layer colours, whole die, as a PNG. GDS, LYP and PNG come from the
+# environment.
+import os
+
+import klayout.db
+import klayout.lay
+
+view = klayout.lay.LayoutView()
+view.load_layout(os.environ["GDS"], True)
+view.load_layer_props(os.environ["LYP"])
+view.max_hier()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.save_image(os.environ["PNG"], int(os.environ.get("WIDTH", "1600")), int(os.environ.get("HEIGHT", "600")))
