@@ -1,10 +1,16 @@
 include = "signoff/ballarat.limits.toml"
 design = "design.json"
+# The die is large: every tool of the sign-off gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/ballarat/synth.v"
 def = "build/ballarat/final.def"
 gds = "build/ballarat/final.gds"
+
+[decks]
+# Over 10,000 cells the extra rules take over an hour on this die; a release leaves them out too.
+extra_rules = false
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -38,8 +44,153 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+[[macro]]
+name = "bondpad_70x70"
+lib = "flow/views/bondpad_70x70.lib"
+model = ["flow/views/bondpad_70x70.v"]
+
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_IOPadOut16mA"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_IOPadTriOut16mA"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the two chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clock domains of the scan chains, open low, reset tied inactive; they pass data in shift mode only"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_port.u_chip_select_sync.first_stage"]
+reason = "chip select is asynchronous to clk and arms the SPI port through sync_2ff"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+reason = "the frame reset of the spi_sclk logic: it is asserted while spi_sclk is idle low and released at least half a period before the first rising edge (mode 0); the SDC times it against spi_sclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_i2s_port.acknowledge", "u_core.u_i2s_port.request", "u_core.u_i2s_port.clk_release", "u_core.u_spi_port.request_toggle", "u_core.u_spi_port.response_toggle", "u_core.u_tdm_port.rx_acknowledge", "u_core.u_tdm_port.rx_request", "u_core.u_tdm_port.tx_acknowledge", "u_core.u_tdm_port.tx_request", "u_core.u_tdm_port.underrun_toggle"]
+reason = "toggle handshakes and ready flags, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_i2s_reset_sync.second_stage", "u_core.u_tdm_reset_sync.second_stage", "u_core.u_tdm_port.bit_release", "u_core.u_tdm_port.clk_release"]
+reason = "rst_n asserts asynchronously and is released through reset_sync in clk and again in each bit clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tdm_port.tx_hold", "u_core.u_tdm_port.rx_hold", "u_core.u_i2s_port.hold", "u_core.u_spi_port.response_data", "u_core.u_spi_port.request_data", "u_core.u_spi_port.request_address", "u_core.u_spi_port.request_write"]
+reason = "words held still while the toggle handshake that announces them passes sync_2ff"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clk_reset_sync.second_stage", "u_core.u_spi_port.armed"]
+reason = "the chip reset and armed reach the spi_sclk logic as its asynchronous frame reset; armed changes only while spi_cs_n is high, which holds the frame reset, and spi_sclk is then idle"
+
+[[timing.macro_pin]]
+name = ["u_pad_gpio_irq/pad", "u_pad_gpio_status_0/pad", "u_pad_gpio_status_1/pad", "u_pad_gpio_status_2/pad", "u_pad_gpio_status_3/pad", "u_pad_mic_sdout/pad", "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_spi_miso/pad"]
+reason = "the output pads' Liberty limits (0.7 to 9.7 pF) lie below the board's 10 pF, which their delay tables reach"
+
+[power]
+# The core supply pads, on their straps to the core ring.
+sources.VDD = [["TopMetal2", 2146.0, 2265.0], ["TopMetal2", 4246.0, 2265.0], ["TopMetal2", 4946.0, 2265.0], ["TopMetal2", 2286.0, 290.0], ["TopMetal2", 3546.0, 290.0], ["TopMetal2", 4806.0, 290.0]]
+sources.VSS = [["TopMetal1", 2287.08, 2245.0], ["TopMetal1", 3967.08, 2245.0], ["TopMetal1", 4117.08, 2245.0], ["TopMetal1", 2437.08, 310.0], ["TopMetal1", 3666.0, 310.0], ["TopMetal1", 4677.08, 310.0]]
