@@ -230,7 +230,7 @@ foreach {name stations} $buses {
   }
   if {$unrouted > 0} { lappend faults "$name: $unrouted nets without wires" }
   if {$worst ne {} && $worst < 0} { lappend faults "$name: stage slack [format %.3f $worst] ns at $worst_at" }
-  set layer_text [expr {$routed ? [join [lsort [dict keys $layers]] ,] : "not routed"}]
+  set layer_text [expr {$routed ? [string map {TopMetal TM Metal M} [join [lsort [dict keys $layers]] ,]] : "not routed"}]
   lappend rows [list $name $width [llength $stations] [dict size $repeaters] [format %.0f [expr {double($length) / $dbu}]] \
     [format %.0f [expr {double($longest) / $dbu}]] $layer_text [expr {$worst eq {} ? "none" : [format %.3f $worst]}] $worst_at]
 }
@@ -238,10 +238,10 @@ foreach {name stations} $buses {
 set report [open $::env(SCRIPTS_REPORT) w]
 foreach out [list stdout $report] {
   puts $out "bus_plan: $::env(SCRIPTS_DEF), [expr {$routed ? "routed lengths" : "estimated lengths (pin half perimeter)"}], parasitics $parasitics"
-  puts $out [format "%-22s %5s %8s %9s %10s %11s %-30s %9s  %s" bus bits stations repeaters wire_um longest_um \
+  puts $out [format "%-22s %5s %8s %9s %10s %11s %-20s %9s  %s" bus bits stations repeaters wire_um longest_um \
     layers slack_ns "worst stage end"]
   foreach row $rows {
-    puts $out [format "%-22s %5s %8s %9s %10s %11s %-30s %9s  %s" {*}$row]
+    puts $out [format "%-22s %5s %8s %9s %10s %11s %-20s %9s  %s" {*}$row]
   }
 }
 close $report

@@ -26,6 +26,7 @@ def chain_latency(elements):
 
 def read_chains(path):
     chains = {0: [], 1: []}
+    names = set()
     lengths = {}
     flops = {0: 0, 1: 0}
     try:
@@ -35,6 +36,7 @@ def read_chains(path):
     for line in lines:
         if not line.strip():
             continue
+        line = line.replace("\\", "")
         lockup = re.fullmatch(r"chain (\d) lockup (\S+) from (\S+) to (\S+)", line)
         flop = re.fullmatch(r"chain (\d) (\d+) (\S+) (\S+) (rise|fall)", line)
         length = re.fullmatch(r"chain (\d) length (\d+)", line)
@@ -46,6 +48,7 @@ def read_chains(path):
                 raise RuntimeError(f"chain {index} position {flop.group(2)} out of order")
             flops[index] += 1
             chains[index].append(flop.group(5))
+            names.add(flop.group(3))
         elif length:
             lengths[int(length.group(1))] = int(length.group(2))
         else:
@@ -53,19 +56,40 @@ def read_chains(path):
     for index in (0, 1):
         if lengths.get(index) != flops[index] or flops[index] == 0:
             raise RuntimeError(f"chain {index}: {flops[index]} flops listed, length line says {lengths.get(index)}")
-    return chains
+    return chains, names
+
+
+def netlist_scan_flops(path):
+    """Names of the scan flops in a netlist, without the escapes of their identifiers."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise RuntimeError(f"cannot read the netlist: {error}")
+    return {name.lstrip("\\") for name in re.findall(r"^\s*sg13g2_sdf\w*\s+(\S+)\s*\(", text, re.M)}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True)
     parser.add_argument("--sim", required=True)
+    parser.add_argument("--netlist", required=True)
     args = parser.parse_args()
     try:
-        chains = read_chains(args.chains)
+        chains, names = read_chains(args.chains)
+        scan_flops = netlist_scan_flops(args.netlist)
     except RuntimeError as error:
         print(f"scan_flush: FAIL {error}")
         return 1
+
+    # The report must name exactly the netlist's scan flops, or its chain lengths belong to another layout.
+    missing = names - scan_flops
+    unlisted = scan_flops - names
+    if missing or unlisted:
+        example = sorted(missing or unlisted)[0]
+        print(f"scan_flush: FAIL the chain report does not match the netlist: {len(missing)} listed flops missing, "
+              f"{len(unlisted)} scan flops unlisted (such as {example})")
+        return 1
+    print(f"scan_flush: the chain report lists all {len(scan_flops)} scan flops of the netlist")
     latency = {}
     for index, elements in chains.items():
         latency[index] = chain_latency(elements)

@@ -19,11 +19,14 @@ SCRIPTS_CASES := tests/cases
 SCRIPTS_PYTHON := $(or $(PYTHON_EXE),python3)
 -include tools/simulator.mk
 
-SCRIPTS_SPEF ?= $(if $(filter %final.def,$(SCRIPTS_DEF)),$(wildcard $(SCRIPTS_LAYOUT)/final.spef))
+# The routed layout's own SPEF where it exists, else one extracted here from the routed DEF.
+SCRIPTS_SPEF ?= $(if $(filter %final.def,$(SCRIPTS_DEF)),$(or $(wildcard $(SCRIPTS_LAYOUT)/final.spef),$(SCRIPTS_BUILD)/$(SCRIPTS_TAG)/extracted.spef))
 SCRIPTS_SLOW_LIBERTY := $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SCRIPTS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(SCRIPTS_MACROS),$(SCRIPTS_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-SCRIPTS_NETLIST := $(SCRIPTS_BUILD)/netlist.v
+# Files derived from a DEF carry its name, so that a change of SCRIPTS_DEF never reuses another's.
+SCRIPTS_TAG := $(notdir $(basename $(SCRIPTS_DEF)))
+SCRIPTS_NETLIST := $(SCRIPTS_BUILD)/$(SCRIPTS_TAG)/netlist.v
 SCRIPTS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
 SIGNOFF_SCRIPTS := scan_flush reset_four_state error_loop utilization topmetal2_spacing miso_enable_time bus_plan
@@ -63,9 +66,16 @@ expect_failure = @mkdir -p $(SCRIPTS_BUILD); \
 # Written from the DEF that the scripts read; never rebuilds the layout.
 $(SCRIPTS_NETLIST): THREADS = 3
 $(SCRIPTS_NETLIST): $(SCRIPTS_DEF)
-	@mkdir -p $(SCRIPTS_BUILD)
-	PLACED_DEF=$(SCRIPTS_DEF) NETLIST=$@.tmp $(call layout_script,flow/write_netlist.tcl) > $(SCRIPTS_BUILD)/netlist.log 2>&1 \
-	  || { tail -20 $(SCRIPTS_BUILD)/netlist.log; exit 1; }
+	@mkdir -p $(dir $@)
+	PLACED_DEF=$(SCRIPTS_DEF) NETLIST=$@.tmp $(call layout_script,flow/write_netlist.tcl) > $(dir $@)/netlist.log 2>&1 \
+	  || { tail -20 $(dir $@)/netlist.log; exit 1; }
+	mv $@.tmp $@
+
+$(SCRIPTS_BUILD)/$(SCRIPTS_TAG)/extracted.spef: THREADS = 3
+$(SCRIPTS_BUILD)/$(SCRIPTS_TAG)/extracted.spef: $(SCRIPTS_DEF)
+	@mkdir -p $(dir $@)
+	SCRIPTS_DEF=$(SCRIPTS_DEF) SCRIPTS_SPEF_OUT=$@.tmp $(call layout_script,scripts/extract_spef.tcl) \
+	  > $(dir $@)/extract_spef.log 2>&1 || { tail -20 $(dir $@)/extract_spef.log; exit 1; }
 	mv $@.tmp $@
 
 # UTILIZATION
@@ -92,7 +102,7 @@ test-topmetal2_spacing:
 	  --gds $(SCRIPTS_BUILD)/topmetal2_bad.gds)
 
 # MISO ENABLE TIME
-miso_enable_time: $(SCRIPTS_NETLIST)
+miso_enable_time: $(SCRIPTS_NETLIST) $(SCRIPTS_SPEF)
 	$(call require_pass,miso_enable_time,SCRIPTS_NETLIST=$(SCRIPTS_NETLIST) SCRIPTS_LIBERTY="$(SCRIPTS_SLOW_LIBERTY)" \
 	  SCRIPTS_SPEF=$(SCRIPTS_SPEF) sta -no_init -no_splash -exit scripts/miso_enable_time.tcl)
 
@@ -117,13 +127,14 @@ $(SCRIPTS_BUILD)/models/liberty_cells.v:
 	cat $(dir $@)/macro_shells.v >> $@
 
 # SCAN FLUSH
-$(SCRIPTS_BUILD)/scan_flush/sim: $(SCRIPTS_NETLIST) $(SCRIPTS_MODELS) scripts/scan_flush_tb.sv
+$(SCRIPTS_BUILD)/$(SCRIPTS_TAG)/scan_flush/sim: $(SCRIPTS_NETLIST) $(SCRIPTS_MODELS) scripts/scan_flush_tb.sv
 	@mkdir -p $(dir $@)
 	$(SCRIPTS_VERILATOR) --top-module scan_flush_tb --Mdir $(dir $@) -o sim $(SCRIPTS_MODELS) $(SCRIPTS_NETLIST) \
 	  scripts/scan_flush_tb.sv > $(dir $@)/build.log 2>&1 || { tail -20 $(dir $@)/build.log; exit 1; }
 
-scan_flush: $(SCRIPTS_BUILD)/scan_flush/sim
-	$(call require_pass,scan_flush,python3 scripts/scan_flush.py --chains $(SCRIPTS_CHAINS) --sim $<)
+scan_flush: $(SCRIPTS_BUILD)/$(SCRIPTS_TAG)/scan_flush/sim
+	$(call require_pass,scan_flush,python3 scripts/scan_flush.py --chains $(SCRIPTS_CHAINS) --sim $< \
+	  --netlist $(SCRIPTS_NETLIST))
 
 SCAN_CASE_BUILD := $(SCRIPTS_BUILD)/scan_flush_case
 test-scan_flush: $(SCRIPTS_MODELS)
@@ -133,7 +144,7 @@ test-scan_flush: $(SCRIPTS_MODELS)
 	  $(SCAN_CASE_BUILD)/bad_netlist.v scripts/scan_flush_tb.sv > $(SCAN_CASE_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(SCAN_CASE_BUILD)/build.log; exit 1; }
 	$(call expect_failure,scan_flush,python3 scripts/scan_flush.py --chains $(SCAN_CASE_BUILD)/bad_scan_chains.txt \
-	  --sim $(SCAN_CASE_BUILD)/obj/sim)
+	  --sim $(SCAN_CASE_BUILD)/obj/sim --netlist $(SCAN_CASE_BUILD)/bad_netlist.v)
 
 # ERROR LOOP
 # The RTL top with the kit's macro and cell models, as the testbench builds it, and the bench's bus drivers.
@@ -172,7 +183,7 @@ test-error_loop:
 
 # RESET IN FOUR STATES
 # The netlist with the kit's cell, pad and macro models, every flop and memory word unknown at the start.
-RESET_BUILD := $(SCRIPTS_BUILD)/reset_four_state
+RESET_BUILD := $(SCRIPTS_BUILD)/$(SCRIPTS_TAG)/reset_four_state
 
 $(RESET_BUILD)/files.f: $(SCRIPTS_NETLIST) scripts/reset_four_state_tb.sv
 	@mkdir -p $(dir $@)
@@ -194,7 +205,7 @@ test-reset_four_state:
 # BUS PLAN
 # On the routed DEF with its SPEF once they exist; on the placed DEF the lengths are estimates.
 bus_plan: THREADS = 3
-bus_plan:
+bus_plan: $(SCRIPTS_SPEF)
 	$(call require_pass,bus_plan,SCRIPTS_DEF=$(SCRIPTS_DEF) SCRIPTS_SDC=constraints/ballarat_func.sdc \
 	  SCRIPTS_SPEF=$(SCRIPTS_SPEF) SCRIPTS_REPORT=$(SCRIPTS_BUILD)/bus_plan.txt $(call layout_script,scripts/bus_plan.tcl))
 
