@@ -145,6 +145,8 @@ test-scan_flush: $(SCRIPTS_MODELS)
 	  || { tail -20 $(SCAN_CASE_BUILD)/build.log; exit 1; }
 	$(call expect_failure,scan_flush,python3 scripts/scan_flush.py --chains $(SCAN_CASE_BUILD)/bad_scan_chains.txt \
 	  --sim $(SCAN_CASE_BUILD)/obj/sim --netlist $(SCAN_CASE_BUILD)/bad_netlist.v)
+	$(call expect_failure,scan_flush,python3 scripts/scan_flush.py --chains $(SCAN_CASE_BUILD)/unmatched_scan_chains.txt \
+	  --sim $(SCAN_CASE_BUILD)/obj/sim --netlist $(SCAN_CASE_BUILD)/bad_netlist.v)
 
 # ERROR LOOP
 # The RTL top with the kit's macro and cell models, as the testbench builds it, and the bench's bus drivers.

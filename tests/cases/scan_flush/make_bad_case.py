@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Writes a small top with two scan chains and its chain report. Chain 0 is sound (rising and falling
 # flops on two trees with a lockup latch). Chain 1 skips its first flop, so it is one cycle short of
-# the report, and its scan_out is not held low by test_mode.
+# the report, and its scan_out is not held low by test_mode. A second report names a flop that the
+# netlist lacks, as a report of another layout would.
 import sys
 from pathlib import Path
 
@@ -49,3 +50,4 @@ chain 1 length 3
 
 (out / "bad_netlist.v").write_text(netlist)
 (out / "bad_scan_chains.txt").write_text(report)
+(out / "unmatched_scan_chains.txt").write_text(report.replace("chain 1 2 g2 ", "chain 1 2 g3 "))
