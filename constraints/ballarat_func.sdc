@@ -38,32 +38,33 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports {gpio_irq gpio_status[*]}]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # MIC_BCLK: TDM
+# The serial ports sit on pads, so their budgets count from the clock pin's edge and name the clock alone.
 # Data is sampled on the rising edge, and mic_sdout leaves on the falling edge, so its budget is T/2 - 12 ns.
-set mic_outside [at_mean_arrival mic_bclk]
+set mic_outside [list -clock mic_bclk]
 set_input_delay {*}$mic_outside -max 134.07 [get_ports {mic_sdin mic_fsync}]
 set_input_delay {*}$mic_outside -min 2.0 [get_ports {mic_sdin mic_fsync}]
 set_output_delay {*}$mic_outside -max 110.07 [get_ports mic_sdout]
 set_output_delay {*}$mic_outside -min 0.0 [get_ports mic_sdout]
 
 # REF_BCLK: I2S
-set ref_outside [at_mean_arrival ref_bclk]
+set ref_outside [list -clock ref_bclk]
 set_input_delay {*}$ref_outside -max 174.76 [get_ports {ref_sdin ref_lrclk}]
 set_input_delay {*}$ref_outside -min 2.0 [get_ports {ref_sdin ref_lrclk}]
 
 # SPI_SCLK: SPI
 # MISO is launched on the falling edge of spi_sclk, so its budget is T/2 - 12 ns.
-set spi_outside [at_mean_arrival spi_sclk]
+set spi_outside [list -clock spi_sclk]
 set_input_delay {*}$spi_outside -max 32.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_outside -min 2.0 [get_ports {spi_mosi spi_cs_n}]
 # Chip select also reaches the clk synchronizer (arming), to which it is asynchronous. It may change at any
 # clk edge, so it gets a second delay of 0 against clk, and the pad-to-synchronizer wire is held to one period.
-set_input_delay {*}$clk_outside -max 0.0 -add_delay [get_ports spi_cs_n]
-set_input_delay {*}$clk_outside -min 0.0 -add_delay [get_ports spi_cs_n]
+set_input_delay -clock clk -max 0.0 -add_delay [get_ports spi_cs_n]
+set_input_delay -clock clk -min 0.0 -add_delay [get_ports spi_cs_n]
 # The host's sclk-relative timing of chip select means nothing to the clk domain, which samples it through
 # a synchronizer: only the clk-relative arrival above is timed there.
 set_false_path -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
-# Toward the sclk logic (the frame reset) chip select keeps its sclk-relative budget alone; its clk-relative
-# arrival would carry the tree's latency at the reference pin into the clk to sclk bound.
+# Toward the sclk logic (the frame reset) chip select keeps its sclk-relative budget alone, since the
+# clk-relative delay only bounds the wire into the synchronizer.
 set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_clocks spi_sclk]
 set_output_delay {*}$spi_outside -max 8.0 [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]

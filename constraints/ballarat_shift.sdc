@@ -26,7 +26,8 @@ set_load 10.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SCAN_CLK: ALL PORTS
-set scan_outside [at_mean_arrival scan_clk]
+# Every port sits on a pad, so the budgets count from the clock pin's edge.
+set scan_outside [list -clock scan_clk]
 set_input_delay {*}$scan_outside -max 10.0 [all_inputs -no_clocks]
 set_input_delay {*}$scan_outside -min 2.0 [all_inputs -no_clocks]
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
