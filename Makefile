@@ -5,7 +5,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/ballarat.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci test model-check unit bench-signoff mutants signoff clean
+.PHONY: all ci model-check unit bench-signoff signoff clean
 
 all: place
 
@@ -27,8 +27,12 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
+# The project's own scripts run even when the command fails, and either failure fails the target.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
