@@ -83,7 +83,8 @@
       "+test=spi",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=control"
+      "+test=control",
+      "+test=testmode"
     ]
   },
   "spec": "doc/plan.rst",
