@@ -115,16 +115,18 @@ $(BALLARAT_BUILD)/finish.done: $(BALLARAT_BUILD)/route.done flow/finish.tcl flow
 	touch $@
 
 # GDS
-# The merge of the final DEF with the cells', pads' and SRAMs' layouts, then the seal ring around the die
-# and metal fill, both with the kit's scripts. The seal ring's PCell takes the die's height as its width. Fill stays off Activ and GatPoly, whose own step does not end
-# in useful time on a die of this size.
+# The merge of the final DEF with the cells', pads' and SRAMs' layouts, then the kit's seal ring around the
+# die and metal fill of our own (flow/metal_fill.py), one process a layer. The kit's fill script had not
+# finished Metal1 after 11 minutes and 20 GB on this die. The seal ring's PCell takes the die's height as its
+# width. Activ and GatPoly get no fill.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) KLAYOUT_HOME=$(KIT_KLAYOUT)
 GDS_DIR := $(BALLARAT_BUILD)/gds
+FILL_LAYERS := 8 10 30 50 67 126 134
 
 gds: $(BALLARAT_BUILD)/final.gds
 
-$(BALLARAT_BUILD)/final.gds: $(BALLARAT_BUILD)/finish.done flow/config_finish.mk
+$(BALLARAT_BUILD)/final.gds: $(BALLARAT_BUILD)/finish.done flow/config_finish.mk flow/metal_fill.py
 	rm -rf $(GDS_DIR) $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	mkdir -p $(GDS_DIR)
 	$(ORFS) do-gds > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
@@ -132,15 +134,17 @@ $(BALLARAT_BUILD)/final.gds: $(BALLARAT_BUILD)/finish.done flow/config_finish.mk
 	  $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$4 -rd height=$$3 -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(GDS_DIR)/sealed.gds \
 	  > $(GDS_DIR)/sealring.log 2>&1 || { tail -20 $(GDS_DIR)/sealring.log; exit 1; }
-	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
-	  -rd output_file=$(GDS_DIR)/filled.gds $(GDS_DIR)/sealed.gds > $(GDS_DIR)/filler.log 2>&1 \
-	  || { tail -20 $(GDS_DIR)/filler.log; exit 1; }
-	cp $(GDS_DIR)/filled.gds $@
+	pids=""; for layer in $(FILL_LAYERS); do \
+	  python3 flow/metal_fill.py $(GDS_DIR)/sealed.gds $$layer $(GDS_DIR)/fill_$$layer.gds > $(GDS_DIR)/fill_$$layer.log 2>&1 & \
+	  pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || { cat $(GDS_DIR)/fill_*.log; exit 1; }; done
+	python3 flow/metal_fill.py --merge $(GDS_DIR)/sealed.gds $(foreach layer,$(FILL_LAYERS),$(GDS_DIR)/fill_$(layer).gds) $@
+	@cat $(GDS_DIR)/fill_*.log
 
 # LAYOUT PICTURE
-# The final GDS in the kit's layer colours, for doc/layout.png.
+# The merged GDS before seal ring and fill, in the kit's layer colours, for doc/layout.png.
 layout-picture: $(BALLARAT_BUILD)/final.gds
-	GDS=$< LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp PNG=$(BALLARAT_BUILD)/layout.png \
+	GDS=$(ORFS_RESULTS)/6_final.gds LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp PNG=$(BALLARAT_BUILD)/layout.png \
 	  python3 flow/layout_picture.py
 
 # PICTURE

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Draws the final GDS with the kit's layer colours, whole die, as a PNG. GDS, LYP and PNG come from the
+# Draws a GDS with the kit's layer colours, whole die, as a PNG. GDS, LYP and PNG come from the
 # environment.
 import os
 
@@ -13,4 +13,5 @@ view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.save_image(os.environ["PNG"], int(os.environ.get("WIDTH", "1600")), int(os.environ.get("HEIGHT", "600")))
