@@ -8,6 +8,12 @@ synth = "build/ballarat/synth.v"
 def = "build/ballarat/final.def"
 gds = "build/ballarat/final.gds"
 
+# The pad cells and fillers are the kit's own cells, beside the standard cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
 [decks]
 # Over 10,000 cells the extra rules take over an hour on this die; a release leaves them out too.
 extra_rules = false
@@ -48,100 +54,6 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 name = "bondpad_70x70"
 lib = "flow/views/bondpad_70x70.lib"
 model = ["flow/views/bondpad_70x70.v"]
-
-[[macro]]
-name = "sg13g2_Corner"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_Filler200"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_Filler1000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_Filler2000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_Filler4000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_Filler10000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_IOPadOut16mA"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_IOPadTriOut16mA"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_IOPadVdd"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_IOPadVss"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_io.v"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
