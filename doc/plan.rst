@@ -589,22 +589,42 @@ Stations. A station flop whose D or Q net reaches a macro pin is fixed in the ro
 pin keep-out, in front of that pin. History, band parameter and error stations are numbered from the
 centre outward and split the way from the history macro to their lane's centre equally.
 
-Power. The ring on TopMetal1 and TopMetal2 is 10 um wide with 5 um spacing and connects to the supply
-pads. Straps are 4 um wide on an 80 um pitch, TopMetal1 upright and TopMetal2 across, so only the ring is
-wider than 5 um on TopMetal2 and it keeps 5 um from every strap. Over each SRAM, 2 um Metal5 straps on a
+Power. The ring on TopMetal1 and TopMetal2 is 10 um wide with 5 um spacing, VDD outside. The grid's own
+pad connection reaches only the I/O fillers at the west and east ends, so each core supply pad gets a
+strap of its own to the ring (``flow/pad_straps.tcl``): VDD on TopMetal2 from the pad's rail to the outer
+ring, 65 um wide, and VSS on TopMetal1 from the pad's rail under the outer ring to the inner one, joined
+by TopVia2 and kept 5 um from the grid's VDD straps (30 to 60 um wide). Straps are 4 um wide on an 80 um
+pitch, TopMetal1 upright and TopMetal2 across, so only the ring and the VDD pad straps are wider than 5 um
+on TopMetal2, and they keep 5 um from every other shape there. Over each SRAM, 2 um Metal5 straps on a
 40 um pitch cross the macro's Metal4 supply pins and reach TopMetal1. The cell rows have Metal1 rails.
-Signals route on Metal1 to Metal5. The static drop must stay within 3% on each rail.
+Signals route on Metal1 to Metal5, on tracks of 0.48 um across and 0.42 um up (the sites and nine
+tracks to a row). Global routing keeps 80% of Metal1, 65% of Metal2, 50% of Metal3 and 15% of Metal4
+and Metal5 free. The static drop must stay within 3% on each rail.
 
 Scan. After the floorplan every flip-flop is swapped for its scan twin under the same name, with
 ``scan_en`` on SCE. After the first global placement the flops are split at the median x into two chains,
 each leaving its ``scan_in`` pad along the south half of its region and returning along the north half.
 Flops of another clock tree form one block, entered and left through a lockup latch
-(``sg13g2_dllrq_1``) on the launching tree, and no chain ends on a synchronizer's first stage.
+(``sg13g2_dllrq_1``) on the launching tree. A synchronizer's second stage follows its first stage in the
+chain, so the first stage feeds nothing else, and no chain ends on a first stage.
 ``scan_out`` is the last flop ANDed with ``test_mode``. With 9,447 flops the chains hold 4,724 and 4,723.
 
 The ``clk`` tree starts at the north-centre pad with a buffered trunk east and west along the channel and
 taps at each cluster; insertion at most 3.5 ns at the slow corner. SRAM clock pins hang on the register
-tree.
+tree. The tree is built with clusters of at most 8 sinks (the kit's fanout limit), buffers at most 160 um
+apart and a skew bound of 0.25 ns. At the tree stage its insertion is 2.8 to 3.4 ns at the slow corner
+(1.3 to 1.5 ns fast), and the SRAM clock pins see 3.0 to 3.5 ns against 3.2 ns on average at the
+registers. ``scan_en`` is buffered as a fanout tree. Shift mode clocks every register from ``clk``, so the
+inputs that reach registers straight from their pads (``scan_in``, ``ref_sdin``, ``ref_lrclk``,
+``spi_mosi``) get two delay cells each behind the pad for hold in that mode.
+
+Port pins. Each signal port's pin lies on its bond pad on Metal5, so that no signal net has a shape above
+the signal layers. The pads' budgets count from the clock pin's edge, the GPIO outputs' from the mean
+clock arrival.
+
+Finish. The rows are filled with plain fill cells (decap cells break Metal1 spacing). The GDS is merged
+from the final DEF, the kit's seal ring runs along the die's edge, and Metal1 to TopMetal2 get fill
+squares in tiles (``flow/metal_fill.py``); Activ and GatPoly get no fill.
 
 Long buses
 ----------
