@@ -3,3 +3,9 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 002,2026-12-25,e6eb174 + repair after resize,placed,0.44,-22.011,-115.063,-0.683,,,1049832,50635,59027,51.3,002_reset_tree_and_repair.rst
 003,2026-12-25,981aea1,placed,1.29,-23.733,-23.733,-0.683,62 (estimate),,1048074,50635,59518,51.3,002_reset_tree_and_repair.rst
 004,2026-12-25,17cc957,placed,1.29,-23.733,-23.733,-0.683,65 (estimate),,1048074,50635,59518,51.3,002_reset_tree_and_repair.rst
+005,2026-12-25,2ca7cd0,placed,1.29,1.291,0.000,-0.683,50 (estimate),,1046980,50800,59411,51.2,003_chip_select_constraint.rst
+006,2026-12-25,2ca7cd0 + tracks and layer adjustments,global route,1.101,1.101,0.000,0.100,5,0 (route),1108780,50800,59411,51.8,004_clock_tree_and_routing.rst
+007,2026-12-25,2d6acbe,global route,1.179,1.179,0.000,0.100,5,0 (route),1108357,50800,59411,51.8,004_clock_tree_and_routing.rst
+008,2026-12-25,2d6acbe + pad straps,routed,1.120,-0.745,-31.173,0.059,5,60,1108363,50800,59411,51.8,004_clock_tree_and_routing.rst
+009,2026-12-25,7c94c11,routed,1.050,0.134,0.000,0.044,5,0,1109928,50800,59422,51.8,004_clock_tree_and_routing.rst
+010,2026-12-25,746a9cd,routed (sign-off timing),1.036,1.036,0.000,0.028,3,0,1104736,50800,59422,51.7,005_signoff.rst

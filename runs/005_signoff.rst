@@ -1,0 +1,88 @@
+Run 010: sign-off checks on the routed layout
+=============================================
+
+Run 009's layout went through the sign-off's timing, electrical and layout checks one group at a time
+(``--only``), which found five faults that the flow's own reports did not show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, as first reported
+     - cause
+     - fix (commit)
+   * - ``sdc``: ``mic_fsync, mic_sdin: [4.409, 136.5] ns against the pin edge (min at most 2, max at
+       least 134.07)``, and alike for every serial port in both modes
+     - the sign-off times pad ports against the clock pin's edge, and the SDC gave their budgets from
+       the registers' mean clock arrival
+     - the pad ports' delays name their clock alone; the GPIO outputs keep the mean arrival (d9a24ab)
+   * - ``routing``: ``top_layer: 24 nets above Metal5: clk on TopMetal2 at 3686.000 2450.000 um``
+     - the port pins lay on TopMetal2 over the bond pads
+     - the pins move to Metal5, which the bond pad's pin also covers (9e6826c)
+   * - ``slack``: ``hold/shift/slow_1p08V_125C: -0.44182 ns, scan_in[1] to ...host_coef_write_data[0]/SCD;
+       11 of 19822 endpoints miss``
+     - in shift mode every register runs on the long ``clk`` tree, and the flow repairs only the
+       functional mode
+     - two delay cells behind the ``scan_in``, ``ref_sdin`` and ``ref_lrclk`` pads (c346d99), then
+       ``spi_mosi`` (-0.077 ns in the next run, b821c56)
+   * - ``gatesim``, ``bench``, ``design``: ``Assigning to input/const variable: 'ref_sdin'``
+     - the pad cells had been listed as macros with the flow's Verilog models, whose ``pad`` is inout
+     - the pad cells are cells of the platform (LEF, layout and netlist), not macros (746a9cd)
+   * - ``electrical``: ``capacitance: worst u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04)``
+     - the board's 10 pF plus the pad's own 0.25 pF, where the tables of ``sg13g2_IOPadTriOut16mA`` end
+       at 10 pF
+     - none in the layout: the RTL's MISO pad needs a stronger cell; listed in ``signoff/pending``
+
+After these, the sign-off timing of the routed layout (``--only slack,electrical,sdc,clocks``) reads:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 105 s
+   FAIL  electrical   13 of 19 items passed, 105 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04)
+   PASS  clocks       19 of 19 items passed, 188 s
+   PASS  sdc          25 of 25 items passed, 188 s
+   figures: period_ns=11.428 setup_slack_ns=1.0362 hold_slack_ns=0.027801
+
+The flow's own routed report (``build/ballarat/routed_timing.txt``) is more pessimistic at the ports: its
+extraction puts 1.5 pF on each pad's pin shapes, so it reads ``mic_sdout`` at -0.348 ns and 2.1 to 2.4 ns
+between the ``clk`` port and its pad, which the sign-off's extraction does not see. The sign-off is the
+judge; the flow's figure is kept to compare layouts with each other.
+
+.. list-table:: Run 010 by stage (ns)
+   :header-rows: 1
+
+   * - figure
+     - tree
+     - global route
+     - routed, flow's report
+     - routed, sign-off
+   * - setup WNS, slow
+     - +1.093
+     - +1.089
+     - -0.348 (mic_sdout), clk +0.938
+     - +1.036
+   * - hold, slow / fast
+     - +0.186 / +0.100
+     - +0.186 / +0.100
+     - +0.151 / +0.061
+     - +0.028 (worst of all)
+   * - clk latency, slow
+     - 2.79 to 3.37
+     - 2.60 to 3.22
+     - 4.50 to 5.42 (2.1 to 2.4 of it at the port)
+     - 
+   * - overflow, router violations
+     - 
+     - 3 edges over the adjusted capacity, all with free tracks
+     - 0 violations, 0 antenna nets
+     - 
+   * - cells, cell area, utilization
+     - 62,762, 1.099 mm2, 51.7%
+     - 63,506, 1.105 mm2, 51.7%
+     - 63,510, 1.105 mm2, 51.7%
+     - 
+
+The GDS (``make gds``) merges the final DEF with the cells', pads', bond pads' and SRAMs' layouts, adds
+the kit's seal ring and our own metal fill: 2.17 million shapes on Metal1 to TopMetal2 in under two
+minutes, one process a layer. The kit's fill script had not finished Metal1 after 11 minutes and 20 GB and
+was stopped.
