@@ -158,8 +158,10 @@ next one.
 On ``mic_sdout`` the chip sends slots 0 to 4 of each frame, bit b on the falling edge before the rising
 edge that samples bit b. Slots 0 to 3 carry the cleaned microphones and slot 4 the aligned reference.
 The low 16 bits of every slot and slots 5 to 7 are sent as zero. The samples for frame f+1 are fetched
-when frame f has been received. If they have not reached the port by bit 0 of frame f+1 (which cannot
-happen in normal operation), frame f+1 is sent as zeros and the flag ``tx_underrun`` is set.
+when frame f has been received. If they have not reached the port by the rising edge that samples the
+frame sync of frame f+1 (which cannot happen in normal operation), frame f+1 is sent as zeros and the
+flag ``tx_underrun`` is set; a late set is dropped and never sent a frame late. The first frame after a
+TDM port reset raises no ``tx_underrun``.
 
 I2S reference bus
 -----------------
@@ -334,9 +336,19 @@ is set whose ``IRQ_MASK`` bit is set. ``gpio_status`` carries busy, tracking, re
 toggle as in the port table. Reference present is high when the last hop received at least 8 decimated
 reference samples. The hop toggle changes at the start of every hop.
 
-When a flag event and a host write that clears the same flag fall in one ``clk`` cycle, the flag stays
-set. A status or statistics register is read in one ``clk`` cycle, so a read during a hop returns a
-consistent value from before or after the update; which one is free.
+Where requests meet, the outcomes are these:
+
+- When a flag event and a host write that clears the same flag fall in one ``clk`` cycle, the flag stays
+  set.
+- A status or statistics register is read in one ``clk`` cycle, so a read during a hop returns a
+  consistent value from before or after the update; which one is free.
+- A register write in the same cycle as a hop start takes effect from the next hop.
+- Writing 1 to a soft reset that is still in progress starts its 96 cycles again.
+- A read frame fetches the word after its last one while that word is shifted out. Where that word is
+  in a memory and the engine is not stopped, the frame sets ``mem_access_dropped`` although no data of
+  it is returned. On the last falling edge before ``spi_cs_n`` rises, ``spi_miso`` shows the MSB of
+  that word.
+- A read frame clocked faster than the fetch allows returns zero, never an earlier word.
 
 Hop timing and latency
 ----------------------
@@ -352,10 +364,17 @@ zeros in every slot. Through the filterbank's delay of 112 samples, a microphone
 f leaves, cleaned, in frame f + 144. Slot 4 carries the resampled reference with the same delay, so it is
 aligned with the cleaned microphones.
 
-While ``RUN`` is 0 no hop starts. A hop already running completes. Received frames are not counted, and
-the outputs are zero from the next frame that would have belonged to a new hop. Setting ``RUN`` again
-continues with the next hop number from the next complete frame. A stopped engine keeps its taps and
-tracker state.
+While ``RUN`` is 0 no hop starts. A hop already running completes. ``RUN`` is sampled when a hop's
+collection of frames starts and again at its 16th frame; if it is low at the 16th frame, the hop is
+dropped and its number is used by the next one. Received frames are not counted, and the outputs are
+zero from the next frame that would have belonged to a new hop. Setting ``RUN`` again continues with the
+next hop number from the next complete frame, and the first frame after that sends zeros. A stopped
+engine keeps its taps and tracker state.
+
+``busy`` is also high during the zero sweep. A hop that becomes due while ``busy`` is high waits, with
+the reference write count taken when it became due, and starts when the running hop ends. At most one
+hop waits; what happens when a second one becomes due behind it is not specified, since a hop takes
+about 56% of its period.
 
 A hop normally keeps ``busy`` high for about 49,000 of its 87,500 cycles. ``HOP_CYCLES`` gives the
 measured figure.
@@ -397,7 +416,8 @@ touch. Registers and flags are cleared only by the chip reset. A soft reset does
 frame, including the one that writes it.
 
 No port accepts a transfer while its logic is in reset. After its reset, the TDM port waits for the next
-frame sync and the I2S port for the next falling edge of ``ref_lrclk``; a frame that was in progress is
+frame sync and the I2S port for the next falling edge of ``ref_lrclk`` (a fall seen at the first edge out
+of reset is not taken); a frame that was in progress is
 lost, and no partial frame reaches the engine. A port's sending half starts no transfer until it has
 seen that the receiving half is out of reset, and the receiving half takes its acknowledge from the
 synchronized request when it leaves reset, so a reset of one port alone neither creates nor loses a
