@@ -86,3 +86,54 @@ The GDS (``make gds``) merges the final DEF with the cells', pads', bond pads' a
 the kit's seal ring and our own metal fill: 2.17 million shapes on Metal1 to TopMetal2 in under two
 minutes, one process a layer. The kit's fill script had not finished Metal1 after 11 minutes and 20 GB and
 was stopped.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/ballarat.toml -j 8 --out build/signoff/full`` on run 010's final DEF and GDS,
+started at 06:27. Its verdict lines, in the order they came:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  bench        16 of 16 items passed, 43 s
+   PASS  antenna      1 of 1 items passed, 75 s
+   PASS  crossings    8 of 8 items passed, 81 s
+   PASS  placement    3 of 3 items passed, 110 s
+   PASS  equiv        6 of 6 items passed, 188 s
+   PASS  grid         11 of 11 items passed, 214 s
+   PASS  coverage     3 of 3 items passed, 228 s
+   PASS  parasitics   3 of 3 items passed, 235 s
+   OPEN  electrical   13 of 19 items passed, 235 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04) [open: ...]
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  corners      12 of 12 items passed, 241 s
+   OPEN  constrained  18 of 19 items passed, 344 s
+           fail crossings/func: spi_sclk to clk: no bound on the paths to u_core.u_spi_port.u_chip_select_sync.first_stage$_DFF_PP0_/D [open: ...]
+   PASS  clocks       19 of 19 items passed, 344 s
+   PASS  sdc          25 of 25 items passed, 345 s
+   PASS  exceptions   3 of 3 items passed, 345 s
+   PASS  gatesim      20 of 20 items passed, 1382 s
+   PASS  power        6 of 6 items passed, 1509 s
+   PASS  ir           2 of 2 items passed, 1736 s
+   PASS  macros       23 of 23 items passed, 1738 s
+   PASS  routing      5 of 5 items passed, 1738 s
+   OPEN  mutants      1 of 2 items passed, 2569 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent) [open: ...]
+   PASS  lvs          27 of 27 items passed, 2747 s
+   PASS  rtl          7 of 7 items passed, 2799 s
+
+The static drop is 0.14% on VDD and on VSS, fed at the six supply pads of each (``ir/VDD.log``: worst
+case 1.66 mV). LVS compares every pin of every instance; the SRAMs, pads and bond pads are the kit's
+black boxes.
+
+The ``drc`` check had not finished when this record was written. Of its KLayout runs, the front-end
+rules (``drc/front.lyrdb``) and the well rules (``drc/wells.lyrdb``) have no marker, and the back-end
+rules (``drc/back.lyrdb``) have only ``Pad.fR`` markers on Metal2 to TopMetal2 at the pad ring's bond-pad
+exits (435 on Metal2, 48 on each other metal), which the check sets apart where a kit bond pad meets its
+I/O cell. The density rules were still running after 35 minutes (each local window rule of Metal1 took
+about 20 minutes), so neither the density result nor the verdict line is known here. Activ and GatPoly
+have no fill, so their global density rules (35% and 15%) are expected to fail.
