@@ -659,3 +659,29 @@ Long buses
 
 The bus plan table (routed length, stations, repeaters, layers, worst routed stage slack) is produced by a
 project script from the routed database.
+
+RTL freeze
+----------
+
+We froze the RTL at commit fd97653, after the first full pass to a routed layout and GDS. From here on an
+RTL change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - logic cells at synthesis
+     - 50,800, of them 9,447 flip-flops
+   * - cell area, routed (scan flops, clock tree and repair included)
+     - 1.105 mm2, 63,510 cells
+   * - macro area
+     - 4.857 mm2
+   * - core outline at 52% and 3.5:1
+     - 6349.4 x 1814.4 um (11.52 mm2), fixed from now on
+   * - utilization of the routed core
+     - 51.7%
+   * - die, from the pad ring
+     - 7090 x 2555 um
+
+The figures come from run 010 (runs/005_signoff.rst).
