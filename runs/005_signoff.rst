@@ -130,10 +130,32 @@ The static drop is 0.14% on VDD and on VSS, fed at the six supply pads of each (
 case 1.66 mV). LVS compares every pin of every instance; the SRAMs, pads and bond pads are the kit's
 black boxes.
 
-The ``drc`` check had not finished when this record was written. Of its KLayout runs, the front-end
-rules (``drc/front.lyrdb``) and the well rules (``drc/wells.lyrdb``) have no marker, and the back-end
-rules (``drc/back.lyrdb``) have only ``Pad.fR`` markers on Metal2 to TopMetal2 at the pad ring's bond-pad
-exits (435 on Metal2, 48 on each other metal), which the check sets apart where a kit bond pad meets its
-I/O cell. The density rules were still running after 35 minutes (each local window rule of Metal1 took
-about 20 minutes), so neither the density result nor the verdict line is known here. Activ and GatPoly
-have no fill, so their global density rules (35% and 15%) are expected to fail.
+.. code-block:: text
+
+   FAIL  drc          3 of 9 items passed, 4696 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (3545.50, 1277.50) in ballarat
+           fail rule/M1Fil.h: 14 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (4800.00, 1600.00) in ballarat, ...
+           fail rule/M2Fil.h: 6 of '5.18. M2Fil.h: ...' at (1600.00, 1200.00) in ballarat, ...
+           fail rule/M3Fil.h: 3 of '5.18. M3Fil.h: ...' at (3200.00, 1200.00) in ballarat, ...
+           fail rule/M4Fil.h: 3 of '5.18. M4Fil.h: ...' at (3200.00, 1200.00) in ballarat, ...
+           fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: ...' at (3600.00, 1200.00) in ballarat
+           note: not counted: 711 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ballarat: run once with --record, and commit it
+   figures: bench_hop_cycles=48956 bench_error_loop_cycles=9 synth_cells=50764 die_area_um2=1.8118e+07
+     core_area_um2=1.1522e+07 cell_area_um2=1.1047e+06 wire_length_um=3.6833e+06 power_mw=25.358
+     period_ns=11.428 setup_slack_ns=1.0362 hold_slack_ns=0.027801
+   SIGNOFF FAIL ballarat (not signed off): 25 passed; failed: drc, record; open: mutants, electrical, constrained; not applicable: frozen, rebuilt, levels, faults
+
+The kit's rules (front end, back end, wells) leave no marker but the bond-pad exits, which the check sets
+apart. What fails is density: Activ has no fill and falls under its global 35%, and the metals fall under
+25% in some 800 um windows, most of them over the SRAMs (kept free of fill on Metal1 to Metal4) and in
+the centre rows, where fill squares find little room between the cells' own Metal1. The ``record``
+check wants a committed row from a run with ``--record``, which takes as long again. Each miss is a row of
+``signoff/pending``; with them the two failing checks would read OPEN. The density took 50 of the run's
+78 minutes.
+
+Not done: Activ and GatPoly fill, fill inside the SRAM outlines, and a run with ``--record``.
