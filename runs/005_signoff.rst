@@ -152,10 +152,9 @@ black boxes.
 
 The kit's rules (front end, back end, wells) leave no marker but the bond-pad exits, which the check sets
 apart. What fails is density: Activ has no fill and falls under its global 35%, and the metals fall under
-25% in some 800 um windows, most of them over the SRAMs (kept free of fill on Metal1 to Metal4) and in
-the centre rows, where fill squares find little room between the cells' own Metal1. The ``record``
+25% in some 800 um windows, over the SRAMs (kept free of fill on Metal1 to Metal4) and over the centre
+rows, where fill squares find little room between the cells' own Metal1. The ``record``
 check wants a committed row from a run with ``--record``, which takes as long again. Each miss is a row of
-``signoff/pending``; with them the two failing checks would read OPEN. The density took 50 of the run's
-78 minutes.
+``signoff/pending``, added after this run. The density rules took 50 of the run's 80 minutes.
 
 Not done: Activ and GatPoly fill, fill inside the SRAM outlines, and a run with ``--record``.
