@@ -30,6 +30,100 @@ committed.
 The routed database, GDS with seal ring and fill, LEF, Liberty and SPEF come from the stages after
 placement, which are not built yet (see the README's status).
 
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views of the final layout in build/ballarat/views/. It first brings
+the flow up to the sealed and filled GDS, and it keeps the log of each layout session in logs/. The LEF,
+the Liberty models and the SDC files are written from the final database (6_final.odb), and the other
+views are copies of the flow's results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - source
+   * - ballarat.gds
+     - layout with seal ring and metal fill
+     - copy of the final GDS
+   * - ballarat.def
+     - routed layout
+     - copy of the final DEF
+   * - ballarat.lef
+     - abstract of the die (7091 x 2555 um)
+     - write_abstract_lef with its default settings
+   * - ballarat.v
+     - routed netlist for simulation
+     - copy of the finish stage's netlist
+   * - ballarat_slow_1p08V_125C.lib, ballarat_typ_1p20V_25C.lib, ballarat_fast_1p32V_m40C.lib
+     - timing model in func mode
+     - write_timing_model, one session a corner
+   * - ballarat_slow_1p08V_125C.spef, ballarat_typ_1p20V_25C.spef, ballarat_fast_1p32V_m40C.spef
+     - parasitics
+     - copies of the finish stage's extraction
+   * - ballarat_func.sdc, ballarat_shift.sdc
+     - constraints as read after the clock tree
+     - write_sdc
+
+Notes on the views:
+
+- The LEF has the 24 signal pins on Metal5 over their bond pads and the supply pins ``VDD``, ``VSS``,
+  ``IOVDD`` and ``IOVSS`` as the shapes of the core ring and grid. Obstructions cover Metal1 to TopMetal2.
+- The netlist has no supply connections, and the standard-cell fillers and bond pads are left out, so it
+  runs with the kit's cell and pad models. The corner cells, I/O fillers and supply pads stay in.
+- Each Liberty model is written in a session that holds only its own corner's cell, pad and SRAM
+  Liberty and its own SPEF, because with several corners loaded the fast model gets the slow corner's
+  delays. The kit has no SRAM view at -40 C, so the fast model uses the SRAMs' -55 C view.
+- The models are written from constraints/ballarat_func.sdc without its ``set_driving_cell`` line.
+  Otherwise the board's driver would be counted into every arc from an input, the clock inputs included.
+  The scan ports have no arcs in func mode.
+- The model writer leaves out exceptions that use ``-through`` or ``-to``. These are the chip select's
+  false paths toward ``clk`` and ``spi_sclk`` and the false path from ``spi_cs_n`` to ``spi_miso``. An
+  integrator who times the models must apply those lines of the SDC again, or the model is pessimistic.
+- The finish stage extracts the wires once with the platform's rules, which hold a single nominal model.
+  The slow SPEF scales its capacitance by 1.12 and the fast one by 0.88, and the typical SPEF is the
+  nominal extraction. Resistance is not scaled. Sign-off extracts its own parasitics.
+- We hand over written SDC files rather than copies of constraints/, because the committed files source
+  the sign-off command's helper for the GPIO budgets, which an integrator does not have. The written files
+  stand alone. Their clocks are propagated, and the GPIO budgets name the register clock pin that the
+  helper chose with all three corners loaded. The reasons for every exception are in constraints/. The
+  driving cells name no library, so that a session with any one corner reads the files.
+
+Each view is checked when it is made, and a rule fails on a tool error or a missing or empty file.
+``make views`` then reads the views back in fresh layout sessions and fails on any of these faults:
+
+- The signal pins of the LEF or of any model differ from the port bits of rtl/ballarat.sv.
+- A model, placed in a board netlist under the same constraints, differs by more than 20 ps from the flat
+  layout's slack at its corner on any of seven port paths (setup and hold to ``mic_sdout``, from
+  ``spi_mosi`` and from ``mic_sdin``, and setup to ``spi_miso``).
+- A written SDC, read in a session of each corner alone, gives a worst slack for some clock that differs
+  from the committed SDC's.
+
+``make test-views-check`` plants one fault of each kind in copies of the views and must see each refused.
+On the current layout the readback gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - port bits of rtl/ballarat.sv
+     - 24
+   * - LEF pins
+     - 24 signal, 4 supply
+   * - model pins, at each corner
+     - 24
+   * - largest difference between model and flat port slack
+     - 0.004 ns
+   * - written SDC against committed SDC, by clock, mode and corner
+     - equal (within 1 ps)
+   * - faults planted by ``make test-views-check``
+     - each refused and named
+
+The sessions run one after another with up to four threads each (``VIEW_THREADS``) and take about 40 s
+together. Parallel make runs them side by side at that thread count each.
+
 Supplies
 --------
 
