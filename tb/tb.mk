@@ -49,3 +49,5 @@ bench: $(TB_BUILD)/obj/sim
 	  fi; \
 	done; \
 	exit $$failed
+
+-include tb/probe.mk
