@@ -11,6 +11,7 @@ all: place
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include model/model.mk
 -include tb/tb.mk
 -include $(wildcard tests/unit/*.mk)
