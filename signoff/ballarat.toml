@@ -106,3 +106,11 @@ reason = "the output pads' Liberty limits (0.7 to 9.7 pF) lie below the board's 
 # The core supply pads, on their straps to the core ring.
 sources.VDD = [["TopMetal2", 2146.0, 2265.0], ["TopMetal2", 4246.0, 2265.0], ["TopMetal2", 4946.0, 2265.0], ["TopMetal2", 2286.0, 290.0], ["TopMetal2", 3546.0, 290.0], ["TopMetal2", 4806.0, 290.0]]
 sources.VSS = [["TopMetal1", 2287.08, 2245.0], ["TopMetal1", 3967.08, 2245.0], ["TopMetal1", 4117.08, 2245.0], ["TopMetal1", 2437.08, 310.0], ["TopMetal1", 3666.0, 310.0], ["TopMetal1", 4677.08, 310.0]]
+
+# The bench again, with the rules of the SRAM ports, the tap memories' zero sweep and the clock gates
+# checked at the kit cells, which keep their names in the flattened design of the mutants check.
+[[extra_bench]]
+top = "ballarat_probe_tb"
+files = ["tb/spi_host.sv", "tb/tdm_bus.sv", "tb/i2s_bus.sv", "tb/ballarat_tb.sv", "tb/ballarat_probe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=spi"]
