@@ -26,9 +26,12 @@ committed.
    * - constraints
      - none, committed
      - constraints/ballarat_func.sdc, constraints/ballarat_shift.sdc
-
-The routed database, GDS with seal ring and fill, LEF, Liberty and SPEF come from the stages after
-placement, which are not built yet (see the README's status).
+   * - routed DEF, GDS with seal ring and fill
+     - ``make gds``
+     - build/ballarat/final.def, build/ballarat/final.gds
+   * - hand-off views (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC)
+     - ``make views``
+     - build/ballarat/views/ (next section)
 
 Hand-off views
 --------------

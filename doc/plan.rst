@@ -623,8 +623,12 @@ the signal layers. The pads' budgets count from the clock pin's edge, the GPIO o
 clock arrival.
 
 Finish. The rows are filled with plain fill cells (decap cells break Metal1 spacing). The GDS is merged
-from the final DEF, the kit's seal ring runs along the die's edge, and Metal1 to TopMetal2 get fill
-squares in tiles (``flow/metal_fill.py``); Activ and GatPoly get no fill.
+from the final DEF and the kit's seal ring runs along the die's edge. Activ and Metal1 to TopMetal2 then
+get fill in tiles of 400 um (``flow/fill.py``): in each tile, boxes of falling sizes go where they keep
+the kit's distances, until Activ reaches 45% and each of Metal1 to Metal5 42% in the tile, counting the
+tile's own shapes. Activ fill lands mostly between the core and the pads, since the rows' fill cells carry
+their own Activ and GatPoly. Fill keeps off the SRAMs on Activ and Metal1 to Metal4, and Activ fill off
+the pad cells. GatPoly gets no fill (17.1% against the minimum of 15% in run 010).
 
 Long buses
 ----------

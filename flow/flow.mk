@@ -116,17 +116,19 @@ $(BALLARAT_BUILD)/finish.done: $(BALLARAT_BUILD)/route.done flow/finish.tcl flow
 
 # GDS
 # The merge of the final DEF with the cells', pads' and SRAMs' layouts, then the kit's seal ring around the
-# die and metal fill of our own (flow/metal_fill.py), one process a layer. The kit's fill script had not
-# finished Metal1 after 11 minutes and 20 GB on this die. The seal ring's PCell takes the die's height as its
-# width. Activ and GatPoly get no fill.
+# die and Activ and metal fill of our own (flow/fill.py), one process a metal and four for Activ. The kit's
+# fill script had not finished Metal1 after 11 minutes and 20 GB on this die. The seal ring's PCell takes the
+# die's height as its width. GatPoly gets no fill: cells and fillers gave it 17.1% (minimum 15%) in the
+# whole sign-off of run 010.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) KLAYOUT_HOME=$(KIT_KLAYOUT)
 GDS_DIR := $(BALLARAT_BUILD)/gds
-FILL_LAYERS := 8 10 30 50 67 126 134
+FILL_JOBS := 1:0:4 1:1:4 1:2:4 1:3:4 8 10 30 50 67 126 134
+FILL_NAMES := $(subst :,_,$(FILL_JOBS))
 
 gds: $(BALLARAT_BUILD)/final.gds
 
-$(BALLARAT_BUILD)/final.gds: $(BALLARAT_BUILD)/finish.done flow/config_finish.mk flow/metal_fill.py
+$(BALLARAT_BUILD)/final.gds: $(BALLARAT_BUILD)/finish.done flow/config_finish.mk flow/fill.py
 	rm -rf $(GDS_DIR) $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	mkdir -p $(GDS_DIR)
 	$(ORFS) do-gds > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
@@ -134,12 +136,12 @@ $(BALLARAT_BUILD)/final.gds: $(BALLARAT_BUILD)/finish.done flow/config_finish.mk
 	  $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$4 -rd height=$$3 -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(GDS_DIR)/sealed.gds \
 	  > $(GDS_DIR)/sealring.log 2>&1 || { tail -20 $(GDS_DIR)/sealring.log; exit 1; }
-	pids=""; for layer in $(FILL_LAYERS); do \
-	  python3 flow/metal_fill.py $(GDS_DIR)/sealed.gds $$layer $(GDS_DIR)/fill_$$layer.gds > $(GDS_DIR)/fill_$$layer.log 2>&1 & \
+	pids=""; for job in $(FILL_JOBS); do name=$$(echo $$job | tr : _); \
+	  python3 flow/fill.py $(GDS_DIR)/sealed.gds $$job $(GDS_DIR)/fill_$$name.gds > $(GDS_DIR)/fill_$$name.log 2>&1 & \
 	  pids="$$pids $$!"; done; \
 	  for pid in $$pids; do wait $$pid || { cat $(GDS_DIR)/fill_*.log; exit 1; }; done
-	python3 flow/metal_fill.py --merge $(GDS_DIR)/sealed.gds $(foreach layer,$(FILL_LAYERS),$(GDS_DIR)/fill_$(layer).gds) $@
-	@cat $(GDS_DIR)/fill_*.log
+	python3 flow/fill.py --merge $(GDS_DIR)/sealed.gds $(foreach name,$(FILL_NAMES),$(GDS_DIR)/fill_$(name).gds) $@
+	@tail -qn 1 $(GDS_DIR)/fill_*.log
 
 # LAYOUT PICTURE
 # The merged GDS before seal ring and fill, in the kit's layer colours, for doc/layout.png.
