@@ -19,10 +19,11 @@ TILE = 400.0
 GRID = 0.005
 REPEATS = 3
 
-# Metal1 to Metal5: MFil.c 0.42 to metal, MFil.b 0.42 between fills, MFil.d 1.0 to TRANS, width 1 to 5 um.
+# Metal1 to Metal5: MFil.c 0.42 to metal, MFil.b 0.42 between fills, MFil.d 1.0 to TRANS, width 1 to 5 um
+# (MFil.a2 flags a box of 5.0 um and two grid steps, so the longest side is 4.98 um and 4.99 after them).
 METAL = {
-    "boxes": [(4.0, 4.0), (5.0, 2.45), (2.45, 5.0), (5.0, 2.0), (2.0, 5.0), (5.0, 1.5), (1.5, 5.0), (5.0, 1.0),
-              (1.0, 5.0), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)],
+    "boxes": [(4.0, 4.0), (4.98, 2.45), (2.45, 4.98), (4.98, 2.0), (2.0, 4.98), (4.98, 1.5), (1.5, 4.98),
+              (4.98, 1.0), (1.0, 4.98), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0)],
     "spacing": 0.5,
     "target": 0.42,
 }
