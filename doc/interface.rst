@@ -179,6 +179,12 @@ The port works in mode 0: ``spi_mosi`` is sampled on rising edges of ``spi_sclk`
 on falling edges, and ``spi_sclk`` is low while ``spi_cs_n`` is high. A frame starts with the fall of
 ``spi_cs_n`` and ends with its rise. Every field is sent MSB first.
 
+Chip select has its own host timing, because it also reaches the ``clk`` domain through a synchronizer
+whose path is bounded by one ``clk`` period. ``spi_cs_n`` must change no earlier than 2 ns after a rising
+edge of ``spi_sclk`` and be stable within 8 ns of an edge of ``spi_sclk``. The host therefore lets its
+fall lead the first rising edge of a frame by at least 32 ns, and raises it at least 2 ns after the last
+rising edge. ``spi_mosi`` keeps the general input timing above.
+
 .. list-table::
    :header-rows: 1
 
