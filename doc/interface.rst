@@ -107,7 +107,8 @@ Ports
      - S
      - IOPadOut16mA
      - ``clk``
-     - status: bit 0 busy, bit 1 tracking, bit 2 reference present, bit 3 hop toggle
+     - status: bit 0 busy, bit 1 tracking (low through hop 63), bit 2 reference present, bit 3 hop
+       toggle
    * - ``test_mode``
      - in
      - S
@@ -266,7 +267,8 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
      - ``STATUS``
      - R
      - 0
-     - bit 0 busy, bit 1 sweeping, bit 2 reference present, bit 3 tracking, bit 4 hop toggle
+     - bit 0 busy, bit 1 sweeping, bit 2 reference present, bit 3 tracking (the drift tracker has taken
+       a measurement, never before hop 64), bit 4 hop toggle
    * - 0x04
      - ``FLAGS``
      - RW1C
@@ -313,12 +315,12 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
      - ``RATE``
      - R
      - 0
-     - tracker rate r (Q40, signed)
+     - tracker rate r (Q40, signed), 0 at least through hop 64
    * - 0x0D
      - ``DELAY``
      - R
      - 0
-     - tracker delay d (Q16 hops, signed)
+     - tracker delay d (Q16 hops, signed), 0 at least through hop 63
    * - 0x0E
      - ``FIFO``
      - R

@@ -309,10 +309,11 @@ Drift tracker
 
 ``drift_tracker`` is a two-state Kalman filter in its steady state: delay d (Q16 hops, 32-bit signed)
 and rate r (Q40, 32-bit signed, in hops per hop, which is the fractional clock offset). The tracker
-always applies its own rate estimate to the resampler, so the delay prediction is the last delay. On each
-valid measurement, with TRACK = 1:
+always applies its own rate estimate to the resampler, so the delay prediction is the last delay. It
+takes the measurement of hop n when it is valid, TRACK is 1 and n >= 64 (the warm-up below). On each
+measurement that it takes:
 
-- the first valid measurement after the engine reset sets ``d = D << 8`` and leaves r;
+- the first one after the engine reset sets ``d = D << 8`` and leaves r;
 - later ones form the innovation ``nu = clamp((D << 8) - d, -131072, 131071)`` (two hops at most),
   then ``d = d + (nu >>> ALPHA)`` and ``r = clamp(r - (nu << (24 - BETA)), -2**30, 2**30)``, with ALPHA
   (0 to 15) and BETA (8 to 24) from the tracker register.
@@ -322,9 +323,34 @@ hops earlier every hop, so a falling delay must raise the rate. 2**30 in Q40 is 
 covers +-500 ppm with margin. Invalid measurements (silence) change nothing, so the rate stays at 0 until
 the reference carries signal. The reset values ALPHA = 8 and BETA = 17 give a loop of a few hundred hops.
 
-A measurement counts as taken only when it is valid and TRACK is 1, so ``tracking`` rises with the first such
-one. The tracker uses ``alpha[3:0]`` and limits ``beta`` to 8 to 24 itself, as the register does. An update
-takes six cycles, and a hop without one a single cycle.
+Warm-up. The tracker takes no measurement in hops 0 to 63 after the engine reset, because the
+estimator's sums are still filling and its delay measurement points too early. The envelope history and
+the lag sums start from zero, so lag l gets its first term in hop l and holds n + 1 - l terms after hop n
+(none for l > n). Only from hop 63 does every lag hold a term. The means also start from zero and settle
+with a time constant of 32 hops, so until then every centred envelope carries a positive offset of about
+its mean envelope times (31/32)**(n+1). The products of these offsets add a positive part to every lag
+sum that is largest at the small lags, which hold the most terms. Both effects pull l* towards lag 0,
+and both leave the sums through the leak (time constant 64 hops). In the model's long runs at -497, 0
+and +498 ppm the measured delay stays at 0.5 to 1.1 hops from hop 4 to hop 37, and falls back near one
+hop in hops 52 and 53, while the echo lies at 4.1 hops. A tracker seeded at hop 4 is about 3.5 hops off,
+and its rate stays at the clamp for 714 to 836 of the first 1,000 hops. At hop 64 the offset has fallen
+to 13% of the mean envelope, and the measurement (4.16 to 4.22 hops in the three runs) lies 0.09 hop
+above its mean over hops 100 to 139. A longer warm-up gains nothing there. With 96 to 320 hops the rate's
+mean over the first 1,000 hops differs by at most 40 ppm from its mean with 64 hops. The model note gives
+the long runs with the warm-up and the swings that remain.
+
+The warm-up counts hops, not measurements. Every hop counts alike, whether its measurement is valid or
+not, TRACK is 0 or the reference is missing, and an engine reset starts the count again. The tracker
+counts its own ``start`` pulses (one a hop) up to 64 in seven flip-flops, so no signal is added between
+the units. The rest of the tracker is unchanged. The warm-up was added after RTL freeze, because the
+model's long runs showed the start-up swing that it removes.
+
+A measurement counts as taken only when it is valid, TRACK is 1 and the warm-up has ended, so
+``tracking`` rises with the first such one, in hop 64 at the earliest. During the warm-up ``tracking``,
+``RATE`` and ``DELAY`` keep their reset value 0, while ``LAG`` shows the estimator's peak lag and
+validity of every hop as before. ``DELAY`` can first change with the first taken measurement and
+``RATE`` with the second, in hop 65 at the earliest. The tracker uses ``alpha[3:0]`` and limits ``beta`` to 8 to
+24 itself, as the register does. An update takes six cycles, and a hop without one a single cycle.
 
 Memories
 --------
@@ -448,8 +474,8 @@ and transmit reads) and is never used by a phase unit.
    * - ``drift_tracker``
      - ``start`` (the estimator's ``done``), ``measurement_valid``, ``measured_delay[15:0]``, ``track``,
        ``alpha[4:0]``, ``beta[4:0]``
-     - ``done``, ``rate[31:0]`` (r), ``delay[31:0]`` (d), ``tracking`` (a valid measurement has been
-       taken since the engine reset)
+     - ``done``, ``rate[31:0]`` (r), ``delay[31:0]`` (d), ``tracking`` (a measurement has been taken
+       since the engine reset)
    * - ``lane_cluster``
      - parameter ``LANE`` (0 or 1); ``adapt``; ``sweep_start``; ``pair_start``, ``pair_index[3:0]``,
        ``history_valid``, ``history_data[63:0]``; ``param_valid``, ``param_stream[2:0]``,
