@@ -295,16 +295,21 @@ class DriftEstimator:
 # DRIFT TRACKER
 
 RATE_LIMIT = 1 << 30
+WARM_UP_HOPS = 64
 
 
 class DriftTracker:
-    def __init__(self):
+    def __init__(self, warm_up=WARM_UP_HOPS):
         self.delay = 0
         self.rate = 0
         self.tracking = False
+        self.warm_up = warm_up
+        self.hops = 0
 
     def update(self, valid, measured, track, alpha, beta):
-        if valid and track:
+        warm = self.hops >= self.warm_up
+        self.hops = min(self.hops + 1, self.warm_up)
+        if valid and track and warm:
             if not self.tracking:
                 self.delay = measured << 8
                 self.tracking = True

@@ -45,7 +45,7 @@ CASES = {
                       "peak_min": 0x1000},
     },
     "drift_fast": {
-        "hops": 32, "ppm": 500.0, "ref_first_rise": 100_000, "seed": 32,
+        "hops": 80, "ppm": 500.0, "ref_first_rise": 37_600_000, "seed": 32,
         "signal": {"level": 6000.0, "carriers": 48, "depth": 1.5, "modulation_high": 100.0},
         "noise": 10.0,
         "registers": {"adapt": 1, "track": 1, "mu": 0x2000, "delta": 0x800, "alpha": 4, "beta": 14,

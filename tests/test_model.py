@@ -6,10 +6,11 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from ballarat_model import (Chain, Decimator, DriftEstimator, DriftTracker, Resampler, analysis,  # noqa: E402
-                            nlms_band, rnd, sat, standard_coefficients, standard_windows, step_update,
-                            synthesis)
-from scenario import Timing  # noqa: E402
+from ballarat_model import (RATE_LIMIT, WARM_UP_HOPS, Chain, Decimator, DriftEstimator,  # noqa: E402
+                            DriftTracker, Resampler, analysis, nlms_band, rnd, sat, standard_coefficients,
+                            standard_windows, step_update, synthesis)
+from scenario import Timing, run_chain, standard_chain  # noqa: E402
+import demo  # noqa: E402
 
 
 def wrong_conjugate_update(taps, history, d, mu, adapt):
@@ -141,10 +142,46 @@ class ReferencePath(unittest.TestCase):
 
     def test_falling_delay_raises_the_rate(self):
         tracker = DriftTracker()
+        for _ in range(WARM_UP_HOPS):
+            tracker.update(False, 0, 1, 8, 17)
         tracker.update(True, 1280, 1, 8, 17)
         delay, rate = tracker.update(True, 1270, 1, 8, 17)
         self.assertGreater(rate, 0)
         self.assertLess(delay, 1280 << 8)
+
+
+class TrackerWarmUp(unittest.TestCase):
+    def test_no_measurement_is_taken_in_hops_0_to_63(self):
+        tracker = DriftTracker()
+        for n in range(64):
+            delay, rate = tracker.update(True, 1280 + 40 * (n % 3), 1, 0, 8)
+            self.assertEqual((delay, rate, tracker.tracking), (0, 0, False), f"hop {n}")
+        delay, rate = tracker.update(True, 1300, 1, 0, 8)
+        self.assertEqual((delay, rate, tracker.tracking), (1300 << 8, 0, True))
+        delay, rate = tracker.update(True, 1290, 1, 0, 8)
+        self.assertEqual((delay, rate), (1290 << 8, (10 << 8) << 16))
+
+    def test_every_hop_counts_whatever_its_measurement(self):
+        tracker = DriftTracker()
+        for n in range(64):
+            tracker.update(n % 2 == 0, 2000, n % 3 == 0, 8, 17)
+        self.assertFalse(tracker.tracking)
+        tracker.update(True, 1500, 1, 8, 17)
+        self.assertEqual((tracker.delay, tracker.tracking), (1500 << 8, True))
+
+    def rates_from_reset(self, warm_up, hops=300):
+        timing, first, counts, microphones, reference = demo.prepare(
+            hops, 0.0, 71, {"level": 6000.0, "carriers": 48, "depth": 1.5, "modulation_high": 100.0}, 1, 10.0)
+        chain = standard_chain({"adapt": 0, "track": 1})
+        chain.tracker = DriftTracker(warm_up)
+        records = run_chain(chain, microphones, reference, first, counts, timing.first_hop_frame)
+        return [r["rate"] for r in records]
+
+    def test_warm_up_keeps_the_rate_off_its_clamp_after_reset(self):
+        # Without the warm-up the same run reaches the clamp near hop 100, which shows that the check can fail.
+        self.assertIn(-RATE_LIMIT, self.rates_from_reset(0))
+        rates = self.rates_from_reset(WARM_UP_HOPS)
+        self.assertLess(max(abs(r) for r in rates) / 2 ** 40 * 1e6, 150.0)
 
 
 class WholeChain(unittest.TestCase):
