@@ -29,6 +29,8 @@ module drift_tracker (
 
   state_t             state;
   logic               gated_clk;
+  logic [6:0]         warm_up_count;     // hops since the engine reset, held at 64
+  logic               warm;
   logic signed [23:0] measured_q16;      // D << 8
   logic [3:0]         alpha_held;
   logic [4:0]         rate_shift;        // 24 - BETA
@@ -47,6 +49,7 @@ module drift_tracker (
   );
 
   assign beta_limited = (beta < 5'd8) ? 5'd8 : ((beta > 5'd24) ? 5'd24 : beta);
+  assign warm = warm_up_count[6];
 
   // UPDATE SEQUENCE
   always_ff @(posedge gated_clk or negedge engine_reset_n) begin
@@ -54,6 +57,7 @@ module drift_tracker (
       state <= IDLE;
       done <= 1'b0;
       tracking <= 1'b0;
+      warm_up_count <= '0;
       delay <= '0;
       rate <= '0;
       measured_q16 <= '0;
@@ -66,10 +70,14 @@ module drift_tracker (
       case (state)
         IDLE: begin
           if (start) begin
+            // no measurement is taken in hops 0 to 63, while the estimator's lag sums fill
+            if (!warm) begin
+              warm_up_count <= warm_up_count + 7'd1;
+            end
             measured_q16 <= {measured_delay, 8'd0};
             alpha_held <= alpha[3:0];
             rate_shift <= 5'd24 - beta_limited;
-            if (!(measurement_valid && track)) begin
+            if (!(measurement_valid && track && warm)) begin
               done <= 1'b1;
             end else if (!tracking) begin
               // first measurement seeds the delay and leaves the rate

@@ -3,6 +3,7 @@ module drift_tracker_tb;
 
   localparam realtime PERIOD = 11.428ns;
   localparam int MAX_STEPS = 1024;
+  localparam int WARM_UP_HOPS = 64;
 
   logic        clk = 1'b0;
   logic        engine_reset_n = 1'b0;   // low from time zero, with no edge, as in the chip
@@ -22,6 +23,7 @@ module drift_tracker_tb;
   string       cases;
   int          mismatches = 0;
   int          done_count = 0;
+  int          hop = 0;                  // hops since the last engine reset
 
   always #(PERIOD / 2) clk = ~clk;
 
@@ -82,6 +84,7 @@ module drift_tracker_tb;
         check(k, "rate after reset", rate, 0);
         check(k, "delay after reset", delay, 0);
         check(k, "tracking after reset", 32'(tracking), 0);
+        hop = 0;
       end
       repeat ($urandom_range(1, 4)) @(negedge clk);
       measured_delay = word[15:0];
@@ -115,6 +118,13 @@ module drift_tracker_tb;
       check(k, "rate", rate, expected[3 * k]);
       check(k, "delay", delay, expected[3 * k + 1]);
       check(k, "tracking", 32'(tracking), expected[3 * k + 2]);
+
+      // warm-up, checked against the rule as well as the vectors
+      if (hop < WARM_UP_HOPS && (tracking || rate != 0 || delay != 0)) begin
+        $display("drift_tracker: step %0d takes a measurement in warm-up hop %0d", k, hop);
+        mismatches++;
+      end
+      hop++;
     end
 
     if (done_count != steps) begin

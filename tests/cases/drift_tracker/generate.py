@@ -17,9 +17,10 @@ def pack(reset, track, valid, alpha, beta, delay):
 def main():
     rng = random.Random(11)
     steps = []
-    # silence first, then a measurement with TRACK off, then the first taken one
-    steps += [(0, 1, 0, 8, 17, rng.randint(-32768, 32767)) for _ in range(4)]
-    steps += [(0, 0, 1, 8, 17, 5000)]
+    # warm-up: every kind of hop counts, and the valid measurements of hops 62 and 63 are not taken
+    steps += [(0, rng.random() > 0.3, rng.random() > 0.3, 8, 17, rng.randint(-32768, 32767)) for _ in range(62)]
+    steps += [(0, 1, 1, 8, 17, 4000), (0, 1, 1, 8, 17, 4500)]
+    # hop 64 takes the first measurement
     steps += [(0, 1, 1, 8, 17, 5000)]
     # slow drift of the delay, reset gains
     delay = 5000
@@ -31,8 +32,14 @@ def main():
     # rate pushed to both limits
     steps += [(0, 1, 1, 15, 8, 15872) for _ in range(3)]
     steps += [(0, 1, 1, 15, 8, -100) for _ in range(6)]
-    # engine reset, then random gains including out-of-range BETA
+    # engine reset, then one in the middle of the warm-up, which starts the count again
     steps += [(1, 1, 1, 4, 20, -2000)]
+    steps += [(0, 1, 1, 4, 20, -2000 + k) for k in range(39)]
+    steps += [(1, 1, 1, 4, 20, -2000)]
+    steps += [(0, 1, 1, 4, 20, -2000 - k) for k in range(63)]
+    # after the warm-up: silence, then TRACK off, then the first taken measurement
+    steps += [(0, 1, 0, 4, 20, 1234), (0, 0, 1, 4, 20, 1234), (0, 1, 1, 4, 20, -2000)]
+    # random gains including out-of-range BETA
     delay = -2000
     for k in range(150):
         delay = clamp(delay + rng.randint(-12, 12) + (3 if (k // 30) % 2 else -3), -32768, 32767)
