@@ -205,13 +205,43 @@ test-reset_four_state:
 	  --run '$(call four_state_sim,$(RESET_BUILD)/case/files.f,reset_four_state_tb,$(RESET_BUILD)/case/sim.log)')
 
 # BUS PLAN
-# On the routed DEF with its SPEF once they exist; on the placed DEF the lengths are estimates.
-bus_plan: THREADS = 3
-bus_plan: $(SCRIPTS_SPEF)
-	$(call require_pass,bus_plan,SCRIPTS_DEF=$(SCRIPTS_DEF) SCRIPTS_SDC=constraints/ballarat_func.sdc \
-	  SCRIPTS_SPEF=$(SCRIPTS_SPEF) SCRIPTS_REPORT=$(SCRIPTS_BUILD)/bus_plan.txt $(call layout_script,scripts/bus_plan.tcl))
+# On the routed DEF, timed with the slow-corner SPEF that the whole sign-off extracts from it. BUS_PLAN_SPEF names
+# another run's; a missing one fails.
+BUS_PLAN_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+BUS_PLAN_CASE := $(SCRIPTS_BUILD)/bus_plan_case
+bus_plan_run = SCRIPTS_DEF=$(strip $(1)) SCRIPTS_SDC=$(strip $(2)) SCRIPTS_SPEF=$(strip $(3)) \
+  SCRIPTS_REPORT=$(strip $(4)).txt SCRIPTS_TABLE=$(strip $(4)).rst $(call layout_script,scripts/bus_plan.tcl)
 
+bus_plan: THREADS = 3
+bus_plan:
+	$(call require_pass,bus_plan,$(call bus_plan_run,$(SCRIPTS_DEF),constraints/ballarat_func.sdc,$(BUS_PLAN_SPEF),\
+	  $(SCRIPTS_BUILD)/bus_plan))
+
+# Each case must fail for its own reason: a clock shorter than the macro access, no SPEF, a SPEF pin that the
+# layout lacks, a SPEF without one net of the core, and a placed DEF.
 test-bus_plan: THREADS = 3
 test-bus_plan:
-	$(call expect_failure,bus_plan,SCRIPTS_DEF=$(SCRIPTS_DEF) SCRIPTS_SDC=$(SCRIPTS_CASES)/bus_plan/tight_clock.sdc \
-	  SCRIPTS_REPORT=$(SCRIPTS_BUILD)/bus_plan_case.txt $(call layout_script,scripts/bus_plan.tcl))
+	@rm -rf $(BUS_PLAN_CASE)
+	@mkdir -p $(BUS_PLAN_CASE)
+	$(call expect_failure,bus_plan,$(call bus_plan_run,$(SCRIPTS_DEF),$(SCRIPTS_CASES)/bus_plan/tight_clock.sdc,\
+	  $(BUS_PLAN_SPEF),$(BUS_PLAN_CASE)/tight_clock))
+	@grep -q "^bus_plan: tap_read_.*trunk stage slack -" $(SCRIPTS_BUILD)/test_bus_plan.log \
+	  || { echo "test-bus_plan: FAIL, the tight clock was refused for another reason"; exit 1; }
+	$(call expect_failure,bus_plan,$(call bus_plan_run,$(SCRIPTS_DEF),constraints/ballarat_func.sdc,\
+	  $(BUS_PLAN_CASE)/absent.spef,$(BUS_PLAN_CASE)/absent))
+	@grep -q "^bus_plan: FAIL missing SPEF" $(SCRIPTS_BUILD)/test_bus_plan.log \
+	  || { echo "test-bus_plan: FAIL, the missing SPEF was refused for another reason"; exit 1; }
+	sed '0,/^\*I \*\([0-9]*\):[A-Z0-9_]* I /s//*I *\1:NO_SUCH_PIN I /' $(BUS_PLAN_SPEF) > $(BUS_PLAN_CASE)/bad_pin.spef
+	$(call expect_failure,bus_plan,$(call bus_plan_run,$(SCRIPTS_DEF),constraints/ballarat_func.sdc,\
+	  $(BUS_PLAN_CASE)/bad_pin.spef,$(BUS_PLAN_CASE)/bad_pin))
+	@grep -q "^bus_plan: FAIL .*does not annotate" $(SCRIPTS_BUILD)/test_bus_plan.log \
+	  || { echo "test-bus_plan: FAIL, the SPEF with a wrong pin was refused for another reason"; exit 1; }
+	sed '0,/^\*END/{/^\*D_NET/,/^\*END/d}' $(BUS_PLAN_SPEF) > $(BUS_PLAN_CASE)/lost_net.spef
+	$(call expect_failure,bus_plan,$(call bus_plan_run,$(SCRIPTS_DEF),constraints/ballarat_func.sdc,\
+	  $(BUS_PLAN_CASE)/lost_net.spef,$(BUS_PLAN_CASE)/lost_net))
+	@grep -q "^bus_plan: FAIL .*have no parasitics" $(SCRIPTS_BUILD)/test_bus_plan.log \
+	  || { echo "test-bus_plan: FAIL, the SPEF without a net was refused for another reason"; exit 1; }
+	$(call expect_failure,bus_plan,$(call bus_plan_run,$(SCRIPTS_CASES)/bus_plan/placed.def,\
+	  constraints/ballarat_func.sdc,$(BUS_PLAN_SPEF),$(BUS_PLAN_CASE)/placed))
+	@grep -q "^bus_plan: FAIL .*no routed wires" $(SCRIPTS_BUILD)/test_bus_plan.log \
+	  || { echo "test-bus_plan: FAIL, the placed DEF was refused for another reason"; exit 1; }
