@@ -112,6 +112,44 @@ test-miso_enable_time:
 	$(call expect_failure,miso_enable_time,SCRIPTS_NETLIST=$(SCRIPTS_BUILD)/miso_slow.v \
 	  SCRIPTS_LIBERTY="$(SCRIPTS_SLOW_LIBERTY)" sta -no_init -no_splash -exit scripts/miso_enable_time.tcl)
 
+# MISO PAD SURVEY
+# Each three-state pad of the kit in place of the MISO pad, at every corner. Layout and parasitics both come
+# from one whole sign-off run, which keeps them matched after the layout is rebuilt.
+# A survey, not a sign-off script: it fails only when a figure cannot be read.
+MISO_PADS_SIGNOFF ?= build/signoff/full3
+MISO_PADS_SDC ?= constraints/ballarat_func.sdc
+MISO_PADS_BUILD := $(SCRIPTS_BUILD)/miso_pads
+MISO_PADS_COMMA := ,
+MISO_PADS_GROUPS := sg13g2_IOPadTriOut4mA,sg13g2_IOPadTriOut16mA,sg13g2_IOPadTriOut30mA \
+  sg13g2_IOPadInOut4mA,sg13g2_IOPadInOut16mA,sg13g2_IOPadInOut30mA
+MISO_PADS_PUSH_PULL := sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA
+MISO_PADS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MISO_PADS_LIBERTY_slow_1p08V_125C := $(SCRIPTS_SLOW_LIBERTY)
+MISO_PADS_LIBERTY_typ_1p20V_25C := $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SCRIPTS_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(SCRIPTS_MACROS),$(SCRIPTS_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+MISO_PADS_LIBERTY_fast_1p32V_m40C := $(SCRIPTS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SCRIPTS_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach macro,$(SCRIPTS_MACROS),$(SCRIPTS_KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+$(MISO_PADS_BUILD)/netlist.v: THREADS = 2
+$(MISO_PADS_BUILD)/netlist.v: $(MISO_PADS_SIGNOFF)/layout/final.def
+	@mkdir -p $(dir $@)
+	PLACED_DEF=$< NETLIST=$@.tmp $(call layout_script,flow/write_netlist.tcl) > $(dir $@)/netlist.log 2>&1 \
+	  || { tail -20 $(dir $@)/netlist.log; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: miso-pads
+miso-pads: $(MISO_PADS_BUILD)/netlist.v
+	@set -o pipefail; { $(foreach corner,$(MISO_PADS_CORNERS),$(foreach group,$(MISO_PADS_GROUPS), \
+	  MISO_PADS_CORNER=$(corner) MISO_PADS="$(subst $(MISO_PADS_COMMA), ,$(group))" MISO_PADS_PUSH_PULL="$(MISO_PADS_PUSH_PULL)" \
+	  MISO_PADS_SCRATCH=$(MISO_PADS_BUILD) \
+	  SCRIPTS_NETLIST=$< SCRIPTS_LIBERTY="$(MISO_PADS_LIBERTY_$(corner))" SCRIPTS_SDC=$(MISO_PADS_SDC) \
+	  SCRIPTS_SPEF=$(MISO_PADS_SIGNOFF)/parasitics/$(corner).spef sta -no_init -no_splash -exit scripts/miso_pads.tcl &&)) \
+	  true; } 2>&1 | tee $(MISO_PADS_BUILD)/miso_pads.log
+	@{ grep '^table: ' $(MISO_PADS_BUILD)/miso_pads.log; grep '^liberty: ' $(MISO_PADS_BUILD)/miso_pads.log; } \
+	  | sed 's/^[a-z]*: //' | awk '!seen[$$0]++' | tee $(MISO_PADS_BUILD)/miso_pads.txt
+
 # CELL MODELS FOR NETLIST SIMULATION
 # Standard cells and pads from their Liberty, macros as empty shells, and the cells that the Liberty
 # leaves out (clock gates, pad ring corners and fillers) from scripts/models/.
