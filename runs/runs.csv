@@ -12,3 +12,4 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 011,2026-12-25,746a9cd,project scripts on the routed layout,1.036,1.036,0.000,0.028,,,1104736,50800,63510,51.7,006_project_scripts.rst
 012,2026-12-25,fa443af,GDS with Activ and metal fill (whole sign-off),1.036,1.036,0.000,0.028,,256215 (fill width),1104736,50764,63510,51.7,007_fill_and_record.rst
 013,2026-12-25,ae3198b,GDS with Activ and metal fill (whole sign-off),1.036,1.036,0.000,0.028,,0,1104736,50764,63510,51.7,007_fill_and_record.rst
+014,2026-12-25,ae3198b,MISO pad survey,,,,,,,,,,,014_miso_pads.rst
