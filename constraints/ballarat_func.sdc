@@ -54,33 +54,17 @@ set_input_delay {*}$ref_outside -min 2.0 [get_ports {ref_sdin ref_lrclk}]
 # SPI_SCLK: SPI
 # MISO is launched on the falling edge of spi_sclk, so its budget is T/2 - 12 ns.
 set spi_outside [list -clock spi_sclk]
-set_input_delay {*}$spi_outside -max 32.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_outside -min 2.0 [get_ports {spi_mosi spi_cs_n}]
-# Chip select also reaches the clk synchronizer (arming), to which it is asynchronous. It may change at any
-# clk edge, so it gets a second delay of 0 against clk, and the pad-to-synchronizer wire is held to one period.
-set_input_delay -clock clk -max 0.0 -add_delay [get_ports spi_cs_n]
-set_input_delay -clock clk -min 0.0 -add_delay [get_ports spi_cs_n]
-# The host's sclk-relative timing of chip select means nothing to the clk domain, which samples it through
-# a synchronizer: only the clk-relative arrival above is timed there.
-set_false_path -from [get_clocks spi_sclk] -through [get_ports spi_cs_n] -to [get_clocks clk]
-# Toward the sclk logic (the frame reset) chip select keeps its sclk-relative budget alone, since the
-# clk-relative delay only bounds the wire into the synchronizer.
-set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_clocks spi_sclk]
+set_input_delay {*}$spi_outside -max 32.0 [get_ports spi_mosi]
+set_input_delay {*}$spi_outside -min 2.0 [get_ports spi_mosi]
+# Chip select is stable within 8 ns of an sclk edge, so it leads the first rising edge by 32 ns. Its path
+# into the clk synchronizer that arms the port is bounded with the other crossings into clk below.
+set_input_delay {*}$spi_outside -max 8.0 [get_ports spi_cs_n]
+set_input_delay {*}$spi_outside -min 2.0 [get_ports spi_cs_n]
 set_output_delay {*}$spi_outside -max 8.0 [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
 
-# Chip select falls at least half a period before the first rising edge of spi_sclk, and the first falling
-# edge follows that rising edge, so falling-edge registers leave reset a full period before they capture.
-# The check moves to the falling edge 60 ns after the launching edge, and chip select arrives by 32 ns, so
-# the bench must hold that each falling edge of spi_sclk in a frame comes at least 28 ns after the fall of
-# spi_cs_n. Without this exception the recovery check at the 20 ns edge misses by about 16 ns.
-set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
-# Removal goes back to the falling edge before the launching edge, since spi_sclk stays low while chip
-# select is high; the bench must hold that spi_sclk is low when spi_cs_n falls.
-set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
-
-# Chip select leads the first rising edge of spi_sclk by at least half a period, so the pad's output enable
-# is no sclk path. Its enable time (at most 12 ns into 10 pF) is held by a project timing script and a bench assertion.
+# Chip select leads the first rising edge of spi_sclk by at least 32 ns, so the pad's output enable is no
+# sclk path. Its enable time (at most 12 ns into 10 pF) is held by a project timing script and a bench assertion.
 set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # RESET

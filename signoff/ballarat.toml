@@ -75,7 +75,7 @@ reason = "chip select is asynchronous to clk and arms the SPI port through sync_
 [[crossing]]
 scheme = "other"
 from = ["spi_cs_n"]
-reason = "the frame reset of the spi_sclk logic: it is asserted while spi_sclk is idle low and released at least half a period before the first rising edge (mode 0); the SDC times it against spi_sclk"
+reason = "the frame reset of the spi_sclk logic: it is asserted while spi_sclk is idle low and released at least 32 ns before the first rising edge (mode 0); the SDC times it against spi_sclk with the host budget of spi_cs_n"
 
 [[crossing]]
 scheme = "synchroniser"
