@@ -18,7 +18,7 @@ foreach {corner cells pads memories} {
   read_liberty -corner $corner $kit/sg13g2_io/lib/$pads.lib
   foreach macro $macros { read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$memories.lib }
 }
-read_db $results/5_route.odb
+read_db $::env(FINISH_INPUT)
 read_sdc $results/5_route.sdc
 
 # FINAL DEF AND NETLIST

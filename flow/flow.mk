@@ -1,7 +1,7 @@
 # LAYOUT OF THE LEVEL ballarat
 # Each stage restarts from the first one whose inputs changed: synth, floorplan (outline, pads, macros,
 # stations, scan swap, grid), place (first placement, scan stitch, placement, repair, legalization), cts,
-# grt, route (detailed route, antennas, fill cells), finish and gds. flow-ci goes up to place.
+# grt, route (detailed route, antennas, fill cells), eco (hold on routed wires), finish and gds. flow-ci goes up to place.
 
 THREADS ?= 6
 BALLARAT_BUILD := $(CURDIR)/build/ballarat
@@ -21,13 +21,13 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 # The routing layers of the flow's settings, for the congestion estimate of the placement report.
 ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][NX]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
-FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/pad_straps.tcl flow/tracks.tcl flow/fastroute.tcl flow/stations.tcl flow/scan_swap.tcl \
+FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/pad_straps.tcl flow/tracks.tcl flow/fastroute.tcl flow/stations.tcl flow/row_slots.tcl flow/pad_synchronizers.tcl flow/scan_swap.tcl \
   $(foreach hook,floorplan macro_place pdn global_place_skip_io global_place resize detail_place,flow/hooks/post_$(hook).tcl)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) BALLARAT_BUILD=$(BALLARAT_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route finish gds layout-picture flow-ci equivalence early check-floorplan test-check-floorplan picture
+.PHONY: synth floorplan place cts grt route eco finish gds layout-picture flow-ci equivalence early check-floorplan test-check-floorplan picture
 
 # SYNTHESIS
 synth: $(BALLARAT_BUILD)/synth.v
@@ -97,17 +97,36 @@ route: $(BALLARAT_BUILD)/route.done
 
 $(BALLARAT_BUILD)/route.done: $(BALLARAT_BUILD)/grt.done flow/hooks/post_detail_route.tcl flow/hooks/post_fillcell.tcl
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_* \
-	  $(DEF_DIR)/5_2_* $(DEF_DIR)/5_3_* $(BALLARAT_BUILD)/finish.done
+	  $(DEF_DIR)/5_2_* $(DEF_DIR)/5_3_* $(BALLARAT_BUILD)/eco.done
 	$(ORFS) route
+	touch $@
+
+# HOLD ECO
+# Hold repair on the routed database with extracted wires, first in the functional mode and then in shift
+# mode, each with a route of the touched nets. Figures in eco/MODE/eco.txt.
+eco: $(BALLARAT_BUILD)/eco.done
+ECO_DIR := $(BALLARAT_BUILD)/eco
+ECO_HOLD_MARGIN := 0.12
+ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config_route.mk)
+eco_stage = ECO_INPUT=$(1) ECO_SDC=$(2) ECO_WORK=$(ECO_DIR)/$(3) ECO_OUTPUT=$(4) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" $(call layout_script,flow/eco_hold.tcl) > $(ECO_DIR)/$(3)/eco.log 2>&1 \
+  || { tail -20 $(ECO_DIR)/$(3)/eco.log; exit 1; }
+
+$(BALLARAT_BUILD)/eco.done: $(BALLARAT_BUILD)/route.done flow/eco_hold.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(ECO_DIR) $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/5_5_* $(BALLARAT_BUILD)/finish.done
+	mkdir -p $(ECO_DIR)/func $(ECO_DIR)/shift
+	$(call eco_stage,$(ORFS_RESULTS)/5_route.odb,$(FUNC_SDC),func,$(ORFS_RESULTS)/5_4_eco_func.odb)
+	$(call eco_stage,$(ORFS_RESULTS)/5_4_eco_func.odb,$(SHIFT_SDC),shift,$(ORFS_RESULTS)/5_5_eco.odb)
+	@for mode in func shift; do sed "s/^figure /figure $${mode}_/" $(ECO_DIR)/$$mode/eco.txt; done
 	touch $@
 
 # FINISH
 # Final DEF and netlist from the routed database, then routed timing on extracted wires at both corners.
 finish: $(BALLARAT_BUILD)/finish.done
 
-$(BALLARAT_BUILD)/finish.done: $(BALLARAT_BUILD)/route.done flow/finish.tcl flow/stage_report.tcl
+$(BALLARAT_BUILD)/finish.done: $(BALLARAT_BUILD)/eco.done flow/finish.tcl flow/stage_report.tcl
 	rm -f $(ORFS_RESULTS)/6_* $(BALLARAT_BUILD)/final.def $(BALLARAT_BUILD)/final.gds
-	ORFS_RESULTS=$(ORFS_RESULTS) BALLARAT_BUILD=$(BALLARAT_BUILD) BALLARAT_FLOW_DIR=$(CURDIR)/flow \
+	FINISH_INPUT=$(ORFS_RESULTS)/5_5_eco.odb ORFS_RESULTS=$(ORFS_RESULTS) BALLARAT_BUILD=$(BALLARAT_BUILD) BALLARAT_FLOW_DIR=$(CURDIR)/flow \
 	  $(call layout_script,flow/finish.tcl) > $(BALLARAT_BUILD)/finish.log 2>&1 || { tail -20 $(BALLARAT_BUILD)/finish.log; exit 1; }
 	grep -h "violations = " $(ORFS_LOGS)/5_2_route.log | tail -1 | awk '{print "figure router_violations", $$NF}' \
 	  | tr -d . >> $(BALLARAT_BUILD)/routed_timing.txt
