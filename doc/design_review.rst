@@ -56,8 +56,8 @@ First round
    * - 6
      - Chip select to MISO enable cannot meet the SPI clock budget (about -6 ns).
      - serious
-     - The path is cut from SPI clock timing, because chip select leads the first rising edge by half a
-       period. The enable time is held to 12 ns by a bench assertion and a timing script.
+     - The path is cut from SPI clock timing, because chip select leads the first rising edge by at least
+       32 ns. The enable time is held to 12 ns by a bench assertion and a timing script.
      - ``test=spi`` assertion; MISO enable timing script in ``make signoff``
    * - 7
      - Reading I2S as left-justified takes the previous slot's last bit as the MSB, so -1 becomes

@@ -81,9 +81,9 @@ Notes on the views:
 - The models are written from constraints/ballarat_func.sdc without its ``set_driving_cell`` line.
   Otherwise the board's driver would be counted into every arc from an input, the clock inputs included.
   The scan ports have no arcs in func mode.
-- The model writer leaves out exceptions that use ``-through`` or ``-to``. These are the chip select's
-  false paths toward ``clk`` and ``spi_sclk`` and the false path from ``spi_cs_n`` to ``spi_miso``. An
-  integrator who times the models must apply those lines of the SDC again, or the model is pessimistic.
+- The model writer leaves out exceptions that use ``-through`` or ``-to``. Of these the SDC has only the
+  false path from ``spi_cs_n`` to ``spi_miso``. An integrator who times the models must apply that line of
+  the SDC again, or the model is pessimistic.
 - The finish stage extracts the wires once with the platform's rules, which hold a single nominal model.
   The slow SPEF scales its capacitance by 1.12 and the fast one by 0.88, and the typical SPEF is the
   nominal extraction. Resistance is not scaled. Sign-off extracts its own parasitics.
