@@ -59,8 +59,9 @@ three reasons that the plan fixes: the step is normalised by a band power smooth
 filter spans 128, ``mu_k`` is limited to 65535 in quiet bands, and a 128-tap NLMS needs several hundred
 hops at ``MU`` 0.125.
 
-Drift tracking, with the reset tracker gains (ALPHA 8, BETA 17), ``ADAPT`` off and the echo into
-microphone 0 (rate in ppm, mean of each block of 1,000 hops):
+Drift tracking, from the engine reset with the reset tracker gains (ALPHA 8, BETA 17) and the
+tracker's warm-up of 64 hops, ``ADAPT`` off and the echo into microphone 0 (rate in ppm, mean of each
+block of 1,000 hops):
 
 .. list-table::
    :header-rows: 1
@@ -70,56 +71,176 @@ microphone 0 (rate in ppm, mean of each block of 1,000 hops):
      - 0 ppm
      - +497.9 ppm
    * - 0 to 999
-     - -904.9
-     - -912.3
-     - -869.8
+     - -487.3
+     - -395.7
+     - -91.8
    * - 1000 to 1999
-     - -509.1
-     - -174.3
-     - 216.2
+     - -495.4
+     - 101.0
+     - 158.2
    * - 2000 to 2999
-     - -420.6
-     - -131.5
-     - 415.8
+     - -556.0
+     - 2.0
+     - 343.4
    * - 3000 to 3999
-     - -535.5
-     - 13.1
-     - 461.5
+     - -522.7
+     - -72.8
+     - 601.9
    * - 4000 to 4999
-     - -453.0
-     - -52.7
-     - 590.7
+     - -469.7
+     - 38.4
+     - 395.6
    * - 5000 to 5999
-     - -346.0
-     - 342.2
-     - 652.4
+     - -136.7
+     - 153.8
+     - 708.0
    * - 6000 to 6999
-     - -598.2
-     - -170.8
-     - 500.0
+     - -703.5
+     - -107.8
+     - 323.7
    * - 7000 to 7999
-     - -423.2
-     - -10.3
-     - 393.5
+     - -483.5
+     - -149.0
+     - 499.8
    * - mean of hops 4000 to 7999
-     - -455.1
-     - 27.1
-     - 534.1
+     - -448.3
+     - -16.2
+     - 481.8
 
-Over the second half of each run the mean rate is within 43 ppm of the true offset, and each run had a
-single FIFO recentre (at hop 0, where the fill after the memory load is out of range). The FIFO fill at
-the block ends stayed between 59 and 85. Block means still scatter by up to 350 ppm, because the delay measurement
-moves by a few hundredths of a hop from hop to hop.
+The tracker takes no measurement in hops 0 to 63 (the plan's warm-up), because the lag sums are still
+filling and the measured delay points too early. Without the warm-up (``python3 model/demo.py
+--drift-only --warm-up 0``) the same runs keep the rate at its clamp for 760, 800 and 712 of the first
+1,000 hops, with block means of -904.9, -912.3 and -869.8 ppm there. The demo prints the measured delay
+while the sums fill (hops, mean of the valid measurements of each 8 hops, with the warm-up):
 
-In every run the first valid delay measurement comes while the lag sums are still filling, and the
-measured delay then moves by up to two hops. With the reset gains the rate swings towards its clamp
-(-977 ppm, block mean about -900 ppm) in the first 1,000 hops before it settles. A host that wants a quieter start can raise
-``PEAK_MIN`` for the first hops.
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - 0 to 7
+     - 8 to 31 (three blocks)
+     - 32 to 39
+     - 40 to 47
+     - 48 to 55
+     - 56 to 63
+     - 64 to 71
+     - 100 to 199
+   * - -497.4 ppm
+     - 0.65
+     - 0.78 to 0.85
+     - 1.61
+     - 3.87
+     - 2.96
+     - 4.17
+     - 4.20
+     - 4.14
+   * - 0 ppm
+     - 0.65
+     - 0.78 to 0.85
+     - 1.61
+     - 3.86
+     - 2.94
+     - 4.13
+     - 4.18
+     - 4.11
+   * - +497.9 ppm
+     - 0.65
+     - 0.78 to 0.85
+     - 1.60
+     - 3.86
+     - 3.23
+     - 4.10
+     - 4.15
+     - 4.07
+
+We call the rate settled from the first hop after which the mean of the last 100 hops stays within
+50 ppm of the true offset up to the last hop. By that definition no run settles within its 8,000 hops,
+with or without the warm-up. The table gives what the runs do reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - -497.4 ppm
+     - 0 ppm
+     - +497.9 ppm
+   * - hops at the clamp in hops 0 to 999 (without the warm-up)
+     - 225 (760)
+     - 45 (800)
+     - 0 (712)
+   * - first hop at which the 100-hop mean is within 50 ppm
+     - 516
+     - 99
+     - 1,728
+   * - settled (100-hop mean within 50 ppm to the end)
+     - never
+     - never
+     - never
+   * - error of the mean of hops 4000 to 7999
+     - +49.1
+     - -16.2
+     - -16.1
+
+At 0 ppm the rate starts at the true offset, so the 100-hop mean is within 50 ppm as soon as it exists.
+The rate does not settle because block means still scatter by up to 361 ppm after hop 1,000. The measured
+delay jumps by 1 to 2 hops between components of the multi-path echo and stays there for tens of hops (in
+the 0 ppm run from 4.1 to about 5.9 hops near hop 450 and to about 5.3 hops near hop 800), and the
+tracker follows each jump with its rate. The clamps left in the first 1,000 hops come after such jumps.
+With warm-ups of 96 to 320 hops (``--warm-up``) the block means of hops 0 to 999 differ by at most 38.3
+ppm from those above. Each run had a single FIFO recentre (at hop 0, where the fill after the memory load
+is out of range), and the FIFO fill at the block ends stayed between 51 and 74.
+
+The drift runs with the signal seeds 71 to 80 (``python3 model/demo.py --drift-only --drift-seed N
+--warm-up W``, 8,000 hops each) show that seed 71, the seed of the tables above, is a favourable one.
+Summed over the 30 runs (ten seeds, three offsets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - warm-up (hops)
+     - runs that reach the clamp in hops 0 to 999
+     - hops at the clamp in hops 0 to 999
+     - runs whose mean over hops 4000 to 7999 is more than 100 ppm off
+     - largest error of that mean (ppm)
+   * - 0
+     - 30
+     - 18,322
+     - 9
+     - 612.0
+   * - 64
+     - 20
+     - 4,944
+     - 8
+     - 566.9
+   * - 96
+     - 11
+     - 1,162
+     - 7
+     - 524.0
+   * - 128
+     - 9
+     - 1,350
+     - 7
+     - 567.3
+   * - 256
+     - 10
+     - 1,502
+     - 7
+     - 371.3
+
+Over these signals the warm-up of 64 hops removes about three quarters of the hops at the clamp in the
+first 1,000 hops, and one of 96 hops about 94%. Longer warm-ups gain nothing more, because the clamps
+that remain follow the jumps of the measured delay described above (seeds 71 and 76 were traced hop by
+hop). Those jumps also leave the mean rate of the second half more than 100 ppm off in 7 to 9 of the 30
+runs, whatever the warm-up. The largest error is always that of seed 74 at +497.9 ppm, a run with one or
+two FIFO recentres besides the one at hop 0. They need a change to the delay measurement or to the
+tracker's response to a jump, which neither the plan nor the model has yet.
 
 What was not run
 ----------------
 
-- The demo covers one signal seed per run, 8,000 hops of drift and 3,000 hops of cancellation.
+- The tables of the demo cover one signal seed, 8,000 hops of drift and 3,000 hops of cancellation. The
+  drift runs with seeds 72 to 80 are summarised above only, and the cancellation runs used one seed.
 - Missing reference, hop overrun and RUN stopped in mid-run are covered by unit checks of the resampler
   rules only, not by long runs.
 - Comparison against the RTL is the testbench's job. The model has not been compared with any RTL here.

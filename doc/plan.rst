@@ -329,28 +329,38 @@ the lag sums start from zero, so lag l gets its first term in hop l and holds n 
 (none for l > n). Only from hop 63 does every lag hold a term. The means also start from zero and settle
 with a time constant of 32 hops, so until then every centred envelope carries a positive offset of about
 its mean envelope times (31/32)**(n+1). The products of these offsets add a positive part to every lag
-sum that is largest at the small lags, which hold the most terms. Both effects pull l* towards lag 0,
-and both leave the sums through the leak (time constant 64 hops). In the model's long runs at -497, 0
-and +498 ppm the measured delay stays at 0.5 to 1.1 hops from hop 4 to hop 37, and falls back near one
-hop in hops 52 and 53, while the echo lies at 4.1 hops. A tracker seeded at hop 4 is about 3.5 hops off,
-and its rate stays at the clamp for 714 to 836 of the first 1,000 hops. At hop 64 the offset has fallen
-to 13% of the mean envelope, and the measurement (4.16 to 4.22 hops in the three runs) lies 0.09 hop
-above its mean over hops 100 to 139. A longer warm-up gains nothing there. With 96 to 320 hops the rate's
-mean over the first 1,000 hops differs by at most 40 ppm from its mean with 64 hops. The model note gives
-the long runs with the warm-up and the swings that remain.
+sum that is largest at the small lags, which hold the most terms. Both effects pull l* towards lag 0.
+Both leave the sums only through the leak (time constant 64 hops), so the terms of hop 0 still weigh
+(63/64)**64 = 37% at hop 64 and 22% at hop 96, while the offset has fallen to 13% at hop 64.
+
+The long runs of the reference model note check the rule. At -497, 0 and +498 ppm the measured delay
+averages 0.65 to 0.85 hops over each 8 hops up to hop 31, and reaches 4.10 to 4.17 hops only in hops 56
+to 63, against 4.07 to 4.14 over hops 100 to 199. Without a warm-up the tracker is seeded at hop 4 about
+3.5 hops off, and its rate stays at the clamp for 712 to 800 of the first 1,000 hops. With 64 hops the
+measurements of hops 64 to 71 average 4.15 to 4.20 hops, within 0.08 hop of the later mean, and the rate
+stays at the clamp for 225, 45 and 0 of those hops, each time after a jump of the measured delay to
+another component of the echo path. Over ten signal seeds (30 runs) the warm-up of 64 hops cuts the hops
+spent at the clamp in the first 1,000 hops, summed over the runs, from 18,322 to 4,944, and a warm-up of
+96 hops cuts them to 1,162. A warm-up of 64 hops therefore does not remove the whole swing on every
+signal. Longer warm-ups do no better (1,350 hops at 128 and 1,502 at 256). The clamps that remain in
+the runs we traced follow jumps of the measured delay between components of the echo path, which a
+warm-up cannot prevent. We take 64 hops, the length of the envelope history and of the leak's time
+constant, which keeps a testbench run from the engine reset through the warm-up to about 80 hops.
 
 The warm-up counts hops, not measurements. Every hop counts alike, whether its measurement is valid or
 not, TRACK is 0 or the reference is missing, and an engine reset starts the count again. The tracker
 counts its own ``start`` pulses (one a hop) up to 64 in seven flip-flops, so no signal is added between
 the units. The rest of the tracker is unchanged. The warm-up was added after RTL freeze, because the
-model's long runs showed the start-up swing that it removes.
+model's long runs showed the rate swinging to its clamp for most of the first 1,000 hops after the
+engine reset.
 
 A measurement counts as taken only when it is valid, TRACK is 1 and the warm-up has ended, so
 ``tracking`` rises with the first such one, in hop 64 at the earliest. During the warm-up ``tracking``,
 ``RATE`` and ``DELAY`` keep their reset value 0, while ``LAG`` shows the estimator's peak lag and
 validity of every hop as before. ``DELAY`` can first change with the first taken measurement and
-``RATE`` with the second, in hop 65 at the earliest. The tracker uses ``alpha[3:0]`` and limits ``beta`` to 8 to
-24 itself, as the register does. An update takes six cycles, and a hop without one a single cycle.
+``RATE`` with the second, in hop 65 at the earliest. The tracker uses ``alpha[3:0]`` and limits ``beta``
+to 8 to 24 itself, as the register does. An update takes six cycles, and a hop without one a single
+cycle.
 
 Memories
 --------

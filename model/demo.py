@@ -8,8 +8,14 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from ballarat_model import RATE_LIMIT, WARM_UP_HOPS, DriftTracker  # noqa: E402
 from scenario import (Timing, SpeechLike, random_echo_path, to_sample, run_chain,  # noqa: E402
                       standard_chain)
+
+SETTLING_WINDOW = 100
+SETTLING_PPM = 50.0
+FILL_BLOCK = 8
+FILL_HOPS = 72
 
 
 def prepare(hops, ppm, seed, signal_options, microphones_with_echo, noise):
@@ -53,16 +59,39 @@ def convergence(hops, block, title, signal_options, registers):
     print()
 
 
-def drift(hops, block, offsets):
-    print(f"Drift tracking: speech-like reference, echo into microphone 0, reset tracker gains "
-          f"(ALPHA 8, BETA 17), ADAPT off, {hops} hops")
+def settling(rates_ppm, true_ppm):
+    """First hop at which the mean of the last SETTLING_WINDOW hops comes within SETTLING_PPM of the true
+    offset, and the first hop after which it stays there to the end of the run (None where it never does)."""
+    means = np.convolve(rates_ppm, np.ones(SETTLING_WINDOW) / SETTLING_WINDOW, mode="valid")
+    inside = np.abs(means - true_ppm) <= SETTLING_PPM
+    reached = int(np.argmax(inside)) + SETTLING_WINDOW - 1 if inside.any() else None
+    outside = np.nonzero(~inside)[0]
+    if len(outside) == 0:
+        stays = SETTLING_WINDOW - 1
+    elif outside[-1] == len(means) - 1:
+        stays = None
+    else:
+        stays = int(outside[-1]) + SETTLING_WINDOW
+    return reached, stays
+
+
+def measured_means(records, start, stop):
+    values = [r["measured_delay"] / 256 for r in records[start:stop] if r["valid"]]
+    return f"{np.mean(values):5.2f}" if values else "    -"
+
+
+def drift(hops, block, offsets, warm_up, seed):
+    print(f"Drift tracking: speech-like reference (seed {seed}), echo into microphone 0, reset tracker gains "
+          f"(ALPHA 8, BETA 17), ADAPT off, warm-up {warm_up} hops, {hops} hops")
     print(f"{'offset (ppm)':>12s} {'hops':>12s} {'rate (ppm)':>11s} {'delay (hops)':>13s} {'fill':>5s} "
           f"{'recentres':>9s}")
     results = []
+    fill_trace = []
     for offset in offsets:
         timing, first, counts, microphones, reference = prepare(
-            hops, offset, 71, {"level": 6000.0, "carriers": 48, "depth": 1.5, "modulation_high": 100.0}, 1, 10.0)
+            hops, offset, seed, {"level": 6000.0, "carriers": 48, "depth": 1.5, "modulation_high": 100.0}, 1, 10.0)
         chain = standard_chain({"adapt": 0, "track": 1})
+        chain.tracker = DriftTracker(warm_up)
         records = run_chain(chain, microphones, reference, first, counts, timing.first_hop_frame)
         true_ppm = (325520 / timing.ref_period - 1) * 1e6
         for start in range(0, hops, block):
@@ -70,12 +99,28 @@ def drift(hops, block, offsets):
             rate = np.mean([r["rate"] for r in part]) / 2 ** 40 * 1e6
             print(f"{true_ppm:12.1f} {start:5d}-{start + block - 1:<6d} {rate:11.1f} "
                   f"{part[-1]['delay'] / 65536:13.2f} {part[-1]['fill']:5d} {part[-1]['recentre_count']:9d}")
-        final = np.mean([r["rate"] for r in records[hops // 2:]]) / 2 ** 40 * 1e6
-        results.append((true_ppm, final, records[-1]["recentre_count"]))
+        rates = np.array([r["rate"] for r in records], dtype=np.float64)
+        final = np.mean(rates[hops // 2:]) / 2 ** 40 * 1e6
+        clamped = int(np.sum(np.abs(rates[:1000]) >= RATE_LIMIT))
+        reached, stays = settling(rates / 2 ** 40 * 1e6, true_ppm)
+        results.append((true_ppm, final, records[-1]["recentre_count"], clamped, reached, stays))
+        fill_trace.append((true_ppm, [measured_means(records, start, start + FILL_BLOCK)
+                                      for start in range(0, FILL_HOPS, FILL_BLOCK)],
+                           measured_means(records, 100, 200)))
     print()
-    print(f"{'offset (ppm)':>12s} {'rate, second half (ppm)':>24s} {'error (ppm)':>12s} {'recentres':>9s}")
-    for true_ppm, final, recentres in results:
-        print(f"{true_ppm:12.1f} {final:24.1f} {final - true_ppm:12.1f} {recentres:9d}")
+    print(f"{SETTLING_WINDOW}-hop mean of the rate within {SETTLING_PPM:.0f} ppm of the true offset: first reached at "
+          f"the hop given, and stays from the hop given to the end of the run")
+    print(f"{'offset (ppm)':>12s} {'rate, second half (ppm)':>24s} {'error (ppm)':>12s} {'recentres':>9s} "
+          f"{'clamped in 0-999':>16s} {'reached':>8s} {'stays':>8s}")
+    for true_ppm, final, recentres, clamped, reached, stays in results:
+        print(f"{true_ppm:12.1f} {final:24.1f} {final - true_ppm:12.1f} {recentres:9d} {clamped:16d} "
+              f"{str(reached):>8s} {str(stays) if stays is not None else 'never':>8s}")
+    print()
+    print(f"Measured delay while the lag sums fill (hops, mean of the valid measurements of each {FILL_BLOCK} hops)")
+    print(f"{'offset (ppm)':>12s} " + " ".join(f"{f'{start}-{start + FILL_BLOCK - 1}':>5s}"
+                                               for start in range(0, FILL_HOPS, FILL_BLOCK)) + " 100-199")
+    for true_ppm, means, later in fill_trace:
+        print(f"{true_ppm:12.1f} " + " ".join(means) + f" {later:>7s}")
 
 
 def main():
@@ -83,13 +128,18 @@ def main():
     parser.add_argument("--convergence-hops", type=int, default=3000)
     parser.add_argument("--drift-hops", type=int, default=8000)
     parser.add_argument("--block", type=int, default=500)
+    parser.add_argument("--warm-up", type=int, default=WARM_UP_HOPS)
+    parser.add_argument("--drift-seed", type=int, default=71)
+    parser.add_argument("--drift-only", action="store_true")
     arguments = parser.parse_args()
     started = time.time()
-    convergence(arguments.convergence_hops, arguments.block, "speech-like reference",
-                {"level": 6000.0, "carriers": 48, "depth": 0.5}, {"mu": 0x2000})
-    convergence(arguments.block, arguments.block // 10, "eight steady tones",
-                {"level": 9000.0, "carriers": 8, "depth": 0.0}, {"mu": 0xFFFF})
-    drift(arguments.drift_hops, arguments.block * 2, [-500.0, 0.0, 500.0])
+    if not arguments.drift_only:
+        convergence(arguments.convergence_hops, arguments.block, "speech-like reference",
+                    {"level": 6000.0, "carriers": 48, "depth": 0.5}, {"mu": 0x2000})
+        convergence(arguments.block, arguments.block // 10, "eight steady tones",
+                    {"level": 9000.0, "carriers": 8, "depth": 0.0}, {"mu": 0xFFFF})
+    drift(arguments.drift_hops, arguments.block * 2, [-500.0, 0.0, 500.0], arguments.warm_up,
+          arguments.drift_seed)
     print(f"\nrun time {time.time() - started:.0f} s")
 
 
