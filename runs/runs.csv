@@ -13,3 +13,6 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 012,2026-12-25,fa443af,GDS with Activ and metal fill (whole sign-off),1.036,1.036,0.000,0.028,,256215 (fill width),1104736,50764,63510,51.7,007_fill_and_record.rst
 013,2026-12-25,ae3198b,GDS with Activ and metal fill (whole sign-off),1.036,1.036,0.000,0.028,,0,1104736,50764,63510,51.7,007_fill_and_record.rst
 014,2026-12-25,ae3198b,MISO pad survey,,,,,,,,,,,014_miso_pads.rst
+015,2026-12-25,7128469 + synchronizer at its pad,routed (sign-off timing),,0.912,0.000,-0.791,,,1159476,50822,69712,52.2,015_chip_select_and_hold.rst
+016,2026-12-25,7128469 + delay cells behind the chip select pad,routed (sign-off timing),,0.617,0.000,0.088,,,,50822,,,015_chip_select_and_hold.rst
+017,2026-12-25,51ccdfe,routed after the hold ECO (sign-off timing),,0.617,0.000,0.097,,0 (sign-off routing),1156618,50822,69248,52.0,015_chip_select_and_hold.rst
