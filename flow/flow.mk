@@ -163,9 +163,9 @@ $(BALLARAT_BUILD)/final.gds: $(BALLARAT_BUILD)/finish.done flow/config_finish.mk
 	@tail -qn 1 $(GDS_DIR)/fill_*.log
 
 # LAYOUT PICTURE
-# The merged GDS before seal ring and fill, in the kit's layer colours, for doc/layout.png.
+# The final GDS with seal ring and fill, in the kit's layer colours, for doc/layout.png.
 layout-picture: $(BALLARAT_BUILD)/final.gds
-	GDS=$(ORFS_RESULTS)/6_final.gds LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp PNG=$(BALLARAT_BUILD)/layout.png \
+	GDS=$< LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp PNG=$(BALLARAT_BUILD)/layout.png WIDTH=1400 HEIGHT=520 \
 	  python3 flow/layout_picture.py
 
 # PICTURE
