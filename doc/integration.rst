@@ -1,9 +1,173 @@
 Ballarat-AEC integration notes
 ==============================
 
-Ballarat-AEC is delivered as one flat level, ``ballarat``, with its pad ring. The board sees the pins of
-the previous part's 48-lead TSSOP, and the pins are specified in the interface specification
-(doc/interface.rst). These notes list what a chip or board integrator needs beyond that.
+Ballarat-AEC is delivered as one flat level, ``ballarat``, with its pad ring, in a die of 7091 x 2555 um
+(run 013) for the previous part's 48-lead TSSOP. The ports, their pads, framings, registers and resets
+are specified in the interface specification (sections Ports and Resets), and the processing in the
+design plan. The design is not signed off (section Open items).
+
+Pads
+----
+
+The pads stand on the two long edges on one pitch of 140 um, centred on each edge, with the bond pads
+outside them. The east and west edges hold corner cells and I/O fillers only, so the pad ring's supply
+rails are continuous. The order below, west to east, is the previous part's as the floorplan script
+(``flow/floorplan.py``) lists it, and the routed layout of run 013 has it:
+
+- North (25 pads): IOVSS IOVDD VDD VSS ``ref_sdin`` ``ref_lrclk`` ``ref_bclk`` IOVDD IOVSS ``mic_sdout``
+  ``mic_sdin`` ``mic_fsync`` ``mic_bclk`` ``clk`` ``rst_n`` VSS VSS VDD ``spi_miso`` ``spi_mosi``
+  ``spi_cs_n`` ``spi_sclk`` VDD IOVDD IOVSS
+- South (23 pads): IOVSS IOVDD VDD VSS ``gpio_irq`` ``gpio_status[0]`` to ``gpio_status[3]`` IOVDD
+  IOVSS VDD VSS ``test_mode`` ``scan_en`` ``scan_in[0]`` ``scan_out[0]`` ``scan_in[1]`` ``scan_out[1]``
+  VSS VDD IOVDD IOVSS
+
+The two adjacent VSS pads of the north edge share one lead, so the 25 north pads fit 24 leads. If the
+package drawing gives another order, only the pad lists of the floorplan script change.
+
+Supplies
+--------
+
+- ``VDD`` and ``VSS`` feed the core at 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast
+  corner). Six pairs of core supply pads, three on each long edge.
+- ``IOVDD`` and ``IOVSS`` feed the pad ring at 3.3 V nominal (3.0 V and 3.6 V in the pad corners). Six
+  pairs, three on each long edge.
+- Each core supply pad has a strap of its own to the core ring (``flow/pad_straps.tcl``). The ring is on
+  TopMetal1 and TopMetal2, and the grid reaches every SRAM through Metal5 straps.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - notes
+   * - ``clk``
+     - 87.5 MHz
+     - all processing and the memories, and the scan clock (20 MHz) with ``test_mode`` high
+   * - ``mic_bclk``
+     - 4.096 MHz
+     - TDM8, 256 bit clocks a frame for the nominal 16 kHz frame rate
+   * - ``ref_bclk``
+     - 3.072 MHz
+     - I2S, independent of ``mic_bclk``, within +-500 ppm of it, which the drift tracker covers
+   * - ``spi_sclk``
+     - up to 25 MHz
+     - mode 0, low while ``spi_cs_n`` is high, may stop between frames
+
+The four clocks are asynchronous to each other. No phase relation between ``mic_bclk`` and
+``ref_bclk`` is needed, because the reference FIFO absorbs the offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - notes
+   * - ``rst_n`` low
+     - 1 us
+     - with ``clk`` running and ``test_mode`` and ``scan_en`` low
+   * - ``spi_cs_n`` high between frames
+     - 100 ns
+     - also from the rise of ``rst_n`` to the first frame, which the port otherwise ignores
+   * - engine, TDM and I2S soft resets
+     - self-timed, 96 ``clk`` cycles
+     - started by a write to ``SOFT_RESET``, with no host timing
+
+Start-up:
+
+1. Hold ``rst_n`` low for at least 1 us as above.
+2. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises.
+3. Load ``u_coef`` (0x1000 to 0x13FF) and ``u_window`` (0x2000 to 0x20FF) over SPI. The chip never clears
+   them, so a warm restart can skip this step.
+4. Write ``MU``, ``DELTA``, ``TRACK_GAINS`` and ``PEAK_MIN`` if the reset values do not suit, then set
+   ``RUN``. The first cleaned samples leave 32 frames after hop 0's first frame. The drift tracker takes
+   no measurement before hop 64, so ``tracking`` is low and ``RATE`` is 0 until then.
+
+Host and board timing
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - requirement
+   * - inputs (``mic_sdin``, ``mic_fsync``, ``ref_sdin``, ``ref_lrclk``, ``spi_mosi``)
+     - held 2 ns after the sampling (rising) edge, stable within 12 ns of the sender's falling edge
+   * - ``spi_cs_n``
+     - changes no earlier than 2 ns after a rising edge of ``spi_sclk`` and is stable within 8 ns of an
+       edge, so its fall leads the first rising edge of a frame by at least 32 ns, and it rises at least
+       2 ns after the last rising edge
+   * - ``mic_sdout``, ``spi_miso``
+     - valid within 12 ns of the launching (falling) edge into 10 pF
+   * - ``spi_miso`` enable
+     - driven within 12 ns of the fall of ``spi_cs_n`` into 10 pF, released while ``spi_cs_n`` is high
+   * - ``gpio_irq``, ``gpio_status``
+     - change on ``clk`` and are sampled asynchronously
+
+The chip select budget is tighter than the other inputs' because ``spi_cs_n`` also reaches the ``clk``
+domain through the arming synchronizer, whose path is bounded by one ``clk`` period
+(interface specification, section SPI host bus).
+
+Corners and derates
+-------------------
+
+Sign-off times both modes at three corners with the parasitics that it extracts itself
+(``signoff/ballarat.toml``). The SDC files (``constraints/ballarat_func.sdc``,
+``constraints/ballarat_shift.sdc``) set the same figures for every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells and SRAMs
+     - pads
+     - used for
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - 1.08 V core, 3.0 V ring, 125 C
+     - setup and hold, the bus plan
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - 1.2 V core, 3.3 V ring, 25 C
+     - power and static IR drop
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - 1.32 V core, 3.6 V ring, -40 C
+     - hold
+
+- 5% OCV, as ``set_timing_derate -early 0.95`` and ``-late 1.05`` in both modes.
+- Clock uncertainty of 0.34 ns for setup and 0.05 ns for hold on every clock of both modes.
+- A board driver of ``sg13g2_buf_4`` on every input and a load of 10 pF on every output.
+- Two modes, ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both high, ``scan_clk`` of
+  50 ns on ``clk``, [2.0, 10.0] ns on every input and [0, 10.0] ns on every output). The reason for each
+  exception stands beside it in the SDC.
+
+IR budget
+---------
+
+The specification allows a static drop of 3% on each rail (``ir_drop_pct`` in the limits). The chip is
+one level, so the whole 3% is the die's, from the core supply pads inward. Sign-off feeds ``VDD`` and
+``VSS`` at six points each, on the straps from the core supply pads to the core ring (``[power]
+sources`` in ``signoff/ballarat.toml``: ``VDD`` on TopMetal2, ``VSS`` on TopMetal1). It takes the power
+of the workload run at the typical corner and leaves out the pads' own current. The drop in the pad
+cells, bond wires, package and board is therefore outside the figure and is the integrator's to budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - static drop
+     - at
+   * - ``VDD``
+     - 0.138% (1.66 mV)
+     - 25.36 mW, run 013
+   * - ``VSS``
+     - 0.143% (1.71 mV)
+     - 25.36 mW, run 013
+
+``IOVDD`` and ``IOVSS`` are not analysed, since they feed no logic cell or macro.
 
 Views
 -----
@@ -26,7 +190,7 @@ committed.
    * - constraints
      - none, committed
      - constraints/ballarat_func.sdc, constraints/ballarat_shift.sdc
-   * - routed DEF, GDS with seal ring and fill
+   * - routed DEF after the hold ECO, GDS with seal ring and fill
      - ``make gds``
      - build/ballarat/final.def, build/ballarat/final.gds
    * - hand-off views (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC)
@@ -36,10 +200,11 @@ committed.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the final layout in build/ballarat/views/. It first brings
-the flow up to the sealed and filled GDS, and it keeps the log of each layout session in logs/. The LEF,
-the Liberty models and the SDC files are written from the final database (6_final.odb), and the other
-views are copies of the flow's results.
+``make views`` builds the hand-off views of the final layout in build/ballarat/views/ (``flow/views.mk``).
+It first brings the flow up to the sealed and filled GDS, and it keeps the log of each layout session in
+logs/. The LEF, the Liberty models and the SDC files are written from the final database (6_final.odb,
+which the finish stage writes from the database after the hold ECO), and the other views are copies of
+the flow's results.
 
 .. list-table::
    :header-rows: 1
@@ -48,26 +213,26 @@ views are copies of the flow's results.
      - view
      - source
    * - ballarat.gds
-     - layout with seal ring and metal fill
+     - layout with seal ring and fill
      - copy of the final GDS
    * - ballarat.def
      - routed layout
      - copy of the final DEF
    * - ballarat.lef
-     - abstract of the die (7091 x 2555 um)
-     - write_abstract_lef with its default settings
+     - abstract of the die
+     - write_abstract_lef with its default settings (``flow/views_lef.tcl``)
    * - ballarat.v
      - routed netlist for simulation
      - copy of the finish stage's netlist
    * - ballarat_slow_1p08V_125C.lib, ballarat_typ_1p20V_25C.lib, ballarat_fast_1p32V_m40C.lib
      - timing model in func mode
-     - write_timing_model, one session a corner
+     - write_timing_model, one session a corner (``flow/views_liberty.tcl``)
    * - ballarat_slow_1p08V_125C.spef, ballarat_typ_1p20V_25C.spef, ballarat_fast_1p32V_m40C.spef
      - parasitics
      - copies of the finish stage's extraction
    * - ballarat_func.sdc, ballarat_shift.sdc
      - constraints as read after the clock tree
-     - write_sdc
+     - write_sdc (``flow/views_sdc.tcl``)
 
 Notes on the views:
 
@@ -81,9 +246,11 @@ Notes on the views:
 - The models are written from constraints/ballarat_func.sdc without its ``set_driving_cell`` line.
   Otherwise the board's driver would be counted into every arc from an input, the clock inputs included.
   The scan ports have no arcs in func mode.
-- The model writer leaves out exceptions that use ``-through`` or ``-to``. Of these the SDC has only the
-  false path from ``spi_cs_n`` to ``spi_miso``. An integrator who times the models must apply that line of
-  the SDC again, or the model is pessimistic.
+- The model writer leaves out exceptions that use ``-through`` or ``-to``, and warns that the model may
+  then be too tight. In the functional SDC these are the false path from ``spi_cs_n`` to ``spi_miso`` and
+  the bounds and hold cuts between clocks (section CROSSINGS), which now also cover the path from
+  ``spi_cs_n`` into its arming synchronizer. An integrator who times the models must apply those lines of
+  the SDC again.
 - The finish stage extracts the wires once with the platform's rules, which hold a single nominal model.
   The slow SPEF scales its capacitance by 1.12 and the fast one by 0.88, and the typical SPEF is the
   nominal extraction. Resistance is not scaled. Sign-off extracts its own parasitics.
@@ -104,7 +271,8 @@ Each view is checked when it is made, and a rule fails on a tool error or a miss
   from the committed SDC's.
 
 ``make test-views-check`` plants one fault of each kind in copies of the views and must see each refused.
-On the current layout the readback gave:
+The readback below was recorded with commit cd78ff8 on run 010's layout. It predates the fill of run 012,
+the chip select constraints of runs 015 to 017 and the hold ECO, and has not been repeated since.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +282,7 @@ On the current layout the readback gave:
    * - port bits of rtl/ballarat.sv
      - 24
    * - LEF pins
-     - 24 signal, 4 supply
+     - 24 signal, 4 supply, 7091 x 2555 um
    * - model pins, at each corner
      - 24
    * - largest difference between model and flat port slack
@@ -127,53 +295,26 @@ On the current layout the readback gave:
 The sessions run one after another with up to four threads each (``VIEW_THREADS``) and take about 40 s
 together. Parallel make runs them side by side at that thread count each.
 
-Supplies
---------
+Open items
+----------
 
-- ``VDD`` and ``VSS`` feed the core at 1.2 V nominal (1.08 V at the slow corner). Six pairs of core
-  supply pads, three on each long edge.
-- ``IOVDD`` and ``IOVSS`` feed the pad ring at 3.3 V nominal. Six pairs, three on each long edge.
-- The two adjacent ``VSS`` pads in the north row share one lead.
-- The core ring is on TopMetal1 and TopMetal2, and the grid reaches every SRAM through Metal5 straps.
-
-Clocks
-------
+The last whole sign-off (run 013) ended SIGNOFF OPEN with two open checks. The chip select crossing has
+since passed in func at every corner (run 015, timing checks only), and its rows have left
+``signoff/pending``. One row stands there:
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - frequency
-     - notes
-   * - ``clk``
-     - 87.5 MHz
-     - all processing and the memories; also the scan clock (20 MHz) with ``test_mode`` high
-   * - ``mic_bclk``
-     - 4.096 MHz
-     - TDM8; a frame must be exactly 256 bit clocks for the nominal 16 kHz frame rate
-   * - ``ref_bclk``
-     - 3.072 MHz
-     - I2S, independent of ``mic_bclk``; the drift tracker follows up to about 977 ppm
-   * - ``spi_sclk``
-     - up to 25 MHz
-     - mode 0; may stop between frames
+   * - row
+     - figure
+     - cause
+   * - ``ballarat:electrical:capacitance/*``
+     - 10.251 pF against 10 pF on ``u_pad_spi_miso/pad`` (``sg13g2_IOPadTriOut16mA``, slow corner), with
+       MISO data at 8.106 ns and enable at 6.289 ns against 12 ns each (run 014)
+     - The kit characterizes its three-state pads only up to 10 pF of total load, so the specification's
+       10 pF board load plus the pad's own pin (0.16 to 0.39 pF) lies outside the tables of every one
+       of them. The 4 mA pads miss the data budget (12.79 ns), and a push-pull pad cannot release the
+       shared MISO line.
 
-The four clocks are asynchronous to each other. No phase relation between ``mic_bclk`` and
-``ref_bclk`` is needed, because the reference FIFO absorbs the offset.
-
-Start-up
---------
-
-1. Hold ``rst_n`` low for at least 1 us with ``clk`` running and ``test_mode`` and ``scan_en`` low.
-2. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises.
-3. Load ``u_coef`` (0x1000 to 0x13FF) and ``u_window`` (0x2000 to 0x20FF) over SPI. The chip never clears
-   them, so a warm restart can skip this step.
-4. Write ``MU``, ``DELTA``, ``TRACK_GAINS`` and ``PEAK_MIN`` if the reset values do not suit, then set
-   ``RUN``. The first cleaned samples leave 32 frames after hop 0's first frame.
-
-Board timing
-------------
-
-Inputs must hold for 2 ns after the sampling edge and settle within 12 ns of the sender's falling edge.
-``mic_sdout`` and ``spi_miso`` are valid within 12 ns of the falling edge that launches them into 10 pF.
-The GPIO outputs change on ``clk`` and should be sampled asynchronously by the host.
+The record of run 014 ("Run 014: MISO pad survey") gives the survey of every three-state pad. The timer
+extrapolates the delay over the last 0.25 pF, which cost about 45 ps there.
