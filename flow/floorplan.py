@@ -9,6 +9,9 @@ from pathlib import Path
 UTILIZATION = 0.52
 ASPECT = 3.5
 TREE_AND_REPAIR = 0.15          # share of logic area added by the clock tree and timing repair
+# The core outline that 52% gave at RTL freeze (run 010). It stays, so that the die keeps its area
+# goal; the estimate from the netlist is only reported against it.
+FROZEN_CORE = (6349.44, 1814.4)
 
 # PAD RING
 BONDPAD_AND_SEAL = 140.0        # die edge to the pad's outer edge
@@ -172,6 +175,13 @@ def main():
         limited_by = "macro rows"
     core_width = snap(core_width, SITE_WIDTH, up=True)
     core_height = snap(core_height, 2 * ROW_HEIGHT, up=True)
+    estimate = (core_width, core_height, limited_by)
+    core_width, core_height = FROZEN_CORE
+    limited_by = "frozen outline"
+    planned_utilization = (macro_area + logic_area) / (core_width * core_height)
+    # The placer packs to PLACE_DENSITY (0.60), so a netlist that needs more no longer fits.
+    if planned_utilization > 0.6:
+        raise SystemExit(f"floorplan: the netlist needs {planned_utilization:.1%} of the frozen core")
     margin = BONDPAD_AND_SEAL + PAD_DEPTH + RING_CLEARANCE
     core_x = snap(margin, SITE_WIDTH, up=True)
     core_y = snap(margin, ROW_HEIGHT, up=True)
@@ -228,6 +238,8 @@ def main():
         "scan_area_um2": round(scan_area, 1), "logic_area_um2": round(logic_area, 1),
         "macro_area_um2": round(macro_area, 1), "core_area_target_um2": round(core_area, 1),
         "limited_by": limited_by, "utilization": UTILIZATION,
+        "planned_utilization": round(planned_utilization, 4),
+        "estimate_core": [round(estimate[0], 3), round(estimate[1], 3), estimate[2]],
         "die": [0, 0, die_width, die_height],
         "core": [core_x, core_y, round(core_x + core_width, 3), round(core_top, 3)],
         "core_width": core_width, "core_height": core_height,
@@ -243,7 +255,8 @@ def main():
     (out / "pads.tcl").write_text(pads_tcl(pads))
     (out / "macros.tcl").write_text(macros_tcl(plan))
     print(f"floorplan: {cells} cells, {flops} flops, logic {logic_area / 1e6:.3f} mm2 with scan and repair, "
-          f"core {core_width:.1f} x {core_height:.1f} um ({limited_by}), die {die_width} x {die_height} um, "
+          f"core {core_width:.1f} x {core_height:.1f} um ({limited_by}, {planned_utilization:.1%} planned), "
+          f"die {die_width} x {die_height} um, "
           f"pad pitch {pitch} um")
 
 
