@@ -135,7 +135,8 @@ Ports
      - scan chain outputs, low while ``test_mode`` is low
 
 The supplies are ``VDD``/``VSS`` for the core and ``IOVDD``/``IOVSS`` for the pad ring, six pairs of
-each, split evenly between the north and south edges. The pad order is given in the plan.
+each, split evenly between the north and south edges. The pad order is given in the integration notes
+(section Pads).
 
 Every serial bus samples its inputs on the rising edge of its bit clock and changes its outputs on the
 falling edge. Inputs must be held for 2 ns after the sampling edge and be stable 12 ns after the

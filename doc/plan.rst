@@ -652,11 +652,21 @@ apart and a skew bound of 0.25 ns. At the tree stage its insertion is 2.8 to 3.4
 (1.3 to 1.5 ns fast), and the SRAM clock pins see 3.0 to 3.5 ns against 3.2 ns on average at the
 registers. ``scan_en`` is buffered as a fanout tree. Shift mode clocks every register from ``clk``, so the
 inputs that reach registers straight from their pads (``scan_in``, ``ref_sdin``, ``ref_lrclk``,
-``spi_mosi``) get two delay cells each behind the pad for hold in that mode.
+``spi_mosi``, ``spi_cs_n``) get two delay cells each behind the pad for hold in that mode.
+
+Chip select synchronizer. ``spi_cs_n`` arrives up to 8 ns after an ``spi_sclk`` edge, and its crossing into
+the arming synchronizer is bounded by one ``clk`` period, which leaves about 3 ns for the pad, the delay
+cells and the wire. Both stages of that synchronizer are therefore placed in the rows nearest the chip
+select pad, after the grid, once the rows are cut around the macros.
 
 Port pins. Each signal port's pin lies on its bond pad on Metal5, so that no signal net has a shape above
 the signal layers. The pads' budgets count from the clock pin's edge, the GPIO outputs' from the mean
 clock arrival.
+
+Hold. Up to global route the flow repairs hold in the functional mode to 0.2 ns on estimated wires. On the
+routed database a scripted ECO stage extracts the wires with the kit's rules and repairs hold to 0.12 ns,
+first under the functional constraints and then under the shift ones, and routes the touched nets again.
+Shift mode is repaired only there.
 
 Finish. The rows are filled with plain fill cells (decap cells break Metal1 spacing). The GDS is merged
 from the final DEF and the kit's seal ring runs along the die's edge. Activ and Metal1 to TopMetal2 then
@@ -687,7 +697,7 @@ Long buses
    * - history broadcast
      - ``u_history`` to both lanes
      - 64 + valid
-     - at the macro pins, then about every 1.5 mm
+     - at the macro pins, then two a side, at one and two thirds of the way to each lane
    * - band parameters
      - sequencer to lanes
      - d 32, mu 16, stream 3, valid
