@@ -43,11 +43,6 @@ set_keep_registers
 read_rtl -top ballarat {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Synthesis alone leaves out the crossing from the chip select pad into its clk synchronizer. The port's sclk
-# budget puts it 32 ns after the sclk edge, past the 11.428 ns crossing bound, and a path missed by that much
-# would relax all of clk (FLOW-042). The layout and sign-off keep the bound.
-set_false_path -from [get_clocks spi_sclk] -through [get_pins u_pad_spi_cs_n/p2c] -to [get_clocks clk]
-
 # Instantiated pads and clock gates stay, also where their enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
