@@ -1,5 +1,3 @@
-# Ballarat-AEC build, test and sign-off
-
 SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/ballarat.toml

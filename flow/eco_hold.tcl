@@ -1,7 +1,3 @@
-# Hold repair on the routed database with extracted wires, in the mode of ECO_SDC, then a route of the
-# touched nets. Up to the clock tree and global route the flow aims for HOLD_SLACK_MARGIN on estimated
-# wires, and routed wires took about 0.1 ns of it back, so the margin is restored here. Shift mode is repaired
-# here only.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {
@@ -47,6 +43,8 @@ with_output_to_variable text {report_worst_slack -max -digits 3}
 puts $report "figure before_setup_slack_ns [lindex $text end]"
 
 # REPAIR
+# Routed wires took about 0.1 ns of the flow's hold margin back, so the margin is restored here. Shift mode is
+# repaired here only.
 set margin $::env(ECO_HOLD_MARGIN)
 remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-# Copies for the equivalence check, in the build folder.
-#   netlist SOURCE TARGET TOP PORT..: the named top-level outputs become inner wires.
-#   liberty SOURCE TARGET: the input pad loses its pad_cell mark, so that the checker reads it as the buffer
-#   that its function is and constants on the ports reach the core; a pad cell would be a box.
 import re
 import sys
 
@@ -19,6 +15,8 @@ if mode == "netlist":
         if count != 1:
             sys.exit(f"equivalence_copy: no output {port} in {source}")
 elif mode == "liberty":
+    # Without its pad_cell mark the input pad reads as the buffer that it is, so constants on the ports reach
+    # the core. A pad cell would be a box.
     start = text.index("cell (sg13g2_IOPadIn)")
     mark = text.index("pad_cell : true;", start)
     text = text[:mark] + text[mark + len("pad_cell : true;"):]

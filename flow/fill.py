@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-# Activ and metal fill in tiles of 400 um, as flat boxes in the top cell on each layer's fill datatype (22).
-# In each tile the free area is what keeps the kit's distances to the layer's own shapes (and for Activ to
-# GatPoly, Cont, NWell, nBuLay, PWell:block and TRANS); boxes of falling sizes then go into it, each placed
-# where the free shape holds them (klayout's fill_region with a free origin), until the tile reaches its
-# target density (the pass that reaches it keeps an even share of its boxes). Boxes are cut to the 5 nm
-# grid, and two that came closer than 0.42 um, from two pieces of the free area, are both dropped.
-# TopMetal1 and TopMetal2 get 5 x 10 um blocks on a fixed grid, 3 um from their metal. Fill stays inside the
-# seal ring, off the no-fill and slit layers, off the SRAMs (whose own shapes are not read), and Activ fill
-# off the pad cells.
-# Usage: fill.py IN.gds LAYER OUT.gds writes the fill of one layer into OUT.gds, in a top cell of the same
-# name, so that the layers can run side by side (LAYER:PART:PARTS takes every PARTS-th tile column from PART);
-# fill.py --merge IN.gds FILL.gds... OUT.gds adds them to the layout.
 import sys
 
 import klayout.db as db
@@ -49,6 +37,7 @@ PAD_KEEPOUT = {1: 1.0}
 EDGE_SEAL = (39, 0)
 SEAL_MARGIN = 2.0
 
+# MERGE
 if sys.argv[1] == "--merge":
     layout = db.Layout()
     layout.read(sys.argv[2])

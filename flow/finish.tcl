@@ -1,5 +1,3 @@
-# The routed and filled database as the final DEF and netlist, then its timing on extracted wires at both
-# corners. The DEF is written before extraction, which drops the router's patches from the database.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set results $::env(ORFS_RESULTS)
@@ -22,6 +20,7 @@ read_db $::env(FINISH_INPUT)
 read_sdc $results/5_route.sdc
 
 # FINAL DEF AND NETLIST
+# Written before extraction, which drops the router's patches from the database.
 global_connect
 write_db $results/6_final.odb
 write_def $results/6_final.def

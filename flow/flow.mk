@@ -1,8 +1,4 @@
 # LAYOUT OF THE LEVEL ballarat
-# Each stage restarts from the first one whose inputs changed: synth, floorplan (outline, pads, macros,
-# stations, scan swap, grid), place (first placement, scan stitch, placement, repair, legalization), cts,
-# grt, route (detailed route, antennas, fill cells), eco (hold on routed wires), finish and gds. flow-ci goes up to place.
-
 THREADS ?= 6
 BALLARAT_BUILD := $(CURDIR)/build/ballarat
 ORFS_WORK := $(BALLARAT_BUILD)/orfs

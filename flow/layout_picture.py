@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Draws a GDS with the kit's layer colours, whole die, as a PNG. GDS, LYP and PNG come from the
-# environment.
 import os
 
 import klayout.db

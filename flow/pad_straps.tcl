@@ -1,8 +1,3 @@
-# Straps from the core supply pads to the core ring. The ring reaches the pad ring only through the I/O
-# fillers at the west and east ends, so without these the supply current of the core would run along the
-# pads' own rails. VDD leaves each VDD pad's TopMetal2 rail and joins the outer ring on TopMetal2. VSS leaves
-# each VSS pad's TopMetal1 rail under the outer ring and joins the inner ring through TopVia2, between the
-# VDD straps of the core grid.
 global dbu top_metal1 top_metal2 clearance
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -57,6 +52,9 @@ proc free_span {x1 x2 y1 y2 other} {
   return $best
 }
 
+# STRAPS
+# The core ring reaches the pad ring only through the I/O fillers at the west and east ends, so every core
+# supply pad gets its own strap to the ring.
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 lassign [ring_sides $vdd] vdd_south vdd_north

@@ -1,8 +1,3 @@
-# SYNCHRONIZERS AT THEIR PADS
-# A synchronizer whose first stage samples a pad directly (chip select into clk) has only what is left of
-# one clk period after the host's input budget for the pad and the wire, so both stages stand in the rows
-# nearest that pad. This runs once the rows are cut around the macros, since rows that hold a placed cell
-# are not cut.
 set block [ord::get_db_block]
 source $::env(BALLARAT_FLOW_DIR)/row_slots.tcl
 
@@ -15,6 +10,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SYNCHRONIZERS BESIDE THEIR PADS
+# A first stage that samples a pad directly (chip select into clk) has only what the host's budget leaves of
+# one clk period, so both stages stand in the rows nearest that pad. This runs after the grid, because rows
+# that hold a placed cell are not cut around the macros.
 set pad_synchronizers 0
 foreach inst [$block getInsts] {
   if {![string match *first_stage* [$inst getName]] || ![[$inst getMaster] isSequential]} continue

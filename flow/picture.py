@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Draws the placed DEF as cell outlines: macros grey, logic blue, bus stations red, lockup latches yellow,
-# pads green. Needs KLayout's Python module; DEF, LEFS and PNG come from the environment.
 import os
 import sys
 

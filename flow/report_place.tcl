@@ -1,5 +1,3 @@
-# Timing and legality of the placed DEF at the slow corner, in the mode of the SDC given. Lines "figure NAME VALUE"
-# go to runs/ and to the CI checks.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(BALLARAT_BUILD)

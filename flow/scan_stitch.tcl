@@ -1,8 +1,3 @@
-# Two scan chains of equal length, ordered by where global placement put the flops. The west half of the
-# flops forms chain 0 and the east half chain 1. Each chain leaves its scan_in pad along the south half
-# of its region and comes back along the north half. The flops of another clock tree form one block where
-# the chain first meets them, entered through a lockup latch, and falling-edge flops come last in their
-# block. scan_out is the last flop gated by test_mode.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -63,6 +58,7 @@ foreach inst [$block getInsts] {
 }
 set total [llength $flops]
 if {$total < 2} { error "scan: only $total scan flops" }
+# West half chain 0, east half chain 1
 set flops [lsort -integer -index 1 $flops]
 set half [expr {($total + 1) / 2}]
 set chain_flops [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]

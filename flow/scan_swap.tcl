@@ -1,5 +1,3 @@
-# Every flip-flop becomes its scan twin under the same name, with the same connections, and takes scan_en
-# on SCE. Scan data inputs are joined by the stitch after the first global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_twin {
@@ -28,6 +26,7 @@ proc pad_core_net {block port pin} {
 set scan_enable [pad_core_net $block scan_en p2c]
 
 # SWAP
+# Scan data inputs stay open until the stitch after the first global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

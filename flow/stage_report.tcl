@@ -1,5 +1,3 @@
-# Figures of a stage after the clock tree, at each corner: slack by path group, insertion delay and skew of
-# clk, area. Lines "figure NAME VALUE" go to BALLARAT_BUILD/STAGE_timing.txt and to runs/.
 proc stage_report {stage} {
   set build $::env(BALLARAT_BUILD)
   file mkdir $build

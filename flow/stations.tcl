@@ -1,8 +1,4 @@
-# Bus station flops, placed and fixed before global placement. A station flop whose D or Q net reaches a
-# macro pin stands in front of that pin; one that reaches no macro (history stations along the channel)
-# stands at its share of the way from the history macro to its lane. Sourced from the generated
-# floorplan script, which sets block, dbu, channel, history_x, lane_x and pin_keepout.
-
+# Sourced from the generated floorplan script, which sets block, dbu, channel, history_x, lane_x and pin_keepout.
 source $::env(BALLARAT_FLOW_DIR)/row_slots.tcl
 
 # STATION FLOPS AND THEIR MACRO PINS

@@ -1,6 +1,4 @@
 # HAND-OFF VIEWS
-# Copies of the final layout, netlist and parasitics, and the views written from the final database, in
-# build/ballarat/views/ with a log of each session in logs/.
 VIEWS_DIR := $(BALLARAT_BUILD)/views
 VIEW_LOGS := $(VIEWS_DIR)/logs
 VIEW_WORK := $(VIEWS_DIR)/work

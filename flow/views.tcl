@@ -1,4 +1,3 @@
-# Final database with the views of each corner in VIEW_CORNERS, for the view scripts.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set views $::env(VIEWS_DIR)

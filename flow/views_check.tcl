@@ -1,4 +1,3 @@
-# Readback of the LEF and the Liberty models, against the top's RTL and the flat layout.
 set views $::env(VIEWS_DIR)
 set work $::env(VIEW_WORK)
 set corners $::env(VIEW_CORNERS)

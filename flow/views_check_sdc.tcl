@@ -1,5 +1,3 @@
-# Readback of one mode's written SDC in a session with one corner, against the slack by clock that the
-# committed SDC gave in the session that wrote it.
 source $::env(BALLARAT_FLOW_DIR)/views.tcl
 source $::env(BALLARAT_FLOW_DIR)/views_paths.tcl
 set corner [lindex $corners 0]

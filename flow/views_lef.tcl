@@ -1,3 +1,2 @@
-# LEF abstract of the final database, with the pins and obstructions as the writer gives them.
 read_db $::env(ORFS_RESULTS)/6_final.odb
 write_abstract_lef $::env(VIEWS_DIR)/ballarat.lef

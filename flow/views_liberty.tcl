@@ -1,4 +1,3 @@
-# Liberty model of one corner in func mode.
 source $::env(BALLARAT_FLOW_DIR)/views.tcl
 source $::env(BALLARAT_FLOW_DIR)/views_paths.tcl
 set corner [lindex $corners 0]

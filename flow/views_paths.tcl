@@ -1,5 +1,4 @@
-# Port paths that the Liberty sessions time on the flat layout and the readback on each model. Prints
-# "figure LABEL_NAME SLACK" and returns the slacks by NAME.
+# Slack of each port path at one corner, printed as "figure LABEL_NAME SLACK" and returned by NAME.
 proc report_port_slacks {label corner} {
   set slacks {}
   foreach {side direction port} {

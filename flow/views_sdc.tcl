@@ -1,7 +1,6 @@
-# One mode's constraints as read after the clock tree. Every corner is loaded, so that the mean-arrival
-# reference pin of the GPIO budgets suits all three.
 source $::env(BALLARAT_FLOW_DIR)/views.tcl
 
+# Every corner is loaded, so that the mean-arrival reference pin of the GPIO budgets suits all three.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_corner_parasitics

@@ -1,4 +1,3 @@
-# The placed design as a Verilog netlist, for the equivalence check.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform/lef/sg13g2_tech.lef

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Largest error loop at the tap macro wrapper pins in a top-level run, held to 9 cycles
 import argparse
 import re
 import subprocess

@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Error loop at the pins of the eight tap macro wrappers, on the workload case
 module error_loop_tb;
 
   localparam logic [15:0] MU = 16'h06;

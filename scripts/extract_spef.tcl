@@ -1,4 +1,3 @@
-# Parasitics of a routed DEF for the project's timing scripts, with the flow's extraction rules
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform/lef/sg13g2_tech.lef

@@ -1,4 +1,3 @@
-# LEF and DEF readers of the sign-off scripts
 import re
 from pathlib import Path
 

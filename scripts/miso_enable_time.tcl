@@ -1,5 +1,3 @@
-# Chip select to MISO enable at the slow corner into the board load: spi_cs_n falling at its pad, through the
-# core, to the spi_miso pad's output-enable arc. The SDC cuts this path, so it is timed here on its own.
 set limit_ns 12.0
 set load_pf 10.0
 
@@ -28,7 +26,7 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 [get_ports spi_cs_n]
 set_load $load_pf [get_ports spi_miso]
 
-# The enable alone, through the pad's c2p_en pin, held to the limit as a path delay.
+# The SDC cuts the enable path, so it is timed here alone, through the pad's c2p_en pin, as a path delay.
 set enable_pin [get_pins u_pad_spi_miso/c2p_en]
 set_max_delay $limit_ns -fall_from [get_ports spi_cs_n] -through $enable_pin -to [get_ports spi_miso]
 set paths [find_timing_paths -path_delay max -fall_from [get_ports spi_cs_n] -through $enable_pin \

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Four-state simulation of the reset: no control output unknown after rst_n is released
 import argparse
 import re
 import subprocess

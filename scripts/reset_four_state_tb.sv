@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// Four-state reset check: every flop starts unknown, rst_n is held low for its minimum length of
-// 1 us, and after its release no control output may be unknown
 module reset_four_state_tb;
 
   localparam real CLK_NS = 11.428;

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Scan flush of both chains: shift cycles from the chain report, then the netlist simulation
 import argparse
 import math
 import re

@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Scan shift through both chains of the netlist at 20 MHz, then scan_out with test_mode low
 module scan_flush_tb;
 
   localparam real PERIOD_NS = 50.0;

@@ -1,7 +1,4 @@
 # PROJECT SIGN-OFF SCRIPTS
-# What the sign-off command does not measure. make signoff-scripts runs them all on the routed DEF once it
-# exists, else on the placed one; SCRIPTS_DEF and SCRIPTS_GDS choose other files.
-
 SCRIPTS_BUILD := $(CURDIR)/build/scripts
 SCRIPTS_LAYOUT := build/ballarat
 SCRIPTS_DEF ?= $(if $(wildcard $(SCRIPTS_LAYOUT)/final.def),$(SCRIPTS_LAYOUT)/final.def,$(SCRIPTS_LAYOUT)/placed.def)

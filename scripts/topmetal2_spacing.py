@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# TopMetal2 spacing of wide lines over long parallel runs (the kit's TM2.bR), on a DEF or a GDS
 import argparse
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Core utilization of a placed or routed DEF against the 52% target
 import argparse
 import sys
 

@@ -1,5 +1,3 @@
-# Probe bench: the top-level testbench again, with rules checked at the design's SRAM and clock gate cells
-
 PROBE_BUILD ?= build/probe
 PROBE_FILES := $(TB_FILES) tb/ballarat_probe_tb.sv
 

@@ -1,5 +1,3 @@
-# Top-level testbench: build with Verilator and run every bench run locally
-
 TB_BUILD ?= build/tb
 TB_VERILATOR ?= verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-SPECIFYIGN
 TB_PERIOD_NS ?= 11.428
