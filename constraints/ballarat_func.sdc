@@ -12,9 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Functional mode: the clock muxes pass the functional clocks and the scan muxes take D.
+# Clock muxes pass the functional clocks, scan muxes take D
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: clock gates follow their enables.
+# Clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
 # OCV
@@ -52,7 +52,6 @@ set_input_delay {*}$ref_outside -max 174.76 [get_ports {ref_sdin ref_lrclk}]
 set_input_delay {*}$ref_outside -min 2.0 [get_ports {ref_sdin ref_lrclk}]
 
 # SPI_SCLK: SPI
-# MISO is launched on the falling edge of spi_sclk, so its budget is T/2 - 12 ns.
 set spi_outside [list -clock spi_sclk]
 set_input_delay {*}$spi_outside -max 32.0 [get_ports spi_mosi]
 set_input_delay {*}$spi_outside -min 2.0 [get_ports spi_mosi]
@@ -60,6 +59,7 @@ set_input_delay {*}$spi_outside -min 2.0 [get_ports spi_mosi]
 # into the clk synchronizer that arms the port is bounded with the other crossings into clk below.
 set_input_delay {*}$spi_outside -max 8.0 [get_ports spi_cs_n]
 set_input_delay {*}$spi_outside -min 2.0 [get_ports spi_cs_n]
+# MISO is launched on the falling edge of spi_sclk, so its budget is T/2 - 12 ns.
 set_output_delay {*}$spi_outside -max 8.0 [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
 

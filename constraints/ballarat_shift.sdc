@@ -1,5 +1,5 @@
 # CLOCKS
-# Scan shift: every domain runs on the clk port through its clock mux.
+# Every domain runs on the clk port through its clock mux.
 create_clock -name scan_clk -period 50.0 [get_ports clk]
 set_clock_uncertainty -setup 0.34 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
@@ -10,9 +10,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode: the clock muxes select clk and the resets are held inactive.
+# Clock muxes select clk, resets held inactive
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: the scan flops take SCD and every clock gate is open.
+# Scan flops take SCD, every clock gate open
 set_case_analysis 1 [get_ports scan_en]
 
 # OCV

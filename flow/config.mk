@@ -21,11 +21,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_
 export CORNERS = slow fast
 
 # CELLS
-# Pads and the clock gate are placed by hand only; scan flops and lockup latches come from the scan scripts.
+# Pads and clock gates are instantiated only, and scan flops and lockup latches come from the scan scripts.
 export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_sdf* sg13g2_dllrq_1
 export DONT_BUFFER_PORTS = 1
 
-# Synthesis buffers go before placement; repair rebuilds what the placement needs.
+# Synthesis buffers are removed before placement, and the repair rebuilds what the placement needs.
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
@@ -57,7 +57,7 @@ export BALLARAT_FLOW_DIR = $(FLOW_DIR)
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-# Timing-driven placement strings the reset and scan enable nets into chains of a hundred buffers; the
+# Timing-driven placement strings the reset and scan enable nets into chains of a hundred buffers. The
 # repair after placement buffers them as trees and mends the data paths instead.
 export GPL_TIMING_DRIVEN = 0
 export SETUP_SLACK_MARGIN = 0.0

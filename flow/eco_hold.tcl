@@ -21,7 +21,7 @@ read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 
 # EXTRACTION
-# The kit's extraction rules; the slow corner reads the result with 12% more capacitance and the fast one
+# One extraction with the kit's rules. The slow corner reads it with 12% more capacitance and the fast one
 # with 12% less.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

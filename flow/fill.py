@@ -66,7 +66,7 @@ def region_of(layer, datatype, box):
     if index is None:
         return db.Region()
     shapes = top.begin_shapes_rec_touching(index, box)
-    # The SRAMs' own shapes number millions; their outlines keep the fill away instead.
+    # The SRAMs' own shapes number millions, so their outlines keep the fill away instead.
     shapes.unselect_cells("RM_IHPSG13_*")
     return db.Region(shapes)
 

@@ -28,8 +28,8 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 file copy -force $results/6_final.def $::env(BALLARAT_BUILD)/final.def
 
 # ROUTED TIMING
-# One extraction with the kit's rules; the slow corner reads it with 12% more capacitance and the fast one
-# with 12% less, as sign-off does.
+# One extraction with the kit's rules, which hold a single nominal model. The slow corner reads it with
+# 12% more capacitance and the fast one with 12% less.
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X

@@ -9,8 +9,8 @@ from pathlib import Path
 UTILIZATION = 0.52
 ASPECT = 3.5
 TREE_AND_REPAIR = 0.15          # share of logic area added by the clock tree and timing repair
-# The core outline that 52% gave at RTL freeze (run 010). It stays, so that the die keeps its area
-# goal; the estimate from the netlist is only reported against it.
+# The core outline that 52% gave at RTL freeze (run 010) stays, so that the die keeps its area goal. The
+# netlist's estimate is only reported against it.
 FROZEN_CORE = (6349.44, 1814.4)
 
 # PAD RING
@@ -38,7 +38,7 @@ SOUTH_PADS = ("IOVSS IOVDD VDD VSS gpio_irq gpio_status[0] gpio_status[1] gpio_s
 SUPPLY_MASTERS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss",
                   "IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
 
-# Rows west to east; None is a gap that takes the spare width.
+# Rows west to east, None a gap that takes the spare width
 NORTH_ROW = ["taps_m0_even", "taps_m1_even", None, "history", None, "taps_m2_even", "taps_m3_even"]
 SOUTH_ROW = ["taps_m0_odd", "taps_m1_odd", None, "frames", "coef", "window", None, "taps_m2_odd", "taps_m3_odd"]
 MACRO_MASTERS = {
@@ -123,7 +123,7 @@ def lay_row(row, sizes, core_width, x0):
 
 
 def pad_positions(names, die_width, pitch):
-    # Pads on a fixed pitch, centred on the edge; place_pad takes the pad's west edge along the row.
+    # Pads on a fixed pitch, centred on the edge. place_pad takes the pad's west edge along the row.
     span = (len(names) - 1) * pitch + PAD_WIDTH
     first = die_width / 2 - span / 2
     return [snap(first + i * pitch, 1.0) for i in range(len(names))]
@@ -224,7 +224,7 @@ def main():
 
     # PADS
     # One pitch on both edges, chosen so that the I2S pads of the north edge stand over the gap west of the
-    # history macro; the SPI pads then stand over the east gap and clk near the centre.
+    # history macro. The SPI pads then stand over the east gap and clk near the centre.
     west_gap_centre = (macros["taps_m1_even"]["x"] + macros["taps_m1_even"]["w"] + macros["history"]["x"]) / 2
     ref_index = (NORTH_PADS.index("ref_sdin") + NORTH_PADS.index("ref_bclk")) / 2
     centre_index = (len(NORTH_PADS) - 1) / 2

@@ -15,7 +15,7 @@ MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_I
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-# The routing layers of the flow's settings, for the congestion estimate of the placement report.
+# Routing layers for the placement report's congestion estimate
 ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][NX]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
 FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/pad_straps.tcl flow/tracks.tcl flow/fastroute.tcl flow/stations.tcl flow/row_slots.tcl flow/pad_synchronizers.tcl flow/scan_swap.tcl \
   $(foreach hook,floorplan macro_place pdn global_place_skip_io global_place resize detail_place,flow/hooks/post_$(hook).tcl)
@@ -130,11 +130,10 @@ $(BALLARAT_BUILD)/finish.done: $(BALLARAT_BUILD)/eco.done flow/finish.tcl flow/s
 	touch $@
 
 # GDS
-# The merge of the final DEF with the cells', pads' and SRAMs' layouts, then the kit's seal ring around the
-# die and Activ and metal fill of our own (flow/fill.py), one process a metal and four for Activ. The kit's
-# fill script had not finished Metal1 after 11 minutes and 20 GB on this die. The seal ring's PCell takes the
-# die's height as its width. GatPoly gets no fill: cells and fillers gave it 17.1% (minimum 15%) in the
-# whole sign-off of run 010.
+# Merge, seal ring, then Activ and metal fill, one process a metal and four for Activ
+# The kit's fill script had not finished Metal1 after 11 minutes and 20 GB on this die, so flow/fill.py fills.
+# The seal ring's PCell takes the die's height as its width.
+# GatPoly gets no fill, because cells and fillers gave it 17.1% against the minimum of 15% (run 010).
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) KLAYOUT_HOME=$(KIT_KLAYOUT)
 GDS_DIR := $(BALLARAT_BUILD)/gds

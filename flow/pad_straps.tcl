@@ -66,8 +66,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x0 [$box xMin]
   set south [expr {[$box yMax] < [[$block getCoreArea] yMin]}]
-  # Pad rails in the cell's own frame: vdd on TopMetal2 141.5 to 156.5, vss on TopMetal1 160 to 178; the
-  # north pads are mirrored in y.
+  # Pad rails in the cell's own frame (vdd on TopMetal2 141.5 to 156.5 um, vss on TopMetal1 160 to 178 um),
+  # mirrored in y on the north edge
   if {$master eq "sg13g2_IOPadVdd"} {
     lassign [expr {$south ? $vdd_south : $vdd_north}] ring_low ring_high
     if {$south} {
@@ -93,13 +93,13 @@ foreach inst [$block getInsts] {
       utl::warn FLW 903 "pad straps: no room for a VSS strap at [$inst getName]"
       continue
     }
-    # Whole vias: the strap's width is a multiple of the via's.
+    # Strap width a whole number of vias
     lassign $span low high
     set count [expr {($high - $low) / $via_pitch}]
     set high [expr {$low + $count * $via_pitch}]
     set wire [odb::dbSWire_create $vss ROUTED]
     odb::dbSBox_create $wire $top_metal1 $low $y1 $high $y2 STRIPE
-    # The grid's own VSS straps already have vias onto the ring: leave their slots out.
+    # The grid's own VSS straps already have vias onto the ring, so their slots are left out.
     set taken {}
     foreach other [$vss getSWires] {
       if {$other eq $wire} continue

@@ -40,7 +40,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 3 > $build/place_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $build/place_paths.txt
-# Worst slack of each path group: the clock groups, asynchronous (recovery, removal) and path delay (crossings).
+# Worst slack of each path group
 foreach {side delay} {setup max hold min} {
   with_output_to_variable text {report_checks -path_delay $delay -format slack_only}
   foreach line [split $text "\n"] {
@@ -114,7 +114,7 @@ set placement_faults [catch {check_placement -verbose} message]
 puts "figure placement_faults $placement_faults"
 
 # CONGESTION
-# A global route on the placement, as an estimate; the DEF stays unrouted.
+# Global route of the placement as an estimate, the DEF stays unrouted
 source $::env(BALLARAT_FLOW_DIR)/tracks.tcl
 source $::env(BALLARAT_FLOW_DIR)/fastroute.tcl
 with_output_to_variable text {global_route -congestion_report_file $build/place_congestion.rpt -verbose}

@@ -42,7 +42,7 @@ proc free_slot {taken row target width} {
   }
   if {$x + $width <= $x2} { return $x }
 
-  # Past the row's end: the rightmost free x before it.
+  # Past the row's end, the rightmost free x before it
   set x [expr {$x1 + int(floor(double($x2 - $width - $x1) / $::site_width)) * $::site_width}]
   set moved 1
   while {$moved && $x >= $x1} {
@@ -60,7 +60,7 @@ proc free_slot {taken row target width} {
 }
 
 # PLACE A GROUP
-# Cells sorted by target x go to the row and slot with the least displacement; rows further from the
+# Cells sorted by target x go to the row and slot with the least displacement. Rows further from the
 # macro cost their distance.
 proc place_group {cells candidate_rows} {
   foreach entry [lsort -integer -index 1 $cells] {

@@ -90,7 +90,7 @@ proc geometric_order {flops pad_x outward column_width} {
 }
 
 # BLOCKS BY CLOCK TREE
-# The chain's largest tree keeps the geometric order; its falling-edge flops lead the chain. Any other
+# The chain's largest tree keeps the geometric order, and its falling-edge flops lead the chain. Any other
 # tree's flops are inserted as one block, rising edge first, where the chain first reaches one of them.
 proc block_order {ordered} {
   set count {}
@@ -147,7 +147,7 @@ proc pair_synchronizers {chain} {
 }
 
 # CHAIN END
-# A synchronizer's first stage never ends a chain: it moves one place forward.
+# A synchronizer's first stage at the end of a chain moves one place forward.
 proc clear_end {chain} {
   set last [expr {[llength $chain] - 1}]
   while {$last > 0 && [string match *first_stage* [[lindex $chain $last 0] getName]]} {
@@ -201,7 +201,7 @@ foreach index {0 1} {
   }
 
   # SCAN OUT
-  # Held low outside test mode; the pad loses the core's constant.
+  # Held low outside test mode by a gate in place of the core's constant
   set out_iterm [$out_pad findITerm c2p]
   set old_net [$out_iterm getNet]
   $out_iterm disconnect

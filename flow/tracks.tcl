@@ -1,4 +1,4 @@
-# Signal layers on the cells' grid: sites are 0.48 um wide and rows 3.78 um (nine tracks of 0.42) high.
+# Signal layers on the cells' grid of 0.48 um sites and 3.78 um rows (nine tracks of 0.42 um)
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

@@ -9,8 +9,8 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/,ballarat.gds ballarat.def ballarat.lef b
   $(foreach corner,$(VIEW_CORNERS),ballarat_$(corner).lib ballarat_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),ballarat_$(mode).sdc))
 VIEW_ENV = BALLARAT_FLOW_DIR=$(CURDIR)/flow ORFS_RESULTS=$(ORFS_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_LOGS=$(VIEW_LOGS)
-# The finish stage scales one extraction by the kit's rules, which hold a single nominal model: the typical
-# corner takes it as it is.
+# The kit's rules hold a single nominal model, so the finish stage scales its one extraction for the slow
+# and fast corners, and the typical corner takes it as it is.
 VIEW_SPEF_slow_1p08V_125C := 6_final_slow.spef
 VIEW_SPEF_typ_1p20V_25C := 6_final.spef
 VIEW_SPEF_fast_1p32V_m40C := 6_final_fast.spef
@@ -41,7 +41,7 @@ $(VIEWS_DIR)/ballarat.def: $(BALLARAT_BUILD)/final.gds
 	cp $(BALLARAT_BUILD)/final.def $@
 	$(call view_made,$@)
 
-# The finish stage's netlist: no supply connections, and no fill cells or bond pads, as for simulation.
+# The finish stage's netlist, without supply connections, fill cells or bond pads, as for simulation
 $(VIEWS_DIR)/ballarat.v: $(BALLARAT_BUILD)/final.gds
 	@mkdir -p $(VIEW_LOGS)
 	cp $(ORFS_RESULTS)/6_final.v $@
@@ -72,8 +72,8 @@ $(VIEWS_DIR)/ballarat_%.lib: $(VIEWS_DIR)/ballarat_%.spef $(VIEW_LIBERTY_SDC) $(
 	$(call view_made,$@)
 
 # SDC
-# Written after reading the committed SDC on the final database, so that the file stands alone: the
-# clocks are propagated and the mean-arrival reference pin is resolved.
+# Written after reading the committed SDC on the final database, so that the file stands alone, with
+# propagated clocks and the mean-arrival reference pin resolved.
 $(VIEWS_DIR)/ballarat_%.sdc: constraints/ballarat_%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ballarat_$(corner).spef) \
   $(BALLARAT_BUILD)/final.gds flow/views.tcl flow/views_sdc.tcl
 	$(call view_session,flow/views_sdc.tcl,$(VIEW_LOGS)/sdc_$*.log,$@,VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SDC=$< VIEW_OUT=$@)

@@ -381,7 +381,7 @@ proc net_length {net} {
 }
 
 # TIMING
-# Setup paths of a station's flops, the scan hop aside; each is a trunk stage when it ends at the stage's
+# Setup paths of a station's flops, the scan hop aside. Each is a trunk stage when it ends at the stage's
 # receiver, and a branch stage when it ends at other logic. The path objects are read before any report.
 proc stage_slacks {paths worst_name} {
   upvar $worst_name worst

@@ -139,8 +139,8 @@ proc use_pad {pad} {
 }
 
 # ENABLE
-# Timed as the MISO enable time script times it: from the fall of spi_cs_n at the board driver, through the
-# pad's c2p_en, into the board load, with 5% late derate. The SDC cuts this path, so it is taken first.
+# Timed as the MISO enable time script times it, from the fall of spi_cs_n at the board driver through the
+# pad's c2p_en into the board load, with 5% late derate. The SDC cuts this path, so it is taken first.
 set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 [get_ports spi_cs_n]
 set_load $board_pf [get_ports spi_miso]
@@ -203,7 +203,7 @@ foreach pad $pads {
 }
 
 # PUSH-PULL PADS
-# Their Liberty alone, for comparison: they cannot release the shared MISO line, so they are not timed.
+# Their Liberty alone for comparison. They cannot release the shared MISO line, so they are not timed.
 if {[info exists ::env(MISO_PADS_PUSH_PULL)]} {
   set format "liberty: %-16s %-24s %7s %14s %7s %7s"
   puts [format $format corner pad pin_pF board_pin_pF end_pF max_pF]

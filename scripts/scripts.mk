@@ -60,7 +60,7 @@ expect_failure = @mkdir -p $(SCRIPTS_BUILD); \
   grep "^$(1): FAIL" $(SCRIPTS_BUILD)/test_$(1).log; echo "test-$(1): PASS, the bad case is refused"
 
 # NETLIST
-# Written from the DEF that the scripts read; never rebuilds the layout.
+# Written from the DEF that the scripts read, without rebuilding the layout
 $(SCRIPTS_NETLIST): THREADS = 3
 $(SCRIPTS_NETLIST): $(SCRIPTS_DEF)
 	@mkdir -p $(dir $@)
@@ -112,7 +112,7 @@ test-miso_enable_time:
 # MISO PAD SURVEY
 # Each three-state pad of the kit in place of the MISO pad, at every corner. Layout and parasitics both come
 # from one whole sign-off run, which keeps them matched after the layout is rebuilt.
-# A survey, not a sign-off script: it fails only when a figure cannot be read.
+# It is a survey, not a sign-off script, so it fails only when a figure cannot be read.
 MISO_PADS_SIGNOFF ?= build/signoff/full3
 MISO_PADS_SDC ?= constraints/ballarat_func.sdc
 MISO_PADS_BUILD := $(SCRIPTS_BUILD)/miso_pads
@@ -241,7 +241,7 @@ test-reset_four_state:
 
 # BUS PLAN
 # On the routed DEF, timed with the slow-corner SPEF that the whole sign-off extracts from it. BUS_PLAN_SPEF names
-# another run's; a missing one fails.
+# another run's, and a missing one fails.
 BUS_PLAN_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
 BUS_PLAN_CASE := $(SCRIPTS_BUILD)/bus_plan_case
 bus_plan_run = SCRIPTS_DEF=$(strip $(1)) SCRIPTS_SDC=$(strip $(2)) SCRIPTS_SPEF=$(strip $(3)) \

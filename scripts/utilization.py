@@ -50,7 +50,7 @@ def main():
         return 1
 
     # FIGURES
-    # The plan sizes the core as (macros + logic) / 52%; the logic share alone is printed beside it.
+    # The core is sized as (macros + logic) / 52%, and the logic share alone is printed beside it.
     utilization = 100.0 * (cell_area + macro_area) / core_area
     logic_share = 100.0 * cell_area / (core_area - macro_area)
     print(f"utilization: {design.path}")

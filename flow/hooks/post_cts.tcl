@@ -1,6 +1,5 @@
-# The GPIO budgets count from the registers' mean clock arrival, which exists only now: read the SDC again
-# with the tree built, add the inputs' delay cells for shift mode, then repair setup and hold
-# (HOLD_SLACK_MARGIN covers the SRAM data inputs) and legalize.
+# The GPIO budgets count from the registers' mean clock arrival, which exists only once the tree is built, so
+# the SDC is read again here.
 set ::clock_tree_built 1
 read_sdc $::env(BALLARAT_SDC)
 source $::env(BALLARAT_FLOW_DIR)/port_delays.tcl
