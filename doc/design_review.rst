@@ -96,8 +96,8 @@ First round
    * - 13
      - The cell limit of 62,000 is twice the estimate of 31,000.
      - minor
-     - No change. The limit is a ceiling against synthesis settings alone. The count is recorded at
-       the first synthesis and the outline follows the measured area.
+     - No change. The limit is a ceiling against synthesis settings alone. The count was recorded at
+       the first synthesis, and the outline was sized from the measured area and frozen at RTL freeze.
      - runs/ record of the first synthesis
 
 Second round

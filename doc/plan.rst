@@ -575,8 +575,11 @@ A lockup latch sits where a chain changes clock tree, and no chain ends on a syn
 Floorplan
 ---------
 
-The outline follows from the synthesized area. ``flow/floorplan.py`` reads the netlist and the LEF sizes,
-derives the die, core, pad and macro sites, and writes the floorplan scripts that the flow runs.
+The outline was derived from the area of the first full synthesis below and has been frozen since RTL
+freeze, with a core of 6349.44 x 1814.4 um and a die of 7090 x 2555 um. ``flow/floorplan.py`` reads the netlist
+and the LEF sizes and reports the netlist's estimated utilization against the frozen core. It stops when
+the estimate exceeds the placement density of 60%, and otherwise derives the pad and macro sites and
+writes the floorplan scripts that the flow runs.
 
 Core size. At the first synthesis of the full design (all units present, commit 981aea1) we measured:
 
@@ -601,8 +604,8 @@ Core size. At the first synthesis of the full design (all units present, commit 
      - 6349.4 x 1814.4 um (widths on the 0.48 um site, heights on two 3.78 um rows)
 
 The logic is 1.6 times the 31,000 cells of the first estimate, so the core is 0.6 mm2 larger than
-planned. The placed design (scan flops stitched, tie cells and placement repair in) measures 51.3%
-utilization. The clock tree and the repair after it take the rest of the 15%.
+planned. The placed design (scan flops stitched, tie cells and placement repair in) measured 51.3%
+utilization in runs 002 and 003. The clock tree and the repair after it take the rest of the 15%.
 
 Die and pads. Each edge keeps 370 um between die and core: 140 um for the bond pads and the seal ring,
 180 um of pad and 50 um for the core ring and the wires from the pads. The die is 7090 x 2555 um. The
@@ -642,16 +645,16 @@ Scan. After the floorplan every flip-flop is swapped for its scan twin under the
 each leaving its ``scan_in`` pad along the south half of its region and returning along the north half.
 Flops of another clock tree form one block, entered and left through a lockup latch
 (``sg13g2_dllrq_1``) on the launching tree. A synchronizer's second stage follows its first stage in the
-chain, so the first stage feeds nothing else, and no chain ends on a first stage.
-``scan_out`` is the last flop ANDed with ``test_mode``. With 9,447 flops the chains hold 4,724 and 4,723.
+chain, so the first stage feeds nothing else, and no chain ends on a first stage. ``scan_out`` is the
+last flop ANDed with ``test_mode``. With the 9,447 flops of run 001 the chains held 4,724 and 4,723.
 
 The ``clk`` tree starts at the north-centre pad with a buffered trunk east and west along the channel and
 taps at each cluster; insertion at most 3.5 ns at the slow corner. SRAM clock pins hang on the register
 tree. The tree is built with clusters of at most 8 sinks (the kit's fanout limit), buffers at most 160 um
-apart and a skew bound of 0.25 ns. At the tree stage its insertion is 2.8 to 3.4 ns at the slow corner
-(1.3 to 1.5 ns fast), and the SRAM clock pins see 3.0 to 3.5 ns against 3.2 ns on average at the
-registers. ``scan_en`` is buffered as a fanout tree. Shift mode clocks every register from ``clk``, so the
-inputs that reach registers straight from their pads (``scan_in``, ``ref_sdin``, ``ref_lrclk``,
+apart and a skew bound of 0.25 ns. At the tree stage of run 009 its insertion was 2.8 to 3.4 ns at the
+slow corner (1.3 to 1.5 ns fast), and the SRAM clock pins saw 3.0 to 3.5 ns against 3.2 ns on average at
+the registers. ``scan_en`` is buffered as a fanout tree. Shift mode clocks every register from ``clk``,
+so the inputs that reach registers straight from their pads (``scan_in``, ``ref_sdin``, ``ref_lrclk``,
 ``spi_mosi``, ``spi_cs_n``) get two delay cells each behind the pad for hold in that mode.
 
 Chip select synchronizer. ``spi_cs_n`` arrives up to 8 ns after an ``spi_sclk`` edge, and its crossing into
@@ -708,7 +711,8 @@ Long buses
      - as placement needs
 
 The bus plan table (routed length, stations, repeaters, layers, worst routed stage slack) is produced by a
-project script from the routed database.
+project script from the routed layout and the sign-off's slow-corner parasitics, with each bus split into
+its trunk and its side branches (bus plan note).
 
 RTL freeze
 ----------
