@@ -150,7 +150,7 @@ IR budget
 The specification allows a static drop of 3% on each rail (``ir_drop_pct`` in the limits). The chip is
 one level, so the whole 3% is the die's, from the core supply pads inward. Sign-off feeds ``VDD`` and
 ``VSS`` at six points each, on the straps from the core supply pads to the core ring (``[power]
-sources`` in ``signoff/ballarat.toml``: ``VDD`` on TopMetal2, ``VSS`` on TopMetal1). It takes the power
+sources`` in ``signoff/ballarat.toml``, ``VDD`` on TopMetal2 and ``VSS`` on TopMetal1). It takes the power
 of the workload run at the typical corner and leaves out the pads' own current. The drop in the pad
 cells, bond wires, package and board is therefore outside the figure and is the integrator's to budget.
 
@@ -255,10 +255,10 @@ Notes on the views:
   The slow SPEF scales its capacitance by 1.12 and the fast one by 0.88, and the typical SPEF is the
   nominal extraction. Resistance is not scaled. Sign-off extracts its own parasitics.
 - We hand over written SDC files rather than copies of constraints/, because the committed files source
-  the sign-off command's helper for the GPIO budgets, which an integrator does not have. The written files
-  stand alone. Their clocks are propagated, and the GPIO budgets name the register clock pin that the
-  helper chose with all three corners loaded. The reasons for every exception are in constraints/. The
-  driving cells name no library, so that a session with any one corner reads the files.
+  the sign-off command's Tcl procedures for the GPIO budgets, which an integrator does not have. The
+  written files stand alone. Their clocks are propagated, and the GPIO budgets name the register clock pin
+  that those procedures chose with all three corners loaded. The reasons for every exception are in
+  constraints/. The driving cells name no library, so that a session with any one corner reads the files.
 
 Each view is checked when it is made, and a rule fails on a tool error or a missing or empty file.
 ``make views`` then reads the views back in fresh layout sessions and fails on any of these faults:

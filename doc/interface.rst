@@ -162,7 +162,7 @@ edge that samples bit b. Slots 0 to 3 carry the cleaned microphones and slot 4 t
 The low 16 bits of every slot and slots 5 to 7 are sent as zero. The samples for frame f+1 are fetched
 when frame f has been received. If they have not reached the port by the rising edge that samples the
 frame sync of frame f+1 (which cannot happen in normal operation), frame f+1 is sent as zeros and the
-flag ``tx_underrun`` is set; a late set is dropped and never sent a frame late. The first frame after a
+flag ``tx_underrun`` is set. A late set is dropped and never sent a frame late. The first frame after a
 TDM port reset raises no ``tx_underrun``.
 
 I2S reference bus
@@ -171,7 +171,7 @@ I2S reference bus
 A frame is 64 bit clocks (20.83 us at 3.072 MHz). ``ref_lrclk`` changes on a falling edge of
 ``ref_bclk``. The left channel is sent while it is low, with the MSB sampled on the second rising edge
 after the falling edge of ``ref_lrclk`` (the standard one-clock delay), followed by 15 more bits. Only
-the first 16 bits of the left channel are used; the right channel is ignored. The left sample is handed to
+the first 16 bits of the left channel are used, and the right channel is ignored. The left sample is handed to
 ``clk`` after its 16th bit.
 
 SPI host bus
@@ -195,7 +195,7 @@ rising edge. ``spi_mosi`` keeps the general input timing above.
      - content
    * - command
      - 8
-     - 0x02 write, 0x03 read; any other command makes the port ignore the rest of the frame
+     - 0x02 write, 0x03 read. Any other command makes the port ignore the rest of the frame.
    * - address
      - 16
      - word address of the first word
@@ -262,8 +262,8 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
      - ``SOFT_RESET``
      - W
      - 0
-     - writing 1 starts a reset: bit 0 engine, bit 1 TDM port, bit 2 I2S port; reads the bits of the
-       resets still in progress
+     - writing 1 starts a reset (bit 0 engine, bit 1 TDM port, bit 2 I2S port), and a read returns the
+       bits of the resets still in progress
    * - 0x03
      - ``STATUS``
      - R
@@ -275,7 +275,7 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
      - RW1C
      - 0
      - bit 0 ``mem_access_dropped``, bit 1 ``fifo_recentre``, bit 2 ``ref_missing``, bit 3
-       ``hop_overrun``, bit 4 ``tx_underrun``; a flag is cleared by writing 1 to it
+       ``hop_overrun``, bit 4 ``tx_underrun``, each cleared by writing 1 to it
    * - 0x05
      - ``IRQ_MASK``
      - RW
@@ -290,13 +290,13 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
      - ``DELTA``
      - RW
      - 0x00000800
-     - regularisation of the step; a write of 0 stores 1
+     - regularisation of the step, where a write of 0 stores 1
    * - 0x08
      - ``TRACK_GAINS``
      - RW
      - 0x00001108
-     - bits 3:0 ``ALPHA`` (0 to 15), bits 12:8 ``BETA``; a ``BETA`` below 8 is stored as 8 and one above
-       24 as 24
+     - bits 3:0 ``ALPHA`` (0 to 15), bits 12:8 ``BETA``, where a ``BETA`` below 8 is stored as 8 and one
+       above 24 as 24
    * - 0x09
      - ``PEAK_MIN``
      - RW
@@ -350,7 +350,7 @@ Where requests meet, the outcomes are these:
 - When a flag event and a host write that clears the same flag fall in one ``clk`` cycle, the flag stays
   set.
 - A status or statistics register is read in one ``clk`` cycle, so a read during a hop returns a
-  consistent value from before or after the update; which one is free.
+  consistent value, either the one from before or the one from after the update, and the choice is free.
 - A register write in the same cycle as a hop start takes effect from the next hop.
 - Writing 1 to a soft reset that is still in progress starts its 96 cycles again.
 - A read frame fetches the word after its last one while that word is shifted out. Where that word is
@@ -374,7 +374,7 @@ f leaves, cleaned, in frame f + 144. Slot 4 carries the resampled reference with
 aligned with the cleaned microphones.
 
 While ``RUN`` is 0 no hop starts. A hop already running completes. ``RUN`` is sampled when a hop's
-collection of frames starts and again at its 16th frame; if it is low at the 16th frame, the hop is
+collection of frames starts and again at its 16th frame. If it is low at the 16th frame, the hop is
 dropped and its number is used by the next one. Received frames are not counted, and the outputs are
 zero from the next frame that would have belonged to a new hop. Setting ``RUN`` again continues with the
 next hop number from the next complete frame, and the first frame after that sends zeros. A stopped
@@ -382,7 +382,7 @@ engine keeps its taps and tracker state.
 
 ``busy`` is also high during the zero sweep. A hop that becomes due while ``busy`` is high waits, with
 the reference write count taken when it became due, and starts when the running hop ends. At most one
-hop waits; what happens when a second one becomes due behind it is not specified, since a hop takes
+hop waits. What happens when a second one becomes due behind it is not specified, since a hop takes
 about 56% of its period.
 
 A hop normally keeps ``busy`` high for about 49,000 of its 87,500 cycles. ``HOP_CYCLES`` gives the
@@ -405,8 +405,8 @@ Resets
    * - engine
      - ``SOFT_RESET`` bit 0
      - self-timed, 96 ``clk`` cycles
-     - sequencer, every processing unit and lane, hop count and statistics, tracker and FIFO state;
-       then the zero sweep clears the tap, history and frame memories
+     - sequencer, every processing unit and lane, hop count and statistics, tracker and FIFO state,
+       after which the zero sweep clears the tap, history and frame memories
    * - TDM port
      - ``SOFT_RESET`` bit 1
      - self-timed, 96 ``clk`` cycles
@@ -426,12 +426,12 @@ frame, including the one that writes it.
 
 No port accepts a transfer while its logic is in reset. After its reset, the TDM port waits for the next
 frame sync and the I2S port for the next falling edge of ``ref_lrclk`` (a fall seen at the first edge out
-of reset is not taken); a frame that was in progress is
-lost, and no partial frame reaches the engine. A port's sending half starts no transfer until it has
-seen that the receiving half is out of reset, and the receiving half takes its acknowledge from the
-synchronized request when it leaves reset, so a reset of one port alone neither creates nor loses a
-transfer between clocks. Frames lost in a TDM reset are not counted, so later hop boundaries move by
-the lost frames. Samples lost in an I2S reset are handled by the reference FIFO rules of the plan.
+of reset is not taken). A frame that was in progress is lost, and no partial frame reaches the engine. A
+port's sending half starts no transfer until it has seen that the receiving half is out of reset, and the
+receiving half takes its acknowledge from the synchronized request when it leaves reset, so a reset of one
+port alone neither creates nor loses a transfer between clocks. Frames lost in a TDM reset are not
+counted, so later hop boundaries move by the lost frames. Samples lost in an I2S reset are handled by the
+reference FIFO rules of the plan.
 
 An engine reset during a hop abandons that hop. The transmit buffer is cleared by the sweep, so the
 outputs are zero until the new hop 2 is sent. A chip reset during an SPI frame drops the rest of the frame,

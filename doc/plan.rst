@@ -54,7 +54,7 @@ Number formats
 --------------
 
 Audio samples, band samples, window and twiddle values are 16-bit two's complement (Q15). A complex value
-is a pair of 16-bit parts, stored real part in the low half. We use two helper operations everywhere:
+is a pair of 16-bit parts, stored real part in the low half. Two operations are used throughout:
 
 - ``rnd(v, s)`` is ``floor((v + 2**(s-1)) / 2**s)`` for s >= 1 (round half up), and ``v`` for s = 0.
 - ``satN(v)`` clamps v to the N-bit two's complement range.
@@ -97,12 +97,12 @@ compared:
    hop is resampled normally.
 
 For the first hop W_previous is 0 and the rule-1 test is skipped. F = W - P is formed at every check,
-before any recentre, also on a hop with the reference missing, and is the fill reported. In steady state the fill stays near 56:
-between 24 and 88 the resampler's 32-sample span never reaches a sample not yet written, nor one already
-overwritten. A sample that arrives within a few cycles of the hop boundary may count in either hop. This
-changes A and F by one, and the result only where they sit on a limit. On a hop with the reference
-missing p is only set, not advanced. ``fifo_fill`` holds F from the check until the next one, and the flags
-pulse during the check, before any output is written.
+before any recentre, also on a hop with the reference missing, and is the fill reported. In steady state
+the fill stays near 56. Between 24 and 88 the resampler's 32-sample span never reaches a sample not yet
+written, nor one already overwritten. A sample that arrives within a few cycles of the hop boundary may
+count in either hop. This changes A and F by one, and the result only where they sit on a limit. On a hop
+with the reference missing p is only set, not advanced. ``fifo_fill`` holds F from the check until the
+next one, and the flags pulse during the check, before any output is written.
 
 Resampler
 ---------
@@ -115,7 +115,7 @@ Resampler
 - then ``p = p + s`` (40-bit, wrapping), with the step s fixed for the whole hop.
 
 ``u_coef`` holds coefficient k at word k >> 1, in the low half for even k. The host loads the 2048
-coefficients while the engine is stopped; the model generates the standard set (a 64-phase windowed-sinc
+coefficients while the engine is stopped, and the model generates the standard set (a 64-phase windowed-sinc
 prototype). In the standard set, phase phi interpolates the input at P + phi/64 - 16 with a Kaiser-windowed
 (beta 8) sinc cut off at 0.9 of the 8 kHz Nyquist frequency, and every phase sums to exactly 32768.
 The step is ``s = 2**24 + (r >>> 16)``, where r is the tracker's rate (Q40, see below),
@@ -139,11 +139,11 @@ Filterbank
 The filterbank is an odd-stacked DFT bank with 64 bins, of which the 32 with positive frequency are kept
 (band k is centred on (k + 0.5) * 250 Hz), a window of 128 samples and a hop of 16 (four times
 oversampled). ``u_window`` holds the analysis window ha[0..127] at addresses 0 to 127 and the synthesis
-window hs[0..127] at 128 to 255 (Q15). The host loads them; the model generates the standard pair, designed
-for unity gain with the shifts below. The standard pair is one symmetric prototype (a Kaiser-windowed sinc)
-used for both windows, adjusted so that for every j in 0..15 the products h[j+16r] h[j+16r+64] cancel and
-the squares h[j+16r]**2 sum to one over r. Analysis followed by synthesis then returns the input 112 samples
-later, within about 2 LSB rms.
+window hs[0..127] at 128 to 255 (Q15). The host loads them, and the model generates the standard pair,
+designed for unity gain with the shifts below. The standard pair is one symmetric prototype (a
+Kaiser-windowed sinc) used for both windows, adjusted so that for every j in 0..15 the products
+h[j+16r] h[j+16r+64] cancel and the squares h[j+16r]**2 sum to one over r. Analysis followed by synthesis then
+returns the input 112 samples later, within about 2 LSB rms.
 
 The twiddle tables are fixed: for a in 0..127, ``Tc[a] = floor(32767 * cos(pi*a/64) + 0.5)`` and
 ``Ts[a] = floor(32767 * sin(pi*a/64) + 0.5)``.
@@ -216,7 +216,7 @@ Update, with mu_b from step control:
 
 - ``me.re = sat16(rnd(mu_b * e.re, 12))``, ``me.im = sat16(rnd(mu_b * e.im, 12))`` (step multiply)
 - for t = 0 to 127: ``delta.re = me.re * x.re + me.im * x.im`` and ``delta.im = me.im * x.re - me.re * x.im``
-  (this is mu e x*, the conjugate on the history sample; each sum in 33 bits)
+  (this is mu e x*, with the conjugate on the history sample, and each sum is in 33 bits)
 - ``w.re = sat32(w.re + 2 * delta.re)`` and ``w.im = sat32(w.im + 2 * delta.im)``
 
 With ADAPT = 0 in the control register, delta is zero and the taps are written back unchanged. The
@@ -257,9 +257,9 @@ tap:
    * - 3
      - accumulate, y complete
    * - 4
-     - e = d - y; the macro takes the read of update tap 0
+     - e = d - y, and the macro takes the read of update tap 0
    * - 5
-     - mu e (step multiply); the read station captures update tap 0
+     - mu e (step multiply), and the read station captures update tap 0
    * - 6
      - (mu e) x* (update multiply)
    * - 7
@@ -273,9 +273,9 @@ The loop is exactly 9 cycles and leaves no room for another stage, so every mult
 stage and the error subtract and step multiply stay inside ``lane_cluster``. An assertion in
 ``lane_cluster`` checks the bound at the wrapper pins on every band, and a project script measures it at
 the top level. d and mu of the next band pair arrive ahead of time on the band parameter bus. One lane
-running eight streams would stretch the loop to 13 cycles; with one lane the design runs two four-stream
-passes instead (32,768 cycles), which needs its own floorplan. LANES other than 1 and 2 is rejected at
-elaboration; the floorplan is for 2.
+running eight streams would stretch the loop to 13 cycles, so with one lane the design runs two
+four-stream passes instead (32,768 cycles), which needs its own floorplan. LANES other than 1 and 2 is
+rejected at elaboration, and the floorplan is for 2.
 
 Drift estimator
 ---------------
@@ -292,8 +292,8 @@ samples m_j of the hop.
   ``S[l] = sat32(S[l] - (S[l] >>> 6) + ((c_m(n) * c_r(n - l)) >>> 8))``.
 - Peak: l* is the smallest l with the largest S[l]. The measurement is valid if S[l*] >= PEAK_MIN
   (register, compared as a signed 32-bit number) and 1 <= l* <= 62.
-- Interpolation: with a = S[l*-1], b = S[l*], c = S[l*+1], ``den = a - 2b + c`` and ``num = a - c``;
-  f = 0 if den = 0, else ``f = clamp(trunc(num * 128 / den), -128, 127)``, truncated toward zero. The
+- Interpolation: with a = S[l*-1], b = S[l*], c = S[l*+1], ``den = a - 2b + c`` and ``num = a - c``.
+  Then f = 0 if den = 0, else ``f = clamp(trunc(num * 128 / den), -128, 127)``, truncated toward zero. The
   measured delay is ``D = l* * 256 + f`` in Q8 hops.
 
 The new centred reference envelope is written before the lag sums are formed, so cr(n) for l = 0 is the
@@ -411,7 +411,7 @@ output (microphone writes, decimator writes, transmit reads).
      - overlap-add buffers of microphones 0 to 3, 112 samples each (56 words)
    * - 0x280 to 0x2CF
      - 80
-     - transmit buffer, two halves of 40 words; sample slot*16 + frame of the half
+     - transmit buffer, two halves of 40 words, sample slot*16 + frame in each half
    * - 0x2D0 to 0x36F
      - 160
      - band values: channel*32 + band (reference, then microphones 0 to 3), one complex value a word
@@ -430,8 +430,9 @@ output (microphone writes, decimator writes, transmit reads).
 
 The map has no spare word. A microphone frame holds nine hops, so the samples of hop n+1, which arrive
 while hop n is analysed, never overwrite the window of hop n. The analysis window s[0..127] of microphone
-c at hop n is at positions (16(n mod 9) + 32 + i) mod 144, so s[112..127] are the samples of hop n. The microphone band values are overwritten by
-the errors as the lanes return them, and synthesis reads the errors from there.
+c at hop n is at positions (16(n mod 9) + 32 + i) mod 144, so s[112..127] are the samples of hop n. The
+microphone band values are overwritten by the errors as the lanes return them, and synthesis reads the
+errors from there.
 
 The sequencer writes zero to every word of the eight tap macros and ``u_history`` in parallel (2,048
 cycles) and to ``u_frames`` through both ports (512 cycles) when the engine reset ends, with busy high.
@@ -492,21 +493,21 @@ and transmit reads) and is never used by a phase unit.
        ``param_d[31:0]``, ``param_mu[15:0]``
      - ``error_valid``, ``error_stream[2:0]``, ``error_band[4:0]``, ``error_value[31:0]``
 
-The host ports of ``ref_resampler`` and ``filterbank`` reach their macros only while the engine is idle;
-the register file never drives them otherwise. A host read returns data one cycle after the request.
+The host ports of ``ref_resampler`` and ``filterbank`` reach their macros only while the engine is idle,
+and the register file never drives them otherwise. A host read returns data one cycle after the request.
 
-Lane timing. All times are at the inputs of one ``lane_cluster``, after its stations. Pair k starts
-with ``pair_start`` and ``pair_index`` = k in cycle c(k), and pairs follow each other exactly 1,024
-cycles apart. History sample j of the pair (j = 0 to 127 the filter taps t = j, j = 128 to 255 the update
-taps t = j - 128) is valid with ``history_valid`` in cycle c(k) + 4 + 4j. The band parameters of pair k
-(one ``param_valid`` word for each stream of the lane; ``param_stream`` is lane * 4 + slot, slots 0 to 3
-being microphone 2*lane even, 2*lane odd, 2*lane+1 even and 2*lane+1 odd; ``param_d`` is d with the
-real part in bits 15:0, ``param_mu`` the stream's band step) arrive after c(k-1) + 600 and before c(k);
-those of pair 0 arrive before c(0). The lane returns each stream's error e of pair k once on its error
-bus (real part in bits 15:0, ``error_band`` = 2k + parity) before c(k) + 700. ``sweep_start`` starts the
-zero sweep of the lane's four tap macros (2,048 cycles), and no pair starts within 2,100 cycles of it.
+Lane timing. All times are at the inputs of one ``lane_cluster``, after its stations. Pair k starts with
+``pair_start`` and ``pair_index`` = k in cycle c(k), and pairs follow each other exactly 1,024 cycles
+apart. History sample j of the pair (j = 0 to 127 the filter taps t = j, j = 128 to 255 the update taps
+t = j - 128) is valid with ``history_valid`` in cycle c(k) + 4 + 4j. The band parameters of pair k arrive
+after c(k-1) + 600 and before c(k), and those of pair 0 before c(0). They are one ``param_valid`` word for
+each stream of the lane, with ``param_stream`` = lane * 4 + slot (slots 0 to 3 being microphone 2*lane
+even, 2*lane odd, 2*lane+1 even and 2*lane+1 odd), ``param_d`` carrying d with the real part in bits 15:0
+and ``param_mu`` the stream's band step. The lane returns each stream's error e of pair k once on its
+error bus (real part in bits 15:0, ``error_band`` = 2k + parity) before c(k) + 700. ``sweep_start`` starts
+the zero sweep of the lane's four tap macros (2,048 cycles), and no pair starts within 2,100 cycles of it.
 Streams 0 to 3 of lane 0 are ``u_taps_m0_even``, ``u_taps_m0_odd``, ``u_taps_m1_even`` and
-``u_taps_m1_odd``; lane 1 has microphones 2 and 3.
+``u_taps_m1_odd``, and lane 1 has microphones 2 and 3.
 
 Hop schedule. The sequencer runs, for each hop: resample, analysis, history (the reference bands of
 the hop into ``u_history`` at address k*128 + (n mod 128)), step, drift (estimator then tracker), lanes
@@ -576,10 +577,10 @@ Floorplan
 ---------
 
 The outline was derived from the area of the first full synthesis below and has been frozen since RTL
-freeze, with a core of 6349.44 x 1814.4 um and a die of 7090 x 2555 um. ``flow/floorplan.py`` reads the netlist
-and the LEF sizes and reports the netlist's estimated utilization against the frozen core. It stops when
-the estimate exceeds the placement density of 60%, and otherwise derives the pad and macro sites and
-writes the floorplan scripts that the flow runs.
+freeze, with a core of 6349.44 x 1814.4 um and a die of 7090 x 2555 um. ``flow/floorplan.py`` reads the
+netlist and the LEF sizes and reports the netlist's estimated utilization against the frozen core. It
+stops when the estimate exceeds the placement density of 60%, and otherwise derives the pad and macro
+sites and writes the floorplan scripts that the flow runs.
 
 Core size. At the first synthesis of the full design (all units present, commit 981aea1) we measured:
 
@@ -649,13 +650,13 @@ chain, so the first stage feeds nothing else, and no chain ends on a first stage
 last flop ANDed with ``test_mode``. With the 9,447 flops of run 001 the chains held 4,724 and 4,723.
 
 The ``clk`` tree starts at the north-centre pad with a buffered trunk east and west along the channel and
-taps at each cluster; insertion at most 3.5 ns at the slow corner. SRAM clock pins hang on the register
-tree. The tree is built with clusters of at most 8 sinks (the kit's fanout limit), buffers at most 160 um
-apart and a skew bound of 0.25 ns. At the tree stage of run 009 its insertion was 2.8 to 3.4 ns at the
-slow corner (1.3 to 1.5 ns fast), and the SRAM clock pins saw 3.0 to 3.5 ns against 3.2 ns on average at
-the registers. ``scan_en`` is buffered as a fanout tree. Shift mode clocks every register from ``clk``,
-so the inputs that reach registers straight from their pads (``scan_in``, ``ref_sdin``, ``ref_lrclk``,
-``spi_mosi``, ``spi_cs_n``) get two delay cells each behind the pad for hold in that mode.
+taps at each cluster, with an insertion of at most 3.5 ns at the slow corner. SRAM clock pins hang on the
+register tree. The tree is built with clusters of at most 8 sinks (the kit's fanout limit), buffers at
+most 160 um apart and a skew bound of 0.25 ns. At the tree stage of run 009 its insertion was 2.8 to
+3.4 ns at the slow corner (1.3 to 1.5 ns fast), and the SRAM clock pins saw 3.0 to 3.5 ns against 3.2 ns on
+average at the registers. ``scan_en`` is buffered as a fanout tree. Shift mode clocks every register from
+``clk``, so the inputs that reach registers straight from their pads (``scan_in``, ``ref_sdin``,
+``ref_lrclk``, ``spi_mosi``, ``spi_cs_n``) get two delay cells each behind the pad for hold in that mode.
 
 Chip select synchronizer. ``spi_cs_n`` arrives up to 8 ns after an ``spi_sclk`` edge, and its crossing into
 the arming synchronizer is bounded by one ``clk`` period, which leaves about 3 ns for the pad, the delay
@@ -673,7 +674,7 @@ Shift mode is repaired only there.
 
 Finish. The rows are filled with plain fill cells (decap cells break Metal1 spacing). The GDS is merged
 from the final DEF and the kit's seal ring runs along the die's edge. Activ and Metal1 to TopMetal2 then
-get fill in tiles of 400 um (``flow/fill.py``): in each tile, boxes of falling sizes go where they keep
+get fill in tiles of 400 um (``flow/fill.py``). In each tile, boxes of falling sizes go where they keep
 the kit's distances, until Activ reaches 45% and each of Metal1 to Metal5 42% in the tile, counting the
 tile's own shapes. Activ fill lands mostly between the core and the pads, since the rows' fill cells carry
 their own Activ and GatPoly. Fill keeps off the SRAMs on Activ and Metal1 to Metal4, and Activ fill off
