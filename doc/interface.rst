@@ -4,7 +4,7 @@ Ballarat-AEC interface specification
 Ballarat-AEC connects to three serial buses and a host. Microphone samples arrive and leave on a TDM8
 bus, the loudspeaker reference arrives on I2S, and the host reaches the registers and the two loadable
 memories over SPI. This note specifies what is seen at the pins and in the registers, fully enough to
-verify the chip from. The processing itself is specified in the design plan (doc/plan.rst).
+verify the chip from. The processing itself is specified in the design plan.
 
 Ports
 -----

@@ -6,8 +6,8 @@ The Python model in ``model/ballarat_model.py`` follows the design plan bit for 
 ``nlms_band``, ``DriftEstimator``, ``DriftTracker``) are the golden references of the unit benches, and
 ``Chain`` runs them hop by hop in the sequencer's phase order (resample, analysis, history, step, drift,
 lanes, synthesis) with the frame, FIFO, overlap-add and transmit state of ``u_frames``. The model uses
-Python 3.11 and NumPy only. ``model/gen_cases.py`` turns it into the testbench cases described in
-``tests/cases/README.rst``, and ``tests/test_model.py`` holds its self-checks (``make model-test``).
+Python 3.11 and NumPy only. ``model/gen_cases.py`` turns it into the testbench cases, which their own note
+describes, and ``tests/test_model.py`` holds its self-checks (``make model-test``).
 
 Long runs
 ---------

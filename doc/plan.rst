@@ -7,8 +7,8 @@ the same TDM frame together with the aligned reference in slot 4. All processing
 87.5 MHz. The chip is implemented flat in IHP SG13G2 with its pad ring as one level, ``ballarat``.
 
 This plan is the specification of the design. Ports, framings, registers and resets are specified in the
-interface specification (doc/interface.rst). The Python reference model (``model/``) follows this plan
-bit for bit, and the testbench compares the chip against it.
+interface specification. The Python reference model (``model/``) follows this plan bit for bit, and the
+testbench compares the chip against it.
 
 Data flow
 ---------
@@ -739,4 +739,4 @@ RTL change needs a reason from a report, a review or a failing test.
    * - die, from the pad ring
      - 7090 x 2555 um
 
-The figures come from run 010 (runs/005_signoff.rst).
+The figures come from run 010 ("Run 010: sign-off checks on the routed layout").

@@ -252,7 +252,7 @@ bus_plan:
 	$(call require_pass,bus_plan,$(call bus_plan_run,$(SCRIPTS_DEF),constraints/ballarat_func.sdc,$(BUS_PLAN_SPEF),\
 	  $(SCRIPTS_BUILD)/bus_plan))
 
-# The table of doc/bus_plan.rst, from the layout that SCRIPTS_DEF and BUS_PLAN_SPEF name. The script's title is
+# The table of the bus plan note, from the layout that SCRIPTS_DEF and BUS_PLAN_SPEF name. The script's title is
 # dropped, since the note has its own headings.
 BUS_PLAN_DOC := doc/bus_plan_table.rst
 
