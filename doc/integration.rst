@@ -248,7 +248,7 @@ Notes on the views:
   The scan ports have no arcs in func mode.
 - The model writer leaves out exceptions that use ``-through`` or ``-to``, and warns that the model may
   then be too tight. In the functional SDC these are the false path from ``spi_cs_n`` to ``spi_miso`` and
-  the bounds and hold cuts between clocks (section CROSSINGS), which now also cover the path from
+  the bounds and hold cuts between clocks (section CROSSINGS), which also cover the path from
   ``spi_cs_n`` into its arming synchronizer. An integrator who times the models must apply those lines of
   the SDC again.
 - The finish stage extracts the wires once with the platform's rules, which hold a single nominal model.
