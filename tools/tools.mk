@@ -18,6 +18,8 @@ equivalence_reference = gatesyn ref --top ballarat $(foreach lib,$(EQUIVALENCE_L
 LAYOUT_EXE := $(shell command -v laypnr)
 # $(call layout_script,SCRIPT) runs a Tcl script in the layout tool and exits.
 layout_script = $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit $(1)
+# The hold repair of flow/eco_hold.tcl, with laypnr's own options.
+ECO_HOLD_REPAIR := $(CURDIR)/tools/hold_repair.tcl
 
 # EQUIVALENCE
 # $(call equivalence_check,FOLDER): FOLDER holds reference/, netlist/ and stages/ one level down, and the job
