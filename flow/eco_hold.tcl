@@ -49,7 +49,7 @@ set margin $::env(ECO_HOLD_MARGIN)
 remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves
+source $::env(ECO_HOLD_REPAIR)
 detailed_placement
 check_placement -verbose
 puts $report "figure hold_cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]"

@@ -105,10 +105,10 @@ ECO_DIR := $(BALLARAT_BUILD)/eco
 ECO_HOLD_MARGIN := 0.12
 ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config_route.mk)
 eco_stage = ECO_INPUT=$(1) ECO_SDC=$(2) ECO_WORK=$(ECO_DIR)/$(3) ECO_OUTPUT=$(4) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" $(call layout_script,flow/eco_hold.tcl) > $(ECO_DIR)/$(3)/eco.log 2>&1 \
+  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR) $(call layout_script,flow/eco_hold.tcl) > $(ECO_DIR)/$(3)/eco.log 2>&1 \
   || { tail -20 $(ECO_DIR)/$(3)/eco.log; exit 1; }
 
-$(BALLARAT_BUILD)/eco.done: $(BALLARAT_BUILD)/route.done flow/eco_hold.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(BALLARAT_BUILD)/eco.done: $(BALLARAT_BUILD)/route.done flow/eco_hold.tcl $(ECO_HOLD_REPAIR) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(ECO_DIR) $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/5_5_* $(BALLARAT_BUILD)/finish.done
 	mkdir -p $(ECO_DIR)/func $(ECO_DIR)/shift
 	$(call eco_stage,$(ORFS_RESULTS)/5_route.odb,$(FUNC_SDC),func,$(ORFS_RESULTS)/5_4_eco_func.odb)

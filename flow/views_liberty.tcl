@@ -7,4 +7,4 @@ read_sdc $::env(VIEW_SDC)
 read_corner_parasitics
 report_port_slacks flat $corner
 
-write_timing_model -corner $corner -library_name ballarat_$corner -cell_name ballarat $views/ballarat_$corner.lib
+write_timing_model -library_name ballarat_$corner -cell_name ballarat $views/ballarat_$corner.lib
