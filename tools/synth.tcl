@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -14,7 +13,7 @@ set macros {
 set_thread_count $::env(SYNTH_THREADS)
 
 # LIBRARIES
-# The slow corner sets the units; the SRAM views come last.
+# The slow corner sets the units, and the SRAM views come last.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach macro $macros {
@@ -28,8 +27,8 @@ foreach macro $macros {
 }
 
 # CELLS
-# Pads are placed by hand only, never chosen as buffers. Scan flops are swapped in after the floorplan,
-# and the platform's own bars stay.
+# Pads are placed by hand only, never chosen as buffers. Scan flops are swapped in after the floorplan.
+# The platform's list of cells it never uses is repeated here.
 set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI}
 

@@ -1,6 +1,4 @@
 # TEAM TOOLS
-# Synthesis is gatesyn, layout is laypnr (OpenROAD's commands under the flow scripts), equivalence is eqcheck.
-# flow/flow.mk calls them only through the variables below.
 THREADS ?= 6
 SYNTH_LOG_SCRIPT := $(CURDIR)/tools/synth.tcl
 
@@ -22,10 +20,9 @@ layout_script = $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit $(1)
 ECO_HOLD_REPAIR := $(CURDIR)/tools/hold_repair.tcl
 
 # EQUIVALENCE
-# $(call equivalence_check,FOLDER): FOLDER holds reference/, netlist/ and stages/ one level down, and the job
-# runs in the real folder, which eqcheck needs. Scan enable and test mode are held low, so the scan outputs are
-# constant on both sides. Every clock is listed, so the control rule is off and
-# glitches and crossings stay unchecked there; the crossings have their own check at sign-off.
+# $(call equivalence_check,FOLDER) with reference/, netlist/ and stages/ one level down in FOLDER
+# eqcheck needs the real folder, not a link. Every clock is listed, so the control rule is off and glitches
+# and crossings stay unchecked here. The crossings have their own check at sign-off.
 equivalence_check = cd $$(realpath $(1)) && { \
   echo "input_paths:"; \
   echo "  - ['reference/reference.v', 'reference/reference.v.boxes']"; \
