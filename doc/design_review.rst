@@ -142,3 +142,46 @@ Second round
      - serious
      - The plan's table reads (mu e) x*, and the lane and model follow the formulas.
      - as finding 1
+
+Findings of the first full pass
+-------------------------------
+
+These came from the sign-off and the model's long runs after RTL freeze, not from a review of the plan.
+Each changed the plan, the constraints or the flow as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 18
+     - Chip select had the same 32 ns input budget against ``spi_sclk`` as MOSI, and its path into the
+       arming synchronizer is a crossing bounded by 11.428 ns, so the crossing could never be met
+       (-23.7 ns in run 013).
+     - serious
+     - Chip select has its own host budget of 2 to 8 ns, so its fall leads the first rising edge by at
+       least 32 ns, and the synchronizer stands beside the chip select pad.
+     - sign-off ``constrained`` at every corner, ``test=spi`` (lead and rise assertions in every frame)
+   * - 19
+     - After the engine reset the drift tracker measured the delay while the lag sums were still
+       filling, and its rate sat at the clamp for 712 to 800 of the first 1,000 hops in the model.
+     - serious
+     - No tracker measurement in hops 0 to 63 after the engine reset (the plan's warm-up).
+     - ``unit-drift_tracker``, model self-checks, ``test=drift_fast`` (rate bound from hop 64),
+       ``test=drift_slow``, the model's long runs
+   * - 20
+     - Hold in shift mode at the fast corner had 0.028 ns left at sign-off, because the flow repaired
+       only the functional mode and on estimated wires.
+     - minor
+     - A hold margin of 0.2 ns up to global route and a hold ECO on the routed database in both modes.
+     - sign-off ``slack``
+   * - 21
+     - The floorplan script sized the core from each netlist, so the seven warm-up flops grew the die
+       to 7091 x 2563 um, over its area goal.
+     - minor
+     - The core outline is fixed at the RTL freeze's 6349.44 x 1814.4 um.
+     - sign-off ``goals`` (die area)
