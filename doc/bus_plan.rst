@@ -136,24 +136,26 @@ stations.
 The bus plan script counts buffers and inverters as repeaters and the kit's delay cells as hold delay
 cells. It splits each bus into its trunk, from the driving register or macro pin through the stations to
 the receiving register or macro pin, and its side branches, which leave a station towards other logic.
-On run 013's layout the table showed the following, and a query of the same DEF placed the repeaters:
+On the release layout (run 018) the table below shows:
 
-- The tap write buses carry 21 to 95 trunk repeaters. On the buses of the outer macros (m0 and m3), 54
-  to 71 of them sit between the lane's request logic and the write station. Each bit of the lane's write
-  data leaves one gate that feeds all four write stations. The placer puts these gates near the middle of
-  the lane, up to about 1 mm in a straight line (1.35 mm along x and y) from the outer stations. The inner
-  macros' buses have 4 to 22 repeaters on that side.
-- Those shared write data bits are the longest nets of the buses, 1.9 to 2.1 mm.
-- Between each write station and its macro sit 142 to 151 hold delay cells (about two a bit) and 12 to
-  26 repeaters. Since then the hold margin of 0.2 ns has added about 5,700 cells to the layout, mostly
-  hold cells in front of the SRAM inputs (record "Runs 015 to 017"), so a later layout's table can show
-  more.
+- The tap write buses carry 34 to 126 trunk repeaters and 151 to 199 hold delay cells, about two delay
+  cells a bit between each write station and its macro. Each bit of the lane's write data leaves one gate
+  that feeds all four write stations, and those bits are the longest nets of the buses, 2.1 mm.
 - The side branches are 13 bits of each write station (enable, write and the 11 address bits) that feed
   the lane's error-loop measurement (``loop_pending``, ``loop_pair``, ``loop_cycles``, ``loop_seen``)
-  for the ``LOOP`` status register. They carry at most one repeater.
+  for the ``LOOP`` status register. They carry at most two repeaters, and their worst stage has 2.3 ns
+  in hand.
 - The tap read buses carry no more than one repeater each, and their worst stage is the macro's access
-  into the read station. The history buses' worst stage is likewise the history macro into its read
-  station.
+  into the read station (+1.19 ns at worst). The history buses' worst stage is likewise the history
+  macro into its read station (+1.23 ns).
+
+A query of run 013's routed DEF (separate from the bus plan script) placed the write buses' repeaters.
+On the buses of the outer macros (m0 and m3), 54 to 71 of them sat between the lane's request logic and
+the write station, since the placer puts the shared write data gates near the middle of the lane, up to
+about 1 mm in a straight line (1.35 mm along x and y) from the outer stations. Between each write
+station and its macro sat 12 to 26 repeaters besides the delay cells. The hold margin of 0.2 ns (from
+run 016 on) added about 5,900 cells to the layout, mostly hold cells in front of the SRAM inputs, which
+is why the release layout counts more delay cells than run 013's 142 to 151.
 
 Routed table
 ------------
@@ -162,10 +164,8 @@ Routed table
 slow-corner SPEF and writes its table to doc/bus_plan_table.rst, included below. ``SCRIPTS_DEF`` and
 ``BUS_PLAN_SPEF`` name the layout and the SPEF, and the file's first lines name both. The target fails,
 and leaves the file as it was, when any trunk or branch stage has negative slack or the script cannot
-read the layout. For run 013's layout it was run as::
-
-   make bus-plan-doc SCRIPTS_DEF=build/signoff/full3/layout/final.def \
-     BUS_PLAN_SPEF=build/signoff/full3/parasitics/slow_1p08V_125C.spef
+read the layout. The table below comes from the release run's layout and SPEF (run 018), with the
+defaults of ``make bus-plan-doc`` after ``make signoff``.
 
 The history buses each count the read station, which both share, and its stage. Bits are the station
 flops that synthesis keeps.

@@ -16,3 +16,4 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 015,2026-12-25,7128469 + synchronizer at its pad,routed (sign-off timing),,0.912,0.000,-0.791,,,1159476,50822,69712,52.2,015_chip_select_and_hold.rst
 016,2026-12-25,7128469 + delay cells behind the chip select pad,routed (sign-off timing),,0.617,0.000,0.088,,,,50822,,,015_chip_select_and_hold.rst
 017,2026-12-25,51ccdfe,routed after the hold ECO (sign-off timing),,0.617,0.000,0.097,,0 (sign-off routing),1156618,50822,69248,52.0,015_chip_select_and_hold.rst
+018,2026-12-25,c61d1ae,release 1.0: make signoff from a clean checkout (whole sign-off and project scripts),0.438,0.438,0.000,0.109,,0,1152986,50727,69400,52.2,018_release.rst
