@@ -1,8 +1,8 @@
 Ballarat-AEC integration notes
 ==============================
 
-Ballarat-AEC is delivered as one flat level, ``ballarat``, with its pad ring, in a die of 7091 x 2555 um
-(run 013) for the previous part's 48-lead TSSOP. The ports, their pads, framings, registers and resets
+Ballarat-AEC is delivered as one flat level, ``ballarat``, with its pad ring, in a die of 7090 x 2555 um
+(run 018) for the previous part's 48-lead TSSOP. The ports, their pads, framings, registers and resets
 are specified in the interface specification (sections Ports and Resets), and the processing in the
 design plan. The design is not signed off (section Open items).
 
@@ -161,11 +161,11 @@ cells, bond wires, package and board is therefore outside the figure and is the 
      - static drop
      - at
    * - ``VDD``
-     - 0.138% (1.66 mV)
-     - 25.36 mW, run 013
+     - 0.133% (1.59 mV)
+     - 24.59 mW, run 018
    * - ``VSS``
-     - 0.143% (1.71 mV)
-     - 25.36 mW, run 013
+     - 0.138% (1.66 mV)
+     - 24.59 mW, run 018
 
 ``IOVDD`` and ``IOVSS`` are not analysed, since they feed no logic cell or macro.
 
@@ -298,9 +298,8 @@ together. Parallel make runs them side by side at that thread count each.
 Open items
 ----------
 
-The last whole sign-off (run 013) ended SIGNOFF OPEN with two open checks. The chip select crossing has
-since passed in func at every corner (run 015, timing checks only), and its rows have left
-``signoff/pending``. One row stands there:
+The release run (run 018) ended SIGNOFF OPEN with one open check, the load on ``spi_miso``, which is the
+one row of ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

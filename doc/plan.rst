@@ -647,7 +647,8 @@ each leaving its ``scan_in`` pad along the south half of its region and returnin
 Flops of another clock tree form one block, entered and left through a lockup latch
 (``sg13g2_dllrq_1``) on the launching tree. A synchronizer's second stage follows its first stage in the
 chain, so the first stage feeds nothing else, and no chain ends on a first stage. ``scan_out`` is the
-last flop ANDed with ``test_mode``. With the 9,447 flops of run 001 the chains held 4,724 and 4,723.
+last flop ANDed with ``test_mode``. With the 9,447 flops of run 001 the chains held 4,724 and 4,723. The
+9,454 flops of the release (run 018) shift through each chain in 4,726 cycles.
 
 The ``clk`` tree starts at the north-centre pad with a buffered trunk east and west along the channel and
 taps at each cluster, with an insertion of at most 3.5 ns at the slow corner. SRAM clock pins hang on the
@@ -678,7 +679,7 @@ get fill in tiles of 400 um (``flow/fill.py``). In each tile, boxes of falling s
 the kit's distances, until Activ reaches 45% and each of Metal1 to Metal5 42% in the tile, counting the
 tile's own shapes. Activ fill lands mostly between the core and the pads, since the rows' fill cells carry
 their own Activ and GatPoly. Fill keeps off the SRAMs on Activ and Metal1 to Metal4, and Activ fill off
-the pad cells. GatPoly gets no fill (17.1% against the minimum of 15% in run 010).
+the pad cells. GatPoly gets no fill (17.03% against the minimum of 15% in run 018).
 
 Long buses
 ----------

@@ -133,7 +133,7 @@ $(BALLARAT_BUILD)/finish.done: $(BALLARAT_BUILD)/eco.done flow/finish.tcl flow/s
 # Merge, seal ring, then Activ and metal fill, one process a metal and four for Activ
 # The kit's fill script had not finished Metal1 after 11 minutes and 20 GB on this die, so flow/fill.py fills.
 # The seal ring's PCell takes the die's height as its width.
-# GatPoly gets no fill, because cells and fillers gave it 17.1% against the minimum of 15% (run 010).
+# GatPoly gets no fill, because cells and fillers gave it 17.03% against the minimum of 15% (run 018).
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) KLAYOUT_HOME=$(KIT_KLAYOUT)
 GDS_DIR := $(BALLARAT_BUILD)/gds
