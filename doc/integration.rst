@@ -271,8 +271,17 @@ Each view is checked when it is made, and a rule fails on a tool error or a miss
   from the committed SDC's.
 
 ``make test-views-check`` plants one fault of each kind in copies of the views and must see each refused.
-The readback below was recorded with commit cd78ff8 on run 010's layout. It predates the fill of run 012,
-the chip select constraints of runs 015 to 017 and the hold ECO, and has not been repeated since.
+The readback below was recorded by ``make views`` with commit 55dcf6e on the release layout, rebuilt
+from synthesis after run 018 with a final DEF identical to the release run's, and ``make
+test-views-check`` on the same views. Its planted SDC fault was a clk period of 11.0 ns until then. On
+this layout the worst clk slack of the flow's view is the chip select crossing, a ``set_max_delay``
+path that the period does not move, so that fault went unseen, and the fault is now a period of 5.0 ns
+(setup -6.11 ns against -2.81 ns).
+
+The finish stage's extraction puts about 1.5 pF on the shapes of each pad pin, which the sign-off's
+extraction does not. The SPEF views therefore read the pad paths slower than the sign-off. The chip
+select crossing reads -2.81 ns at the slow corner there (2.47 ns through the input pad) and passes at
+sign-off, where every setup and hold check passed in run 018.
 
 .. list-table::
    :header-rows: 1
@@ -282,18 +291,18 @@ the chip select constraints of runs 015 to 017 and the hold ECO, and has not bee
    * - port bits of rtl/ballarat.sv
      - 24
    * - LEF pins
-     - 24 signal, 4 supply, 7091 x 2555 um
+     - 24 signal, 4 supply, 7090 x 2555 um
    * - model pins, at each corner
      - 24
    * - largest difference between model and flat port slack
-     - 0.004 ns
+     - 0.005 ns
    * - written SDC against committed SDC, by clock, mode and corner
-     - equal (within 1 ps)
+     - agree, in each of the six sessions
    * - faults planted by ``make test-views-check``
-     - each refused and named
+     - each refused and named (release layout)
 
-The sessions run one after another with up to four threads each (``VIEW_THREADS``) and take about 40 s
-together. Parallel make runs them side by side at that thread count each.
+The sessions run one after another with up to four threads each (``VIEW_THREADS``) and took 33 s
+together for the release layout. Parallel make runs them side by side at that thread count each.
 
 Open items
 ----------

@@ -114,7 +114,7 @@ test-views-check: views-check
 	  "ballarat_typ_1p20V_25C.lib has pins that the RTL lacks {test_enable}" \
 	  "ballarat_fast_1p32V_m40C.lib gives fast_1p32V_m40C_setup_slack_to_mic_sdout_ns"; do \
 	  grep -qF "fault: $$fault" $(VIEW_BAD)/check.log || { echo "test-views-check: missed '$$fault'"; exit 1; }; done
-	sed 's/-period 11.4280/-period 11.0000/' $(VIEWS_DIR)/ballarat_func.sdc > $(VIEW_BAD)/views/ballarat_func.sdc
+	sed 's/-period 11.4280/-period 5.0000/' $(VIEWS_DIR)/ballarat_func.sdc > $(VIEW_BAD)/views/ballarat_func.sdc
 	BALLARAT_FLOW_DIR=$(CURDIR)/flow ORFS_RESULTS=$(ORFS_RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNERS=slow_1p08V_125C \
 	  VIEW_SDC=$(VIEW_BAD)/views/ballarat_func.sdc VIEW_WRITER_LOG=$(VIEW_LOGS)/sdc_func.log \
 	  $(call layout_script,flow/views_check_sdc.tcl) > $(VIEW_BAD)/check_sdc.log 2>&1; \
