@@ -98,5 +98,9 @@ quiet machine), 242 of 31,528 compare points of the RTL equivalence rest on rand
 kit's extra DRC rules were not run.
 
 After the run, commit 55dcf6e (comments, documents, the tools folder's hook for the ECO's repair command)
-was built again from synthesis in the same folder with ``make gds``, and its final DEF and GDS were
-compared with the release run's.
+was built again from synthesis in the same folder with ``make gds`` (about 12 minutes). Its final DEF is
+byte for byte the release run's (MD5 be7400473e54d228ed439c88a2616f4c). The GDS files differ in their
+bytes, and the release GDS itself was overwritten by the rebuild, so the new GDS was compared with the
+copy that the sign-off's density deck read in run 018: every one of its 56 layers holds the same number of
+shapes, and the copy has one more shape on layer 189/0, which the sign-off adds. ``make views`` and
+``make test-views-check`` then ran on that build (integration notes, section Views).
