@@ -60,10 +60,6 @@ export PLACE_DENSITY = 0.60
 # Timing-driven placement strings the reset and scan enable nets into chains of a hundred buffers. The
 # repair after placement buffers them as trees and mends the data paths instead.
 export GPL_TIMING_DRIVEN = 0
-export SETUP_SLACK_MARGIN = 0.0
-# The sign-off's extraction left 0.03 to 0.07 ns less hold slack than the flow aimed for (run 013, shift
-# mode at the fast corner 0.028 ns with a margin of 0.1), so the flow aims for 0.2.
-export HOLD_SLACK_MARGIN = 0.2
 export TNS_END_PERCENT = 100
 
 

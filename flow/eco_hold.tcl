@@ -20,21 +20,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 
-# EXTRACTION
-# One extraction with the kit's rules. The slow corner reads it with 12% more capacitance and the fast one
-# with 12% less.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set spef $::env(ECO_WORK)/routed.spef
-write_spef $spef
-set nominal [read [open $spef]]
-foreach {scene scale} {slow 1.12 fast 0.88} {
-  set file [open $::env(ECO_WORK)/routed_$scene.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-  close $file
-  read_spef -corner $scene $::env(ECO_WORK)/routed_$scene.spef
-}
-unset nominal
+source $::env(BALLARAT_FLOW_DIR)/extraction.tcl
+extract_corners $::env(ECO_WORK)/routed
 
 set report [open $::env(ECO_WORK)/eco.txt w]
 with_output_to_variable text {report_worst_slack -min -digits 3}
@@ -43,16 +30,24 @@ with_output_to_variable text {report_worst_slack -max -digits 3}
 puts $report "figure before_setup_slack_ns [lindex $text end]"
 
 # REPAIR
-# Routed wires took about 0.1 ns of the flow's hold margin back, so the margin is restored here. Shift mode is
+# This extraction reads hold within 0.01 ns of the sign-off's, while the global routes' estimate read up to
+# 0.11 ns more than the routed wires give (run 021). Hold is therefore repaired again here, and shift mode is
 # repaired here only.
 set margin $::env(ECO_HOLD_MARGIN)
 remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+
+# The estimates up to global route read routed loads about a fifth light, so the lane multipliers lose
+# about 0.6 ns of setup by detailed routing (run 020). The functional stage sizes and buffers them here, on
+# the extraction that the sign-off makes, before the hold cells go in.
+if {$::env(ECO_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
+}
 source $::env(ECO_HOLD_REPAIR)
 detailed_placement
 check_placement -verbose
-puts $report "figure hold_cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]"
+puts $report "figure cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]"
 global_route -end_incremental
 
 # ROUTE AND FILL
@@ -61,4 +56,8 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(ECO_OUTPUT)
+with_output_to_variable text {report_worst_slack -min -digits 3}
+puts $report "figure after_hold_slack_ns [lindex $text end]"
+with_output_to_variable text {report_worst_slack -max -digits 3}
+puts $report "figure after_setup_slack_ns [lindex $text end]"
 close $report

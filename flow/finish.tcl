@@ -28,21 +28,10 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 file copy -force $results/6_final.def $::env(BALLARAT_BUILD)/final.def
 
 # ROUTED TIMING
-# One extraction with the kit's rules, which hold a single nominal model. The slow corner reads it with
-# 12% more capacitance and the fast one with 12% less.
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_final.spef
-set nominal [read [open $results/6_final.spef]]
-foreach {scene scale} {slow 1.12 fast 0.88} {
-  set file [open $results/6_final_$scene.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-  close $file
-  read_spef -corner $scene $results/6_final_$scene.spef
-}
-unset nominal
+source $::env(BALLARAT_FLOW_DIR)/extraction.tcl
+extract_corners $results/6_final
 source $::env(BALLARAT_FLOW_DIR)/stage_report.tcl
 stage_report routed
 set file [open $::env(BALLARAT_BUILD)/routed_timing.txt a]

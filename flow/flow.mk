@@ -70,7 +70,7 @@ $(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.
 cts: $(BALLARAT_BUILD)/cts.done
 
 $(BALLARAT_BUILD)/cts.done: $(BALLARAT_BUILD)/place.done flow/config_cts.mk flow/hooks/post_cts.tcl flow/port_delays.tcl \
-  flow/stage_report.tcl
+  flow/macro_clock.tcl flow/stage_report.tcl
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(DEF_DIR)/4_* $(DEF_DIR)/5_* $(BALLARAT_BUILD)/grt.done
 	$(ORFS) cts
 	@grep "^figure" $(BALLARAT_BUILD)/cts_timing.txt
@@ -97,22 +97,26 @@ $(BALLARAT_BUILD)/route.done: $(BALLARAT_BUILD)/grt.done flow/hooks/post_detail_
 	$(ORFS) route
 	touch $@
 
-# HOLD ECO
-# Hold repair on the routed database with extracted wires, first in the functional mode and then in shift
-# mode, each with a route of the touched nets. Figures in eco/MODE/eco.txt.
+# TIMING ECO
+# Setup and hold repair on the routed database with extracted wires, first in the functional mode and then in
+# shift mode, each with a route of the touched nets. Figures in eco/MODE/eco.txt.
+# The margins are the release's aims at sign-off, 0.10 ns of hold and 0.8 ns of setup, with room for the
+# 0.01 ns by which this stage's hold read above the sign-off's (run 021) and for the route after the repair.
 eco: $(BALLARAT_BUILD)/eco.done
 ECO_DIR := $(BALLARAT_BUILD)/eco
 ECO_HOLD_MARGIN := 0.12
+ECO_SETUP_MARGIN := 0.85
 ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config_route.mk)
 eco_stage = ECO_INPUT=$(1) ECO_SDC=$(2) ECO_WORK=$(ECO_DIR)/$(3) ECO_OUTPUT=$(4) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(5) BALLARAT_FLOW_DIR=$(CURDIR)/flow \
   ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_HOLD_REPAIR=$(ECO_HOLD_REPAIR) $(call layout_script,flow/eco_hold.tcl) > $(ECO_DIR)/$(3)/eco.log 2>&1 \
   || { tail -20 $(ECO_DIR)/$(3)/eco.log; exit 1; }
 
-$(BALLARAT_BUILD)/eco.done: $(BALLARAT_BUILD)/route.done flow/eco_hold.tcl $(ECO_HOLD_REPAIR) $(FUNC_SDC) $(SHIFT_SDC)
+$(BALLARAT_BUILD)/eco.done: $(BALLARAT_BUILD)/route.done flow/eco_hold.tcl flow/extraction.tcl $(ECO_HOLD_REPAIR) $(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(ECO_DIR) $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/5_5_* $(BALLARAT_BUILD)/finish.done
 	mkdir -p $(ECO_DIR)/func $(ECO_DIR)/shift
-	$(call eco_stage,$(ORFS_RESULTS)/5_route.odb,$(FUNC_SDC),func,$(ORFS_RESULTS)/5_4_eco_func.odb)
-	$(call eco_stage,$(ORFS_RESULTS)/5_4_eco_func.odb,$(SHIFT_SDC),shift,$(ORFS_RESULTS)/5_5_eco.odb)
+	$(call eco_stage,$(ORFS_RESULTS)/5_route.odb,$(FUNC_SDC),func,$(ORFS_RESULTS)/5_4_eco_func.odb,$(ECO_SETUP_MARGIN))
+	$(call eco_stage,$(ORFS_RESULTS)/5_4_eco_func.odb,$(SHIFT_SDC),shift,$(ORFS_RESULTS)/5_5_eco.odb,)
 	@for mode in func shift; do sed "s/^figure /figure $${mode}_/" $(ECO_DIR)/$$mode/eco.txt; done
 	touch $@
 
@@ -120,7 +124,7 @@ $(BALLARAT_BUILD)/eco.done: $(BALLARAT_BUILD)/route.done flow/eco_hold.tcl $(ECO
 # Final DEF and netlist from the routed database, then routed timing on extracted wires at both corners.
 finish: $(BALLARAT_BUILD)/finish.done
 
-$(BALLARAT_BUILD)/finish.done: $(BALLARAT_BUILD)/eco.done flow/finish.tcl flow/stage_report.tcl
+$(BALLARAT_BUILD)/finish.done: $(BALLARAT_BUILD)/eco.done flow/finish.tcl flow/extraction.tcl flow/stage_report.tcl
 	rm -f $(ORFS_RESULTS)/6_* $(BALLARAT_BUILD)/final.def $(BALLARAT_BUILD)/final.gds
 	FINISH_INPUT=$(ORFS_RESULTS)/5_5_eco.odb ORFS_RESULTS=$(ORFS_RESULTS) BALLARAT_BUILD=$(BALLARAT_BUILD) BALLARAT_FLOW_DIR=$(CURDIR)/flow \
 	  $(call layout_script,flow/finish.tcl) > $(BALLARAT_BUILD)/finish.log 2>&1 || { tail -20 $(BALLARAT_BUILD)/finish.log; exit 1; }
