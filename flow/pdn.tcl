@@ -28,7 +28,10 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # SRAM GRID
 # The macros' supply pins run upright on Metal4. Metal5 straps cross them and reach the TopMetal1 straps above,
 # and leave Metal5 tracks between them for signals over the macros.
-define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+# The straps stop at the outer supply pins, 4.26 um or more inside the macro. Spanning the whole outline, they
+# put TopVia1 cuts 0.02 to 0.41 um from the rails' via stacks where a TopMetal1 strap crossed the macro edge.
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} \
+  -grid_over_pg_pins
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -spacing 8.0 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
