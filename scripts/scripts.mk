@@ -26,7 +26,8 @@ SCRIPTS_TAG := $(notdir $(basename $(SCRIPTS_DEF)))
 SCRIPTS_NETLIST := $(SCRIPTS_BUILD)/$(SCRIPTS_TAG)/netlist.v
 SCRIPTS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
-SIGNOFF_SCRIPTS := scan_flush reset_four_state error_loop utilization topmetal2_spacing miso_enable_time bus_plan
+SIGNOFF_SCRIPTS := scan_flush reset_four_state error_loop utilization topmetal2_spacing miso_enable_time bus_plan \
+  gate_enable
 SIGNOFF_SCRIPT_TESTS := $(addprefix test-,$(SIGNOFF_SCRIPTS))
 
 .PHONY: signoff-scripts test-signoff-scripts $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_TESTS)
@@ -292,3 +293,165 @@ test-bus_plan:
 	  constraints/ballarat_func.sdc,$(BUS_PLAN_SPEF),$(BUS_PLAN_CASE)/placed))
 	@grep -q "^bus_plan: FAIL .*no routed wires" $(SCRIPTS_BUILD)/test_bus_plan.log \
 	  || { echo "test-bus_plan: FAIL, the placed DEF was refused for another reason"; exit 1; }
+
+# GATE ENABLE
+# Nine macros take clk from above their clock gate: the eight tap macros and the coefficient macro. The proofs
+# show, from every reachable state, that each one's enable is low at every clk edge that its gate holds back.
+GATE_ENABLE_BUILD := $(SCRIPTS_BUILD)/gate_enable
+GATE_ENABLE_TASKS := lane_0 lane_1 resampler
+# $(call gate_enable_proofs,ROOT,WORK): every task on ROOT's rtl/ and scripts/gate_enable/, a line each, then the verdict.
+# Only a proof passes, and only a failed base case counts as a counterexample.
+gate_enable_proofs = (mkdir -p $(2); failed=""; for task in $(GATE_ENABLE_TASKS); do start=$$SECONDS; \
+    (cd $(1) && sby -f -d $(2)/$$task scripts/gate_enable/gate_enable.sby $$task) > $(2)/$$task.log 2>&1; \
+    status=$$?; seconds=$$((SECONDS - start)); \
+    if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(2)/$$task.log; then \
+      echo "gate_enable: $$task proved by k-induction in $$seconds s"; \
+    elif [ $$status -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $(2)/$$task.log; then failed="$$failed $$task"; \
+      echo "gate_enable: $$task counterexample at $$(grep -m1 'failed assertion.* step ' $(2)/$$task.log \
+        | sed 's/.* at //') after $$seconds s"; \
+    else failed="$$failed $$task"; \
+      echo "gate_enable: $$task undecided or not run (exit $$status), see $(2)/$$task.log"; fi; \
+  done; \
+  if [ -n "$$failed" ]; then echo "gate_enable: FAIL$$failed"; exit 1; fi; \
+  echo "gate_enable: PASS $(GATE_ENABLE_TASKS), every enable low at the edges that its gate holds back")
+
+gate_enable:
+	$(call require_pass,gate_enable,$(call gate_enable_proofs,$(CURDIR),$(GATE_ENABLE_BUILD)))
+
+# The copy of lane_cluster.sv loses station_busy from its gate enable, and the copy of ref_resampler.sv
+# loses host_coef_enable. The lane's missing term shows only when the zero sweep ends, 2,048 cycles after
+# reset, so the copy's sweep is cut to 4 words to bring that end within the proof's 20 steps. The copy with
+# the short sweep alone must still be proved, and with the fault every task must end in a counterexample.
+GATE_ENABLE_CASE := $(GATE_ENABLE_BUILD)/case
+test-gate_enable:
+	rm -rf $(GATE_ENABLE_CASE)
+	mkdir -p $(GATE_ENABLE_CASE)/scripts
+	cp -r rtl $(GATE_ENABLE_CASE)/rtl
+	cp -r scripts/gate_enable $(GATE_ENABLE_CASE)/scripts/gate_enable
+	sed -i "s/sweep_address == 11'd2047/sweep_address == 11'd3/" $(GATE_ENABLE_CASE)/rtl/lane_cluster.sv
+	! cmp -s rtl/lane_cluster.sv $(GATE_ENABLE_CASE)/rtl/lane_cluster.sv
+	@$(call gate_enable_proofs,$(GATE_ENABLE_CASE),$(GATE_ENABLE_CASE)/short_sweep) > $(GATE_ENABLE_CASE)/short_sweep.log 2>&1 \
+	  || { cat $(GATE_ENABLE_CASE)/short_sweep.log; echo "test-gate_enable: FAIL, the short sweep alone is not proved"; exit 1; }
+	sed -i 's/ || station_busy || / || /' $(GATE_ENABLE_CASE)/rtl/lane_cluster.sv
+	sed -i 's/ | host_coef_enable | / | /' $(GATE_ENABLE_CASE)/rtl/ref_resampler.sv
+	! grep -q 'station_busy || error_valid' $(GATE_ENABLE_CASE)/rtl/lane_cluster.sv
+	! grep -q '| host_coef_enable |' $(GATE_ENABLE_CASE)/rtl/ref_resampler.sv
+	$(call expect_failure,gate_enable,$(call gate_enable_proofs,$(GATE_ENABLE_CASE),$(GATE_ENABLE_CASE)/fault))
+	@for task in $(GATE_ENABLE_TASKS); do grep "^gate_enable: $$task counterexample" $(SCRIPTS_BUILD)/test_gate_enable.log \
+	  || { echo "test-gate_enable: FAIL, $$task was refused for another reason"; exit 1; }; done
+
+# MACRO BUDGET
+# Hold and setup at the SRAM pins broken into their parts, and for each macro port its clock, its stations and
+# the clock offset that would meet hold without delay cells. Slow and fast corners in the functional mode, and
+# the fast corner in shift mode. It is a survey, not a sign-off script, so it fails only when a macro, a path or
+# a line of a report is missing.
+MACRO_BUDGET_LAYOUT ?= build/ballarat/final.def
+MACRO_BUDGET_SIGNOFF ?= build/signoff/full
+MACRO_BUDGET_CONSTRAINTS ?= constraints
+MACRO_BUDGET_RUNS := func:slow_1p08V_125C func:fast_1p32V_m40C shift:fast_1p32V_m40C
+MACRO_BUDGET_BUILD := $(SCRIPTS_BUILD)/macro_budget
+# $(call macro_budget_run,MODE,CORNER,SDC,OUTPUT_STEM)
+macro_budget_run = SCRIPTS_LAYOUT=$(MACRO_BUDGET_LAYOUT) SCRIPTS_SPEF=$(MACRO_BUDGET_SIGNOFF)/parasitics/$(strip $(2)).spef \
+  SCRIPTS_SDC=$(strip $(3)) SCRIPTS_CORNER=$(strip $(2)) SCRIPTS_MODE=$(strip $(1)) SCRIPTS_TABLE=$(strip $(4)).tsv \
+  SCRIPTS_REPORT=$(strip $(4)).rpt $(call layout_script,scripts/macro_budget.tcl)
+macro_budget_mode = $(word 1,$(subst :, ,$(1)))
+macro_budget_corner = $(word 2,$(subst :, ,$(1)))
+
+.PHONY: macro-budget test-macro-budget
+macro-budget: THREADS = 4
+macro-budget:
+	@mkdir -p $(MACRO_BUDGET_BUILD)
+	@$(foreach run,$(MACRO_BUDGET_RUNS),$(call macro_budget_run,$(call macro_budget_mode,$(run)),\
+	  $(call macro_budget_corner,$(run)),$(MACRO_BUDGET_CONSTRAINTS)/ballarat_$(call macro_budget_mode,$(run)).sdc,\
+	  $(MACRO_BUDGET_BUILD)/$(subst :,_,$(run))) > $(MACRO_BUDGET_BUILD)/$(subst :,_,$(run)).log 2>&1 \
+	  || { tail -20 $(MACRO_BUDGET_BUILD)/$(subst :,_,$(run)).log; exit 1; }; \
+	  grep '^macro_budget: ' $(MACRO_BUDGET_BUILD)/$(subst :,_,$(run)).log; \
+	  grep -q '^macro_budget: done' $(MACRO_BUDGET_BUILD)/$(subst :,_,$(run)).log || exit 1;)
+	cat $(foreach run,$(MACRO_BUDGET_RUNS),$(MACRO_BUDGET_BUILD)/$(subst :,_,$(run)).tsv) > $(MACRO_BUDGET_BUILD)/macro_budget.tsv
+
+# A wrong macro instance, and an SDC without clock uncertainty, whose path reports then lack that line
+MACRO_BUDGET_CASE := $(MACRO_BUDGET_BUILD)/case
+test-macro-budget: THREADS = 4
+test-macro-budget:
+	@mkdir -p $(MACRO_BUDGET_CASE)
+	$(call expect_failure,macro_budget,SCRIPTS_MACROS="u_core.u_hop_sequencer.u_histories history" \
+	  $(call macro_budget_run,func,slow_1p08V_125C,$(MACRO_BUDGET_CONSTRAINTS)/ballarat_func.sdc,\
+	  $(MACRO_BUDGET_CASE)/wrong_instance))
+	@grep -q "^macro_budget: FAIL no macro instance u_core.u_hop_sequencer.u_histories" $(SCRIPTS_BUILD)/test_macro_budget.log \
+	  || { echo "test-macro-budget: FAIL, the wrong instance was refused for another reason"; exit 1; }
+	grep -v set_clock_uncertainty $(MACRO_BUDGET_CONSTRAINTS)/ballarat_func.sdc > $(MACRO_BUDGET_CASE)/no_uncertainty.sdc
+	$(call expect_failure,macro_budget,$(call macro_budget_run,func,slow_1p08V_125C,$(MACRO_BUDGET_CASE)/no_uncertainty.sdc,\
+	  $(MACRO_BUDGET_CASE)/no_uncertainty))
+	@grep -q "^macro_budget: FAIL .*no clock uncertainty line" $(SCRIPTS_BUILD)/test_macro_budget.log \
+	  || { echo "test-macro-budget: FAIL, the SDC without uncertainty was refused for another reason"; exit 1; }
+
+# CELL CAUSES
+# Every delay cell and sg13g2_buf_1 of a layout by the cause that placed it. With CELL_CAUSES_BEFORE, an
+# earlier layout is classified too and the counts are set side by side.
+CELL_CAUSES_LAYOUT ?= build/ballarat/final.def
+CELL_CAUSES_BEFORE ?=
+CELL_CAUSES_BUILD := $(SCRIPTS_BUILD)/cell_causes
+# $(call cell_causes_run,LAYOUT,OUTPUT_STEM)
+cell_causes_run = SCRIPTS_LAYOUT=$(1) SCRIPTS_TABLE=$(2).tsv $(call layout_script,scripts/cell_causes.tcl) > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }; grep '^cell_causes: ' $(2).log; grep -q '^cell_causes: done' $(2).log
+
+.PHONY: cell-causes
+cell-causes: THREADS = 2
+cell-causes:
+	@mkdir -p $(CELL_CAUSES_BUILD)
+	@$(if $(CELL_CAUSES_BEFORE),$(call cell_causes_run,$(CELL_CAUSES_BEFORE),$(CELL_CAUSES_BUILD)/before))
+	@$(call cell_causes_run,$(CELL_CAUSES_LAYOUT),$(CELL_CAUSES_BUILD)/after)
+	@if [ -n "$(CELL_CAUSES_BEFORE)" ]; then awk -F'\t' 'FNR == 1 { side++ } $$1 == "cells" { cells[side] = $$3 } \
+	  $$1 == "cause" { key = $$2 " " $$3; count[key, side] += $$6; keys[key] = 1 } \
+	  END { printf "0 %-36s %8s %8s %8s\n", "cause and cell", "before", "after", "change"; \
+	    for (key in keys) printf "1 %-36s %8d %8d %+8d\n", key, count[key, 1], count[key, 2], count[key, 2] - count[key, 1]; \
+	    printf "2 %-36s %8d %8d %+8d\n", "all placed cells", cells[1], cells[2], cells[2] - cells[1] }' \
+	  $(CELL_CAUSES_BUILD)/before.tsv $(CELL_CAUSES_BUILD)/after.tsv | sort | cut -c3- | tee $(CELL_CAUSES_BUILD)/comparison.txt; fi
+
+# A layout with one hold cell renamed to a family that no step of the flow uses
+.PHONY: test-cell-causes
+test-cell-causes: THREADS = 2
+test-cell-causes:
+	@mkdir -p $(CELL_CAUSES_BUILD)/case
+	name=$$(grep -m1 -o ' - hold[0-9]* sg13g2_dlygate' $(CELL_CAUSES_LAYOUT) | cut -d' ' -f3); test -n "$$name"; \
+	  sed "s/\b$$name\b/stray_$$name/g" $(CELL_CAUSES_LAYOUT) > $(CELL_CAUSES_BUILD)/case/stray.def
+	$(call expect_failure,cell_causes,SCRIPTS_LAYOUT=$(CELL_CAUSES_BUILD)/case/stray.def \
+	  SCRIPTS_TABLE=$(CELL_CAUSES_BUILD)/case/stray.tsv $(call layout_script,scripts/cell_causes.tcl))
+	@grep -q "^cell_causes: FAIL 1 cells of no known family, the first stray_hold" $(SCRIPTS_BUILD)/test_cell_causes.log \
+	  || { echo "test-cell-causes: FAIL, the stray cell was refused for another reason"; exit 1; }
+
+# HOLD DIFFERENCE
+# Hold slack of the same endpoints in the flow's views (the global routes' estimate, the routed extraction
+# before the timing ECO, the finish stage's) and in the sign-off's extraction, in the functional mode. It
+# measures what the flow's hold margins must cover. It is a survey, not a sign-off script.
+HOLD_DIFFERENCE_SIGNOFF ?= build/signoff/full
+HOLD_DIFFERENCE_BUILD := $(SCRIPTS_BUILD)/hold_difference
+# $(call hold_difference_view,LAYOUT,PARASITICS,OUTPUT)
+hold_difference_view = HOLD_DIFFERENCE_BONDPAD_LIB=flow/views/bondpad_70x70.lib HOLD_DIFFERENCE_LAYOUT=$(1) \
+  HOLD_DIFFERENCE_SDC=constraints/ballarat_func.sdc HOLD_DIFFERENCE_PARASITICS="$(2)" HOLD_DIFFERENCE_BOUND=1.0 \
+  HOLD_DIFFERENCE_OUT=$(strip $(3)) $(call layout_script,scripts/hold_difference.tcl) > $(basename $(strip $(3))).log 2>&1 \
+  || { tail -20 $(basename $(strip $(3))).log; exit 1; }
+HOLD_DIFFERENCE_CORNERS = slow $(1)_slow$(2).spef fast $(1)_fast$(2).spef
+
+.PHONY: hold-difference test-hold-difference
+hold-difference: THREADS = 4
+hold-difference:
+	@mkdir -p $(HOLD_DIFFERENCE_BUILD)
+	$(call hold_difference_view,$(ORFS_RESULTS)/5_1_grt.odb,global_routing,$(HOLD_DIFFERENCE_BUILD)/global_routes.txt)
+	$(call hold_difference_view,$(ORFS_RESULTS)/5_route.odb,$(call HOLD_DIFFERENCE_CORNERS,$(ECO_DIR)/func/routed),\
+	  $(HOLD_DIFFERENCE_BUILD)/routed.txt)
+	$(call hold_difference_view,$(ORFS_RESULTS)/6_final.odb,$(call HOLD_DIFFERENCE_CORNERS,$(ORFS_RESULTS)/6_final),\
+	  $(HOLD_DIFFERENCE_BUILD)/final.txt)
+	$(call hold_difference_view,$(BALLARAT_BUILD)/final.def,slow $(HOLD_DIFFERENCE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  fast $(HOLD_DIFFERENCE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef,$(HOLD_DIFFERENCE_BUILD)/signoff.txt)
+	python3 scripts/hold_difference.py --flow $(HOLD_DIFFERENCE_BUILD)/global_routes.txt \
+	  --reference $(HOLD_DIFFERENCE_BUILD)/routed.txt --label "global routes to routed"
+	python3 scripts/hold_difference.py --flow $(HOLD_DIFFERENCE_BUILD)/final.txt \
+	  --reference $(HOLD_DIFFERENCE_BUILD)/signoff.txt --label "finish stage to sign-off"
+
+# A slack list with a line that has no slack
+test-hold-difference:
+	@mkdir -p $(HOLD_DIFFERENCE_BUILD)
+	printf 'u_core.first/D 0.1000\nu_core.second/D\n' > $(HOLD_DIFFERENCE_BUILD)/bad.txt
+	$(call expect_failure,hold_difference,python3 scripts/hold_difference.py --flow $(HOLD_DIFFERENCE_BUILD)/bad.txt \
+	  --reference $(HOLD_DIFFERENCE_BUILD)/bad.txt)
