@@ -17,3 +17,11 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 016,2026-12-25,7128469 + delay cells behind the chip select pad,routed (sign-off timing),,0.617,0.000,0.088,,,,50822,,,015_chip_select_and_hold.rst
 017,2026-12-25,51ccdfe,routed after the hold ECO (sign-off timing),,0.617,0.000,0.097,,0 (sign-off routing),1156618,50822,69248,52.0,015_chip_select_and_hold.rst
 018,2026-12-25,c61d1ae,release 1.0: make signoff from a clean checkout (whole sign-off and project scripts),0.438,0.438,0.000,0.109,,0,1152986,50727,69400,52.2,018_release.rst
+019,2026-12-25,c61d1ae,release 1.0 layout analysed (hold budget),,,,,,,,,69400,,019_hold_budget.rst
+020,2026-12-25,c30c464 + macro clock branches below the gates and hold margin 0.1 ns,routed (sign-off timing),0.060,0.060,0.000,0.097,6,0 (route),1091997,50727,63281,51.6,020_early_macro_clocks.rst
+021,2026-12-25,c30c464 + setup in the timing ECO and the kit's extraction with cut resistances,routed (sign-off timing),,0.631,0.000,0.114,6,0 (route),1091888,50727,63256,51.6,020_early_macro_clocks.rst
+022,2026-12-25,c30c464 + tap and coefficient branches above their gates,routed (sign-off timing),,0.465,0.000,0.117,4,0 (route),1080352,50727,62246,51.5,020_early_macro_clocks.rst
+023,2026-12-25,c30c464 + port-to-pad nets out of the flow's SPEF,routed (sign-off timing and power),0.939,0.939,0.000,0.117,4,0 (route),1080281,50727,62245,51.5,020_early_macro_clocks.rst
+024,2026-12-25,c30c464 + gate copies on the branches above a gate,routed (sign-off timing and power),0.996,0.996,0.000,0.114,6,0 (route),1082877,50727,62185,51.6,020_early_macro_clocks.rst
+025,2026-12-25,c30c464 + small branch cells first and a shared frames branch,routed (sign-off timing and power),1.025,1.025,0.000,0.113,7,0 (route),1080942,50727,62213,51.5,020_early_macro_clocks.rst
+026,2026-12-25,5366f86,release 1.1: make signoff from a clean checkout (whole sign-off and project scripts),1.025,1.025,0.000,0.113,7,0,1080942,50727,62213,51.5,026_release.rst
