@@ -77,7 +77,7 @@ D inputs come from the sequencer and not from the macro.
 The read stations stand at the pins because a 2048x64 read takes 9.0 ns of the 11.428 ns cycle at the
 slow corner, which leaves no room for wire between the macro and the register. The next cycle then carries
 the tap across the lane to its multiplier. The write stations stand at the pins so that the lane's
-requests get a whole cycle to reach them, and the macro sees a short path from a register on its own
+requests get a whole cycle to reach them, and the macro sees a short path from a register on the same
 clock. The history read station follows the tap read stations for the same access time.
 
 The channel stations carry no loop. Equal shares make their stages equally long, about 0.8 mm each over
@@ -88,10 +88,34 @@ Clocking and the error loop
 ---------------------------
 
 Every station is one register stage on ``clk``. The stations in the core run on ``clk`` itself. A lane's
-stations run on the lane's gated clock from its ``clock_gate``, the same branch of the tree that clocks
-its four tap macros, so that a read station sees its macro's own clock edge. The gate stays open for one
-cycle after the lane's last station request, so that every station ends idle before the gate closes. No
-bus path has a timing exception, so every stage is timed as a single cycle.
+stations run on the lane's gated clock from its ``clock_gate`` and stay on the lane's leaves. Its four
+tap macros take an early branch that leaves the lane's tree above the gate through a copy of the gate
+(design plan, section Macro clocks), and in release 1.1 (run 026) their clock pins came 0.93 to 1.57 ns
+ahead of their leaves at the slow corner. A read station therefore no longer sees its macro's own clock
+edge, and the two tap hops change as follows:
+
+- The read hop starts earlier and gains 1.05 times the offset less 10% of the clock delay below the split,
+  since 5% OCV applies to both branches below it.
+- The write hop pays the offset out of its setup slack, which was 9.2 ns or more on the tap write, enable
+  and control pins at the slow corner in release 1.0 (run 019). In return its hold at the macro pins
+  needs almost no delay cells (next section).
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst setup at the slow corner
+     - release 1.0, sign-off (run 019)
+     - release 1.1 (run 026), tree stage, estimated wires
+   * - tap read hop
+     - +1.19 ns
+     - +2.07 to +2.58 ns
+   * - tap write hop
+     - +9.20 ns
+     - +8.54 to +9.07 ns
+
+The lane gate and its copies stay open for one cycle after the lane's last station request, so that every
+station ends idle, with its macro's enable low, before they close. No bus path has a timing exception, so
+every stage is timed as a single cycle.
 
 The tap read and write stations are edges 1 and 8 of the error loop. The loop is exactly 9 cycles from
 the macro taking the read of a band's last filter tap to it taking the write of the first updated tap, so
@@ -121,41 +145,63 @@ repair of the flow does the rest:
 
 - After global placement, the repair buffers the nets that break the slew, capacitance or fanout limits,
   and then repairs setup on the placement (``flow/hooks/post_resize.tcl``).
-- After the clock tree, setup and hold are repaired with the tree built (``flow/hooks/post_cts.tcl``).
-  Hold aims for ``HOLD_SLACK_MARGIN`` (0.1 ns in run 013, 0.2 ns from run 016 on).
+- After the clock tree and the macro clock branches, setup and hold are repaired with the tree built
+  (``flow/hooks/post_cts.tcl``). Hold aims for ``HOLD_SLACK_MARGIN`` (0.1 ns in run 013, 0.2 ns from
+  run 016 to release 1.0, 0.10 ns from release 1.1).
 - After global routing, the repair runs again on the global routes.
 - From run 017 on, a hold ECO on the routed database repairs hold with extracted wires in the functional
-  and then the shift mode (``flow/eco_hold.tcl``).
+  and then the shift mode (``flow/eco_hold.tcl``). From release 1.1 it first repairs setup to 0.85 ns in
+  the functional mode.
 
-The write stations need hold delay cells in front of the SRAM inputs. A write station stands next to the
-macro's pins on the same clock branch, so the path from it is shorter than the hold time that the kit's
-Liberty gives the macro's address, data and control inputs, and the hold repair adds delay cells between
-the station and the pins. The read buses need none, since the macro's own access delay comes before their
-stations.
+In release 1.0 the write stations needed hold delay cells in front of the SRAM inputs. A write station
+stood next to the macro's pins on the same clock branch, so the path from it was shorter than the hold
+time that the kit's Liberty gives the macro's address, data and control inputs, and the hold repair added
+delay cells between the station and the pins. From release 1.1 the macro clock comes early by the offset
+that this hold needs, and the delay cells are gone except a few. Of the 75 in release 1.1 (run 026), 60
+stand on the far tap macros m0 even and m0 odd, whose branches stay short of the hold margin, and 15 on
+the window, frames and history macros. The read buses need none, since the macro's own access delay comes
+before their stations. ``make cell-causes`` counts the cells by cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - in front of macro input pins
+     - release 1.0 (run 018)
+     - release 1.1 (run 026)
+   * - delay cells
+     - 1,796
+     - 75
+   * - ``sg13g2_buf_1``
+     - 449
+     - 283
 
 The bus plan script counts buffers and inverters as repeaters and the kit's delay cells as hold delay
 cells. It splits each bus into its trunk, from the driving register or macro pin through the stations to
 the receiving register or macro pin, and its side branches, which leave a station towards other logic.
-On the release layout (run 018) the table below shows:
+On release 1.1's layout (run 026) the table below shows:
 
-- The tap write buses carry 34 to 126 trunk repeaters and 151 to 199 hold delay cells, about two delay
-  cells a bit between each write station and its macro. Each bit of the lane's write data leaves one gate
-  that feeds all four write stations, and those bits are the longest nets of the buses, 2.1 mm.
+- The tap write buses carry 20 to 163 trunk repeaters. Only the two far macros of lane 0 keep hold delay
+  cells, 12 on m0 even and 48 on m0 odd, where release 1.0 had 151 to 199 on every tap write bus. Each
+  bit of the lane's write data leaves one gate that feeds all four write stations, and those bits are
+  the longest nets of the buses, 2.1 mm. The worst write stage keeps +5.87 ns, the offset paid.
 - The side branches are 13 bits of each write station (enable, write and the 11 address bits) that feed
   the lane's error-loop measurement (``loop_pending``, ``loop_pair``, ``loop_cycles``, ``loop_seen``)
-  for the ``LOOP`` status register. They carry at most two repeaters, and their worst stage has 2.3 ns
+  for the ``LOOP`` status register. They carry at most two repeaters, and their worst stage has 2.9 ns
   in hand.
 - The tap read buses carry no more than one repeater each, and their worst stage is the macro's access
-  into the read station (+1.19 ns at worst). The history buses' worst stage is likewise the history
-  macro into its read station (+1.23 ns).
+  into the read station or the next hop into the multiplier (+1.57 ns at worst, +1.19 ns in release
+  1.0). The history buses' worst stage is likewise the history macro into its read station (+2.28 ns,
+  +1.23 ns in release 1.0).
 
 A query of run 013's routed DEF (separate from the bus plan script) placed the write buses' repeaters.
 On the buses of the outer macros (m0 and m3), 54 to 71 of them sat between the lane's request logic and
 the write station, since the placer puts the shared write data gates near the middle of the lane, up to
 about 1 mm in a straight line (1.35 mm along x and y) from the outer stations. Between each write
-station and its macro sat 12 to 26 repeaters besides the delay cells. The hold margin of 0.2 ns (from
-run 016 on) added about 5,900 cells to the layout, mostly hold cells in front of the SRAM inputs, which
-is why the release layout counts more delay cells than run 013's 142 to 151.
+station and its macro sat 12 to 26 repeaters besides the delay cells. Between run 013 and release 1.0
+the layout grew by 5,890 cells, and run 019 sorted them by cause. Most were hold cells away from the
+macros, 3,878 more on scan data pins only, which the functional SDC times at every flop, and 1,181 more
+on functional pins. Only 344 more stood in front of the SRAM inputs, which took the tap write buses from
+142 to 151 delay cells in run 013 to 151 to 199.
 
 Routed table
 ------------
@@ -164,8 +210,8 @@ Routed table
 slow-corner SPEF and writes its table to doc/bus_plan_table.rst, included below. ``SCRIPTS_DEF`` and
 ``BUS_PLAN_SPEF`` name the layout and the SPEF, and the file's first lines name both. The target fails,
 and leaves the file as it was, when any trunk or branch stage has negative slack or the script cannot
-read the layout. The table below comes from the release run's layout and SPEF (run 018), with the
-defaults of ``make bus-plan-doc`` after ``make signoff``.
+read the layout. The table below comes from the release 1.1 run (run 026), with the defaults of ``make
+bus-plan-doc`` after ``make signoff``.
 
 The history buses each count the read station, which both share, and its stage. Bits are the station
 flops that synthesis keeps.

@@ -1,9 +1,10 @@
 Ballarat-AEC design review
 ==========================
 
-The plan was reviewed against the requirements in two rounds, independently of its writing.
-Each finding below came with a concrete failing case. The plan was corrected before the RTL was written,
-and every finding has a test or a run that shows the fix. Bench runs are named by their plusargs
+The plan was reviewed against the requirements in two rounds, independently of its writing, and its
+revision after release 1.0 in one more round. Each finding below came with a concrete failing case. The
+plan was corrected before the RTL was written, its revision as each row of the last table states, and
+every finding has a test or a run that shows the fix. Bench runs are named by their plusargs
 (``test=workload``), unit benches by their make target (``unit-lane_cluster``).
 
 First round
@@ -178,6 +179,9 @@ Each changed the plan, the constraints or the flow as given.
        only the functional mode and on estimated wires.
      - minor
      - A hold margin of 0.2 ns up to global route and a hold ECO on the routed database in both modes.
+       From release 1.1 the margins are derived from the measured differences between the flow's views
+       and the sign-off's extraction: 0.10 ns up to global route, and 0.12 ns of hold and 0.85 ns of setup
+       in the timing ECO (design plan, section Floorplan).
      - sign-off ``slack``
    * - 21
      - The floorplan script sized the core from each netlist, so the seven warm-up flops grew the die
@@ -185,3 +189,67 @@ Each changed the plan, the constraints or the flow as given.
      - minor
      - The core outline is fixed at the RTL freeze's 6349.44 x 1814.4 um.
      - sign-off ``goals`` (die area)
+
+Review of the revision after release 1.0 (macro clock arrival)
+--------------------------------------------------------------
+
+The revision that clocks the SRAM macros ahead of their registers, instead of padding their inputs with
+delay cells, was reviewed with the requirements and the plan, independently of its writing. The covering
+figures are those of the release 1.1 run (run 026).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 22
+     - The plan still said that the read stations see the macro's own edge, and the stations stand at the
+       macro pins, so the tree would put them on the macro's early leaf. A write station on the early
+       clock leaves station-to-macro hold as short as in release 1.0 (-0.68 ns at the slow corner and
+       -0.26 ns at the fast corner on 2048x64 data), and the delay cells return.
+     - serious
+     - Only the macro clock pins take the early branch. The stations stay on the leaves of their lane or
+       unit, the plan's sentence is withdrawn, and the station-to-macro hop pays the offset out of about
+       9 ns of setup slack.
+     - macro clock report of the flow (build/ballarat/macro_clock.txt), ``make cell-causes`` (75 delay
+       cells in front of macro pins in run 026 against 1,796 in release 1.0), sign-off ``slack`` at both
+       corners and modes, the release 1.1 run
+   * - 23
+     - A fixed offset per macro type ignores OCV and the spread of the stations. An offset of 0.8 ns for
+       a 2048x64 macro split at the lane's tap, with 1.2 ns of tree below the split, gives 0.72 ns with 5%
+       OCV, and a station whose leaf is 0.3 ns early leaves 0.42 ns against the 0.73 ns needed, so hold at
+       the slow corner is -0.31 ns.
+     - serious
+     - The flow derives the offset for each macro clock pin from the hold slack at its inputs with its own
+       stations at both corners, and keeps the deepest split that reaches the hold margin of 0.10 ns.
+       Hold repair stays on for the macro pins, and what it adds there is counted by cause.
+     - macro clock report of the flow, ``make macro-budget`` on the layout, ``make cell-causes``,
+       sign-off ``slack`` at both corners and modes, the release 1.1 run
+   * - 24
+     - The read path gains less than the offset. With 5% OCV it gains 1.05 times the offset less 10% of
+       the clock delay below the split (0.72 ns in the case of row 23, 0.54 ns with a split at the root).
+     - minor
+     - The plan books that gain, not the offset, for the read hops.
+     - read setup column of the macro clock report, sign-off ``slack`` (setup at the slow corner)
+   * - 25
+     - The enable, write and read pins have a positive library setup of 0.25 to 0.97 ns at the slow corner
+       and about 0.44 ns of hold, and the history, coefficient, window and frames macros take them from
+       logic without a write station, so an offset eats into their setup.
+     - minor
+     - Their setup slacks were listed before the offset was fixed, +8.0 to +9.8 ns at the slow corner on
+       release 1.0's layout (run 019, design plan, section Macro clocks).
+     - ``make macro-budget``, setup column of the macro clock report, sign-off ``slack``
+   * - 26
+     - A macro branch that leaves above a lane's clock gate keeps the macro clocked while its stations are
+       frozen, and an enable left high repeats an access every cycle (about 8 to 10 mW a macro).
+     - minor
+     - The tap and coefficient macros need a split above their gates to reach the margin, so their branch
+       starts with a copy of the gate on the same enable, and the macro stays gated with its stations.
+       Their enable is also low whenever the gate is closed, which a formal proof shows for all nine
+       macros. Without the copy, the idle tap macros drew about 0.53 mW each (run 023).
+     - ``make gate_enable`` (seen to fail with ``station_busy`` or the host's enable taken out of the gate
+       enable), sign-off ``power``, the release 1.1 run

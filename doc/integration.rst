@@ -2,7 +2,7 @@ Ballarat-AEC integration notes
 ==============================
 
 Ballarat-AEC is delivered as one flat level, ``ballarat``, with its pad ring, in a die of 7090 x 2555 um
-(run 018) for the previous part's 48-lead TSSOP. The ports, their pads, framings, registers and resets
+(runs 018 and 026) for the previous part's 48-lead TSSOP. The ports, their pads, framings, registers and resets
 are specified in the interface specification (sections Ports and Resets), and the processing in the
 design plan. The design is not signed off (section Open items).
 
@@ -58,6 +58,14 @@ Clocks and resets
 
 The four clocks are asynchronous to each other. No phase relation between ``mic_bclk`` and
 ``ref_bclk`` is needed, because the reference FIFO absorbs the offset.
+
+The ``clk`` tree clocks the SRAM macros ahead of their registers by design. Each macro clock pin takes a
+branch of its own from a higher net of the tree, 0.61 to 1.57 ns ahead of its registers' leaves at the
+slow corner in release 1.1 (run 026), because the kit's SRAM models take their inputs about 1 ns after
+the clock pin (design plan, section Macro clocks). The tap and coefficient macros are clocked through
+copies of their unit's clock gate. Timing the routed netlist with its SPEF and propagated clocks
+therefore shows the macro clock pins early against the registers that drive them. This offset meets the
+hold at the macro inputs, and the sign-off times it at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -161,11 +169,11 @@ cells, bond wires, package and board is therefore outside the figure and is the 
      - static drop
      - at
    * - ``VDD``
-     - 0.133% (1.59 mV)
-     - 24.59 mW, run 018
+     - 0.133% (1.60 mV)
+     - 24.61 mW, run 026 (release 1.1, 0.133% at 24.59 mW in run 018)
    * - ``VSS``
-     - 0.138% (1.66 mV)
-     - 24.59 mW, run 018
+     - 0.139% (1.67 mV)
+     - 24.61 mW, run 026 (release 1.1, 0.138% at 24.59 mW in run 018)
 
 ``IOVDD`` and ``IOVSS`` are not analysed, since they feed no logic cell or macro.
 
@@ -190,7 +198,7 @@ committed.
    * - constraints
      - none, committed
      - constraints/ballarat_func.sdc, constraints/ballarat_shift.sdc
-   * - routed DEF after the hold ECO, GDS with seal ring and fill
+   * - routed DEF after the timing ECO, GDS with seal ring and fill
      - ``make gds``
      - build/ballarat/final.def, build/ballarat/final.gds
    * - hand-off views (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC)
@@ -203,7 +211,7 @@ Hand-off views
 ``make views`` builds the hand-off views of the final layout in build/ballarat/views/ (``flow/views.mk``).
 It first brings the flow up to the sealed and filled GDS, and it keeps the log of each layout session in
 logs/. The LEF, the Liberty models and the SDC files are written from the final database (6_final.odb,
-which the finish stage writes from the database after the hold ECO), and the other views are copies of
+which the finish stage writes from the database after the timing ECO), and the other views are copies of
 the flow's results.
 
 .. list-table::
@@ -251,9 +259,15 @@ Notes on the views:
   the bounds and hold cuts between clocks (section CROSSINGS), which also cover the path from
   ``spi_cs_n`` into its arming synchronizer. An integrator who times the models must apply those lines of
   the SDC again.
-- The finish stage extracts the wires once with the platform's rules, which hold a single nominal model.
-  The slow SPEF scales its capacitance by 1.12 and the fast one by 0.88, and the typical SPEF is the
-  nominal extraction. Resistance is not scaled. Sign-off extracts its own parasitics.
+- The finish stage extracts the wires once with the kit's rules, as the timing ECO does, which hold a
+  single nominal model. The technology LEF's cut resistances (20 ohm for Via1 to Via4, 22 ohm for Cont,
+  4 ohm for TopVia1 and 2.2 ohm for TopVia2) are set again first, because the flow's stages keep the
+  platform's estimate values (0.002 ohm for Via1). The slow SPEF scales its capacitance by 1.12 and the
+  fast one by 0.88, and the typical SPEF is the nominal extraction. Resistance is not scaled. Sign-off
+  extracts its own parasitics.
+- The SPEF views leave out the nets from the ports to the pads, as the sign-off does. Their only wires
+  are the pad cells' own pin shapes, about 1.2 pF a net (on ``clk`` 0.92 pF on the pad cell's pin and
+  0.31 pF on the bond pad's), which the pads' timing models already hold.
 - We hand over written SDC files rather than copies of constraints/, because the committed files source
   the sign-off command's Tcl procedures for the GPIO budgets, which an integrator does not have. The
   written files stand alone. Their clocks are propagated, and the GPIO budgets name the register clock pin
@@ -271,17 +285,17 @@ Each view is checked when it is made, and a rule fails on a tool error or a miss
   from the committed SDC's.
 
 ``make test-views-check`` plants one fault of each kind in copies of the views and must see each refused.
-The readback below was recorded by ``make views`` with commit 55dcf6e on the release layout, rebuilt
-from synthesis after run 018 with a final DEF identical to the release run's, and ``make
-test-views-check`` on the same views. Its planted SDC fault was a clk period of 11.0 ns until then. On
-this layout the worst clk slack of the flow's view is the chip select crossing, a ``set_max_delay``
-path that the period does not move, so that fault went unseen, and the fault is now a period of 5.0 ns
-(setup -6.11 ns against -2.81 ns).
+The readback below was recorded by ``make views`` and ``make test-views-check`` on the release 1.1 layout,
+built from the working tree of commit 5366f86 with a final DEF identical to the release run's (run 026).
+Its planted SDC fault is a clk period of 5.0 ns, which the written SDC turns into -5.569 ns of clk setup
+at the slow corner against +0.859 ns with the committed SDC. Release 1.0's views read the chip select
+crossing at -2.81 ns there, because the finish stage's extraction then put about 1.5 pF on each port-to-pad
+net, and a period of 11 ns went unseen for that reason.
 
-The finish stage's extraction puts about 1.5 pF on the shapes of each pad pin, which the sign-off's
-extraction does not. The SPEF views therefore read the pad paths slower than the sign-off. The chip
-select crossing reads -2.81 ns at the slow corner there (2.47 ns through the input pad) and passes at
-sign-off, where every setup and hold check passed in run 018.
+With the kit's rules, the cut resistances and the port nets left out, the finish stage's extraction
+reads hold as the sign-off does. On run 021's layout, over the 15,605 endpoints with under 0.3 ns of
+hold, the final flow view and the sign-off differed by 0.001 ns on average, by at most 0.006 ns on 99%
+of them and by 0.010 ns at the largest. Run 025 gave 0.001, 0.007 and 0.011 ns.
 
 .. list-table::
    :header-rows: 1
@@ -295,20 +309,20 @@ sign-off, where every setup and hold check passed in run 018.
    * - model pins, at each corner
      - 24
    * - largest difference between model and flat port slack
-     - 0.005 ns
+     - 0.003 ns
    * - written SDC against committed SDC, by clock, mode and corner
      - agree, in each of the six sessions
    * - faults planted by ``make test-views-check``
-     - each refused and named (release layout)
+     - each refused and named (release 1.1 layout)
 
-The sessions run one after another with up to four threads each (``VIEW_THREADS``) and took 33 s
-together for the release layout. Parallel make runs them side by side at that thread count each.
+The sessions run one after another with up to four threads each (``VIEW_THREADS``). Parallel make runs
+them side by side at that thread count each.
 
 Open items
 ----------
 
-The release run (run 018) ended SIGNOFF OPEN with one open check, the load on ``spi_miso``, which is the
-one row of ``signoff/pending``:
+The release 1.1 run (run 026), like release 1.0's (run 018), ended SIGNOFF OPEN with one open check, the
+load on ``spi_miso``, which is the one row of ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

@@ -563,7 +563,197 @@ synchronized request when it leaves reset. A reset of one port alone then neithe
 transfer. Their effects are listed in the interface specification.
 
 Clock gates (``clock_gate``, test enable from ``scan_en``) sit on each lane, the filterbank, the
-resampler, the drift estimator and the tracker. The lanes are idle about 80% of a hop.
+resampler, the drift estimator and the tracker. The lanes are idle about 80% of a hop. The tap macros
+and the coefficient macro are clocked through copies of their unit's gate (below).
+
+Macro clocks
+~~~~~~~~~~~~
+
+The SRAM clock pins do not hang on the register tree. The kit's Liberty puts a macro's internal clock
+about 1 ns after its clock pin at the slow corner. Data, mask and address need a hold of about 1.0 ns at
+the slow corner and 0.35 to 0.41 ns at the fast corner, and their setup is about -0.9 ns at the slow
+corner. Each macro clock pin (``A_CLK``, and ``A_CLK`` and ``B_CLK`` of ``u_frames``) therefore takes a
+branch of its own from a higher net of the ``clk`` tree and arrives ahead of the registers by an offset.
+The read and write stations and the registers that drive the other macros stay on their own leaves, so
+the station-to-macro hop pays the offset out of its setup slack and the trunk is unchanged.
+
+For hold at every input of a macro the offset must meet
+
+``offset >= hold + 0.05 ns - t_cq + 0.05 * (d_macro + d_station) + lead``
+
+where hold is the library hold of the binding input, 0.05 ns the hold uncertainty, t_cq the launching
+register's clock-to-output, d_macro and d_station the clock delays below the split on the macro's and
+on the station's branch (5% OCV on the part of the tree that is not common), and lead the time by which
+the earliest station's clock comes before the macro's. The tree delay scales with the corner about as
+the macro's hold does, so the slow corner sets the offset. The sign-off checks hold and setup at both
+corners and in both modes. On the release 1.0 layout (run 019) the formula gave the offsets below. The
+same run measured the setup slack of the enable, write and read pins (``MEN``, ``WEN``, ``REN``), whose
+library setup is positive, before any offset was chosen. The history, coefficient, window and frames
+macros take these pins from logic without a write station, and they had +8.0 to +9.8 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro type
+     - offset, slow (ns)
+     - offset, fast (ns)
+     - enable, write and read setup, slow (ns)
+   * - 2048x64 taps (8)
+     - 0.82 to 0.91
+     - 0.35 to 0.38
+     - +9.20 to +9.76
+   * - 2048x64 history
+     - 0.79
+     - 0.35
+     - +9.42 to +9.69
+   * - 1024x32 coefficients
+     - 0.78
+     - 0.36
+     - +8.03 to +8.45
+   * - 256x16 window
+     - 0.69
+     - 0.24
+     - +8.34 to +8.67
+   * - 1024x32 two-port frames, A and B
+     - 0.82 and 0.80
+     - 0.33 and 0.33
+     - +8.42 to +9.76
+
+The flow builds the branches after the clock tree, with the SDC read again and before setup and hold
+repair (``flow/macro_clock.tcl``):
+
+- It measures the worst hold slack over the inputs of the macro port at both corners on the placement's
+  estimate, with the clock pin still on its leaf.
+- It walks up the pin's clock path and tries each net of even inverter parity as the split, deepest
+  first. Each split is tried with small cells first (a ``sg13g2_buf_4`` beside the split net's driver and,
+  on a branch longer than 400 um, a ``sg13g2_buf_8`` 70% of the way), then with ``sg13g2_buf_8`` and
+  ``sg13g2_buf_16``. It keeps the first split at which the hold slack reaches the flow's hold margin of
+  0.10 ns with a clock-pin slew of at most 0.12 ns at the slow corner. Where none does, it keeps the best
+  one and warns.
+- A branch that leaves above the macro's clock gate starts with a copy of that gate (``sg13g2_slgcp_1``,
+  on the same ``GATE`` and ``SCE`` nets) beside the split net's driver. ``B_CLK`` of ``u_frames`` takes
+  the branch of ``A_CLK`` where that meets the margin.
+- It removes the leaf buffers that drove only the macro pin and keeps the branch from later repair. The
+  stations stay on their leaves.
+- Hold repair still covers the macro pins and pads what a branch leaves short.
+
+The flow does not evaluate the formula. It measures the hold slack that all of its terms produce, so a
+derived offset exceeds the formula's value by the margin and by the pessimism of a higher split. Its
+report (build/ballarat/macro_clock.txt) gave at the tree stage of the release 1.1 run (run 026, the same
+as run 025) (offset at the slow corner, hold over both corners, on estimated wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro clock pin
+     - split
+     - offset (ns)
+     - hold before (ns)
+     - hold after (ns)
+     - read setup after (ns)
+   * - ``u_taps_m0_even``
+     - lane 0 tree, above its gate
+     - 0.93
+     - -0.69
+     - +0.03
+     - +2.07
+   * - ``u_taps_m0_odd``
+     - lane 0 tree, above its gate
+     - 0.96
+     - -0.74
+     - +0.04
+     - +2.07
+   * - ``u_taps_m1_even``
+     - lane 0 tree, above its gate
+     - 1.01
+     - -0.74
+     - +0.12
+     - +2.15
+   * - ``u_taps_m1_odd``
+     - lane 0 tree, above its gate
+     - 1.03
+     - -0.70
+     - +0.13
+     - +2.20
+   * - ``u_taps_m2_even``
+     - lane 1 tree, above its gate
+     - 1.00
+     - -0.71
+     - +0.10
+     - +2.17
+   * - ``u_taps_m2_odd``
+     - lane 1 tree, above its gate
+     - 1.04
+     - -0.75
+     - +0.11
+     - +2.18
+   * - ``u_taps_m3_even``
+     - lane 1 tree, above its gate
+     - 1.57
+     - -0.68
+     - +0.19
+     - +2.58
+   * - ``u_taps_m3_odd``
+     - lane 1 tree, above its gate
+     - 1.24
+     - -0.76
+     - +0.08
+     - +2.30
+   * - ``u_history``
+     - root tree
+     - 1.11
+     - -0.65
+     - +0.15
+     - +2.25
+   * - ``u_coef``
+     - resampler tree, above its gate
+     - 0.97
+     - -0.66
+     - +0.12
+     - +3.47
+   * - ``u_window``
+     - root tree
+     - 0.61
+     - -0.16
+     - +0.13
+     - +4.93
+   * - ``u_frames``, ``A_CLK``
+     - root tree
+     - 1.04
+     - -0.66
+     - +0.13
+     - +2.79
+   * - ``u_frames``, ``B_CLK``
+     - branch of ``A_CLK``
+     - 1.02
+     - -0.69
+     - +0.11
+     - +3.52
+
+The far tap macros (m0 even, m0 odd and m3 odd) stay short of the margin, because the gate copy adds about
+0.3 ns, and the hold repair pads their pins. Run 025 had 75 delay cells in front of macro input pins,
+against 1,796 in release 1.0 (``make cell-causes``). ``u_taps_m3_even`` met the margin and the slew limit
+only at a higher split. At the tree stage the worst setup into the inputs of the macros without a write
+station was 6.68 ns (``u_coef``).
+
+Gated macros. The tap macros and the coefficient macro split above their clock gates (the lane gates and
+the resampler's). Below the gate the far tap macros reached only -0.05 to +0.08 ns of hold and the
+coefficient macro -0.35 ns (run 021), because a lane gate sits at the lane centre and its subtree is only
+about 1.1 ns deep at the slow corner. A macro clocked from above its gate keeps its clock while its
+stations are frozen, and an enable left high would repeat an access every cycle (design review, section
+Review of the revision after release 1.0). The enable of each of these nine macros is low whenever its
+gate is closed. The lane gate's enable includes ``station_busy``, which follows the station requests by
+one cycle, so every write station holds a request with enable 0 while the gate is closed. The coefficient
+macro takes the host's enable only while the resampler is idle, and that enable is part of the resampler
+gate's enable. ``make gate_enable`` proves both. An idle macro still draws clock power in the kit's model,
+because the wrapper drives ``A_REN`` as the inverse of write, so it is high with the enable low. The
+ungated branches of run 023 raised the sign-off power from 24.59 to 29.15 mW, about 0.53 mW a tap macro.
+Each branch above a gate therefore starts with a copy of that gate, and the macro stays gated with the
+stations that drive it.
+
+Read paths. A read path gains 1.05 times the offset less 10% of the clock delay below the split, not the
+whole offset, because 5% OCV now applies to both branches below the split. The read setup in the table
+above is measured with the branch in place.
 
 Test
 ----
@@ -651,13 +841,19 @@ last flop ANDed with ``test_mode``. With the 9,447 flops of run 001 the chains h
 9,454 flops of the release (run 018) shift through each chain in 4,726 cycles.
 
 The ``clk`` tree starts at the north-centre pad with a buffered trunk east and west along the channel and
-taps at each cluster, with an insertion of at most 3.5 ns at the slow corner. SRAM clock pins hang on the
-register tree. The tree is built with clusters of at most 8 sinks (the kit's fanout limit), buffers at
-most 160 um apart and a skew bound of 0.25 ns. At the tree stage of run 009 its insertion was 2.8 to
-3.4 ns at the slow corner (1.3 to 1.5 ns fast), and the SRAM clock pins saw 3.0 to 3.5 ns against 3.2 ns on
-average at the registers. ``scan_en`` is buffered as a fanout tree. Shift mode clocks every register from
-``clk``, so the inputs that reach registers straight from their pads (``scan_in``, ``ref_sdin``,
-``ref_lrclk``, ``spi_mosi``, ``spi_cs_n``) get two delay cells each behind the pad for hold in that mode.
+taps at each cluster, with an insertion of at most 3.5 ns at the slow corner. The registers, the stations
+among them, hang on the register tree, and the SRAM clock pins take early branches from it (section Macro
+clocks). The tree is built with clusters of at most 8 sinks (the kit's fanout limit), buffers at most 160
+um apart and a skew bound of 0.25 ns. At the tree stage of run 009 its insertion was 2.8 to 3.4 ns at the
+slow corner (1.3 to 1.5 ns fast). In release 1.1 (run 026) the SRAM clock pins saw 3.24 to 3.32 ns on
+their leaves and 1.70 to 2.65 ns on their branches at the slow corner. ``scan_en`` is buffered as a
+fanout tree. Shift mode clocks every register from ``clk``, so the inputs that reach registers straight
+from their pads (``scan_in``, ``ref_sdin``, ``ref_lrclk``, ``spi_mosi``, ``spi_cs_n``) get two delay
+cells each behind the pad for hold in that mode. Each takes two ``sg13g2_dlygate4sd3_1`` (1.1 ns together
+at the slow corner), except ``spi_cs_n``, whose second cell is a ``sg13g2_dlygate4sd1_1`` (about 0.35 ns
+less), because its crossing into the arming synchronizer is bounded by one ``clk`` period. With two long
+cells that bound kept 0.63 ns at sign-off, with 0.51 ns of shift-mode hold to spare at the slow corner
+(run 021).
 
 Chip select synchronizer. ``spi_cs_n`` arrives up to 8 ns after an ``spi_sclk`` edge, and its crossing into
 the arming synchronizer is bounded by one ``clk`` period, which leaves about 3 ns for the pad, the delay
@@ -668,10 +864,19 @@ Port pins. Each signal port's pin lies on its bond pad on Metal5, so that no sig
 the signal layers. The pads' budgets count from the clock pin's edge, the GPIO outputs' from the mean
 clock arrival.
 
-Hold. Up to global route the flow repairs hold in the functional mode to 0.2 ns on estimated wires. On the
-routed database a scripted ECO stage extracts the wires with the kit's rules and repairs hold to 0.12 ns,
-first under the functional constraints and then under the shift ones, and routes the touched nets again.
-Shift mode is repaired only there.
+Hold. The release aims at 0.10 ns of hold at sign-off, and the margins follow from measured differences
+between the flow's views and the sign-off's extraction (run 021). Up to global route the flow repairs hold
+in the functional mode to 0.10 ns on estimated wires. From the global routes' estimate to the routed
+extraction the hold of 15,570 endpoints under 0.3 ns changed by +0.002 ns on average, 99% of them by under
+0.03 ns and the largest by 0.11 ns, and the timing ECO mends the few that fall short. On the routed
+database the timing ECO extracts the wires as the sign-off does and reads hold within 0.010 ns of it. It
+repairs setup to 0.85 ns by sizing, swapping and buffering and then hold to 0.12 ns (the aim, the 0.01 ns
+difference and room for its own route) under the functional constraints, then hold under the shift ones,
+and routes the touched nets again. Shift mode is repaired only there. Setup is repaired to 0.3 ns up to
+global route, and the ECO's larger margin covers the routed loads, which the estimates read about a fifth
+light and which cost the lane multipliers about 0.6 ns of setup by detailed routing (run 020). Release 1.0
+repaired hold to 0.2 ns up to global route, and its functional repair put 5,248 hold cells away from the
+macros, most of them at scan data pins, which the functional SDC times at every flop (run 019).
 
 Finish. The rows are filled with plain fill cells (decap cells break Metal1 spacing). The GDS is merged
 from the final DEF and the kit's seal ring runs along the die's edge. Activ and Metal1 to TopMetal2 then
