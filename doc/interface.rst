@@ -269,7 +269,8 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
      - R
      - 0
      - bit 0 busy, bit 1 sweeping, bit 2 reference present, bit 3 tracking (the drift tracker has taken
-       a measurement, never before hop 64), bit 4 hop toggle
+       a measurement since the engine reset, never before hop 64, and while ``GATE`` is not 0 also since
+       the last reference gap, and it is not waiting to seed after H rejected hops), bit 4 hop toggle
    * - 0x04
      - ``FLAGS``
      - RW1C
@@ -294,9 +295,12 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
    * - 0x08
      - ``TRACK_GAINS``
      - RW
-     - 0x00001108
-     - bits 3:0 ``ALPHA`` (0 to 15), bits 12:8 ``BETA``, where a ``BETA`` below 8 is stored as 8 and one
-       above 24 as 24
+     - 0x00D41108
+     - bits 3:0 ``ALPHA`` (0 to 15, reset 8), bits 12:8 ``BETA`` (reset 17), where a ``BETA`` below 8 is
+       stored as 8 and one above 24 as 24, bits 19:16 ``GATE`` (reset 4), the innovation gate G in 1/16
+       hop, where 0 turns the gate and the gap rule off, bits 23:20 ``REACQUIRE`` (reset 13), the seed after
+       H = 8 x ``REACQUIRE`` rejected hops, where 0 is read as 16 (H = 128). ``GATE`` and ``REACQUIRE``
+       read back as written
    * - 0x09
      - ``PEAK_MIN``
      - RW
@@ -331,7 +335,10 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
      - ``LAG``
      - R
      - 0
-     - bits 5:0 peak lag l* of the last hop, bit 8 the measurement was valid
+     - bits 5:0 peak lag l* of the last hop, bit 8 the measurement was valid, bit 9 the tracker rejected
+       the measurement at its gate, bit 10 the measurement seeded the tracker's delay (the first after the
+       engine reset or a reference gap, or one after H rejected hops). Bits 9 and 10 are 0 after a hop
+       whose measurement the tracker did not take
    * - 0x10
      - ``LOOP``
      - R
@@ -344,6 +351,11 @@ of every hop, so a write during a hop takes effect from the next hop. ``gpio_irq
 is set whose ``IRQ_MASK`` bit is set. ``gpio_status`` carries busy, tracking, reference present and the hop
 toggle as in the port table. Reference present is high when the last hop received at least 8 decimated
 reference samples. The hop toggle changes at the start of every hop.
+
+``GATE`` and ``REACQUIRE`` are new in release 1.2, and the design plan (Drift tracker) gives the
+tracker's rules. A host written for release 1.1 that writes ``TRACK_GAINS`` with bits 23:16 zero turns
+the gate and the gap rule off from the next hop on. Until that write the reset values apply, so the gate
+is on after every chip reset.
 
 Where requests meet, the outcomes are these:
 

@@ -313,7 +313,7 @@ always applies its own rate estimate to the resampler, so the delay prediction i
 takes the measurement of hop n when it is valid, TRACK is 1 and n >= 64 (the warm-up below). On each
 measurement that it takes:
 
-- the first one after the engine reset sets ``d = D << 8`` and leaves r;
+- the first one after the engine reset (or after a reference gap, below) sets ``d = D << 8`` and leaves r;
 - later ones form the innovation ``nu = clamp((D << 8) - d, -131072, 131071)`` (two hops at most),
   then ``d = d + (nu >>> ALPHA)`` and ``r = clamp(r - (nu << (24 - BETA)), -2**30, 2**30)``, with ALPHA
   (0 to 15) and BETA (8 to 24) from the tracker register.
@@ -348,19 +348,97 @@ warm-up cannot prevent. We take 64 hops, the length of the envelope history and 
 constant, which keeps a testbench run from the engine reset through the warm-up to about 80 hops.
 
 The warm-up counts hops, not measurements. Every hop counts alike, whether its measurement is valid or
-not, TRACK is 0 or the reference is missing, and an engine reset starts the count again. The tracker
-counts its own ``start`` pulses (one a hop) up to 64 in seven flip-flops, so no signal is added between
-the units. The rest of the tracker is unchanged. The warm-up was added after RTL freeze, because the
-model's long runs showed the rate swinging to its clamp for most of the first 1,000 hops after the
-engine reset.
+not, TRACK is 0 or the reference is missing, and an engine reset starts the count again (from release
+1.2 also a reference gap while the gate is on, below). The tracker counts its own ``start`` pulses (one a
+hop) up to 64 in seven flip-flops, so no signal is added between the units. The rest of the tracker is
+unchanged. The warm-up was added after RTL freeze, because the model's long runs showed the rate
+swinging to its clamp for most of the first 1,000 hops after the engine reset.
 
 A measurement counts as taken only when it is valid, TRACK is 1 and the warm-up has ended, so
 ``tracking`` rises with the first such one, in hop 64 at the earliest. During the warm-up ``tracking``,
 ``RATE`` and ``DELAY`` keep their reset value 0, while ``LAG`` shows the estimator's peak lag and
 validity of every hop as before. ``DELAY`` can first change with the first taken measurement and
 ``RATE`` with the second, in hop 65 at the earliest. The tracker uses ``alpha[3:0]`` and limits ``beta``
-to 8 to 24 itself, as the register does. An update takes six cycles, and a hop without one a single
-cycle.
+to 8 to 24 itself, as the register does. An update takes six cycles, a seed or a hop without a
+measurement a single cycle, and a rejected measurement (release 1.2, below) three cycles.
+
+Innovation gate (release 1.2). The measured delay jumps by one to two hops between components of the
+multi-path echo and stays there for tens of hops. Release 1.1 takes every such jump as drift, and in
+the long runs of the reference model note the rate reaches its clamp after many of them. Release 1.2
+therefore gates the innovation. Two fields of ``TRACK_GAINS`` set the gate:
+
+- ``GATE`` (0 to 15) gives the gate ``G = GATE * 4096`` in the units of d, which is GATE/16 hop. GATE 0
+  turns the gate and the gap rule off.
+- ``REACQUIRE`` (0 to 15) gives ``H = 8 * REACQUIRE`` hops, where 0 is read as 16 (H = 128).
+
+The engine copies both at the start of every hop with ``ALPHA`` and ``BETA``. The tracker keeps a count
+of consecutive rejected hops (8 bits, saturating at 255). On each measurement that it takes it forms the
+innovation ``e = (D << 8) - d``, before the two-hop limit, and the first of these rules that applies
+decides:
+
+1. If the tracker is not tracking, d = D << 8 and r is kept, as in release 1.1. ``tracking`` rises and the
+   count clears.
+2. If G is not 0 and ``|e| > G``, the measurement is rejected. d and r keep their values and the count
+   rises by one.
+3. Otherwise d and r are updated as in release 1.1 and the count clears.
+
+A count of at least H clears ``tracking`` while the tracker is idle, that is right after the H-th
+rejected hop, or in the hop whose copy of ``REACQUIRE`` is lowered below a running count. The next
+measurement taken then seeds d by rule 1 and keeps r. ``STATUS`` bit 3 reads 0 while that seed is
+pending, and a ``REACQUIRE`` raised meanwhile does not cancel it. We seed through ``tracking`` rather than
+through a second seed condition because it leaves the logic of the delay register as release 1.1 built
+it, so the release 1.2 ECO keeps the delay adder and its timing.
+
+A hop whose measurement is not taken leaves d, r and the count as they are, and the engine reset clears
+the count. ``LAG`` bit 9 reads 1 after a hop whose measurement was rejected (rule 2), and bit 10 after a
+hop whose measurement seeded d (rule 1). Both read 0 after a hop whose measurement was not taken.
+The seed comes at a count of at least H rather than exactly H, and REACQUIRE 0 is read as 16, so that
+neither a REACQUIRE lowered below a running count nor a count held at its limit can leave d and r frozen
+after a lasting step above G. The seed keeps the count at or below H, at most 128, so it never reaches
+255.
+
+Reference gaps. While G is not 0, a FIFO recentre or a hop with the reference missing restarts the
+warm-up, clears ``tracking`` and the count, and keeps r. The tracker takes the resampler's
+``fifo_recentre`` and ``ref_missing`` pulses for this, which come in the resample phase before the tracker
+runs in the same hop. That hop and the next 63 therefore take no measurement, and the first measurement
+after them seeds d. A stopped reference sets ``ref_missing`` in each hop of the gap and ``fifo_recentre``
+in the first hop after it, so the 64 hops run from the end of the gap. Either event moves the alignment by
+a true step that can lie below G. Taken as a measurement, such a step would swing the rate through the
+loop by about 1,260 ppm per hop of step at the reset gains, with the peak some 400 hops later, and a
+recentre after acquiring 497.9 ppm is a step of about 0.255 hop.
+
+Steps of the echo path. A lasting step above G is seen late, because the lag sums leak with a time
+constant of 64 hops and the peak lag moves only about 44 hops after the step. The measurements after
+that are rejected until the count reaches H, and the next one seeds d. We therefore bound the seed at
+64 + H hops after the step, which the model's step runs check. A step below G passes the gate and
+reaches the rate at full gain, since the loop cannot tell it from drift.
+
+The model's event runs (reference model note, section Innovation gate) put figures on this. On seed 81 at
++497.9 ppm, a step of G/2 (0.125 hop) moved the rate's 100-hop mean by 119 ppm from the same run without
+the step, close to the 158 ppm that the loop gain gives, and a step of -G/2 by 535 ppm. Steps just under G
+(0.2344 hop) moved it by 218 and 506 ppm. Steps of +2 and -2 hops were seeded again 145 and 141 hops after
+the step, within the 168 hops of 64 + H, and moved the mean by 573 and 303 ppm. A reference gap of 200 hops
+seeds d 264 hops after it began (the gap and the 64-hop warm-up) and moved the mean by 339 to 735 ppm at
+122.9 to 497.9 ppm. None of these runs keeps the 100-hop mean within 50 ppm, because the gated run of this
+seed is already 858 ppm off at its worst without any event.
+
+The reset values are GATE 4 and REACQUIRE 13 (G = 1/4 hop, H = 104 hops). They were chosen on the model's
+drift runs with signal seeds 71 to 80, and the reference model note gives the rule of the choice and the
+results on seeds 81 to 90, which played no part in it. No setting of the two fields, and none at ten other
+pairs of tracker gains, met the model's targets. On seeds 81 to 90 the chosen pair keeps the rate off its
+clamp in the first 1,000 hops of every run (6 runs reached it with the gate off), but the rms error of the
+mean rate over hops 4000 to 7999 grows from 67.2 to 255.7 ppm. A host that prefers release 1.1's tracker
+writes GATE 0.
+
+With GATE 0 from the engine reset on, the tracker is release 1.1's bit for bit, the gap rule included.
+A count that reached H while the gate was on has cleared ``tracking``, so after GATE is set to 0 the
+next measurement taken still seeds d.
+
+The gate is decided in the tracker's limit step on the registered innovation. A rejected measurement ends
+the update there with ``done``, so the rate path (shift, accumulate and clamp) is never entered. The
+resampler's two pulses also open the tracker's clock gate for their cycle, because the tracker is idle
+when they come. The count and the two flags add ten flip-flops to the tracker, and the two fields with
+their hop copies add sixteen to the register file.
 
 Memories
 --------
@@ -484,9 +562,10 @@ and transmit reads) and is never used by a phase unit.
        (l* of the last hop)
    * - ``drift_tracker``
      - ``start`` (the estimator's ``done``), ``measurement_valid``, ``measured_delay[15:0]``, ``track``,
-       ``alpha[4:0]``, ``beta[4:0]``
+       ``alpha[4:0]``, ``beta[4:0]``, ``gate[3:0]``, ``reacquire[3:0]`` (registers), ``fifo_recentre``,
+       ``ref_missing`` (the resampler's pulses)
      - ``done``, ``rate[31:0]`` (r), ``delay[31:0]`` (d), ``tracking`` (a measurement has been taken
-       since the engine reset)
+       since the engine reset or the last reference gap), ``rejected``, ``seeded`` (``LAG`` bits 9 and 10)
    * - ``lane_cluster``
      - parameter ``LANE`` (0 or 1); ``adapt``; ``sweep_start``; ``pair_start``, ``pair_index[3:0]``,
        ``history_valid``, ``history_data[63:0]``; ``param_valid``, ``param_stream[2:0]``,

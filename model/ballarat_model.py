@@ -296,6 +296,19 @@ class DriftEstimator:
 
 RATE_LIMIT = 1 << 30
 WARM_UP_HOPS = 64
+INNOVATION_LIMIT = 131071
+GATE_UNIT = 4096
+REACQUIRE_UNIT = 8
+COUNT_LIMIT = 255
+
+
+def gate_threshold(gate):
+    return (gate & 15) * GATE_UNIT
+
+
+def reacquire_hops(reacquire):
+    # REACQUIRE 0 reads as 16, so no setting can leave a lasting step unseeded
+    return REACQUIRE_UNIT * ((reacquire & 15) or 16)
 
 
 class DriftTracker:
@@ -305,19 +318,57 @@ class DriftTracker:
         self.tracking = False
         self.warm_up = warm_up
         self.hops = 0
+        self.count = 0
+        self.rejected = False
+        self.seeded = False
 
-    def update(self, valid, measured, track, alpha, beta):
+    def seed(self, measured):
+        self.delay = measured << 8
+        self.tracking = True
+        self.count = 0
+        self.seeded = True
+
+    def update(self, valid, measured, track, alpha, beta, gate=0, reacquire=0, gap=False):
+        threshold = gate_threshold(gate)
+        self.rejected = False
+        self.seeded = False
+
+        # gap rule
+        if threshold and gap:
+            self.hops = 0
+            self.tracking = False
+            self.count = 0
+
+        # A count of at least H clears tracking, here for a REACQUIRE lowered by the host and below after the
+        # H-th rejected hop, so the next measurement seeds d as the first one does. STATUS shows tracking 0
+        # while that seed is pending, and a REACQUIRE raised meanwhile does not cancel it.
+        if self.count >= reacquire_hops(reacquire):
+            self.tracking = False
+
         warm = self.hops >= self.warm_up
         self.hops = min(self.hops + 1, self.warm_up)
-        if valid and track and warm:
-            if not self.tracking:
-                self.delay = measured << 8
-                self.tracking = True
-            else:
-                innovation = clamp((measured << 8) - self.delay, -131072, 131071)
-                self.delay = wrap(self.delay + (innovation >> alpha), 32)
-                self.rate = clamp(self.rate - (innovation << (24 - beta)), -RATE_LIMIT, RATE_LIMIT)
+        if not (valid and track and warm):
+            return self.delay, self.rate
+
+        innovation = (measured << 8) - self.delay
+        if not self.tracking:
+            self.seed(measured)
+        elif threshold and abs(innovation) > threshold:
+            self.rejected = True
+            self.count = min(self.count + 1, COUNT_LIMIT)
+            if self.count >= reacquire_hops(reacquire):
+                self.tracking = False
+        else:
+            innovation = clamp(innovation, -INNOVATION_LIMIT - 1, INNOVATION_LIMIT)
+            self.delay = wrap(self.delay + (innovation >> alpha), 32)
+            self.rate = clamp(self.rate - (innovation << (24 - beta)), -RATE_LIMIT, RATE_LIMIT)
+            self.count = 0
         return self.delay, self.rate
+
+
+def lag_word(record):
+    return (record["peak_lag"] | (int(record["valid"]) << 8) | (int(record["rejected"]) << 9) |
+            (int(record["seeded"]) << 10))
 
 
 # WHOLE CHAIN
@@ -330,6 +381,8 @@ RESET_REGISTERS = {
     "alpha": 8,
     "beta": 17,
     "peak_min": 0x1000,
+    "gate": 4,
+    "reacquire": 13,
 }
 
 MICROPHONES = 4
@@ -385,6 +438,8 @@ class Chain:
         alpha = registers["alpha"] & 15
         beta = clamp(registers["beta"], 8, 24)
         peak_min = wrap(registers["peak_min"], 32)
+        gate = registers["gate"] & 15
+        reacquire = registers["reacquire"] & 15
         block = np.asarray(microphone_block, dtype=np.int64).reshape(16, MICROPHONES)
 
         # resample
@@ -410,7 +465,9 @@ class Chain:
 
         # drift
         valid, measured, peak_lag = self.estimator.update(resampled, [int(v) for v in block[:, 0]], peak_min)
-        self.tracker.update(valid, measured, registers["track"], alpha, beta)
+        # the resampler's recentre and missing reference of this hop come before the tracker
+        gap = resampler_flags["fifo_recentre"] or resampler_flags["ref_missing"]
+        self.tracker.update(valid, measured, registers["track"], alpha, beta, gate, reacquire, gap)
 
         # lanes
         order = (n - np.arange(TAPS)) % TAPS
@@ -439,6 +496,11 @@ class Chain:
             "rate": self.tracker.rate,
             "delay": self.tracker.delay,
             "tracking": self.tracker.tracking,
+            "rejected": self.tracker.rejected,
+            "seeded": self.tracker.seeded,
+            "count": self.tracker.count,
+            "gate": gate,
+            "reacquire": reacquire,
             "microphone_bands": (band_re[1:], band_im[1:]),
             "error_bands": (e_re, e_im),
             "outputs": outputs,

@@ -8,7 +8,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ballarat_model import RATE_LIMIT, WARM_UP_HOPS, DriftTracker  # noqa: E402
+from ballarat_model import RATE_LIMIT, RESET_REGISTERS, WARM_UP_HOPS, DriftTracker  # noqa: E402
 from scenario import (Timing, SpeechLike, random_echo_path, to_sample, run_chain,  # noqa: E402
                       standard_chain)
 
@@ -18,7 +18,8 @@ FILL_BLOCK = 8
 FILL_HOPS = 72
 
 
-def prepare(hops, ppm, seed, signal_options, microphones_with_echo, noise):
+def prepare(hops, ppm, seed, signal_options, microphones_with_echo, noise, echo_step=None):
+    """echo_step (hop, seconds) adds a lasting delay to every echo path from that hop on."""
     # Long drifting runs pass every phase, so the bench ordering check is not applied here.
     timing = Timing(48 + 16 * hops, ref_ppm=ppm, ref_first_rise=100_000)
     first, counts = timing.sample_counts()
@@ -31,7 +32,11 @@ def prepare(hops, ppm, seed, signal_options, microphones_with_echo, noise):
     columns = []
     for microphone in range(microphones_with_echo):
         path = random_echo_path(rng, 0.008 + 0.0009 * microphone)
-        columns.append(to_sample(path.apply(signal, frame_times) + rng.standard_normal(len(frame_times)) * noise))
+        echo = path.apply(signal, frame_times)
+        if echo_step is not None:
+            stepped = timing.first_hop_frame + 16 * echo_step[0]
+            echo[stepped:] = path.apply(signal, frame_times[stepped:] - echo_step[1])
+        columns.append(to_sample(echo + rng.standard_normal(len(frame_times)) * noise))
     while len(columns) < 4:
         columns.append(columns[0])
     return timing, first, counts, np.stack(columns, axis=1), reference
@@ -80,9 +85,9 @@ def measured_means(records, start, stop):
     return f"{np.mean(values):5.2f}" if values else "    -"
 
 
-def drift(hops, block, offsets, warm_up, seed):
+def drift(hops, block, offsets, warm_up, seed, gate, reacquire):
     print(f"Drift tracking: speech-like reference (seed {seed}), echo into microphone 0, reset tracker gains "
-          f"(ALPHA 8, BETA 17), ADAPT off, warm-up {warm_up} hops, {hops} hops")
+          f"(ALPHA 8, BETA 17), GATE {gate}, REACQUIRE {reacquire}, ADAPT off, warm-up {warm_up} hops, {hops} hops")
     print(f"{'offset (ppm)':>12s} {'hops':>12s} {'rate (ppm)':>11s} {'delay (hops)':>13s} {'fill':>5s} "
           f"{'recentres':>9s}")
     results = []
@@ -90,7 +95,7 @@ def drift(hops, block, offsets, warm_up, seed):
     for offset in offsets:
         timing, first, counts, microphones, reference = prepare(
             hops, offset, seed, {"level": 6000.0, "carriers": 48, "depth": 1.5, "modulation_high": 100.0}, 1, 10.0)
-        chain = standard_chain({"adapt": 0, "track": 1})
+        chain = standard_chain({"adapt": 0, "track": 1, "gate": gate, "reacquire": reacquire})
         chain.tracker = DriftTracker(warm_up)
         records = run_chain(chain, microphones, reference, first, counts, timing.first_hop_frame)
         true_ppm = (325520 / timing.ref_period - 1) * 1e6
@@ -131,6 +136,8 @@ def main():
     parser.add_argument("--warm-up", type=int, default=WARM_UP_HOPS)
     parser.add_argument("--drift-seed", type=int, default=71)
     parser.add_argument("--drift-only", action="store_true")
+    parser.add_argument("--gate", type=int, default=RESET_REGISTERS["gate"])
+    parser.add_argument("--reacquire", type=int, default=RESET_REGISTERS["reacquire"])
     arguments = parser.parse_args()
     started = time.time()
     if not arguments.drift_only:
@@ -139,7 +146,7 @@ def main():
         convergence(arguments.block, arguments.block // 10, "eight steady tones",
                     {"level": 9000.0, "carriers": 8, "depth": 0.0}, {"mu": 0xFFFF})
     drift(arguments.drift_hops, arguments.block * 2, [-500.0, 0.0, 500.0], arguments.warm_up,
-          arguments.drift_seed)
+          arguments.drift_seed, arguments.gate, arguments.reacquire)
     print(f"\nrun time {time.time() - started:.0f} s")
 
 

@@ -1,6 +1,6 @@
 MODEL_PYTHON ?= python3
 
-.PHONY: model-test cases model-demo
+.PHONY: model-test cases model-demo model-drift-study model-gains
 
 model-test:
 	$(MODEL_PYTHON) -m unittest -v tests.test_model
@@ -10,3 +10,9 @@ cases:
 
 model-demo:
 	$(MODEL_PYTHON) model/demo.py
+
+model-drift-study:
+	$(MODEL_PYTHON) model/drift_study.py --processes 8
+
+model-gains:
+	$(MODEL_PYTHON) model/drift_study.py --gains --processes 8

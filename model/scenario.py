@@ -167,16 +167,26 @@ def to_sample(values):
 
 # CHAIN RUN
 
-def run_chain(chain, microphone_frames, reference_samples, first_reference, sample_counts, first_hop_frame,
-              register_schedule=None):
-    records = []
-    pushed = 0
+def reference_pushed(sample_counts, reference_gap=None):
+    """Reference samples handed to the chip in each hop. A gap (first hop, hops) stops ref_bclk, so the
+    samples due in those hops never arrive, and the clock restarts in its old phase."""
+    pushed = []
+    previous = 0
     for n, count in enumerate(sample_counts):
+        stopped = reference_gap is not None and reference_gap[0] <= n < reference_gap[0] + reference_gap[1]
+        pushed.append(range(previous, previous) if stopped else range(previous, count))
+        previous = count
+    return pushed
+
+
+def run_chain(chain, microphone_frames, reference_samples, first_reference, sample_counts, first_hop_frame,
+              register_schedule=None, reference_gap=None):
+    records = []
+    for n, indices in enumerate(reference_pushed(sample_counts, reference_gap)):
         if register_schedule and n in register_schedule:
             chain.write_registers(**register_schedule[n])
-        while pushed < count:
-            chain.push_reference(int(reference_samples[first_reference + pushed]))
-            pushed += 1
+        for index in indices:
+            chain.push_reference(int(reference_samples[first_reference + index]))
         start = first_hop_frame + 16 * n
         records.append(chain.hop(microphone_frames[start:start + 16]))
     return records

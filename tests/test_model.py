@@ -1,16 +1,22 @@
+import copy
+import filecmp
 import os
 import sys
+import tempfile
 import unittest
 
 import numpy as np
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from ballarat_model import (RATE_LIMIT, WARM_UP_HOPS, Chain, Decimator, DriftEstimator,  # noqa: E402
-                            DriftTracker, Resampler, analysis, nlms_band, rnd, sat, standard_coefficients,
-                            standard_windows, step_update, synthesis)
+from ballarat_model import (RATE_LIMIT, RESET_REGISTERS, WARM_UP_HOPS, Chain, Decimator,  # noqa: E402
+                            DriftEstimator, DriftTracker, Resampler, analysis, lag_word, nlms_band, rnd, sat,
+                            standard_coefficients, standard_windows, step_update, synthesis)
 from scenario import Timing, run_chain, standard_chain  # noqa: E402
 import demo  # noqa: E402
+import drift_study  # noqa: E402
+import gen_cases  # noqa: E402
 
 
 def wrong_conjugate_update(taps, history, d, mu, adapt):
@@ -172,7 +178,7 @@ class TrackerWarmUp(unittest.TestCase):
     def rates_from_reset(self, warm_up, hops=300):
         timing, first, counts, microphones, reference = demo.prepare(
             hops, 0.0, 71, {"level": 6000.0, "carriers": 48, "depth": 1.5, "modulation_high": 100.0}, 1, 10.0)
-        chain = standard_chain({"adapt": 0, "track": 1})
+        chain = standard_chain({"adapt": 0, "track": 1, "gate": 0})
         chain.tracker = DriftTracker(warm_up)
         records = run_chain(chain, microphones, reference, first, counts, timing.first_hop_frame)
         return [r["rate"] for r in records]
@@ -182,6 +188,163 @@ class TrackerWarmUp(unittest.TestCase):
         self.assertIn(-RATE_LIMIT, self.rates_from_reset(0))
         rates = self.rates_from_reset(WARM_UP_HOPS)
         self.assertLess(max(abs(r) for r in rates) / 2 ** 40 * 1e6, 150.0)
+
+
+def warmed_tracker(measured=1280, gate=4, reacquire=1):
+    tracker = DriftTracker()
+    for _ in range(WARM_UP_HOPS):
+        tracker.update(False, 0, 1, 8, 17, gate, reacquire)
+    tracker.update(True, measured, 1, 8, 17, gate, reacquire)
+    return tracker
+
+
+class TrackerGate(unittest.TestCase):
+    def test_first_measurement_seeds_and_sets_the_flag(self):
+        tracker = warmed_tracker()
+        self.assertEqual((tracker.delay, tracker.seeded, tracker.rejected, tracker.count),
+                         (1280 << 8, True, False, 0))
+
+    def test_innovation_above_the_gate_is_rejected_and_counted(self):
+        tracker = warmed_tracker(gate=4)
+        tracker.update(True, 1280 + 65, 1, 8, 17, 4, 1)
+        self.assertEqual((tracker.delay, tracker.rate, tracker.count, tracker.rejected, tracker.seeded),
+                         (1280 << 8, 0, 1, True, False))
+
+    def test_innovation_equal_to_the_gate_passes_and_clears_the_count(self):
+        tracker = warmed_tracker(gate=4)
+        tracker.update(True, 1280 + 65, 1, 8, 17, 4, 1)
+        tracker.update(True, 1280 + 64, 1, 8, 17, 4, 1)
+        self.assertEqual((tracker.rejected, tracker.count), (False, 0))
+        self.assertEqual(tracker.delay, (1280 << 8) + 64)
+        self.assertEqual(tracker.rate, -(16384 << 7))
+
+    def test_hop_not_taken_keeps_the_count_and_clears_the_flags(self):
+        tracker = warmed_tracker(gate=4)
+        tracker.update(True, 1500, 1, 8, 17, 4, 1)
+        for valid, track in ((False, 1), (True, 0)):
+            tracker.update(valid, 1500, track, 8, 17, 4, 1)
+            self.assertEqual((tracker.count, tracker.rejected, tracker.seeded), (1, False, False))
+
+    def test_h_rejected_hops_then_a_seed_that_keeps_the_rate(self):
+        tracker = warmed_tracker(gate=4, reacquire=1)
+        tracker.update(True, 1281, 1, 8, 17, 4, 1)
+        rate = tracker.rate
+        self.assertNotEqual(rate, 0)
+        for k in range(8):
+            tracker.update(True, 1800, 1, 8, 17, 4, 1)
+            self.assertEqual((tracker.rejected, tracker.count, tracker.tracking), (True, k + 1, k < 7))
+        tracker.update(False, 1800, 1, 8, 17, 4, 1)
+        self.assertEqual((tracker.count, tracker.tracking), (8, False))
+        # a raised REACQUIRE does not cancel the pending seed
+        tracker.update(False, 1800, 1, 8, 17, 4, 2)
+        self.assertEqual((tracker.count, tracker.tracking), (8, False))
+        tracker.update(True, 1801, 1, 8, 17, 4, 1)
+        self.assertEqual((tracker.delay, tracker.rate, tracker.count, tracker.seeded, tracker.rejected),
+                         (1801 << 8, rate, 0, True, False))
+
+    def test_lowered_reacquire_seeds_at_a_count_above_h(self):
+        tracker = warmed_tracker(gate=1, reacquire=0)
+        for _ in range(40):
+            tracker.update(True, 1400, 1, 8, 17, 1, 0)
+        self.assertEqual(tracker.count, 40)
+        tracker.update(True, 1400, 1, 8, 17, 1, 2)
+        self.assertEqual((tracker.seeded, tracker.count, tracker.delay), (True, 0, 1400 << 8))
+
+    def test_reacquire_zero_reads_as_128_hops(self):
+        tracker = warmed_tracker(gate=1, reacquire=0)
+        for _ in range(128):
+            tracker.update(True, 1400, 1, 8, 17, 1, 0)
+        self.assertEqual((tracker.count, tracker.rejected), (128, True))
+        tracker.update(True, 1400, 1, 8, 17, 1, 0)
+        self.assertEqual((tracker.count, tracker.seeded), (0, True))
+
+    def test_gap_restarts_the_warm_up_and_keeps_the_rate(self):
+        tracker = warmed_tracker(gate=4)
+        tracker.update(True, 1279, 1, 8, 17, 4, 1)
+        tracker.update(True, 1400, 1, 8, 17, 4, 1)
+        delay, rate = tracker.delay, tracker.rate
+        for k in range(WARM_UP_HOPS):
+            tracker.update(True, 1300, 1, 8, 17, 4, 1, gap=(k == 0))
+            self.assertEqual((tracker.delay, tracker.rate, tracker.tracking, tracker.count), (delay, rate, False, 0))
+            self.assertEqual((tracker.rejected, tracker.seeded), (False, False))
+        tracker.update(True, 1300, 1, 8, 17, 4, 1)
+        self.assertEqual((tracker.delay, tracker.rate, tracker.seeded), (1300 << 8, rate, True))
+
+    def test_gate_zero_ignores_the_gap(self):
+        tracker = warmed_tracker(gate=0)
+        tracker.update(True, 1300, 1, 8, 17, 0, 1, gap=True)
+        self.assertEqual((tracker.tracking, tracker.rejected), (True, False))
+        self.assertEqual(tracker.delay, (1280 << 8) + ((20 << 8) >> 8))
+
+    def test_gate_zero_replays_the_release_1_1_tracker_vectors(self):
+        folder = os.path.join(ROOT, "tests", "cases", "drift_tracker")
+        with open(os.path.join(folder, "stimulus.hex")) as handle:
+            words = [int(line, 16) for line in handle.read().split()][1:]
+        with open(os.path.join(folder, "expected.hex")) as handle:
+            expected = [int(line, 16) for line in handle.read().split()]
+        for gate, same in ((0, True), (1, False)):
+            tracker = DriftTracker()
+            outputs = []
+            for word in words:
+                if (word >> 28) & 1:
+                    tracker = DriftTracker()
+                measured = sat(word & 0xFFFF if word & 0x8000 == 0 else (word & 0xFFFF) - 65536, 16)
+                beta = min(24, max(8, (word >> 16) & 31))
+                tracker.update(bool((word >> 26) & 1), measured, bool((word >> 27) & 1), (word >> 21) & 15, beta,
+                               gate, 1)
+                outputs += [tracker.rate & 0xFFFFFFFF, tracker.delay & 0xFFFFFFFF, int(tracker.tracking)]
+            self.assertEqual(outputs == expected, same, f"GATE {gate}")
+
+
+class GatedChain(unittest.TestCase):
+    def test_gate_zero_gives_every_release_1_1_case_file(self):
+        # The cases of tests/cases were written by the release 1.1 model. GATE 4 must change drift_fast,
+        # which shows that the comparison can fail.
+        output = tempfile.mkdtemp()
+        for name, gate in [(name, 0) for name in gen_cases.CASES] + [("drift_fast", 4)]:
+            spec = copy.deepcopy(gen_cases.CASES[name])
+            spec["registers"]["gate"] = gate
+            gen_cases.generate_case(name, spec, output)
+            committed = os.path.join(ROOT, "tests", "cases", name)
+            different = [f for f in sorted(os.listdir(committed))
+                         if not filecmp.cmp(os.path.join(output, name, f), os.path.join(committed, f), shallow=False)]
+            if gate == 0:
+                self.assertEqual(different, [], name)
+            else:
+                self.assertIn("hop_status.hex", different)
+
+    def test_gate_fields_are_copied_at_the_hop_start(self):
+        timing, first, counts, microphones, reference = demo.prepare(
+            80, 500.0, 71, drift_study.SIGNAL, 1, drift_study.NOISE)
+        chain = standard_chain({"adapt": 0, "track": 1})
+        records = run_chain(chain, microphones, reference, first, counts, timing.first_hop_frame,
+                            register_schedule={70: {"gate": 1, "reacquire": 0}})
+        reset = (RESET_REGISTERS["gate"], RESET_REGISTERS["reacquire"])
+        self.assertEqual([(r["gate"], r["reacquire"]) for r in records[69:71]], [reset, (1, 0)])
+        seeded = [r["hop"] for r in records if r["seeded"]]
+        self.assertEqual(seeded[0], WARM_UP_HOPS)
+        for record in records:
+            self.assertEqual(lag_word(record) >> 9, int(record["rejected"]) | (int(record["seeded"]) << 1))
+
+    def test_study_loop_gives_the_chain_bit_for_bit(self):
+        # A reference gap and an echo step inside 600 hops exercise the gap rule, rejections and seeds.
+        hops, gap, step = 600, (200, 30), (400, 0.002)
+        prepared = drift_study.Prepared(74, 500.0, hops, echo_step=step, reference_gap=gap)
+        timing, first, counts, microphones, reference = demo.prepare(
+            hops, 500.0, 74, drift_study.SIGNAL, 1, drift_study.NOISE, step)
+        chain = standard_chain({"adapt": 0, "track": 1, "gate": 2, "reacquire": 1})
+        records = run_chain(chain, microphones, reference, first, counts, timing.first_hop_frame,
+                            reference_gap=gap)
+        loop = drift_study.drift_loop(prepared, 2, 1)
+        for name, key in (("rate", "rate"), ("delay", "delay"), ("measured", "measured_delay"),
+                          ("valid", "valid"), ("rejected", "rejected"), ("seeded", "seeded"), ("count", "count"),
+                          ("recentre", "fifo_recentre"), ("missing", "ref_missing")):
+            self.assertEqual(list(loop[name]), [int(r[key]) for r in records], name)
+        other = drift_study.drift_loop(prepared, 3, 1)
+        self.assertNotEqual(list(other["rate"]), [r["rate"] for r in records])
+        self.assertGreater(sum(r["rejected"] for r in records), 0)
+        self.assertGreater(sum(r["seeded"] for r in records), 2)
+        self.assertEqual(sum(r["ref_missing"] for r in records), gap[1])
 
 
 class WholeChain(unittest.TestCase):
