@@ -210,8 +210,10 @@ Routed table
 slow-corner SPEF and writes its table to doc/bus_plan_table.rst, included below. ``SCRIPTS_DEF`` and
 ``BUS_PLAN_SPEF`` name the layout and the SPEF, and the file's first lines name both. The target fails,
 and leaves the file as it was, when any trunk or branch stage has negative slack or the script cannot
-read the layout. The table below comes from the release 1.1 run (run 026), with the defaults of ``make
-bus-plan-doc`` after ``make signoff``.
+read the layout. The table below comes from the release 1.2 layout (the ECO's final DEF, identical in the
+release run 030 and in the working tree) and run 030's SPEF, with ``SCRIPTS_DEF=build/eco/layout/final.def``
+and ``BUS_PLAN_SPEF=build/signoff/eco/parasitics/slow_1p08V_125C.spef``. The ECO touched none of the
+buses, and every figure of the table is release 1.1's (run 026).
 
 The history buses each count the read station, which both share, and its stage. Bits are the station
 flops that synthesis keeps.

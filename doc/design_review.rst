@@ -253,3 +253,66 @@ figures are those of the release 1.1 run (run 026).
        macros. Without the copy, the idle tap macros drew about 0.53 mW each (run 023).
      - ``make gate_enable`` (seen to fail with ``station_busy`` or the host's enable taken out of the gate
        enable), sign-off ``power``, the release 1.1 run
+
+Review of the revision after release 1.1 (drift tracker innovation gate)
+------------------------------------------------------------------------
+
+The innovation gate and the gap rule of the drift tracker, delivered as a functional ECO on the release 1.1
+layout, were reviewed with the requirements and the plan, independently of their writing. The covering
+figures are those of the release 1.2 run (run 030) and of the model's study (reference model note, section
+Innovation gate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 27
+     - A lasting step that passes the gate moves the rate by about 1,260 ppm per hop of step at the reset
+       gains, peaking some 400 hops later. A FIFO recentre after a reference gap, with 497.9 ppm acquired,
+       is a true step of about 0.255 hop, so the rate swings about 321 ppm and stays more than 50 ppm off
+       for about 1,250 hops. Steps of 2 hops test none of this.
+     - serious
+     - With the gate on, a recentre or a hop with the reference missing restarts the warm-up and clears
+       tracking and the count, keeping the rate. The model reports the swing for echo path steps of G/2 and
+       just under G, and the plan states that such steps still reach the rate.
+     - the model's gap runs at 122.9, 252.0 and 497.9 ppm and its swing runs (``make model-drift-study``;
+       the 50 ppm target is missed, see the model note), the tracker's unit bench (gap cases), the
+       top-level ``drift_fast`` run with a reference gap
+   * - 28
+     - The lag sums leak with a time constant of 64 hops, so the peak lag moves only about 44 hops after a
+       step of the echo path, and nine hops after the step the old lag still holds 87%. A seed cannot come
+       within H + 1 hops of the step.
+     - serious
+     - The bound is 64 + H hops after the step. The top-level case places its step and a short REACQUIRE
+       so that the seed falls within an existing run.
+     - the model's step runs of +2 and -2 hops (seeded again 145 and 141 hops after the step, bound 168),
+       the top-level ``drift_fast`` run (``LAG`` bits 9 and 10 read at the pins)
+   * - 29
+     - Choosing GATE and REACQUIRE on the same 30 runs (seeds 71 to 80) that then show the targets says
+       nothing of another room or talker.
+     - serious
+     - Choose on seeds 71 to 80 and judge on seeds 81 to 90, which take no part in the choice.
+     - the model note's tables of both seed sets, before and after (``make model-drift-study``)
+   * - 30
+     - With the seed taken only when the count equals H, lowering REACQUIRE below a running count, or
+       REACQUIRE 0 read as never, leaves d and r frozen until an engine reset after any lasting step
+       above G.
+     - minor
+     - A count of at least H clears tracking, so the next measurement seeds d, and REACQUIRE 0 is read as
+       16 (128 hops).
+     - the model's self-checks, the tracker's unit bench (a REACQUIRE lowered below a running count,
+       REACQUIRE 0)
+   * - 31
+     - The plan listed a missing reference among the hops not taken, but the tracker takes every valid
+       measurement after the warm-up while TRACK is 1, and the leaking sums keep the old peak valid through
+       a gap, so model and RTL would disagree.
+     - minor
+     - The resampler's ``fifo_recentre`` and ``ref_missing`` pulses are wired to the tracker (row 27) and
+       counted in the change budget.
+     - the tracker's unit bench (gap cases with the gate on and off), the top-level ``drift_fast`` run
+       with a reference gap, sign-off ``equiv`` and ``rtl`` of the ECO layout against the patched RTL

@@ -118,6 +118,53 @@ The chip select budget is tighter than the other inputs' because ``spi_cs_n`` al
 domain through the arming synchronizer, whose path is bounded by one ``clk`` period
 (interface specification, section SPI host bus).
 
+Host software from release 1.2
+------------------------------
+
+Release 1.2 adds two fields to ``TRACK_GAINS`` and two bits to ``LAG`` (interface specification, section
+Registers). Everything else that a host sees is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - use
+   * - ``TRACK_GAINS`` (0x08)
+     - 19:16 ``GATE``
+     - 4
+     - innovation gate G = GATE/16 hop; 0 turns the gate and the gap rule off
+   * - ``TRACK_GAINS`` (0x08)
+     - 23:20 ``REACQUIRE``
+     - 13
+     - H = 8 x REACQUIRE rejected hops before the delay is seeded again; 0 is read as 16 (128 hops)
+   * - ``LAG`` (0x0F)
+     - 9
+     - 0
+     - the last hop's measurement was rejected at the gate
+   * - ``LAG`` (0x0F)
+     - 10
+     - 0
+     - the last hop's measurement seeded the tracker's delay
+
+The reset word of ``TRACK_GAINS`` is 0x00D41108. The engine copies the register at the start of each hop,
+so a write takes effect from the next hop. A driver written for release 1.1 that writes ``TRACK_GAINS``
+with bits 23:16 at zero turns the gate off from then on, and the tracker is then release 1.1's, except
+that a seed already pending after H rejected hops is still taken.
+
+With the gate on, a FIFO recentre (``FLAGS`` bit 1) or a hop with the reference missing (``FLAGS`` bit 2)
+restarts the tracker's 64-hop warm-up. ``STATUS`` bit 3 (tracking) falls in that hop, the rate is kept, and
+the first measurement after the warm-up seeds the delay, with ``LAG`` bit 10 set in that hop. Tracking also
+reads 0 from the H-th rejected hop until the next measurement seeds the delay. A host that logs ``LAG``
+each hop sees the rejected hops (bit 9) and the seeds (bit 10).
+
+The reference model found no setting of the gate that meets its settling and mean-rate targets (reference
+model note, section Innovation gate). At the reset values the rate no longer reaches its clamp in the first
+1,000 hops, but its mean over hops 4000 to 7999 is further from the true offset than with the gate off
+(an rms of 255.7 ppm against 67.2 ppm over 30 model runs). Systems that need the smaller mean error
+should write ``GATE`` 0.
+
 Corners and derates
 -------------------
 
@@ -204,13 +251,21 @@ committed.
    * - hand-off views (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC)
      - ``make views``
      - build/ballarat/views/ (next section)
+   * - release 1.2: patched synthesis, final DEF, netlist and SPEF of the ECO, its GDS
+     - ``make eco-gds``
+     - build/eco/synth/synth.v, build/eco/layout/final.def, final.v, final*.spef, final.gds
+   * - release 1.2: hand-off views of the ECO's layout
+     - ``make eco-views``
+     - build/eco/views_source/views/
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views of the final layout in build/ballarat/views/ (``flow/views.mk``).
 It first brings the flow up to the sealed and filled GDS, and it keeps the log of each layout session in
-logs/. The LEF, the Liberty models and the SDC files are written from the final database (6_final.odb,
+logs/. From release 1.2 the layout to hand over is the ECO's, and ``make eco-views`` runs the same rules on
+it in build/eco/views_source/views/, from a folder that holds the ECO's final database, netlist, SPEF, DEF
+and GDS under the names of the flow's results. The LEF, the Liberty models and the SDC files are written from the final database (6_final.odb,
 which the finish stage writes from the database after the timing ECO), and the other views are copies of
 the flow's results.
 
@@ -285,7 +340,11 @@ Each view is checked when it is made, and a rule fails on a tool error or a miss
   from the committed SDC's.
 
 ``make test-views-check`` plants one fault of each kind in copies of the views and must see each refused.
-The readback below was recorded by ``make views`` and ``make test-views-check`` on the release 1.1 layout,
+``make eco-views`` on the release 1.2 layout (the working tree's ECO, the layout of run 029) read every
+view back with the same figures as the table below: 24 pins in the LEF and each model, 7090 x 2555 um,
+0.003 ns between model and flat slack, and the written SDC agreeing in all six sessions (+0.859 ns of clk
+setup at the slow corner in the flow's view). The planted faults were not run on it. The readback below
+was recorded by ``make views`` and ``make test-views-check`` on the release 1.1 layout,
 built from the working tree of commit 5366f86 with a final DEF identical to the release run's (run 026).
 Its planted SDC fault is a clk period of 5.0 ns, which the written SDC turns into -5.569 ns of clk setup
 at the slow corner against +0.859 ns with the committed SDC. Release 1.0's views read the chip select
@@ -321,8 +380,9 @@ them side by side at that thread count each.
 Open items
 ----------
 
-The release 1.1 run (run 026), like release 1.0's (run 018), ended SIGNOFF OPEN with one open check, the
-load on ``spi_miso``, which is the one row of ``signoff/pending``:
+The release 1.2 run (run 030), like those of releases 1.1 (run 026) and 1.0 (run 018), ended SIGNOFF OPEN
+with one open check, the load on ``spi_miso``, which is the one row of ``signoff/pending``. Its key covers
+both configurations, release 1.1's and the ECO's:
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +390,7 @@ load on ``spi_miso``, which is the one row of ``signoff/pending``:
    * - row
      - figure
      - cause
-   * - ``ballarat:electrical:capacitance/*``
+   * - ``ballarat*:electrical:capacitance/*``
      - 10.251 pF against 10 pF on ``u_pad_spi_miso/pad`` (``sg13g2_IOPadTriOut16mA``, slow corner), with
        MISO data at 8.106 ns and enable at 6.289 ns against 12 ns each (run 014)
      - The kit characterizes its three-state pads only up to 10 pF of total load, so the specification's

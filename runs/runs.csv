@@ -25,3 +25,7 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 024,2026-12-25,c30c464 + gate copies on the branches above a gate,routed (sign-off timing and power),0.996,0.996,0.000,0.114,6,0 (route),1082877,50727,62185,51.6,020_early_macro_clocks.rst
 025,2026-12-25,c30c464 + small branch cells first and a shared frames branch,routed (sign-off timing and power),1.025,1.025,0.000,0.113,7,0 (route),1080942,50727,62213,51.5,020_early_macro_clocks.rst
 026,2026-12-25,5366f86,release 1.1: make signoff from a clean checkout (whole sign-off and project scripts),1.025,1.025,0.000,0.113,7,0,1080942,50727,62213,51.5,026_release.rst
+027,2026-12-26,7ed20f3 + the first RTL patch (seed condition on the delay register),ECO routed (flow timing),-0.138,-0.138,,0.106,,0 (route),,,,,027_functional_eco.rst
+028,2026-12-26,cb079cd + the ECO stage before the driver copy,ECO routed (sign-off subsets),1.025,1.025,0.000,0.113,,0 (route),1084452,50921,62451,51.6,027_functional_eco.rst
+029,2026-12-26,7924b1d (working tree),ECO routed (sign-off subsets with DRC and LVS; flow timing),0.859,0.859,,0.119,,0,,50921,,,027_functional_eco.rst
+030,2026-12-26,7924b1d,release 1.2: make signoff from a clean checkout (the ECO's whole sign-off and project scripts),1.025,1.025,0.000,0.113,,0,1084449,50921,62451,51.6,030_release.rst

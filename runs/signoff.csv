@@ -14,3 +14,18 @@ ballarat,setup_slack_ns,1.02458
 ballarat,synth_cells,50727
 ballarat,timed_endpoints,49159
 ballarat,wire_length_um,3.66765e+06
+ballarat-eco,bench_error_loop_cycles,9
+ballarat-eco,bench_hop_cycles,48951
+ballarat-eco,cell_area_um2,1.08445e+06
+ballarat-eco,core_area_um2,1.15204e+07
+ballarat-eco,die_area_um2,1.8115e+07
+ballarat-eco,excepted_endpoints,833
+ballarat-eco,exceptions,16
+ballarat-eco,hold_slack_ns,0.113377
+ballarat-eco,max_delays_ns,11.428
+ballarat-eco,period_ns,11.428
+ballarat-eco,power_mw,24.6846
+ballarat-eco,setup_slack_ns,1.02458
+ballarat-eco,synth_cells,50921
+ballarat-eco,timed_endpoints,49289
+ballarat-eco,wire_length_um,3.68847e+06
