@@ -3,7 +3,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/ballarat.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci model-check unit bench-signoff eco-bench signoff signoff-1.1 eco-scripts clean
+.PHONY: all ci model-check unit bench-signoff signoff signoff-extra clean
 
 all: place
 
@@ -17,7 +17,7 @@ all: place
 -include eco/eco.mk
 
 # CI
-ci: model-check unit bench-signoff eco-bench flow-ci
+ci: model-check unit bench-signoff flow-ci
 
 model-check: model-test
 
@@ -26,39 +26,25 @@ unit: $(UNIT_TARGETS)
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
-# Release 1.2's patched copy: its unit benches, then the top-level bench and its coverage. Its mutants
-# run with the ECO's whole sign-off, since both mutant runs together would take CI past its time.
-eco-bench: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) unit
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/eco_bench
-
 # SIGN-OFF
-# The project's own scripts run even when the command fails, and either failure fails the target.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
-# The release is 1.2: release 1.1's layout rebuilt from the frozen files, the ECO on it, the ECO's whole
-# sign-off, and the project's scripts run in the patched copy on the ECO's layout.
+# Release 1.3, built from RTL: the whole sign-off, the kit's extra DRC rules beside it through a configuration of
+# their own, then the project's own scripts. Every part runs even when another fails, and any failure fails the
+# target. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_CONFIG := signoff/ballarat_eco.toml
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-signoff: eco-gds
+EXTRA_SIGNOFF_CONFIG := signoff/ballarat_extra.toml
+EXTRA_SIGNOFF_THREADS ?= 4
+signoff: gds
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-scripts || status=1; \
-	exit $$status
-
-# The scripts extract their own SPEF from the final DEF, as they did on release 1.1's layout, where the flow
-# left no final.spef beside final.def.
-eco-scripts: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) signoff-scripts SCRIPTS_LAYOUT=$(ECO_BUILD)/layout \
-	  SCRIPTS_CHAINS=$(ECO_BUILD)/layout/scan_chains.txt SCRIPTS_SPEF=$(ECO_SOURCE)/build/scripts/final/extracted.spef \
-	  BUS_PLAN_SPEF=$(CURDIR)/$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-
-# Release 1.1 on its own layout
-signoff-1.1: gds
-	status=0; \
+	( /usr/bin/time -f "extra rules: %e s" signoff run $(EXTRA_SIGNOFF_CONFIG) --only drc -j $(EXTRA_SIGNOFF_THREADS) \
+	  --out $(BUILD)/signoff/extra > $(BUILD)/signoff_extra.log 2>&1 ) & extra=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	wait $$extra || status=1; cat $(BUILD)/signoff_extra.log; \
 	exit $$status
+
+# The extra DRC rules alone, on the layout that make builds
+signoff-extra: gds
+	signoff run $(EXTRA_SIGNOFF_CONFIG) --only drc -j $(EXTRA_SIGNOFF_THREADS) --out $(BUILD)/signoff/extra
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,9 +1,12 @@
-# RELEASE 1.2 ECO
-# The frozen design stays as release 1.1 built it. Its RTL, bench and case changes are patches applied to a
-# copy of the repository in build/eco/src, in the order listed.
+# FUNCTIONAL ECO ON THE ROUTED LAYOUT
+# Release 1.2 used this stage on release 1.1's layout (make signoff at commit 7924b1d builds it). Its RTL, bench
+# and case changes are now the project's own files. A later ECO on this release's routed layout writes its
+# changes as patches eco/*.patch, which the stage applies to a copy of the repository in build/eco/src in name
+# order, and gives the start's MD5 (make eco-layout ECO_START_MD5=...), so that the stage starts only from the
+# layout that was signed off.
 ECO_BUILD := $(CURDIR)/build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source eco-synth eco-changes eco-patch eco-layout eco-gds eco-frozen-table eco-views eco-picture
 
@@ -25,8 +28,8 @@ $(ECO_SOURCE)/.patched: $(ECO_PATCHES) $(shell git ls-files 2>/dev/null | grep -
 -include tools/eco.mk
 
 # START
-# The stage starts from release 1.1's final layout as make rebuilds it, which must equal run 026's.
-ECO_START_MD5 := d9970308f378d8a04028000e0cd92bde
+# The stage starts from the final layout as make rebuilds it, which must equal the signed-off one.
+ECO_START_MD5 ?=
 ECO_START_DEF := $(BALLARAT_BUILD)/final.def
 ECO_START_ODB := $(ORFS_RESULTS)/6_final.odb
 
@@ -34,7 +37,7 @@ $(ECO_BUILD)/start.ok: $(BALLARAT_BUILD)/finish.done
 	@mkdir -p $(ECO_BUILD)
 	rm -f $@
 	@sum=$$(md5sum < $(ECO_START_DEF) | cut -d' ' -f1); test "$$sum" = "$(ECO_START_MD5)" \
-	  || { echo "eco: $(ECO_START_DEF) has MD5 $$sum, not release 1.1's $(ECO_START_MD5)"; exit 1; }
+	  || { echo "eco: $(ECO_START_DEF) has MD5 $$sum, not the start's '$(ECO_START_MD5)'"; exit 1; }
 	echo "$(ECO_START_MD5)  $(ECO_START_DEF)" > $@
 
 # SYNTHESIS OF THE PATCHED RTL
@@ -54,7 +57,7 @@ $(ECO_SYNTH)/synth.v: $(ECO_BUILD)/rtl.md5 tools/synth.tcl
 	@grep -h "^cells\|^registers\|^worst" $(ECO_SYNTH)/synth_results.txt
 
 # CHANGED REGISTERS
-# Release 1.1's synthesis against the patched one, register by register, with registers, clock gates, macros
+# The start's synthesis against the patched one, register by register, with registers, clock gates, macros
 # and pads as cut points. An undecided point counts as changed.
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_CHANGES := $(ECO_BUILD)/changes
@@ -82,7 +85,7 @@ $(ECO_PATCH)/patch.tcl: $(ECO_CHANGES)/changes.txt $(ORFS_RESULTS)/6_final.v flo
 	mv $@.part $@
 
 # LAYOUT
-# The patch on release 1.1's final database, then the timing ECO in each mode, then the final views. Every cell
+# The patch on the start's final database, then the timing ECO in each mode, then the final views. Every cell
 # of the start keeps its place; see flow/eco_layout.tcl.
 ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_HOLD_MARGIN := 0.12
@@ -138,7 +141,7 @@ $(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/shift/timed.odb flow/eco_finish.tcl flow/
 	@grep "slack_ns\|cells_\|existing\|rerouted\|violations" $(ECO_LAYOUT)/eco.txt
 
 # GDS
-# The 1.1 flow's merge, seal ring and fill on the ECO's final DEF, from a flow folder of its own.
+# The flow's merge, seal ring and fill on the ECO's final DEF, from a flow folder of its own.
 ECO_ORFS_WORK := $(ECO_BUILD)/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/ihp-sg13g2/ballarat/base
 ECO_GDS_DIR := $(ECO_LAYOUT)/gds
@@ -164,12 +167,10 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/config_finish.mk flow/fill
 	@tail -qn 1 $(ECO_GDS_DIR)/fill_*.log
 
 # FROZEN TABLE
-# The except list of signoff/ballarat_eco.toml's [frozen] table: the new registers and clock leaf copies, which
-# are new clock sinks and tree cells, and the cells that the stage removed. The list in the configuration is
-# this target's output, pasted in after each change of the patch.
+# The removed cells for the except list of the ECO's [frozen] table, eight names a line. New registers and
+# tree cells are listed by their name patterns beside them.
 eco-frozen-table: $(ECO_LAYOUT)/final.def
-	@{ printf 'except = [\n  "u_core.u_drift_tracker.rejected*", "u_core.u_drift_tracker.seeded*",\n'; \
-	  printf '  "u_core.u_register_file.gate*", "u_core.u_register_file.reacquire*", "eco_tree_buffer_*",\n'; \
+	@{ printf 'except = [\n'; \
 	  sort $(ECO_LAYOUT)/patch/removed.txt | awk '{printf "%s\"%s\"", (NR % 8 == 1 ? (NR > 1 ? ",\n  " : "  ") : ", "), $$1} END {print ""}'; \
 	  printf ']\n'; }
 
@@ -189,7 +190,7 @@ eco-views: $(ECO_LAYOUT)/final.gds
 	$(MAKE) --no-print-directory views BALLARAT_BUILD=$(ECO_VIEWS_SOURCE) -o $(ECO_VIEWS_SOURCE)/final.gds
 
 # LAYOUT PICTURE
-# The ECO's final GDS as flow/flow.mk draws release 1.1's, for doc/layout.png.
+# The ECO's final GDS as flow/flow.mk draws the base layout's.
 eco-picture: $(ECO_LAYOUT)/final.gds
 	GDS=$< LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp PNG=$(ECO_LAYOUT)/layout.png WIDTH=1400 HEIGHT=520 \
 	  python3 flow/layout_picture.py

@@ -8,7 +8,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ballarat_model import standard_coefficients, standard_windows, Chain  # noqa: E402
+from ballarat_model import RESET_REGISTERS, standard_coefficients, standard_windows, Chain, lag_word  # noqa: E402
 from scenario import (CLK_PERIOD, GUARD, MIC_PERIOD, SPI_PERIOD, Timing, SpeechLike,  # noqa: E402
                       random_echo_path, to_sample)
 
@@ -44,12 +44,18 @@ CASES = {
         "registers": {"adapt": 1, "track": 0, "mu": 0xFFFF, "delta": 0x800, "alpha": 8, "beta": 17,
                       "peak_min": 0x1000},
     },
+    # The gate is off until hop 68, whose innovation lies beyond G and is taken. TRACK_GAINS written in hop
+    # 68 sets BETA 8, so the rate turns negative, and the gate on with H = 8. The measured delay leaves the
+    # gate from hop 76, d is seeded again after 8 rejected hops, and the reference then stops for hop 85,
+    # which restarts the warm-up.
     "drift_fast": {
-        "hops": 80, "ppm": 500.0, "ref_first_rise": 37_600_000, "seed": 32,
+        "hops": 88, "ppm": 500.0, "ref_first_rise": 37_600_000, "seed": 32,
         "signal": {"level": 6000.0, "carriers": 48, "depth": 1.5, "modulation_high": 100.0},
         "noise": 10.0,
         "registers": {"adapt": 1, "track": 1, "mu": 0x2000, "delta": 0x800, "alpha": 4, "beta": 14,
-                      "peak_min": 0x400},
+                      "peak_min": 0x400, "gate": 0, "reacquire": 0},
+        "gains_write": {"hop": 68, "alpha": 4, "beta": 8, "gate": 4, "reacquire": 1},
+        "gap": {"hop": 85},
     },
     "drift_slow": {
         "hops": 32, "ppm": -500.0, "ref_first_rise": 100_000, "seed": 41,
@@ -73,7 +79,8 @@ def control_word(registers):
 
 
 def track_gains_word(registers):
-    return (registers["alpha"] & 15) | ((registers["beta"] & 31) << 8)
+    return ((registers["alpha"] & 15) | ((registers["beta"] & 31) << 8) | ((registers["gate"] & 15) << 16) |
+            ((registers["reacquire"] & 15) << 20))
 
 
 # FILE WRITERS
@@ -95,12 +102,61 @@ def write_memories(folder):
     write_hex(os.path.join(folder, "windows.hex"), analysis_window + synthesis_window, 8)
 
 
+# REFERENCE GAP
+# The bench stops the I2S frames for a time and starts them again on their old grid, so the samples of the
+# frames in between never arrive. The decimator counts the frames that are sent.
+class GapTiming(Timing):
+    def __init__(self, frames, gap=None, **kwargs):
+        super().__init__(frames, **kwargs)
+        self.gap_frames = (NO_WRITE, NO_WRITE)
+        if gap:
+            # from one frame before hop n - 1 ends to 30 us after hop n ends, so hop n gets no sample
+            begin = self.frame_complete(self.first_hop_frame + 16 * (gap["hop"] - 1) + 14)
+            end = self.hop_boundary(gap["hop"]) + 30_000_000
+            first = next(k for k in range(self.ref_frames()) if self.lrclk_fall(k) >= begin)
+            after = next(k for k in range(self.ref_frames()) if self.lrclk_fall(k) >= end)
+            self.gap_frames = (first, after)
+
+    def sent_frames(self):
+        first, after = self.gap_frames
+        return [k for k in range(self.ref_frames()) if not first <= k < after]
+
+    def first_counted_index(self):
+        return self.sent_frames().index(self.first_counted_ref())
+
+    def decimated_handoffs(self):
+        sent = self.sent_frames()
+        return [self.ref_handoff(k) for k in sent[self.first_counted_index() + 2::3]]
+
+    def check(self):
+        super().check()
+        if self.gap_frames[0] == NO_WRITE:
+            return
+        problems = []
+        decimated = np.array(self.decimated_handoffs(), dtype=np.int64)
+        for n in range(self.hops):
+            boundary = self.hop_boundary(n)
+            for t in decimated[np.abs(decimated - boundary) < GUARD]:
+                problems.append(f"decimated reference handoff at {t} ps within 2 us of hop {n} boundary")
+        for k in self.gap_frames:
+            for n in range(self.hops):
+                if abs(self.lrclk_fall(k) - self.hop_boundary(n)) < GUARD:
+                    problems.append(f"ref_lrclk fall of frame {k} within 2 us of hop {n} boundary")
+        if problems:
+            raise ValueError("bench timing with the reference gap is not deterministic:\n  " + "\n  ".join(problems))
+
+    def sample_counts(self):
+        sent = self.sent_frames()
+        handoffs = np.array([self.ref_handoff(k) for k in sent[self.first_counted_index():]], dtype=np.int64)
+        counts = [int(np.sum(handoffs < self.hop_boundary(n))) for n in range(self.hops)]
+        return self.first_counted_index(), counts
+
+
 # ONE CASE
 
 def make_signals(spec, timing):
     frame_times = np.array([timing.frame_start(f) for f in range(timing.frames)], dtype=np.float64) * 1e-12
-    ref_times = np.array([timing.ref_sample_time(k) for k in range(timing.ref_frames())],
-                         dtype=np.float64) * 1e-12
+    ref_times = np.array([timing.ref_sample_time(k) for k in timing.sent_frames()], dtype=np.float64) * 1e-12
     if spec["signal"] is None:
         microphones = np.full((timing.frames, 4), -32768, dtype=np.int64)
         reference = np.full(len(ref_times), -32768, dtype=np.int64)
@@ -124,6 +180,17 @@ def check_write_window():
         raise ValueError(f"register write window {low} to {high} ps does not fit the resample phase")
 
 
+def status_words(record):
+    return [
+        record["hop"] + 1,
+        record["rate"],
+        record["delay"],
+        (record["fill"] & 0xFFFF) | (record["recentre_count"] << 16),
+        lag_word(record),
+        (int(record["fifo_recentre"]) << 1) | (int(record["ref_missing"]) << 2),
+    ]
+
+
 def band_power(pair):
     real, imag = pair
     return int(np.sum(real * real + imag * imag))
@@ -132,46 +199,57 @@ def band_power(pair):
 def generate_case(name, spec, root):
     hops_compared = spec["hops"]
     frames = FIRST_HOP_FRAME + 16 * (hops_compared + 2)
-    timing = Timing(frames, ref_ppm=spec["ppm"], ref_first_rise=spec["ref_first_rise"],
-                    reset_release=RESET_RELEASE, run_frame=FIRST_HOP_FRAME)
+    timing = GapTiming(frames, gap=spec.get("gap"), ref_ppm=spec["ppm"], ref_first_rise=spec["ref_first_rise"],
+                       reset_release=RESET_RELEASE, run_frame=FIRST_HOP_FRAME)
     timing.check()
     first_reference, sample_counts = timing.sample_counts()
     microphones, reference = make_signals(spec, timing)
 
     analysis_window, synthesis_window = standard_windows()
-    chain = Chain(standard_coefficients(), analysis_window, synthesis_window, spec["registers"])
+    registers = dict(RESET_REGISTERS, **spec["registers"])
+    chain = Chain(standard_coefficients(), analysis_window, synthesis_window, registers)
     transmit = np.zeros((frames, 5), dtype=np.int64)
     records = []
     pushed = 0
     write = spec.get("write")
-    early = None
-    write_difference = []
+    gains_write = spec.get("gains_write")
+    writes = {}
+    if write:
+        writes["step"] = (write["hop"], {"mu": write["mu"], "delta": write["delta"]})
+    if gains_write:
+        writes["gains"] = (gains_write["hop"], {key: value for key, value in gains_write.items() if key != "hop"})
+    early = {}
+    write_difference = {kind: [] for kind in writes}
     for n, count in enumerate(sample_counts):
         while pushed < count:
-            for target in (chain, early):
-                if target is not None:
-                    target.push_reference(int(reference[first_reference + pushed]))
+            for target in [chain] + list(early.values()):
+                target.push_reference(int(reference[first_reference + pushed]))
             pushed += 1
         start = FIRST_HOP_FRAME + 16 * n
         block = microphones[start:start + 16]
 
         # A write during hop n takes effect from hop n + 1. The copy applies it in hop n, as a register
-        # file that copies the registers late would, and must give other outputs in the next hops.
-        if write and n == write["hop"]:
-            early = copy.deepcopy(chain)
-            early.write_registers(mu=write["mu"], delta=write["delta"])
-        if write and n == write["hop"] + 1:
-            chain.write_registers(mu=write["mu"], delta=write["delta"])
-        if early is not None:
-            early_record = early.hop(block)
+        # file that copies the registers late would, and must give other outputs or registers in the
+        # next hops.
+        for kind, (hop, values) in writes.items():
+            if n == hop:
+                early[kind] = copy.deepcopy(chain)
+                early[kind].write_registers(**values)
+            if n == hop + 1:
+                chain.write_registers(**values)
+        early_records = {kind: target.hop(block) for kind, target in early.items()}
         records.append(chain.hop(block))
-        if early is not None and n > write["hop"]:
-            write_difference.append(int(np.sum(early_record["outputs"] != records[-1]["outputs"])))
-        if write and n == write["hop"] + WRITE_HOPS_CHECKED:
-            if sum(write_difference) == 0:
-                raise ValueError(f"{name}: the write in hop {write['hop']} gives the same outputs in the next "
-                                 f"{WRITE_HOPS_CHECKED} hops whether it takes effect in that hop or the next")
-            early = None
+        for kind, early_record in early_records.items():
+            hop = writes[kind][0]
+            if kind == "step" and n > hop:
+                write_difference[kind].append(int(np.sum(early_record["outputs"] != records[-1]["outputs"])))
+            if kind == "gains":
+                write_difference[kind].append(int(status_words(early_record) != status_words(records[-1])))
+            if n == hop + WRITE_HOPS_CHECKED:
+                if sum(write_difference[kind]) == 0:
+                    raise ValueError(f"{name}: the write in hop {hop} gives the same results in the next "
+                                     f"{WRITE_HOPS_CHECKED} hops whether it takes effect in that hop or the next")
+                del early[kind]
         for j in range(16):
             frame = start + 32 + j
             if frame < frames:
@@ -183,7 +261,6 @@ def generate_case(name, spec, root):
     write_hex(os.path.join(folder, "ref_in.hex"), reference, 4)
     write_hex(os.path.join(folder, "tx_expected.hex"), transmit[COMPARE_FIRST_FRAME:].reshape(-1), 4)
 
-    registers = spec["registers"]
     run_low, run_high = timing.run_window
     parameters = [
         frames,
@@ -210,19 +287,16 @@ def generate_case(name, spec, root):
         write["delta"] if write else 0,
         WRITE_WINDOW[0] // 1000,
         WRITE_WINDOW[1] // 1000,
+        gains_write["hop"] if gains_write else NO_WRITE,
+        track_gains_word(dict(registers, **writes["gains"][1])) if gains_write else 0,
+        timing.gap_frames[0],
+        timing.gap_frames[1],
     ]
     write_hex(os.path.join(folder, "params.hex"), parameters, 8)
 
     status = []
     for record in records:
-        status.extend([
-            record["hop"] + 1,
-            record["rate"],
-            record["delay"],
-            (record["fill"] & 0xFFFF) | (record["recentre_count"] << 16),
-            record["peak_lag"] | (int(record["valid"]) << 8),
-            (int(record["fifo_recentre"]) << 1) | (int(record["ref_missing"]) << 2),
-        ])
+        status.extend(status_words(record))
     write_hex(os.path.join(folder, "hop_status.hex"), status, 8)
 
     with open(os.path.join(folder, "power.txt"), "w") as handle:
@@ -255,6 +329,9 @@ def generate_case(name, spec, root):
         "output_to_input_db": 10 * math.log10((output_power + 1) / (input_power + 1)),
         "true_ppm": (timing.ref_period and (2 * 162760 / timing.ref_period - 1) * 1e6),
         "write_difference": write_difference,
+        "rejected": [r["hop"] for r in records[:hops_compared] if r["rejected"]],
+        "seeded": [r["hop"] for r in records[:hops_compared] if r["seeded"]],
+        "gaps": [r["hop"] for r in records[:hops_compared] if r["fifo_recentre"] or r["ref_missing"]],
     }
 
 
@@ -275,7 +352,9 @@ def main():
               f"recentres {result['recentres']} error hops 8-15 to last 8 {result['error_drop_db']:.1f} dB "
               f"ERLE last 8 {result['erle_last_db']:.1f} dB, "
               f"TX to microphone last 128 frames {result['output_to_input_db']:.1f} dB, "
-              f"outputs changed by a write applied one hop early {result['write_difference']}")
+              f"outputs changed by a write applied one hop early {result['write_difference']}, "
+              f"rejected in hops {result['rejected']}, seeded in hops {result['seeded']}, "
+              f"gap events in hops {result['gaps']}")
 
 
 if __name__ == "__main__":

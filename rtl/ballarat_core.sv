@@ -50,6 +50,8 @@ module ballarat_core #(
   logic [31:0] delta;
   logic [4:0]  alpha;
   logic [4:0]  beta;
+  logic [3:0]  gate;
+  logic [3:0]  reacquire;
   logic [31:0] peak_min;
   logic        host_coef_enable;
   logic        host_coef_write;
@@ -130,6 +132,8 @@ module ballarat_core #(
   logic [31:0] rate;
   logic [31:0] delay;
   logic        tracking;
+  logic        measurement_rejected;
+  logic        measurement_seeded;
 
   // ERROR LOOP STATUS
   logic [3:0]  lane0_longest_loop;
@@ -275,6 +279,8 @@ module ballarat_core #(
     .delta                  (delta),
     .alpha                  (alpha),
     .beta                   (beta),
+    .gate                   (gate),
+    .reacquire              (reacquire),
     .peak_min               (peak_min),
     .engine_soft_reset      (engine_soft_reset),
     .tdm_soft_reset         (tdm_soft_reset),
@@ -304,6 +310,8 @@ module ballarat_core #(
     .fifo_fill              (fifo_fill),
     .peak_lag               (peak_lag),
     .lag_valid              (measurement_valid),
+    .measurement_rejected   (measurement_rejected),
+    .measurement_seeded     (measurement_seeded),
     .longest_loop           (longest_loop),
     .fifo_recentre          (fifo_recentre),
     .ref_missing            (ref_missing),
@@ -498,9 +506,15 @@ module ballarat_core #(
     .track             (track),
     .alpha             (alpha),
     .beta              (beta),
+    .gate              (gate),
+    .reacquire         (reacquire),
+    .fifo_recentre     (fifo_recentre),
+    .ref_missing       (ref_missing),
     .rate              (rate),
     .delay             (delay),
-    .tracking          (tracking)
+    .tracking          (tracking),
+    .rejected          (measurement_rejected),
+    .seeded            (measurement_seeded)
   );
 
   // HISTORY BROADCAST STATIONS

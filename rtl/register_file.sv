@@ -19,6 +19,8 @@ module register_file (
   output logic [31:0] delta,
   output logic [4:0]  alpha,
   output logic [4:0]  beta,
+  output logic [3:0]  gate,
+  output logic [3:0]  reacquire,
   output logic [31:0] peak_min,
 
   output logic        engine_soft_reset,
@@ -56,6 +58,8 @@ module register_file (
   input  logic [15:0] fifo_fill,
   input  logic [5:0]  peak_lag,
   input  logic        lag_valid,
+  input  logic        measurement_rejected,
+  input  logic        measurement_seeded,
   input  logic [3:0]  longest_loop,          // error loop at the tap macro pins
 
   // flag events, one cycle each
@@ -67,6 +71,8 @@ module register_file (
 
   localparam logic [31:0] DESIGN_ID = 32'h42410001;
   localparam logic [6:0] SOFT_RESET_LAST = 7'd95;
+  localparam logic [3:0] GATE_RESET = 4'd4;
+  localparam logic [3:0] REACQUIRE_RESET = 4'd13;
 
   localparam logic [4:0] ADDRESS_ID = 5'h00;
   localparam logic [4:0] ADDRESS_CTRL = 5'h01;
@@ -109,6 +115,8 @@ module register_file (
   logic [31:0] delta_register;
   logic [3:0]  alpha_register;
   logic [4:0]  beta_register;
+  logic [3:0]  gate_register;
+  logic [3:0]  reacquire_register;
   logic [31:0] peak_min_register;
   logic        adapt_register;
   logic        track_register;
@@ -174,6 +182,16 @@ module register_file (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      gate_register <= GATE_RESET;
+      reacquire_register <= REACQUIRE_RESET;
+    end else if (register_write && (host_address[4:0] == ADDRESS_TRACK_GAINS)) begin
+      gate_register <= host_write_data[19:16];
+      reacquire_register <= host_write_data[23:20];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       peak_min_register <= 32'h00001000;
     end else if (register_write && (host_address[4:0] == ADDRESS_PEAK_MIN)) begin
       peak_min_register <= host_write_data;
@@ -199,6 +217,16 @@ module register_file (
       alpha <= {1'b0, alpha_register};
       beta <= beta_register;
       peak_min <= peak_min_register;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      gate <= GATE_RESET;
+      reacquire <= REACQUIRE_RESET;
+    end else if (hop_start) begin
+      gate <= gate_register;
+      reacquire <= reacquire_register;
     end
   end
 
@@ -366,14 +394,15 @@ module register_file (
       ADDRESS_IRQ_MASK: register_value = {27'd0, irq_mask};
       ADDRESS_MU: register_value = {16'd0, mu_register};
       ADDRESS_DELTA: register_value = delta_register;
-      ADDRESS_TRACK_GAINS: register_value = {19'd0, beta_register, 4'd0, alpha_register};
+      ADDRESS_TRACK_GAINS: register_value = {8'd0, reacquire_register, gate_register, 3'd0, beta_register, 4'd0,
+                                             alpha_register};
       ADDRESS_PEAK_MIN: register_value = peak_min_register;
       ADDRESS_HOP_COUNT: register_value = hop_count;
       ADDRESS_HOP_CYCLES: register_value = hop_cycles;
       ADDRESS_RATE: register_value = rate;
       ADDRESS_DELAY: register_value = delay;
       ADDRESS_FIFO: register_value = {recentre_count, fifo_fill};
-      ADDRESS_LAG: register_value = {23'd0, lag_valid, 2'd0, peak_lag};
+      ADDRESS_LAG: register_value = {21'd0, measurement_seeded, measurement_rejected, lag_valid, 2'd0, peak_lag};
       ADDRESS_LOOP: register_value = {28'd0, longest_loop};
     endcase
   end

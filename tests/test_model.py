@@ -1,4 +1,5 @@
 import copy
+import hashlib
 import filecmp
 import os
 import sys
@@ -277,7 +278,7 @@ class TrackerGate(unittest.TestCase):
         self.assertEqual(tracker.delay, (1280 << 8) + ((20 << 8) >> 8))
 
     def test_gate_zero_replays_the_release_1_1_tracker_vectors(self):
-        folder = os.path.join(ROOT, "tests", "cases", "drift_tracker")
+        folder = os.path.join(ROOT, "tests", "cases", "drift_tracker_1_1")
         with open(os.path.join(folder, "stimulus.hex")) as handle:
             words = [int(line, 16) for line in handle.read().split()][1:]
         with open(os.path.join(folder, "expected.hex")) as handle:
@@ -296,18 +297,47 @@ class TrackerGate(unittest.TestCase):
             self.assertEqual(outputs == expected, same, f"GATE {gate}")
 
 
+def release_1_1_content(path):
+    # Release 1.2 appended four words to params.hex (the TRACK_GAINS write's hop and word, and the gap's
+    # first and last frame). Without a write or a gap they read NO_WRITE, 0, NO_WRITE, NO_WRITE, and the
+    # words before them are release 1.1's file.
+    with open(path, "rb") as handle:
+        content = handle.read()
+    lines = content.splitlines(keepends=True)
+    if os.path.basename(path) == "hop_status.hex":
+        # LAG bits 9 and 10 (rejected, seeding) are release 1.2's; release 1.1 read them as 0. The LAG word
+        # is the fifth of the six words of each hop, after the header line.
+        words = lines[1:]
+        for k in range(4, len(words), 6):
+            words[k] = b"%08x\n" % (int(words[k], 16) & ~0x600)
+        return b"".join(lines[:1] + words)
+    if os.path.basename(path) != "params.hex":
+        return content
+    assert [line.strip() for line in lines[-4:]] == [b"ffffffff", b"00000000", b"ffffffff", b"ffffffff"], path
+    return b"".join(lines[:-4])
+
+
 class GatedChain(unittest.TestCase):
     def test_gate_zero_gives_every_release_1_1_case_file(self):
-        # The cases of tests/cases were written by the release 1.1 model. GATE 4 must change drift_fast,
-        # which shows that the comparison can fail.
+        # Release 1.1's case files are known by their MD5 (tests/cases/release_1_1_cases.md5). GATE 4 must
+        # change drift_fast, which shows that the comparison can fail.
+        with open(os.path.join(ROOT, "tests", "cases", "release_1_1_cases.md5")) as handle:
+            release_1_1 = dict(reversed(line.split()) for line in handle if line.strip() and line[0] != "#")
         output = tempfile.mkdtemp()
         for name, gate in [(name, 0) for name in gen_cases.CASES] + [("drift_fast", 4)]:
+            # Release 1.1's case specification: drift_fast had 80 hops, no TRACK_GAINS write and no gap.
             spec = copy.deepcopy(gen_cases.CASES[name])
+            if name == "drift_fast":
+                spec["hops"] = 80
+                spec.pop("gains_write")
+                spec.pop("gap")
             spec["registers"]["gate"] = gate
+            spec["registers"]["reacquire"] = 0
             gen_cases.generate_case(name, spec, output)
-            committed = os.path.join(ROOT, "tests", "cases", name)
-            different = [f for f in sorted(os.listdir(committed))
-                         if not filecmp.cmp(os.path.join(output, name, f), os.path.join(committed, f), shallow=False)]
+            files = sorted(key.split("/", 1)[1] for key in release_1_1 if key.startswith(name + "/"))
+            self.assertTrue(files, name)
+            different = [f for f in files if hashlib.md5(release_1_1_content(os.path.join(output, name, f))).hexdigest()
+                         != release_1_1[f"{name}/{f}"]]
             if gate == 0:
                 self.assertEqual(different, [], name)
             else:

@@ -2,8 +2,9 @@
 module drift_tracker_tb;
 
   localparam realtime PERIOD = 11.428ns;
-  localparam int MAX_STEPS = 1024;
+  localparam int MAX_STEPS = 4096;
   localparam int WARM_UP_HOPS = 64;
+  localparam int UPDATE_CYCLES = 7;      // start to done of an update, one more than release 1.1's six
 
   logic        clk = 1'b0;
   logic        engine_reset_n = 1'b0;   // low from time zero, with no edge, as in the chip
@@ -14,16 +15,23 @@ module drift_tracker_tb;
   logic        track = 1'b0;
   logic [4:0]  alpha = '0;
   logic [4:0]  beta = '0;
+  logic [3:0]  gate = '0;
+  logic [3:0]  reacquire = '0;
+  logic        fifo_recentre = 1'b0;
+  logic        ref_missing = 1'b0;
   logic [31:0] rate;
   logic [31:0] delay;
   logic        tracking;
+  logic        rejected;
+  logic        seeded;
 
-  logic [31:0] stimulus [MAX_STEPS + 1];
+  logic [39:0] stimulus [MAX_STEPS + 1];
   logic [31:0] expected [3 * MAX_STEPS];
   string       cases;
   int          mismatches = 0;
   int          done_count = 0;
   int          hop = 0;                  // hops since the last engine reset
+  int          longest_update = 0;
 
   always #(PERIOD / 2) clk = ~clk;
 
@@ -38,9 +46,15 @@ module drift_tracker_tb;
     .track             (track),
     .alpha             (alpha),
     .beta              (beta),
+    .gate              (gate),
+    .reacquire         (reacquire),
+    .fifo_recentre     (fifo_recentre),
+    .ref_missing       (ref_missing),
     .rate              (rate),
     .delay             (delay),
-    .tracking          (tracking)
+    .tracking          (tracking),
+    .rejected          (rejected),
+    .seeded            (seeded)
   );
 
   always @(posedge clk) begin
@@ -59,6 +73,8 @@ module drift_tracker_tb;
   initial begin
     int steps;
     int cycles;
+    logic [31:0] rate_before;
+    logic [31:0] delay_before;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/drift_tracker";
     end
@@ -67,7 +83,7 @@ module drift_tracker_tb;
     end
     $readmemh({cases, "/stimulus.hex"}, stimulus);
     $readmemh({cases, "/expected.hex"}, expected);
-    steps = stimulus[0];
+    steps = int'(stimulus[0]);
     if (steps <= 0 || steps > MAX_STEPS) begin
       $fatal(1, "drift_tracker: cannot read vectors from %s", cases);
     end
@@ -75,7 +91,7 @@ module drift_tracker_tb;
     repeat (4) @(negedge clk);
     engine_reset_n = 1'b1;
     for (int k = 0; k < steps; k++) begin
-      logic [31:0] word;
+      logic [39:0] word;
       word = stimulus[k + 1];
       if (word[28]) begin
         engine_reset_n = 1'b0;
@@ -84,9 +100,25 @@ module drift_tracker_tb;
         check(k, "rate after reset", rate, 0);
         check(k, "delay after reset", delay, 0);
         check(k, "tracking after reset", 32'(tracking), 0);
+        check(k, "rejected after reset", 32'(rejected), 0);
+        check(k, "seeded after reset", 32'(seeded), 0);
         hop = 0;
       end
+      rate_before = rate;
+      delay_before = delay;
+
+      // the hop copies hold from the hop start, before the resampler's events, to the next hop
+      gate = word[35:32];
+      reacquire = word[39:36];
       repeat ($urandom_range(1, 4)) @(negedge clk);
+      if (word[29] || word[30]) begin
+        fifo_recentre = word[29];
+        ref_missing = word[30];
+        @(negedge clk);
+        fifo_recentre = 1'b0;
+        ref_missing = 1'b0;
+        repeat ($urandom_range(0, 3)) @(negedge clk);
+      end
       measured_delay = word[15:0];
       beta = word[20:16];
       alpha = word[25:21];
@@ -110,6 +142,9 @@ module drift_tracker_tb;
         $display("drift_tracker: step %0d no done", k);
         mismatches++;
       end
+      if (cycles > longest_update) begin
+        longest_update = cycles;
+      end
       @(negedge clk);
       if (done) begin
         $display("drift_tracker: step %0d done longer than one cycle", k);
@@ -117,11 +152,30 @@ module drift_tracker_tb;
       end
       check(k, "rate", rate, expected[3 * k]);
       check(k, "delay", delay, expected[3 * k + 1]);
-      check(k, "tracking", 32'(tracking), expected[3 * k + 2]);
+      check(k, "tracking", 32'(tracking), 32'(expected[3 * k + 2][0]));
+      check(k, "rejected", 32'(rejected), 32'(expected[3 * k + 2][1]));
+      check(k, "seeded", 32'(seeded), 32'(expected[3 * k + 2][2]));
 
-      // warm-up, checked against the rule as well as the vectors
+      // RULES
+      // Checked against the rules as well as the vectors.
       if (hop < WARM_UP_HOPS && (tracking || rate != 0 || delay != 0)) begin
         $display("drift_tracker: step %0d takes a measurement in warm-up hop %0d", k, hop);
+        mismatches++;
+      end
+      if (rejected && seeded) begin
+        $display("drift_tracker: step %0d both rejected and seeded", k);
+        mismatches++;
+      end
+      if (!(word[26] && word[27]) && (rejected || seeded || rate !== rate_before || delay !== delay_before)) begin
+        $display("drift_tracker: step %0d takes a measurement that is not valid or with TRACK 0", k);
+        mismatches++;
+      end
+      if (rejected && (rate !== rate_before || delay !== delay_before)) begin
+        $display("drift_tracker: step %0d rejected, but rate or delay changed", k);
+        mismatches++;
+      end
+      if (seeded && (rate !== rate_before || delay !== {{8{word[15]}}, word[15:0], 8'd0})) begin
+        $display("drift_tracker: step %0d seeded, but rate changed or delay is not D << 8", k);
         mismatches++;
       end
       hop++;
@@ -131,7 +185,12 @@ module drift_tracker_tb;
       $display("drift_tracker: %0d done pulses for %0d starts", done_count, steps);
       mismatches++;
     end
-    $display("drift_tracker: %0d updates checked, %0d mismatches", steps, mismatches);
+    if (longest_update > UPDATE_CYCLES) begin
+      $display("drift_tracker: an update took %0d cycles, more than %0d", longest_update, UPDATE_CYCLES);
+      mismatches++;
+    end
+    $display("drift_tracker: %0d updates checked, longest %0d cycles, %0d mismatches", steps, longest_update,
+             mismatches);
     if (mismatches != 0) begin
       $fatal(1, "drift_tracker: FAIL");
     end
@@ -140,7 +199,7 @@ module drift_tracker_tb;
   end
 
   initial begin
-    #(2ms);
+    #(10ms);
     $fatal(1, "drift_tracker: watchdog expired");
   end
 

@@ -55,6 +55,8 @@ module spi_register_tb;
   logic [31:0] delta;
   logic [4:0]  alpha;
   logic [4:0]  beta;
+  logic [3:0]  gate;
+  logic [3:0]  reacquire;
   logic [31:0] peak_min;
   logic        engine_soft_reset;
   logic        tdm_soft_reset;
@@ -85,6 +87,8 @@ module spi_register_tb;
   logic [15:0] fifo_fill = '0;
   logic [5:0]  peak_lag = '0;
   logic        lag_valid = 1'b0;
+  logic        measurement_rejected = 1'b0;
+  logic        measurement_seeded = 1'b0;
   logic        fifo_recentre = 1'b0;
   logic        ref_missing = 1'b0;
   logic        hop_overrun = 1'b0;
@@ -138,6 +142,8 @@ module spi_register_tb;
     .delta                  (delta),
     .alpha                  (alpha),
     .beta                   (beta),
+    .gate                   (gate),
+    .reacquire              (reacquire),
     .peak_min               (peak_min),
     .engine_soft_reset      (engine_soft_reset),
     .tdm_soft_reset         (tdm_soft_reset),
@@ -167,6 +173,8 @@ module spi_register_tb;
     .fifo_fill              (fifo_fill),
     .peak_lag               (peak_lag),
     .lag_valid              (lag_valid),
+    .measurement_rejected   (measurement_rejected),
+    .measurement_seeded     (measurement_seeded),
     .fifo_recentre          (fifo_recentre),
     .ref_missing            (ref_missing),
     .hop_overrun            (hop_overrun),
@@ -440,6 +448,7 @@ module spi_register_tb;
     fifo_fill = 16'h8038;
     peak_lag = 6'd63;
     lag_valid = 1'b1;
+    measurement_seeded = 1'b1;
 
     // first frame 100 ns after the chip reset: every register in one burst
     #(200.0);
@@ -454,18 +463,25 @@ module spi_register_tb;
     expect_word("IRQ_MASK at reset", words_in[5], 32'h0);
     expect_word("MU at reset", words_in[6], 32'h00002000);
     expect_word("DELTA at reset", words_in[7], 32'h00000800);
-    expect_word("TRACK_GAINS at reset", words_in[8], 32'h00001108);
+    expect_word("TRACK_GAINS at reset", words_in[8], 32'h00D41108);
     expect_word("PEAK_MIN at reset", words_in[9], 32'h00001000);
     expect_word("HOP_COUNT", words_in[10], hop_count);
     expect_word("HOP_CYCLES", words_in[11], hop_cycles);
     expect_word("RATE", words_in[12], rate);
     expect_word("DELAY", words_in[13], delay);
     expect_word("FIFO at reset", words_in[14], {16'd0, fifo_fill});
-    expect_word("LAG", words_in[15], 32'h0000013F);
+    expect_word("LAG", words_in[15], 32'h0000053F);
     if (adapt !== 1'b1 || track !== 1'b1 || mu !== 16'h2000 || delta !== 32'h800 || alpha !== 5'd8
-        || beta !== 5'd17 || peak_min !== 32'h1000 || run !== 1'b0) begin
+        || beta !== 5'd17 || gate !== 4'd4 || reacquire !== 4'd13 || peak_min !== 32'h1000 || run !== 1'b0) begin
       fail("engine settings differ from the reset values");
     end
+    measurement_seeded = 1'b0;
+    measurement_rejected = 1'b1;
+    check_register(LAG, 32'h0000033F, "LAG of a rejected measurement");
+    measurement_rejected = 1'b0;
+    lag_valid = 1'b0;
+    check_register(LAG, 32'h0000003F, "LAG of a hop without a valid measurement");
+    lag_valid = 1'b1;
     $display("spi_register: reset values done");
 
     // STATUS and GPIO follow the engine
@@ -501,17 +517,19 @@ module spi_register_tb;
     write_word(DELTA, 32'hFFFFFFFF);
     check_register(DELTA, 32'hFFFFFFFF, "DELTA");
     write_word(TRACK_GAINS, 32'hFFFF0000);
-    check_register(TRACK_GAINS, 32'h00000800, "TRACK_GAINS after BETA 0");
+    check_register(TRACK_GAINS, 32'h00FF0800, "TRACK_GAINS after BETA 0");
     write_word(TRACK_GAINS, 32'hFFFFFFFF);
-    check_register(TRACK_GAINS, 32'h0000180F, "TRACK_GAINS after all ones");
+    check_register(TRACK_GAINS, 32'h00FF180F, "TRACK_GAINS after all ones");
+    write_word(TRACK_GAINS, 32'h005A0000);
+    check_register(TRACK_GAINS, 32'h005A0800, "TRACK_GAINS after GATE 10, REACQUIRE 5");
     write_word(TRACK_GAINS, 32'h00000703);
     check_register(TRACK_GAINS, 32'h00000803, "TRACK_GAINS after BETA 7");
     write_word(TRACK_GAINS, 32'h00001900);
     check_register(TRACK_GAINS, 32'h00001800, "TRACK_GAINS after BETA 25");
     write_word(TRACK_GAINS, 32'h00000805);
     check_register(TRACK_GAINS, 32'h00000805, "TRACK_GAINS after BETA 8");
-    write_word(TRACK_GAINS, 32'h0000180A);
-    check_register(TRACK_GAINS, 32'h0000180A, "TRACK_GAINS after BETA 24");
+    write_word(TRACK_GAINS, 32'h00A5180A);
+    check_register(TRACK_GAINS, 32'h00A5180A, "TRACK_GAINS after BETA 24, GATE 5, REACQUIRE 10");
     write_word(PEAK_MIN, 32'h80000000);
     check_register(PEAK_MIN, 32'h80000000, "PEAK_MIN");
 
@@ -526,13 +544,23 @@ module spi_register_tb;
     $display("spi_register: read-write and read-only registers done");
 
     // settings reach the engine only at hop_start; a write in the hop_start cycle waits for the next hop
-    if (mu !== 16'h2000 || delta !== 32'h800 || peak_min !== 32'h1000 || adapt !== 1'b1 || beta !== 5'd17) begin
+    if (mu !== 16'h2000 || delta !== 32'h800 || peak_min !== 32'h1000 || adapt !== 1'b1 || beta !== 5'd17
+        || gate !== 4'd4 || reacquire !== 4'd13) begin
       fail("engine settings changed before hop_start");
     end
     pulse_hop_start();
     if (mu !== 16'h8001 || delta !== 32'hFFFFFFFF || peak_min !== 32'h80000000 || adapt !== 1'b0
-        || track !== 1'b0 || alpha !== 5'd10 || beta !== 5'd24) begin
+        || track !== 1'b0 || alpha !== 5'd10 || beta !== 5'd24 || gate !== 4'd5 || reacquire !== 4'd10) begin
       fail("engine settings not copied at hop_start");
+    end
+    hop_start_with_write = 1'b1;
+    write_word(TRACK_GAINS, 32'h00370805);
+    if (gate !== 4'd5 || reacquire !== 4'd10 || alpha !== 5'd10) begin
+      fail("a TRACK_GAINS write in the hop_start cycle took effect in that hop");
+    end
+    pulse_hop_start();
+    if (gate !== 4'd7 || reacquire !== 4'd3 || alpha !== 5'd5 || beta !== 5'd8) begin
+      fail("a TRACK_GAINS write in the hop_start cycle did not take effect at the next hop");
     end
     hop_start_with_write = 1'b1;
     write_word(MU, 32'h00001234);
