@@ -17,6 +17,7 @@
     "rtl/ref_resampler.sv",
     "rtl/register_file.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_cells.sv",
     "rtl/spi_port.sv",
     "rtl/sram_dp_1024x32.sv",
     "rtl/sram_sp_1024x32.sv",

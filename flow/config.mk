@@ -41,6 +41,7 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # HOOKS
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/hooks/post_macro_place.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/hooks/post_pdn.tcl

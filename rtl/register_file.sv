@@ -69,7 +69,10 @@ module register_file (
   input  logic        tx_underrun
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h42410001;
+  // ID: bits 31:8 name the design, bits 7:0 are the revision from the revision cells (0x03 in release 1.3;
+  // releases 1.0 to 1.2 read 0x01).
+  localparam logic [23:0] DESIGN_ID = 24'h424100;
+  localparam logic [7:0] REVISION = 8'h03;
   localparam logic [6:0] SOFT_RESET_LAST = 7'd95;
   localparam logic [3:0] GATE_RESET = 4'd4;
   localparam logic [3:0] REACQUIRE_RESET = 4'd13;
@@ -350,6 +353,11 @@ module register_file (
     end
   end
 
+  // REVISION
+  logic [7:0] revision;
+
+  revision_cells #(.REVISION(REVISION)) u_revision (.revision(revision));
+
   // MEMORY READ DATA
   // Stage 0 drives the read, the macro takes it at stage 1, and its data is
   // registered at stage 2 with no logic in front.
@@ -386,7 +394,7 @@ module register_file (
   always_comb begin
     register_value = 32'd0;
     case (host_address[4:0])
-      ADDRESS_ID: register_value = DESIGN_ID;
+      ADDRESS_ID: register_value = {DESIGN_ID, revision};
       ADDRESS_CTRL: register_value = {29'd0, track_register, adapt_register, run};
       ADDRESS_SOFT_RESET: register_value = {29'd0, i2s_soft_reset, tdm_soft_reset, engine_soft_reset};
       ADDRESS_STATUS: register_value = {27'd0, hop_toggle, tracking, ref_present, sweeping, busy};

@@ -7,5 +7,7 @@ unit-spi_register:
 	rm -rf $(UNIT_BUILD)/spi_register
 	mkdir -p $(UNIT_BUILD)/spi_register
 	$(UNIT_VERILATOR_PORTS) --top-module spi_register_tb --Mdir $(UNIT_BUILD)/spi_register -o sim \
-	  rtl/sync_2ff.sv rtl/reset_sync.sv rtl/spi_port.sv rtl/register_file.sv tests/unit/spi_register_tb.sv
+	  -DFUNCTIONAL rtl/sync_2ff.sv rtl/reset_sync.sv rtl/spi_port.sv rtl/register_file.sv rtl/revision_cells.sv \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v tests/unit/spi_register_tb.sv
 	$(UNIT_BUILD)/spi_register/sim +seed=1
