@@ -45,6 +45,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Instantiated pads and clock gates stay, also where their enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# The revision cells stay in pairs, the unused half too, and synthesis does not fold their values into the read
+# logic.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
