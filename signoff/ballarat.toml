@@ -15,7 +15,8 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
 
 [decks]
-# Over 10,000 cells the extra rules take over an hour on this die; a release leaves them out too.
+# Over 10,000 cells the extra rules take hours on this die, as in a release run. They run beside this
+# configuration through signoff/ballarat_extra.toml.
 extra_rules = false
 
 [[corner]]
