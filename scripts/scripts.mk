@@ -455,3 +455,106 @@ test-hold-difference:
 	printf 'u_core.first/D 0.1000\nu_core.second/D\n' > $(HOLD_DIFFERENCE_BUILD)/bad.txt
 	$(call expect_failure,hold_difference,python3 scripts/hold_difference.py --flow $(HOLD_DIFFERENCE_BUILD)/bad.txt \
 	  --reference $(HOLD_DIFFERENCE_BUILD)/bad.txt)
+
+# REVISION CELLS, FLOORPLAN AND CURRENT DENSITY
+SIGNOFF_SCRIPTS += revision_cells floorplan_same current_density
+SIGNOFF_SCRIPT_TESTS += test-revision_cells test-floorplan_same test-current_density
+.PHONY: revision_cells floorplan_same current_density test-revision_cells test-floorplan_same test-current_density
+SCRIPTS_LEF_ARGS := $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef))
+
+# REVISION CELLS
+# The expected ID comes from the register file's DESIGN_ID and REVISION while the bench's ID_VALUE still holds
+# release 1.2's 0x42410001. Once the bench expects release 1.3's ID, this reads it instead:
+# REVISION_CELLS_ID = --bench tb/ballarat_tb.sv --constant ID_VALUE
+REVISION_CELLS_ID ?= --rtl rtl/register_file.sv
+REVISION_CELLS_CASE := $(SCRIPTS_BUILD)/revision_cells_case
+revision_cells_run = python3 scripts/revision_cells.py --def $(1) $(SCRIPTS_LEF_ARGS) $(2)
+
+revision_cells:
+	$(call require_pass,revision_cells,$(call revision_cells_run,$(SCRIPTS_DEF),$(REVISION_CELLS_ID)))
+
+# The good case must pass, and each bad case must fail for its own reason.
+test-revision_cells:
+	@mkdir -p $(REVISION_CELLS_CASE)
+	python3 $(SCRIPTS_CASES)/revision_cells/make_cases.py $(REVISION_CELLS_CASE)
+	$(call require_pass,revision_cells,$(call revision_cells_run,$(REVISION_CELLS_CASE)/good.def,\
+	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id.sv --constant ID_VALUE))
+	$(call expect_failure,revision_cells,$(call revision_cells_run,$(REVISION_CELLS_CASE)/missing.def,\
+	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id.sv --constant ID_VALUE))
+	@grep -q "^revision_cells: .*u_bit5.u_low is missing" $(SCRIPTS_BUILD)/test_revision_cells.log \
+	  || { echo "test-revision_cells: FAIL, the missing cell was refused for another reason"; exit 1; }
+	$(call expect_failure,revision_cells,$(call revision_cells_run,$(REVISION_CELLS_CASE)/split.def,\
+	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id.sv --constant ID_VALUE))
+	@grep -q "^revision_cells: bit 2: the pair is 40.0 rows" $(SCRIPTS_BUILD)/test_revision_cells.log \
+	  || { echo "test-revision_cells: FAIL, the split pair was refused for another reason"; exit 1; }
+	$(call expect_failure,revision_cells,$(call revision_cells_run,$(REVISION_CELLS_CASE)/both.def,\
+	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id.sv --constant ID_VALUE))
+	@grep -q "^revision_cells: bit 4: both halves drive" $(SCRIPTS_BUILD)/test_revision_cells.log \
+	  || { echo "test-revision_cells: FAIL, the pair with both halves driving was refused for another reason"; exit 1; }
+	$(call expect_failure,revision_cells,$(call revision_cells_run,$(REVISION_CELLS_CASE)/pattern.def,\
+	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id.sv --constant ID_VALUE))
+	@grep -q "^revision_cells: the cells give revision 0x07" $(SCRIPTS_BUILD)/test_revision_cells.log \
+	  || { echo "test-revision_cells: FAIL, the wrong pattern was refused for another reason"; exit 1; }
+
+# FLOORPLAN AGAINST RELEASE 1.2
+# The reference is written from release 1.2's final DEF, build/eco/layout/final.def of make signoff on a clean
+# checkout of 7924b1d (run 030): make floorplan-reference FLOORPLAN_RELEASE_DEF=that file.
+FLOORPLAN_REFERENCE := scripts/floorplan_release_1_2.txt
+FLOORPLAN_CASE := $(SCRIPTS_BUILD)/floorplan_same_case
+floorplan_same_run = python3 scripts/floorplan_same.py --def $(1) $(SCRIPTS_LEF_ARGS) --reference $(2)
+
+floorplan_same:
+	$(call require_pass,floorplan_same,$(call floorplan_same_run,$(SCRIPTS_DEF),$(FLOORPLAN_REFERENCE)))
+
+.PHONY: floorplan-reference
+floorplan-reference:
+	@test -f "$(FLOORPLAN_RELEASE_DEF)" || { echo "floorplan-reference: FAIL no FLOORPLAN_RELEASE_DEF file"; exit 1; }
+	python3 scripts/floorplan_same.py --def $(FLOORPLAN_RELEASE_DEF) $(SCRIPTS_LEF_ARGS) --write $(FLOORPLAN_REFERENCE) \
+	  --source "release 1.2's final DEF (run 030, make signoff on a clean checkout of commit 7924b1d)" \
+	  --regenerate "make floorplan-reference FLOORPLAN_RELEASE_DEF=<build/eco/layout/final.def of that run>"
+
+# A reference from a small DEF, which must pass, then a moved pin, two pins swapped, a moved macro and a
+# wider outline, each refused for its own reason.
+test-floorplan_same:
+	@mkdir -p $(FLOORPLAN_CASE)
+	python3 scripts/floorplan_same.py --def $(SCRIPTS_CASES)/floorplan_same/reference.def $(SCRIPTS_LEF_ARGS) \
+	  --write $(FLOORPLAN_CASE)/reference.txt
+	$(call require_pass,floorplan_same,$(call floorplan_same_run,$(SCRIPTS_CASES)/floorplan_same/reference.def,\
+	  $(FLOORPLAN_CASE)/reference.txt))
+	$(call expect_failure,floorplan_same,$(call floorplan_same_run,$(SCRIPTS_CASES)/floorplan_same/moved_pin.def,\
+	  $(FLOORPLAN_CASE)/reference.txt))
+	@grep -q "^floorplan_same: pin gpio_irq: .*port at 545000 35000" $(SCRIPTS_BUILD)/test_floorplan_same.log \
+	  || { echo "test-floorplan_same: FAIL, the moved pin was refused for another reason"; exit 1; }
+	$(call expect_failure,floorplan_same,$(call floorplan_same_run,$(SCRIPTS_CASES)/floorplan_same/swapped_order.def,\
+	  $(FLOORPLAN_CASE)/reference.txt))
+	@grep -q "^floorplan_same: pin order along the north edge differs" $(SCRIPTS_BUILD)/test_floorplan_same.log \
+	  || { echo "test-floorplan_same: FAIL, the swapped pins were refused for another reason"; exit 1; }
+	$(call expect_failure,floorplan_same,$(call floorplan_same_run,$(SCRIPTS_CASES)/floorplan_same/moved_macro.def,\
+	  $(FLOORPLAN_CASE)/reference.txt))
+	@grep -q "^floorplan_same: macro u_core.u_macro: " $(SCRIPTS_BUILD)/test_floorplan_same.log \
+	  || { echo "test-floorplan_same: FAIL, the moved macro was refused for another reason"; exit 1; }
+	$(call expect_failure,floorplan_same,$(call floorplan_same_run,$(SCRIPTS_CASES)/floorplan_same/outline.def,\
+	  $(FLOORPLAN_CASE)/reference.txt))
+	@grep -q "^floorplan_same: die: " $(SCRIPTS_BUILD)/test_floorplan_same.log \
+	  || { echo "test-floorplan_same: FAIL, the wider outline was refused for another reason"; exit 1; }
+
+# CURRENT DENSITY
+# The per-segment currents of the whole sign-off's static IR analysis, on the layout that it analysed.
+SCRIPTS_SIGNOFF_OUT ?= build/signoff/full
+CURRENT_DENSITY_DEF ?= $(SCRIPTS_SIGNOFF_OUT)/layout/final.def
+current_density_run = python3 scripts/current_density.py --def $(1) --currents $(2) --tech-lef $(SCRIPTS_TECH_LEF) \
+  $(SCRIPTS_LEF_ARGS)
+
+current_density:
+	$(call require_pass,current_density,$(call current_density_run,$(CURRENT_DENSITY_DEF),$(SCRIPTS_SIGNOFF_OUT)/ir))
+
+# One Metal1 segment over the limit, then no current files
+test-current_density:
+	$(call expect_failure,current_density,$(call current_density_run,$(SCRIPTS_CASES)/current_density/rail.def,\
+	  $(SCRIPTS_CASES)/current_density))
+	@grep -q "^current_density: FAIL 1 segments or vias over" $(SCRIPTS_BUILD)/test_current_density.log \
+	  || { echo "test-current_density: FAIL, the case was refused for another reason"; exit 1; }
+	$(call expect_failure,current_density,$(call current_density_run,$(SCRIPTS_CASES)/current_density/rail.def,\
+	  $(SCRIPTS_BUILD)/no_such_folder))
+	@grep -q "^current_density: FAIL missing file" $(SCRIPTS_BUILD)/test_current_density.log \
+	  || { echo "test-current_density: FAIL, the missing file was refused for another reason"; exit 1; }
