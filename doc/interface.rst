@@ -251,8 +251,8 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
    * - 0x00
      - ``ID``
      - R
-     - 0x42410001
-     - design identifier and revision
+     - 0x42410003
+     - design identifier (bits 31:8, 0x424100) and revision (bits 7:0), see below
    * - 0x01
      - ``CTRL``
      - RW
@@ -370,6 +370,25 @@ Where requests meet, the outcomes are these:
   it is returned. On the last falling edge before ``spi_cs_n`` rises, ``spi_miso`` shows the MSB of
   that word.
 - A read frame clocked faster than the fetch allows returns zero, never an earlier word.
+
+ID of each release
+~~~~~~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` come from eight revision cells, so that a metal-only change can set the next number
+without touching a base layer. Release 1.3 reads 3, and each later release, a metal-only one too, takes the
+next number. Releases 1.0 to 1.2 read 1, because their revision was a constant of the register file that no
+release stepped. A host tells release 1.2 from 1.1 by ``TRACK_GAINS``, whose bits 19:16 read 4 after reset
+in release 1.2 and 0 in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+   * - 1.0, 1.1 and 1.2
+     - 0x42410001
+   * - 1.3
+     - 0x42410003
 
 Hop timing and latency
 ----------------------

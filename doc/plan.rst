@@ -422,13 +422,14 @@ seeds d 264 hops after it began (the gap and the 64-hop warm-up) and moved the m
 122.9 to 497.9 ppm. None of these runs keeps the 100-hop mean within 50 ppm, because the gated run of this
 seed is already 858 ppm off at its worst without any event.
 
-The reset values are GATE 4 and REACQUIRE 13 (G = 1/4 hop, H = 104 hops). They were chosen on the model's
-drift runs with signal seeds 71 to 80, and the reference model note gives the rule of the choice and the
-results on seeds 81 to 90, which played no part in it. No setting of the two fields, and none at ten other
-pairs of tracker gains, met the model's targets. On seeds 81 to 90 the chosen pair keeps the rate off its
-clamp in the first 1,000 hops of every run (6 runs reached it with the gate off), but the rms error of the
-mean rate over hops 4000 to 7999 grows from 67.2 to 255.7 ppm. A host that prefers release 1.1's tracker
-writes GATE 0.
+The reset values stay GATE 4 and REACQUIRE 13 (G = 1/4 hop, H = 104 hops), as release 1.2 chose them by
+the rule of the reference model note on the model's drift runs with signal seeds 71 to 80 and judged them
+on seeds 81 to 90, which played no part in the choice. We keep them for the clamp. On the judge seeds they
+keep the rate off its clamp after hop 1,000 in 28 of 30 runs, against 16 of 30 with GATE 0, and off it in
+the first 1,000 hops of every run, against 24 of 30. The price is a larger rms error of the mean rate over
+hops 4000 to 7999, 255.7 against 67.2 ppm, which the two runs that still reach the clamp dominate. Neither
+setting, and no setting at ten other pairs of tracker gains, meets the model's targets, which stay open. A
+host that prefers release 1.1's tracker writes GATE 0.
 
 With GATE 0 from the engine reset on, the tracker is release 1.1's bit for bit, the gap rule included.
 A count that reached H while the gate was on has cleared ``tracking``, so after GATE is set to 0 the
