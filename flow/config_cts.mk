@@ -32,3 +32,8 @@ export MACRO_CLOCK_ABOVE_GATE = \
   u_core.u_lane_cluster_1.g_lane_1.u_taps_m2_even.u_macro u_core.u_lane_cluster_1.g_lane_1.u_taps_m2_odd.u_macro \
   u_core.u_lane_cluster_1.g_lane_1.u_taps_m3_even.u_macro u_core.u_lane_cluster_1.g_lane_1.u_taps_m3_odd.u_macro \
   u_core.u_ref_resampler.u_coef.u_macro
+
+# CHIP SELECT SYNCHRONIZER
+# Its two stages take a branch that arrives this much ahead of their leaf at the slow corner, which gives the
+# shift-mode hold of spi_cs_n the 0.19 ns that its functional bound could not spare (flow/synchronizer_clock.tcl).
+export SYNCHRONIZER_CLOCK_LEAD = 0.4

@@ -70,7 +70,7 @@ $(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.
 cts: $(BALLARAT_BUILD)/cts.done
 
 $(BALLARAT_BUILD)/cts.done: $(BALLARAT_BUILD)/place.done flow/config_cts.mk flow/hooks/post_cts.tcl flow/port_delays.tcl \
-  flow/macro_clock.tcl flow/stage_report.tcl
+  flow/macro_clock.tcl flow/synchronizer_clock.tcl flow/stage_report.tcl
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(DEF_DIR)/4_* $(DEF_DIR)/5_* $(BALLARAT_BUILD)/grt.done
 	$(ORFS) cts
 	@grep "^figure" $(BALLARAT_BUILD)/cts_timing.txt

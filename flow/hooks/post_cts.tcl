@@ -5,6 +5,7 @@ read_sdc $::env(BALLARAT_SDC)
 source $::env(BALLARAT_FLOW_DIR)/port_delays.tcl
 estimate_parasitics -placement
 source $::env(BALLARAT_FLOW_DIR)/macro_clock.tcl
+source $::env(BALLARAT_FLOW_DIR)/synchronizer_clock.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
