@@ -77,8 +77,11 @@ foreach inst [$block getInsts] {
       set y1 $ring_low
       set y2 [expr {[$box yMax] - [um 141.5]}]
     }
+    # Two fingers of 28 um, since TopMetal2 over 30 um wide needs slits (Slt.c.TM2 of the kit's extra rules)
     set wire [odb::dbSWire_create $vdd ROUTED]
-    odb::dbSBox_create $wire $top_metal2 [expr {$x0 + [um 7.5]}] $y1 [expr {$x0 + [um 72.5]}] $y2 STRIPE
+    foreach {left right} {7.5 35.5 44.5 72.5} {
+      odb::dbSBox_create $wire $top_metal2 [expr {$x0 + [um $left]}] $y1 [expr {$x0 + [um $right]}] $y2 STRIPE
+    }
   } else {
     lassign [expr {$south ? $vss_south : $vss_north}] ring_low ring_high
     if {$south} {
@@ -97,8 +100,13 @@ foreach inst [$block getInsts] {
     lassign $span low high
     set count [expr {($high - $low) / $via_pitch}]
     set high [expr {$low + $count * $via_pitch}]
+    # Fingers of two via slots (20 um) with one slot between them, since TopMetal1 over 30 um wide needs slits
+    # (Slt.c.TM1 of the kit's extra rules)
     set wire [odb::dbSWire_create $vss ROUTED]
-    odb::dbSBox_create $wire $top_metal1 $low $y1 $high $y2 STRIPE
+    for {set index 0} {$index < $count} {incr index 3} {
+      set finger_high [expr {$low + min($index + 2, $count) * $via_pitch}]
+      odb::dbSBox_create $wire $top_metal1 [expr {$low + $index * $via_pitch}] $y1 $finger_high $y2 STRIPE
+    }
     # The grid's own VSS straps already have vias onto the ring, so their slots are left out.
     set taken {}
     foreach other [$vss getSWires] {
@@ -111,6 +119,7 @@ foreach inst [$block getInsts] {
     }
     set via_y [expr {($ring_low + $ring_high) / 2}]
     for {set index 0} {$index < $count} {incr index} {
+      if {$index % 3 == 2} continue
       set slot_low [expr {$low + $index * $via_pitch}]
       set slot_high [expr {$slot_low + $via_pitch}]
       set free 1
