@@ -148,8 +148,30 @@ proc remove_unloaded {net} {
   }
 }
 
+# Wire length of a branch from the split net's driver to the macro pin, in um: the Manhattan distance from
+# each driver to the next cell of the branch, summed. A pin on its own leaf has no branch and reads 0.
+proc branch_length {iterm split} {
+  set block [ord::get_db_block]
+  set length 0
+  set load $iterm
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq {}} break
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$load getAvgXY] found x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {[$net getName] eq [$split getName]} break
+    set inst [$driver getInst]
+    set load [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+    set net [$load getNet]
+  }
+  return [format %.1f [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+}
+
 set report [open $::env(BALLARAT_BUILD)/macro_clock.txt w]
-puts $report "# macro clock pin, split net, pin arrival before and after (ns), offset, hold slack before and after, setup slack after"
+puts $report "# macro clock pin, split net, branch length (um), pin arrival before and after (ns), offset,\
+  hold slack before and after, setup slack after at the inputs and at the data outputs"
 # Largest slew at a macro pin, at the slow corner on estimated wires, about that of the leaves
 set max_slew 0.12
 set branches {}
@@ -177,14 +199,14 @@ foreach inst $macros {
     set leaf [$iterm getNet]
     set before [arrival $iterm]
     if {$hold_before eq "INF" || $hold_before >= $margin} {
-      puts $report "$name [$leaf getName] $before $before 0.000 $hold_before $hold_before [worst_setup $pins]"
+      puts $report "$name [$leaf getName] 0.0 $before $before 0.000 $hold_before $hold_before [worst_setup $pins]"
       continue
     }
 
     # A second clock pin of the same macro tries the first one's branch
     set branch_name macro_clock_[regsub -all {[^A-Za-z0-9]+} $name _]
     if {[dict exists $branches [$inst getName]]} {
-      set shared [dict get $branches [$inst getName]]
+      lassign [dict get $branches [$inst getName]] shared shared_split
       $iterm disconnect
       $iterm connect $shared
       estimate_parasitics -placement
@@ -192,8 +214,9 @@ foreach inst $macros {
       if {$hold_after >= $margin} {
         remove_unloaded $leaf
         set after [arrival $iterm]
-        puts $report [format "%s %s %.3f %.3f %.3f %.3f %.3f %s %s" $name [$shared getName] $before $after \
-          [expr {$before - $after}] $hold_before $hold_after [worst_setup $pins] [worst_setup $outputs]]
+        puts $report [format "%s %s %s %.3f %.3f %.3f %.3f %.3f %s %s" $name [$shared getName] \
+          [branch_length $iterm $shared_split] $before $after [expr {$before - $after}] $hold_before $hold_after \
+          [worst_setup $pins] [worst_setup $outputs]]
         continue
       }
       $iterm disconnect
@@ -201,8 +224,11 @@ foreach inst $macros {
     }
 
     # Deepest split that meets the margin with a clock-pin slew of a leaf's; nets of the wrong parity and the
-    # leaf itself are passed over
+    # leaf itself are passed over. Failing that, the deepest split that meets the margin at any slew, because a
+    # branch of over 2 mm reads about twice the slew limit on this estimate and 0.07 ns at global routing. Then
+    # the best hold, because a split that misses the margin by 0.1 ns costs the hold repair about 55 delay cells.
     set chosen {}
+    set reach {}
     set best {}
     set above_gate [expr {[lsearch -exact $::env(MACRO_CLOCK_ABOVE_GATE) [$inst getName]] >= 0}]
     foreach step [lrange [clock_path $iterm] 1 end] {
@@ -217,12 +243,20 @@ foreach inst $macros {
           set chosen [list $split $branch $hold_after]
           break
         }
+        if {$hold_after >= $margin && $reach eq {}} { set reach [list $split $gate $hold_after $cells $slew] }
         if {$best eq {} || $hold_after > [lindex $best 2]} { set best [list $split $gate $hold_after $cells] }
         remove_branch $iterm $leaf $branch
       }
       if {$chosen ne {}} break
     }
-    if {$chosen eq {} && $best ne {}} {
+    if {$chosen eq {} && $reach ne {}} {
+      lassign $reach split gate hold_after cells slew
+      set chosen [list $split [build_branch $branch_name $iterm $split $gate $cells] {}]
+      estimate_parasitics -placement
+      lset chosen 2 [worst_hold $pins]
+      utl::warn FLW 913 "$name: no split meets the hold margin of $margin ns within the slew limit of $max_slew ns,\
+        the deepest that meets the margin kept with a slew of [format %.3f $slew] ns"
+    } elseif {$chosen eq {} && $best ne {}} {
       lassign $best split gate hold_after cells
       set chosen [list $split [build_branch $branch_name $iterm $split $gate $cells] {}]
       estimate_parasitics -placement
@@ -231,17 +265,18 @@ foreach inst $macros {
     }
     if {$chosen eq {}} {
       utl::warn FLW 912 "$name: no split on its clock path, left on its leaf"
-      puts $report "$name [$leaf getName] $before $before 0.000 $hold_before $hold_before [worst_setup $pins]"
+      puts $report "$name [$leaf getName] 0.0 $before $before 0.000 $hold_before $hold_before [worst_setup $pins]"
       continue
     }
     lassign $chosen split branch hold_after
     remove_unloaded $leaf
     lassign $branch insts nets
     lappend kept {*}$insts {*}$nets
-    dict set branches [$inst getName] [$iterm getNet]
+    dict set branches [$inst getName] [list [$iterm getNet] $split]
     set after [arrival $iterm]
-    puts $report [format "%s %s %.3f %.3f %.3f %.3f %.3f %s %s" $name [$split getName] $before $after \
-      [expr {$before - $after}] $hold_before $hold_after [worst_setup $pins] [worst_setup $outputs]]
+    puts $report [format "%s %s %s %.3f %.3f %.3f %.3f %.3f %s %s" $name [$split getName] \
+      [branch_length $iterm $split] $before $after [expr {$before - $after}] $hold_before $hold_after \
+      [worst_setup $pins] [worst_setup $outputs]]
   }
 }
 close $report
