@@ -51,7 +51,8 @@ $(BALLARAT_BUILD)/floorplan.done: $(BALLARAT_BUILD)/floorplan/floorplan.json $(F
 # PLACEMENT
 place: $(BALLARAT_BUILD)/place.done
 
-$(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.tcl flow/revision_cells.tcl
+$(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.tcl flow/revision_cells.tcl \
+  flow/spare_cells.tcl
 	rm -f $(ORFS_RESULTS)/3_* $(DEF_DIR)/3_*
 	$(ORFS) place
 	cp $(DEF_DIR)/3_5_place_dp.def $(BALLARAT_BUILD)/placed.def
@@ -70,7 +71,7 @@ $(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.
 cts: $(BALLARAT_BUILD)/cts.done
 
 $(BALLARAT_BUILD)/cts.done: $(BALLARAT_BUILD)/place.done flow/config_cts.mk flow/hooks/post_cts.tcl flow/port_delays.tcl \
-  flow/macro_clock.tcl flow/synchronizer_clock.tcl flow/stage_report.tcl
+  flow/macro_clock.tcl flow/synchronizer_clock.tcl flow/spare_loads.tcl flow/stage_report.tcl
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(DEF_DIR)/4_* $(DEF_DIR)/5_* $(BALLARAT_BUILD)/grt.done
 	$(ORFS) cts
 	@grep "^figure" $(BALLARAT_BUILD)/cts_timing.txt

@@ -52,7 +52,14 @@ foreach {side delay} {setup max hold min} {
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
   > $build/place_setup.txt
 set setup_report [read [open $build/place_setup.txt]]
-set unconstrained [regexp -all -line {^Warning} $setup_report]
+# Spare flops keep their clock tied low until a metal-only change takes one into use, so a warning that lists
+# only their clock pins is expected and not counted.
+set unconstrained 0
+foreach warning [lrange [split [regsub -all -line {^Warning} $setup_report "\x01Warning"] "\x01"] 1 end] {
+  set pins [lrange [split [string trim $warning] "\n"] 1 end]
+  set spare_clocks [lsearch -all -regexp $pins {^\s*spare_\d+_\d+_flop_\d+/CLK$}]
+  if {[llength $pins] == 0 || [llength $spare_clocks] != [llength $pins]} { incr unconstrained }
+}
 foreach {figure command} {
   setup_slack_ns {report_worst_slack -max -digits 3}
   tns_ns {report_tns -digits 3}

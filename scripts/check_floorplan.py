@@ -7,6 +7,9 @@ from pathlib import Path
 
 UTILIZATION_TOLERANCE = 3.0      # percent points around the plan's utilization
 SCAN_MASTER = re.compile(r"sg13g2_sdf")
+# Spare flops stand outside the chains with their scan pins tied low until a metal-only change stitches one in.
+SPARE_FLOP = re.compile(r"spare_\d+_\d+_flop_\d+$")
+TIE_LOW_MASTER = "sg13g2_tielo"
 LOCKUP_MASTER = "sg13g2_dllrq_1"
 SIGNAL_LAYERS = ("Metal1", "Metal5")
 WIDE_TOP_METAL = 5.0             # TopMetal2 lines wider than this keep this spacing over long runs (TM2.bR)
@@ -282,6 +285,7 @@ def trace_chains(design, masters, report):
         for instance, pin in connections:
             net_of[(instance, pin)] = net
     scan_flops = {n for n, c in components.items() if SCAN_MASTER.match(c["master"])}
+    spares = {n for n in scan_flops if SPARE_FLOP.match(n)}
     lengths = []
     visited = set()
     for index in (0, 1):
@@ -309,8 +313,21 @@ def trace_chains(design, masters, report):
         report.check(out_port == [f"scan_out[{index}]"], f"chain {index} ends on scan_out[{index}] through its test_mode gate")
         report.check(last is not None and "first_stage" not in last, f"chain {index} does not end on a synchronizer's first stage")
         lengths.append(length)
-    report.check(len(scan_flops) > 0 and sum(lengths) == len(scan_flops),
-                 f"chains hold {sum(lengths)} of {len(scan_flops)} scan flops")
+    # Every scan flop but the spares is in a chain, and a spare outside the chains keeps its scan pins tied low.
+    required = scan_flops - spares
+    chained = required & visited
+    apart = spares - visited
+    report.check(len(required) > 0 and chained == required,
+                 f"chains hold {len(chained)} of {len(required)} scan flops, {len(apart)} spare flops apart")
+    untied = []
+    for spare in sorted(apart):
+        for pin in ("SCD", "SCE"):
+            net = net_of.get((spare, pin))
+            drivers = [i for i, p in design["nets"].get(net, []) if components.get(i, {}).get("master") == TIE_LOW_MASTER]
+            if not drivers:
+                untied.append(f"{spare}/{pin}")
+    report.check(not untied, f"{len(apart)} spare flops apart with scan input and enable tied low"
+                 + (f", not tied: {' '.join(untied[:3])}" + (" and more" if len(untied) > 3 else "") if untied else ""))
     report.check(len(lengths) == 2 and abs(lengths[0] - lengths[1]) <= 1,
                  f"chain lengths {lengths} equal (within one flop where the count is odd)")
     return lengths

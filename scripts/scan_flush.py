@@ -6,6 +6,8 @@ import subprocess
 import sys
 
 TIMEOUT_S = 1200
+# Spare flops stand outside the chains until a metal-only change stitches one in.
+SPARE_FLOP = re.compile(r"spare_\d+_\d+_flop_\d+$")
 
 
 def chain_latency(elements):
@@ -80,15 +82,18 @@ def main():
         print(f"scan_flush: FAIL {error}")
         return 1
 
-    # The report must name exactly the netlist's scan flops, or its chain lengths belong to another layout.
+    # The report must name every scan flop of the netlist but the spares, and nothing else, or its chain lengths
+    # belong to another layout. A spare stitched in by a metal-only change counts as a chain flop.
+    apart = {name for name in scan_flops if SPARE_FLOP.match(name)} - names
     missing = names - scan_flops
-    unlisted = scan_flops - names
+    unlisted = scan_flops - names - apart
     if missing or unlisted:
         example = sorted(missing or unlisted)[0]
         print(f"scan_flush: FAIL the chain report does not match the netlist: {len(missing)} listed flops missing, "
               f"{len(unlisted)} scan flops unlisted (such as {example})")
         return 1
-    print(f"scan_flush: the chain report lists all {len(scan_flops)} scan flops of the netlist")
+    print(f"scan_flush: the chain report lists all {len(scan_flops) - len(apart)} scan flops of the netlist, "
+          f"{len(apart)} spare flops apart")
     latency = {}
     for index, elements in chains.items():
         latency[index] = chain_latency(elements)

@@ -27,7 +27,7 @@ SCRIPTS_NETLIST := $(SCRIPTS_BUILD)/$(SCRIPTS_TAG)/netlist.v
 SCRIPTS_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
 SIGNOFF_SCRIPTS := scan_flush reset_four_state error_loop utilization topmetal2_spacing miso_enable_time bus_plan \
-  gate_enable
+  gate_enable spare_cells
 SIGNOFF_SCRIPT_TESTS := $(addprefix test-,$(SIGNOFF_SCRIPTS))
 
 .PHONY: signoff-scripts test-signoff-scripts $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_TESTS)
@@ -84,6 +84,23 @@ utilization:
 test-utilization:
 	$(call expect_failure,utilization,python3 scripts/utilization.py --def $(SCRIPTS_CASES)/utilization/crowded.def \
 	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)))
+
+# SPARE CELLS
+# Groups, their ties and places, the farthest cell from a complete group, and each group's distance to a clock
+# leaf of each edge and a reset net that can take one more load
+spare_cells:
+	$(call require_pass,spare_cells,python3 scripts/spare_cells.py --def $(SCRIPTS_DEF) \
+	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)))
+
+# Each fault planted in the case must be named, and the sound group whose feeds need a repeater must not be.
+SPARE_CASE := $(SCRIPTS_CASES)/spare_cells
+test-spare_cells:
+	$(call expect_failure,spare_cells,python3 scripts/spare_cells.py --def $(SPARE_CASE)/bad.def \
+	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)))
+	@while read -r fault; do grep -qF "$$fault" $(SCRIPTS_BUILD)/test_spare_cells.log \
+	  || { echo "test-spare_cells: FAIL, missed '$$fault'"; exit 1; }; done < $(SPARE_CASE)/expected_faults.txt
+	@! grep -F "spare_cells: spare_1_2" $(SCRIPTS_BUILD)/test_spare_cells.log \
+	  || { echo "test-spare_cells: FAIL, spare_1_2 refused though a repeater brings its feeds within bound"; exit 1; }
 
 # TOPMETAL2 SPACING
 # On the GDS once it exists (fill included), else on the DEF's supply and signal wires.

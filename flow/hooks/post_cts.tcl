@@ -6,6 +6,7 @@ source $::env(BALLARAT_FLOW_DIR)/port_delays.tcl
 estimate_parasitics -placement
 source $::env(BALLARAT_FLOW_DIR)/macro_clock.tcl
 source $::env(BALLARAT_FLOW_DIR)/synchronizer_clock.tcl
+source $::env(BALLARAT_FLOW_DIR)/spare_loads.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Writes a small top with two scan chains and its chain report. Chain 0 is sound (rising and falling
 # flops on two trees with a lockup latch). Chain 1 skips its first flop, so it is one cycle short of
-# the report, and its scan_out is not held low by test_mode. A second report names a flop that the
+# the report, and its scan_out is not held low by test_mode. A spare flop with its inputs tied stands
+# outside both chains, as the spares do, and is listed apart. A second report names a flop that the
 # netlist lacks, as a report of another layout would.
 import sys
 from pathlib import Path
@@ -34,6 +35,11 @@ netlist = """module ballarat (clk, rst_n, mic_bclk, mic_fsync, mic_sdin, mic_sdo
   sg13g2_sdfrbpq_1 g1 (.Q(p1), .CLK(clk), .D(one), .RESET_B(rst_n), .SCD(scan_in[1]), .SCE(scan_en));
   sg13g2_sdfrbpq_1 g2 (.Q(p2), .CLK(clk), .D(one), .RESET_B(rst_n), .SCD(p1), .SCE(scan_en));
   sg13g2_buf_1 u_out_1 (.A(p2), .X(scan_out[1]));
+  wire spare_low, spare_high, spare_q;
+  sg13g2_tielo spare_0_0_input_low_0 (.L_LO(spare_low));
+  sg13g2_tiehi spare_0_0_input_high_0 (.L_HI(spare_high));
+  sg13g2_sdfrbpq_1 spare_0_0_flop_0 (.Q(spare_q), .CLK(spare_low), .D(spare_low), .RESET_B(spare_high), .SCD(spare_low),
+    .SCE(spare_low));
 endmodule
 """
 
