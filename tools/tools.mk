@@ -23,6 +23,11 @@ ECO_HOLD_REPAIR := $(CURDIR)/tools/hold_repair.tcl
 # $(call equivalence_check,FOLDER) with reference/, netlist/ and stages/ one level down in FOLDER
 # eqcheck needs the real folder, not a link. Every clock is listed, so the control rule is off and glitches
 # and crossings stay unchecked here. The crossings have their own check at sign-off.
+# The spare flops, which placement adds with their inputs tied and outputs open, stand in the netlist with no
+# counterpart in the RTL and nothing reading them. In mode replace with free registers eqcheck compares only
+# the outputs and box pins, so it lets them stand without an option and counts them among the candidate's
+# registers. unread: spare is not set, since eqcheck refuses it without a reset in the job (bad-configuration),
+# and a reset would narrow the claim to the states after it.
 equivalence_check = cd $$(realpath $(1)) && { \
   echo "input_paths:"; \
   echo "  - ['reference/reference.v', 'reference/reference.v.boxes']"; \
