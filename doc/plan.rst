@@ -812,9 +812,22 @@ as run 025) (offset at the slow corner, hold over both corners, on estimated wir
 
 The far tap macros (m0 even, m0 odd and m3 odd) stay short of the margin, because the gate copy adds about
 0.3 ns, and the hold repair pads their pins. Run 025 had 75 delay cells in front of macro input pins,
-against 1,796 in release 1.0 (``make cell-causes``). ``u_taps_m3_even`` met the margin and the slew limit
-only at a higher split. At the tree stage the worst setup into the inputs of the macros without a write
+against 1,796 in release 1.0 (``make cell-causes``). At the tree stage the worst setup into the inputs of the macros without a write
 station was 6.68 ns (``u_coef``).
+
+The branch of ``u_taps_m3_even``. Its data pins need about -0.69 ns more hold at the slow corner before
+the branch, as its neighbours do (m3 odd -0.72, m2 even -0.76 ns). The m3 macros sit east of lane 1's gate,
+at the far end of the clock trunk, and above the gate the trunk runs west towards the root, so each level
+that the split climbs adds about as much branch wire as the tree delay it saves, and the 5% OCV on the trunk
+that the two ends no longer share takes the rest. The hold stays between -0.07 and -0.005 ns for splits
+0.73 to 2.2 mm from the pin, and first meets the margin at ``clknet_6_0_0``, 2.55 mm away, above the trunk's
+westward detour near the root. There the branch reads 0.24 ns of slew on the tree stage's estimate against
+the 0.12 ns that the split search allows (0.075 ns at global routing), so release 1.1 fell back to the best
+hold at any split, one level higher (2.7 mm). From release 1.3 the flow keeps the deepest split that meets
+the margin at any slew before that fallback, which shortens the branch by about 125 um. Splits within the
+slew limit (about 1.24 mm for m3 even and 1.28 mm for m3 odd) would leave 55 to 57 more delay cells in front
+of each macro's pins, over the release's bound of 100 in all. The flow's macro clock report gives each
+branch's length, from the split net's driver through each branch cell to the pin.
 
 Gated macros. The tap macros and the coefficient macro split above their clock gates (the lane gates and
 the resampler's). Below the gate the far tap macros reached only -0.05 to +0.08 ns of hold and the
@@ -842,6 +855,25 @@ Full scan with two chains of equal length stitched by placement. In the ``shift`
 scan_en = 1) every domain's clock is ``clk`` through its ``clock_mux`` and every reset is held inactive.
 A lockup latch sits where a chain changes clock tree, and no chain ends on a synchronizer's first stage.
 ``scan_out`` is held low while ``test_mode`` is low. Capture is not a signed-off mode.
+
+Revision cells
+--------------
+
+Bits 7:0 of ``ID`` come from eight revision cells (``revision_cells``, ``u_core.u_register_file.u_revision``),
+so that the next revision, a metal-only one too, sets its number without a base layer. Each bit is a kit
+tie-high (``u_bit<N>.u_high``) and tie-low (``u_bit<N>.u_low``) cell side by side, and only the one that
+gives the bit's value drives its input of the read logic, while the other's output stays open. A
+metal-only change flips a bit by moving that one connection to the partner cell. Release 1.3 reads 3
+(0x42410003).
+
+Synthesis keeps the sixteen cells and does not fold their values into the read logic. The flow's floorplan
+stage removes dead logic and rebuilds tie cells beside their loads before the first hook after that, which
+would drop the open halves and replace the driving ones. The cells are therefore made dont_touch in the
+hook before the stage (``flow/hooks/pre_floorplan.tcl``). After global placement each open half moves onto
+its partner, which the placer has set beside the read gate it drives, and detailed placement puts the two
+side by side (``flow/revision_cells.tcl``). ``make revision_cells`` finds all sixteen in the final DEF, in
+pairs within 3 rows and 20 um, each driving half within 25 um of its loads, and requires the bit pattern of
+their connections to equal the ID that the bench reads.
 
 Floorplan
 ---------
