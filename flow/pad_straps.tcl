@@ -100,33 +100,60 @@ foreach inst [$block getInsts] {
     lassign $span low high
     set count [expr {($high - $low) / $via_pitch}]
     set high [expr {$low + $count * $via_pitch}]
-    # Fingers of two via slots (20 um) with one slot between them, since TopMetal1 over 30 um wide needs slits
-    # (Slt.c.TM1 of the kit's extra rules)
-    set wire [odb::dbSWire_create $vss ROUTED]
-    for {set index 0} {$index < $count} {incr index 3} {
-      set finger_high [expr {$low + min($index + 2, $count) * $via_pitch}]
-      odb::dbSBox_create $wire $top_metal1 [expr {$low + $index * $via_pitch}] $y1 $finger_high $y2 STRIPE
-    }
-    # The grid's own VSS straps already have vias onto the ring, so their slots are left out.
+    # The grid's own VSS straps that reach the ring here, which already have vias onto it
     set taken {}
     foreach other [$vss getSWires] {
-      if {$other eq $wire} continue
       foreach box [$other getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $top_metal1} continue
         if {[$box yMax] < $ring_low || [$box yMin] > $ring_high || [$box getDX] >= [$box getDY]} continue
         lappend taken [list [$box xMin] [$box xMax]]
       }
     }
-    set via_y [expr {($ring_low + $ring_high) / 2}]
-    for {set index 0} {$index < $count} {incr index} {
-      if {$index % 3 == 2} continue
-      set slot_low [expr {$low + $index * $via_pitch}]
-      set slot_high [expr {$slot_low + $via_pitch}]
-      set free 1
-      foreach span $taken {
-        if {[lindex $span 0] < $slot_high + $clearance && [lindex $span 1] > $slot_low - $clearance} { set free 0 }
+    # Fingers of two via slots (20 um) with one slot between them, since TopMetal1 over 30 um wide needs slits
+    # (Slt.c.TM1 of the kit's extra rules). The pattern starts where every grid strap in reach lies inside a
+    # finger or keeps the clearance from all of them, so that no gap of a slot ends beside one.
+    set fingers {}
+    foreach phase {0 1 2} {
+      set fingers {}
+      for {set index 0} {$index < $count} {incr index} {
+        if {($index + $phase) % 3 == 2} continue
+        set slot_low [expr {$low + $index * $via_pitch}]
+        if {[llength $fingers] && [lindex $fingers end 1] == $slot_low} {
+          lset fingers end 1 [expr {$slot_low + $via_pitch}]
+        } else {
+          lappend fingers [list $slot_low [expr {$slot_low + $via_pitch}]]
+        }
       }
-      if {$free} { odb::dbSBox_create $wire $ring_via [expr {$slot_low + $via_pitch / 2}] $via_y STRIPE }
+      set clear 1
+      foreach span $taken {
+        lassign $span span_low span_high
+        foreach finger $fingers {
+          lassign $finger finger_low finger_high
+          set inside [expr {$span_low >= $finger_low && $span_high <= $finger_high}]
+          set apart [expr {$span_high + $clearance <= $finger_low || $span_low - $clearance >= $finger_high}]
+          if {!$inside && !$apart} { set clear 0 }
+        }
+      }
+      if {$clear} break
+      set fingers {}
+    }
+    if {![llength $fingers]} { error "pad straps: no finger pattern clears the grid straps at [$inst getName]" }
+    set wire [odb::dbSWire_create $vss ROUTED]
+    foreach finger $fingers {
+      odb::dbSBox_create $wire $top_metal1 [lindex $finger 0] $y1 [lindex $finger 1] $y2 STRIPE
+    }
+    # Vias on the fingers' slots, except where a grid strap has its own
+    set via_y [expr {($ring_low + $ring_high) / 2}]
+    foreach finger $fingers {
+      lassign $finger finger_low finger_high
+      for {set slot_low $finger_low} {$slot_low < $finger_high} {incr slot_low $via_pitch} {
+        set slot_high [expr {$slot_low + $via_pitch}]
+        set free 1
+        foreach span $taken {
+          if {[lindex $span 0] < $slot_high + $clearance && [lindex $span 1] > $slot_low - $clearance} { set free 0 }
+        }
+        if {$free} { odb::dbSBox_create $wire $ring_via [expr {$slot_low + $via_pitch / 2}] $via_y STRIPE }
+      }
     }
   }
   incr straps

@@ -106,7 +106,7 @@ reason = "the output pads' Liberty limits (0.7 to 9.7 pF) lie below the board's 
 [power]
 # The core supply pads, on their straps to the core ring, one point on each finger of a strap.
 sources.VDD = [["TopMetal2", 2126.5, 2265.0], ["TopMetal2", 2163.5, 2265.0], ["TopMetal2", 4226.5, 2265.0], ["TopMetal2", 4263.5, 2265.0], ["TopMetal2", 4926.5, 2265.0], ["TopMetal2", 4963.5, 2265.0], ["TopMetal2", 2266.5, 290.0], ["TopMetal2", 2303.5, 290.0], ["TopMetal2", 3526.5, 290.0], ["TopMetal2", 3563.5, 290.0], ["TopMetal2", 4786.5, 290.0], ["TopMetal2", 4823.5, 290.0]]
-sources.VSS = [["TopMetal1", 2267.08, 2245.0], ["TopMetal1", 2297.08, 2245.0], ["TopMetal1", 3947.08, 2245.0], ["TopMetal1", 3977.08, 2245.0], ["TopMetal1", 4107.08, 2245.0], ["TopMetal1", 4132.08, 2245.0], ["TopMetal1", 2427.08, 310.0], ["TopMetal1", 2452.08, 310.0], ["TopMetal1", 3660.0, 310.0], ["TopMetal1", 4667.08, 310.0], ["TopMetal1", 4692.08, 310.0]]
+sources.VSS = [["TopMetal1", 2262.08, 2245.0], ["TopMetal1", 2287.08, 2245.0], ["TopMetal1", 2312.08, 2245.0], ["TopMetal1", 3942.08, 2245.0], ["TopMetal1", 3967.08, 2245.0], ["TopMetal1", 3992.08, 2245.0], ["TopMetal1", 4107.08, 2245.0], ["TopMetal1", 4132.08, 2245.0], ["TopMetal1", 2427.08, 310.0], ["TopMetal1", 2452.08, 310.0], ["TopMetal1", 3670.0, 310.0], ["TopMetal1", 4667.08, 310.0], ["TopMetal1", 4692.08, 310.0]]
 
 # The bench again, with the rules of the SRAM ports, the tap memories' zero sweep and the clock gates
 # checked at the kit cells, which keep their names in the flattened design of the mutants check.
