@@ -480,10 +480,8 @@ SIGNOFF_SCRIPT_TESTS += test-revision_cells test-floorplan_same test-current_den
 SCRIPTS_LEF_ARGS := $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef))
 
 # REVISION CELLS
-# The expected ID comes from the register file's DESIGN_ID and REVISION while the bench's ID_VALUE still holds
-# release 1.2's 0x42410001. Once the bench expects release 1.3's ID, this reads it instead:
-# REVISION_CELLS_ID = --bench tb/ballarat_tb.sv --constant ID_VALUE
-REVISION_CELLS_ID ?= --rtl rtl/register_file.sv
+# The expected ID is the one that the top-level bench reads at the pins.
+REVISION_CELLS_ID ?= --bench tb/ballarat_tb.sv --constant ID_VALUE
 REVISION_CELLS_CASE := $(SCRIPTS_BUILD)/revision_cells_case
 revision_cells_run = python3 scripts/revision_cells.py --def $(1) $(SCRIPTS_LEF_ARGS) $(2)
 

@@ -29,6 +29,9 @@ module spi_register_tb;
   localparam logic [15:0] COEF_BASE = 16'h1000;
   localparam logic [15:0] WINDOW_BASE = 16'h2000;
 
+  // release 1.3, revision 0x03 from the revision cells
+  localparam logic [31:0] ID_VALUE = 32'h42410003;
+
   realtime sclk_period = SCLK_PERIOD_DEFAULT;
 
   logic clk = 1'b0;
@@ -455,7 +458,7 @@ module spi_register_tb;
     rst_n = 1'b1;
     #(CHIP_SELECT_GAP);
     spi_read(ID, 16);
-    expect_word("ID", words_in[0], 32'h42410001);
+    expect_word("ID", words_in[0], ID_VALUE);
     expect_word("CTRL at reset", words_in[1], 32'h00000006);
     expect_word("SOFT_RESET at reset", words_in[2], 32'h0);
     expect_word("STATUS at reset", words_in[3], 32'h0);
@@ -679,7 +682,7 @@ module spi_register_tb;
       write_word(address, 32'hFFFFFFFF);
       check_register(address, 32'h0, $sformatf("unmapped address %h", address));
     end
-    check_register(ID, 32'h42410001, "ID after unmapped writes");
+    check_register(ID, ID_VALUE, "ID after unmapped writes");
 
     // memory access refused while running, busy, sweeping or in the engine reset
     // A host frame cannot reach the engine reset at 25 MHz, so the reset is held by force there.
