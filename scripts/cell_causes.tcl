@@ -36,7 +36,7 @@ set block [ord::get_db_block]
 # NAME FAMILIES
 # The flow's steps name the cells that they add: repair_design load_slew, max_cap, fanout and wire,
 # repair_timing rebuffer and split, hold repair hold (in the flow and the ECO alike), the tree builder clkbuf
-# and clkload, and flow/port_delays.tcl port_delay. Cells of the netlist keep a hierarchical name.
+# and clkload, flow/port_delays.tcl port_delay, and flow/spare_cells.tcl spare, whose delay cells are unused. Cells of the netlist keep a hierarchical name.
 set repeater_families {load_slew max_cap fanout wire rebuffer split}
 proc family {name} {
   if {[string first . $name] >= 0} { return netlist }
@@ -132,6 +132,8 @@ foreach inst [$block getInsts] {
   if {$kind in {clkbuf clkload} || ($output ne "NULL" && [$output getSigType] eq "CLOCK")} {
     set cause clock_tree
     set sink clock
+  } elseif {$kind eq "spare"} {
+    set cause spares
   } elseif {$kind ni [concat hold port_delay $repeater_families]} {
     lappend unknown $name
     continue
@@ -171,7 +173,7 @@ close $table
 
 # SUMMARY
 # Hold cells elsewhere are split by what they feed: scan data pins only (shift mode), or other pins.
-foreach {cause sinks} {clock_tree * input_ports * macro_inputs * other_hold scan other_hold {data none} repeaters *} {
+foreach {cause sinks} {clock_tree * input_ports * macro_inputs * other_hold scan other_hold {data none} repeaters * spares *} {
   set delay 0
   set buffer 0
   dict for {key count} $counts {
