@@ -35,6 +35,21 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# The 40 um in front of each macro's pin edge, which faces the channel, hold its stations. Groups legalized
+# there pushed the stations of the lane 0 tap macros aside, their leaves changed, and the best split left
+# the macros' hold 0.06 to 0.09 ns short, which took 188 delay cells in front of macro pins against 16 with
+# the band kept clear (run 033).
+set channel_band [expr {round(40 * $dbu)}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {([$box yMin] + [$box yMax]) / 2 > $core_middle} {
+    lappend obstacles [list [$box xMin] [expr {[$box yMin] - $channel_band}] [$box xMax] [$box yMin]]
+  } else {
+    lappend obstacles [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $channel_band}]]
+  }
+}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
