@@ -32,7 +32,7 @@ bench-signoff:
 # target. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 EXTRA_SIGNOFF_CONFIG := signoff/ballarat_extra.toml
-EXTRA_SIGNOFF_THREADS ?= 4
+EXTRA_SIGNOFF_THREADS ?= 6
 signoff: gds
 	status=0; \
 	( /usr/bin/time -f "extra rules: %e s" signoff run $(EXTRA_SIGNOFF_CONFIG) --only drc -j $(EXTRA_SIGNOFF_THREADS) \
