@@ -165,6 +165,38 @@ model note, section Innovation gate). At the reset values the rate no longer rea
 (an rms of 255.7 ppm against 67.2 ppm over 30 model runs). Systems that need the smaller mean error
 should write ``GATE`` 0.
 
+Release ID
+----------
+
+``ID`` reads 0x42410003 in release 1.3. Releases 1.0, 1.1 and 1.2 read 0x42410001, and a host tells 1.2
+from 1.1 by ``TRACK_GAINS`` bits 19:16, which read 4 after reset in 1.2 and 0 in 1.1 (interface
+specification, section ID of each release). Each later release, a metal-only one too, reads the next
+number.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 is a base for metal-only changes. Its spare groups (design plan, section Spare cells) stand on
+a 250 um lattice over the standard-cell area, and ``make spare_cells`` prints the map of the built layout:
+each group's name, place and cells, the distance to a clock leaf or reset net with room for one more load,
+and the feed of each spare leaf driver. A metal-only change works as follows.
+
+#. Write the change as RTL and find the logic it needs, in the kit cells that the groups hold.
+#. Take the groups nearest the logic that changes. Within 300 um of every standard cell there is a
+   complete group.
+#. Connect the spare gates by metal, and release the inputs from their ties. A tie of the group drives at
+   most eight inputs, so a freed slot stays within the fanout limit.
+#. A spare flip-flop joins a clock leaf and a reset net with at most seven loads, or the group's spare
+   leaf driver, whose input goes to a tree or reset net with room, repeated by other groups' strong
+   buffers where the script's feed is long. It is stitched between two neighbours of one chain on the
+   same clock tree (scan input, output and enable), and the chain report and the scan flush count it in
+   its chain.
+#. Step the revision: move the connection of each ``ID`` bit that changes from one cell of its pair to the
+   other (``u_core.u_register_file.u_revision.u_bit<N>``, ``u_high`` for 1 and ``u_low`` for 0), and
+   ``make revision_cells`` then expects the new ID from the bench.
+#. Hold the base layers with a frozen table against release 1.3's final DEF, and run the whole
+   sign-off, the extra DRC rules and the project's scripts as ``make signoff`` does.
+
 Corners and derates
 -------------------
 

@@ -851,7 +851,8 @@ above is measured with the branch in place.
 Test
 ----
 
-Full scan with two chains of equal length stitched by placement. In the ``shift`` mode (test_mode = 1,
+Full scan with two chains of equal length stitched by placement, every scan flip-flop but the spares
+(section Spare cells) in a chain. In the ``shift`` mode (test_mode = 1,
 scan_en = 1) every domain's clock is ``clk`` through its ``clock_mux`` and every reset is held inactive.
 A lockup latch sits where a chain changes clock tree, and no chain ends on a synchronizer's first stage.
 ``scan_out`` is held low while ``test_mode`` is low. Capture is not a signed-off mode.
@@ -874,6 +875,42 @@ its partner, which the placer has set beside the read gate it drives, and detail
 side by side (``flow/revision_cells.tcl``). ``make revision_cells`` finds all sixteen in the final DEF, in
 pairs within 3 rows and 20 um, each driving half within 25 um of its loads, and requires the bit pattern of
 their connections to equal the ID that the bench reads.
+
+Spare cells
+-----------
+
+Release 1.3 is a base that can take a metal-only change. Groups of spare cells named ``spare_<row>_<column>``
+stand on a staggered lattice over the standard-cell area, rows 250 um apart and groups 500 um apart along
+a row, alternate rows shifted by half that, so that every point lies within 250 um (Manhattan) of a lattice
+point. A point that falls on a macro, its keep-out or the core's edge moves to the nearest place where the
+group fits, and the flow stops if any placed cell is more than 280 um from a group, which leaves 20 um of
+the specification's 300 um to detailed placement (``flow/spare_cells.tcl``). They are made after the setup
+repair that follows global placement and before detailed placement, which legalizes them.
+
+Each group holds two inverters, two NAND2, two NOR2, an AND-OR-invert (``a21oi``), a MUX2, an XOR2, a strong
+buffer (``buf_8``), a hold delay cell (``dlygate4sd3``), two scan flip-flops with reset of the design's kind
+(``sdfrbpq_1``), and a free tie-low and tie-high whose outputs stay open. Every input is tied, low or to the
+value at which the cell is quiet, by ties of the group that drive at most eight inputs each, and every
+output stays open. Gates and ties are dont_touch. The flip-flops stay free, since a dont_touch flip-flop
+stops the tree builder, and their clock, data, scan input and scan enable are tied low and their reset high,
+so that neither the tree nor the stitch, which runs earlier, takes them.
+
+A spare flip-flop taken into use joins a leaf of its clock edge and a reset net, which must have room for a
+ninth load under the fanout limit of 8, and a metal-only change cannot add a leaf driver. After the tree, a
+group that has no leaf of a clock edge with at most seven loads, or no such reset net, within 280 um gets a
+spare driver of that kind (``clock_rise``, a buffer, ``clock_fall``, an inverter, or ``reset``, a buffer),
+input tied and output open (``flow/spare_loads.tcl``). ``clk`` has almost no falling-edge sinks, so most
+groups hold a falling-edge driver. A change that uses a driver connects its input to a tree or reset net
+with room, through other groups' strong buffers where the feed is long. A used spare flip-flop is stitched
+by metal between two neighbours of one chain on the same tree (scan input, output and enable), so the
+design keeps full scan.
+
+``make spare_cells`` lists every group with its cells and place, the farthest standard cell from a complete
+group, and for each group the distance to a free load on each clock edge and on the reset, or its driver's
+feed (the direct distance, and the longest segment when other groups' buffers repeat it). It fails on an
+incomplete group, an untied input, a connected output, a distance over 300 um or a feed segment over
+1,000 um. The scan and floorplan checks count the spare flip-flops apart from the chains. The spares are
+1% to 3% of the placed cells.
 
 Floorplan
 ---------
