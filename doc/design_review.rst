@@ -316,3 +316,80 @@ Innovation gate).
        counted in the change budget.
      - the tracker's unit bench (gap cases with the gate on and off), the top-level ``drift_fast`` run
        with a reference gap, sign-off ``equiv`` and ``rtl`` of the ECO layout against the patched RTL
+
+Review of the revision after release 1.2 (new base with spare cells and revision cells)
+---------------------------------------------------------------------------------------
+
+The revision that makes release 1.3 a new all-layer base, with spare groups and revision cells, was
+reviewed with the requirements and the plan. The covering figures are those of the release 1.3 run (run
+034) and of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 32
+     - Spare flip-flops are scan flip-flops in no chain, so the floorplan check, the scan flush and the
+       placed netlist's equivalence would fail, and a spare taken into use and left unscanned breaks full
+       scan.
+     - serious
+     - Spares are named ``spare_*``. The floorplan check and the scan flush count them apart from the
+       chains and require their scan pins tied. The placed netlist's equivalence compares outputs and
+       macro and pad pins with free registers, so it lets the unread spare registers stand without an
+       option (the reason is written in the equivalence job's make rules). A used spare flip-flop is
+       stitched by metal between two neighbours of one chain on the same tree (integration notes).
+     - ``make check-floorplan`` and ``make equivalence`` in CI, ``make test-check-floorplan`` and
+       ``make test-scan_flush`` (a spare flip-flop in each bad case), the scan flush of run 034
+   * - 33
+     - A used spare flip-flop finds no clock leaf or reset net with room under the fanout limit of 8, and a
+       metal-only change cannot add a leaf driver.
+     - serious
+     - Where no leaf of a clock edge or reset net with at most seven loads lies within 280 um of a group,
+       the group holds a spare leaf driver of that kind, input tied and output open. ``clk`` has two
+       falling-edge leaves, so most groups hold a falling-edge driver. The spare script reports each
+       driver's feed and bounds its longest segment.
+     - ``make spare_cells`` in run 034 (every group's distance to a free load on each clock edge and on
+       the reset, or its driver's feed), ``make test-spare_cells``
+   * - 34
+     - The floorplan stage removes dead logic and rebuilds tie cells before the first hook after it, so
+       the open half of each revision pair would go and the driving half be replaced, while bench,
+       equivalence and LVS still pass.
+     - serious
+     - The sixteen cells are dont_touch in the hook before the floorplan stage, synthesis keeps them and
+       folds no value into the read logic, and every spare group holds a free tie-high and tie-low.
+     - ``make revision_cells`` in run 034 (all sixteen in pairs beside the read logic, the pattern equal
+       to the ID that the bench reads), ``make test-revision_cells``, the floorplan log (``revision cells:
+       16 kept``)
+   * - 35
+     - No spare cell can pad hold at the fast corner for a stitched spare or a short new path.
+     - minor
+     - Each group holds a hold delay cell (``dlygate4sd3_1``).
+     - ``make spare_cells`` (a group without its delay cell is incomplete and fails), run 034
+   * - 36
+     - A setup target of +0.9 ns lies above the timing ECO's repair aim of +0.85 ns.
+     - minor
+     - The target is +0.85 ns.
+     - sign-off ``slack`` in run 034
+   * - 37
+     - The revision claimed that run 030 signed the RTL off, and kept the gate's reset values without a
+       reason.
+     - minor
+     - The plan says that run 030 took the RTL through the whole sign-off, which ended SIGNOFF OPEN
+       (section RTL freeze), and gives the reason for GATE 4 and REACQUIRE 13 (section Drift tracker): the
+       clamp after hop 1,000 in 28 of 30 judge runs against 16, the two runs that dominate the rms error,
+       both settings missing the targets, GATE 0 open to a host.
+     - design plan, sections RTL freeze and Drift tracker; reference model note, section Innovation gate
+       (documents only)
+   * - 38
+     - Run once outside ``make signoff``, the extra DRC rules would stop no release and never meet the
+       metal-only change of release 1.4.
+     - minor
+     - ``make signoff`` runs them through ``signoff/ballarat_extra.toml`` (``--only drc``, its own output
+       folder) beside the whole sign-off, and fails if they fail.
+     - the extra rules' run in run 034 (its time and result); run 032 found slit markers on the supply
+       straps, now cured

@@ -1095,3 +1095,9 @@ RTL change needs a reason from a report, a review or a failing test.
      - 7090 x 2555 um
 
 The figures come from run 010 ("Run 010: sign-off checks on the routed layout").
+
+Changes after the freeze. Release 1.1 changed no RTL. Release 1.2 changed the drift tracker, the
+resampler's pulses to it and the register file as patches on a copy, delivered by ECO. Run 030 took that
+RTL through the whole sign-off of release 1.2's ECO layout, which ended SIGNOFF OPEN with the MISO load as
+its one open item. Release 1.3 takes it as the project's own RTL and adds only the revision cells (section
+Revision cells).
