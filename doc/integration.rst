@@ -179,7 +179,9 @@ Spare cells and metal-only changes
 Release 1.3 is a base for metal-only changes. Its spare groups (design plan, section Spare cells) stand on
 a 250 um lattice over the standard-cell area, and ``make spare_cells`` prints the map of the built layout:
 each group's name, place and cells, the distance to a clock leaf or reset net with room for one more load,
-and the feed of each spare leaf driver. A metal-only change works as follows.
+and the feed of each spare leaf driver. The spare cell map (``make spare-map-doc``) gives the 82 groups of
+release 1.3 by lattice row with their places and spare leaf drivers. The groups keep out of the 40 um in
+front of each macro's pin edge, where the stations stand. A metal-only change works as follows.
 
 #. Write the change as RTL and find the logic it needs, in the kit cells that the groups hold.
 #. Take the groups nearest the logic that changes. Within 300 um of every standard cell there is a
@@ -295,9 +297,8 @@ Hand-off views
 
 ``make views`` builds the hand-off views of the final layout in build/ballarat/views/ (``flow/views.mk``).
 It first brings the flow up to the sealed and filled GDS, and it keeps the log of each layout session in
-logs/. From release 1.2 the layout to hand over is the ECO's, and ``make eco-views`` runs the same rules on
-it in build/eco/views_source/views/, from a folder that holds the ECO's final database, netlist, SPEF, DEF
-and GDS under the names of the flow's results. The LEF, the Liberty models and the SDC files are written from the final database (6_final.odb,
+logs/. Release 1.2 handed over its ECO's layout through ``make eco-views`` at its commit. From release 1.3
+the flow builds the layout again, and ``make views`` runs on it. The LEF, the Liberty models and the SDC files are written from the final database (6_final.odb,
 which the finish stage writes from the database after the timing ECO), and the other views are copies of
 the flow's results.
 
@@ -372,7 +373,11 @@ Each view is checked when it is made, and a rule fails on a tool error or a miss
   from the committed SDC's.
 
 ``make test-views-check`` plants one fault of each kind in copies of the views and must see each refused.
-``make eco-views`` on the release 1.2 layout (the working tree's ECO, the layout of run 029) read every
+``make views`` on release 1.3's layout, built in a working tree whose final DEF equals the release run's
+(run 034, MD5 0ee8bf521bdcf5229040a727ae1801e9), read every view back: 24 pins in the LEF and in each
+model, 4 supply pins, 0.003 ns between model and flat port slack, the written SDC agreeing in all six
+sessions (+1.073 ns of clk setup at the slow corner in the flow's view). ``make eco-views`` on the release
+1.2 layout (the working tree's ECO, the layout of run 029) read every
 view back with the same figures as the table below: 24 pins in the LEF and each model, 7090 x 2555 um,
 0.003 ns between model and flat slack, and the written SDC agreeing in all six sessions (+0.859 ns of clk
 setup at the slow corner in the flow's view). The planted faults were not run on it. The readback below

@@ -573,3 +573,10 @@ test-current_density:
 	  $(SCRIPTS_BUILD)/no_such_folder))
 	@grep -q "^current_density: FAIL missing file" $(SCRIPTS_BUILD)/test_current_density.log \
 	  || { echo "test-current_density: FAIL, the missing file was refused for another reason"; exit 1; }
+
+# SPARE CELL MAP
+# doc/spare_map_table.rst from the layout's DEF, for the integration notes
+SPARE_MAP_DOC := doc/spare_map_table.rst
+.PHONY: spare-map-doc
+spare-map-doc:
+	python3 scripts/spare_map.py --def $(SCRIPTS_DEF) --out $(SPARE_MAP_DOC) $(if $(SPARE_MAP_SOURCE),--source "$(SPARE_MAP_SOURCE)")
