@@ -376,7 +376,8 @@ Each view is checked when it is made, and a rule fails on a tool error or a miss
 ``make views`` on release 1.3's layout, built in a working tree whose final DEF equals the release run's
 (run 034, MD5 0ee8bf521bdcf5229040a727ae1801e9), read every view back: 24 pins in the LEF and in each
 model, 4 supply pins, 0.003 ns between model and flat port slack, the written SDC agreeing in all six
-sessions (+1.073 ns of clk setup at the slow corner in the flow's view). ``make eco-views`` on the release
+sessions (+1.073 ns of clk setup at the slow corner in the flow's view), and ``make test-views-check``
+refused each planted fault on it. ``make eco-views`` on the release
 1.2 layout (the working tree's ECO, the layout of run 029) read every
 view back with the same figures as the table below: 24 pins in the LEF and each model, 7090 x 2555 um,
 0.003 ns between model and flat slack, and the written SDC agreeing in all six sessions (+0.859 ns of clk
