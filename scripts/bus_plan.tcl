@@ -79,7 +79,8 @@ set_propagated_clock [all_clocks]
 read_parasitics $spef
 
 # UNANNOTATED DRIVERS
-# Ports and pad pins may have no parasitics, since their nets end on the bond pads.
+# Ports and pad pins may have no parasitics, since their nets end on the bond pads, and neither may an output
+# that drives nothing, as those of the spare cells and the open half of each revision pair do.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -90,7 +91,16 @@ foreach line [split $annotation \n] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-  if {![$master isPad] && ![$master isCover]} { lappend unannotated $name }
+  if {[$master isPad] || [$master isCover]} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set loads 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    incr loads [llength [$net getBTerms]]
+  }
+  if {$loads > 0} { lappend unannotated $name }
 }
 if {[llength $unannotated] > 0} {
   fail "[llength $unannotated] drivers of the core have no parasitics in $spef, the first [lindex $unannotated 0]"
