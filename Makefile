@@ -27,19 +27,20 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
 # SIGN-OFF
-# Release 1.3, built from RTL: the whole sign-off, the kit's extra DRC rules beside it through a configuration of
-# their own, then the project's own scripts. Every part runs even when another fails, and any failure fails the
+# Release 1.3, built from RTL: the whole sign-off, the project's own scripts, then the kit's extra DRC rules
+# through a configuration of their own. Every part runs even when another fails, and any failure fails the
 # target. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# The extra rules run after the whole sign-off, not beside it: side by side the two took more than this
+# machine's 47 GB, and the kernel stopped the whole sign-off twice, at 19 and 35 GB (run 034).
 SIGNOFF_ARGS ?=
 EXTRA_SIGNOFF_CONFIG := signoff/ballarat_extra.toml
-EXTRA_SIGNOFF_THREADS ?= 6
+EXTRA_SIGNOFF_THREADS ?= 8
 signoff: gds
 	status=0; \
-	( /usr/bin/time -f "extra rules: %e s" signoff run $(EXTRA_SIGNOFF_CONFIG) --only drc -j $(EXTRA_SIGNOFF_THREADS) \
-	  --out $(BUILD)/signoff/extra > $(BUILD)/signoff_extra.log 2>&1 ) & extra=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	wait $$extra || status=1; cat $(BUILD)/signoff_extra.log; \
+	/usr/bin/time -f "extra rules: %e s" signoff run $(EXTRA_SIGNOFF_CONFIG) --only drc -j $(EXTRA_SIGNOFF_THREADS) \
+	  --out $(BUILD)/signoff/extra || status=1; \
 	exit $$status
 
 # The extra DRC rules alone, on the layout that make builds
