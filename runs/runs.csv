@@ -29,3 +29,7 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 028,2026-12-26,cb079cd + the ECO stage before the driver copy,ECO routed (sign-off subsets),1.025,1.025,0.000,0.113,,0 (route),1084452,50921,62451,51.6,027_functional_eco.rst
 029,2026-12-26,7924b1d (working tree),ECO routed (sign-off subsets with DRC and LVS; flow timing),0.859,0.859,,0.119,,0,,50921,,,027_functional_eco.rst
 030,2026-12-26,7924b1d,release 1.2: make signoff from a clean checkout (the ECO's whole sign-off and project scripts),1.025,1.025,0.000,0.113,,0,1084449,50921,62451,51.6,030_release.rst
+031,2026-12-26,0d60eae (working tree),routed: release 1.3's first layout (sign-off subsets),,0.488,0.000,0.115,0,,1084008,50829,62172,51.6,031_new_base.rst
+032,2026-12-26,7924b1d (run 030's clean clone),release 1.2's GDS: the extra DRC rules (four of six parts),,,,,,11 (Slt.c),,,,,031_new_base.rst
+033,2026-12-26,546883e and 1a977c3 (working trees),routed with spares (flow timing; sign-off subsets on the first),1.073,1.073,,0.120,0,0 (route),1111193,50829,64428,51.8,031_new_base.rst
+034,2026-12-26,05172e3 (flow and configurations as 5200d34),release 1.3: make signoff from a clean checkout (whole sign-off run again by hand after two out-of-memory stops; extra rules' front-end part unfinished),1.100,1.100,0.000,0.114,0,0,1111193,50793,64428,51.8,034_release.rst

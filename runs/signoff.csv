@@ -1,19 +1,19 @@
 name,figure,value
 ballarat,bench_error_loop_cycles,9
 ballarat,bench_hop_cycles,48951
-ballarat,cell_area_um2,1.08094e+06
+ballarat,cell_area_um2,1.11119e+06
 ballarat,core_area_um2,1.15204e+07
 ballarat,die_area_um2,1.8115e+07
 ballarat,excepted_endpoints,833
 ballarat,exceptions,16
-ballarat,hold_slack_ns,0.113377
+ballarat,hold_slack_ns,0.114323
 ballarat,max_delays_ns,11.428
 ballarat,period_ns,11.428
-ballarat,power_mw,24.6146
-ballarat,setup_slack_ns,1.02458
-ballarat,synth_cells,50727
-ballarat,timed_endpoints,49159
-ballarat,wire_length_um,3.66765e+06
+ballarat,power_mw,24.9762
+ballarat,setup_slack_ns,1.10048
+ballarat,synth_cells,50793
+ballarat,timed_endpoints,49289
+ballarat,wire_length_um,3.70136e+06
 ballarat-eco,bench_error_loop_cycles,9
 ballarat-eco,bench_hop_cycles,48951
 ballarat-eco,cell_area_um2,1.08445e+06
