@@ -1,16 +1,16 @@
-# FUNCTIONAL ECO ON THE ROUTED LAYOUT
-# Release 1.2 used this stage on release 1.1's layout (make signoff at commit 7924b1d builds it). Its RTL, bench
-# and case changes are now the project's own files. A later ECO on this release's routed layout writes its
-# changes as patches eco/*.patch, which the stage applies to a copy of the repository in build/eco/src in name
-# order, and gives the start's MD5 (make eco-layout ECO_START_MD5=...), so that the stage starts only from the
-# layout that was signed off.
+# METAL-ONLY ECO ON THE ROUTED LAYOUT
+# Release 1.4 is a metal-only change on release 1.3's routed layout: every cell stays, in its place and with its
+# type, and only metal and via connections change. The RTL, bench and case changes are patches eco/*.patch,
+# which the stage applies to a copy of the repository in build/eco/src in name order, so that make still
+# rebuilds release 1.3 from the committed files. The stage starts only from release 1.3's final DEF, checked by
+# its MD5. Release 1.2's stage, which added cells, is at commit 7924b1d.
 ECO_BUILD := $(CURDIR)/build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-synth eco-changes eco-patch eco-layout eco-gds eco-frozen-table eco-views eco-picture
+.PHONY: eco-source eco-synth eco-spares eco-layout eco-gds eco-views eco-picture
 
-eco-source: $(ECO_SOURCE)/.patched
+eco-source: $(ECO_SOURCE)/.patched $(ECO_BUILD)/design.json
 
 # The copy is patched in a staging folder and then updated in place, so that runs in the copy's own build
 # folder survive and files whose content did not change are not rewritten.
@@ -25,11 +25,16 @@ $(ECO_SOURCE)/.patched: $(ECO_PATCHES) $(shell git ls-files 2>/dev/null | grep -
 	rm -rf $(ECO_STAGING)
 	touch $@
 
+# The copy's design description for the sign-off, with the copy's RTL, bench and cases
+$(ECO_BUILD)/design.json: $(ECO_SOURCE)/.patched flow/eco_design.py
+	python3 flow/eco_design.py $(ECO_SOURCE)/design.json build/eco/src/ $@
+
 -include tools/eco.mk
 
 # START
-# The stage starts from the final layout as make rebuilds it, which must equal the signed-off one.
-ECO_START_MD5 ?=
+# The stage starts from the final layout as make rebuilds it, which must equal the signed-off one: release
+# 1.3's, run 034.
+ECO_START_MD5 ?= 0ee8bf521bdcf5229040a727ae1801e9
 ECO_START_DEF := $(BALLARAT_BUILD)/final.def
 ECO_START_ODB := $(ORFS_RESULTS)/6_final.odb
 
@@ -56,89 +61,58 @@ $(ECO_SYNTH)/synth.v: $(ECO_BUILD)/rtl.md5 tools/synth.tcl
 	$(call eco_synthesize,$(ECO_SYNTH),$(ECO_SOURCE))
 	@grep -h "^cells\|^registers\|^worst" $(ECO_SYNTH)/synth_results.txt
 
-# CHANGED REGISTERS
-# The start's synthesis against the patched one, register by register, with registers, clock gates, macros
-# and pads as cut points. An undecided point counts as changed.
-ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_CHANGES := $(ECO_BUILD)/changes
+# SPARE MAP
+# The change as gates (eco/spares.txt) onto free spare cells of the nearest groups, with the start's nets and
+# places. The mapper's table of used spares must equal the committed eco/spares_used.txt, which the spare
+# script reads.
+ECO_SPARES := $(ECO_BUILD)/spares
+ECO_CHANGE := eco/spares.txt
+ECO_SPARES_USED := eco/spares_used.txt
 
-eco-changes: $(ECO_CHANGES)/changes.txt
+eco-spares: $(ECO_SPARES)/edits.tcl
 
-$(ECO_CHANGES)/changes.txt: $(ECO_SYNTH)/synth.v $(BALLARAT_BUILD)/synth.v flow/eco_changes.py flow/eco_netlist.py
-	rm -rf $(ECO_CHANGES)
-	mkdir -p $(ECO_CHANGES)
-	python3 flow/eco_changes.py --lib $(ECO_LIBERTY) --old $(BALLARAT_BUILD)/synth.v --new $(ECO_SYNTH)/synth.v \
-	  --work $(ECO_CHANGES) --out $@.part > $(ECO_CHANGES)/changes.log 2>&1 || { cat $(ECO_CHANGES)/changes.log; exit 1; }
-	mv $@.part $@
-	@cat $(ECO_CHANGES)/changes.log
-
-# PATCH NETLIST
-ECO_PATCH := $(ECO_BUILD)/patch
-
-eco-patch: $(ECO_PATCH)/patch.tcl
-
-$(ECO_PATCH)/patch.tcl: $(ECO_CHANGES)/changes.txt $(ORFS_RESULTS)/6_final.v flow/eco_patch.py flow/eco_netlist.py
-	rm -rf $(ECO_PATCH)
-	mkdir -p $(ECO_PATCH)
-	python3 flow/eco_patch.py --lib $(ECO_LIBERTY) --old $(BALLARAT_BUILD)/synth.v --new $(ECO_SYNTH)/synth.v \
-	  --changes $< --layout $(ORFS_RESULTS)/6_final.v --work $(ECO_PATCH) --out $@.part --report $(ECO_PATCH)/patch.txt
+$(ECO_SPARES)/edits.tcl: $(ECO_BUILD)/start.ok $(ECO_CHANGE) $(ECO_SPARES_USED) flow/eco_spares.py flow/eco_netlist.py
+	rm -rf $(ECO_SPARES)
+	mkdir -p $(ECO_SPARES)
+	PYTHONPATH=flow python3 flow/eco_spares.py --change $(ECO_CHANGE) --def $(ECO_START_DEF) \
+	  --netlist $(ORFS_RESULTS)/6_final.v --tcl $@.part --table $(ECO_SPARES)/spares_used.txt \
+	  --report $(ECO_SPARES)/spares.txt
+	diff $(ECO_SPARES)/spares_used.txt $(ECO_SPARES_USED) \
+	  || { echo "eco: $(ECO_SPARES_USED) is not the mapper's table; copy $(ECO_SPARES)/spares_used.txt"; exit 1; }
 	mv $@.part $@
 
 # LAYOUT
-# The patch on the start's final database, then the timing ECO in each mode, then the final views. Every cell
-# of the start keeps its place; see flow/eco_layout.tcl.
+# The edits on the start's final database, with dont_touch lifted per cell and net and set again, and only the
+# touched nets routed again. No repair runs, since none may add or resize a cell.
 ECO_LAYOUT := $(ECO_BUILD)/layout
-ECO_HOLD_MARGIN := 0.12
-ECO_SETUP_MARGIN := 0.85
-ECO_SETUP_FLOOR := 0.8
-ECO_SETUP_OPTIONS := -sequence sizeup,swap,buffer
-ECO_LAYOUT_SCRIPTS := flow/eco_common.tcl flow/extraction.tcl
-eco_layout_env = BALLARAT_FLOW_DIR=$(CURDIR)/flow ECO_FILL_CELLS="$(ECO_FILL_CELLS)"
+ECO_METAL := $(ECO_LAYOUT)/metal
 
 eco-layout: $(ECO_LAYOUT)/final.def
 
-$(ECO_LAYOUT)/patch/patched.odb: $(ECO_BUILD)/start.ok $(ECO_PATCH)/patch.tcl flow/eco_layout.tcl $(ECO_LAYOUT_SCRIPTS)
+$(ECO_METAL)/metal.odb: $(ECO_SPARES)/edits.tcl flow/eco_metal.tcl flow/fastroute.tcl $(FUNC_SDC)
 	rm -rf $(ECO_LAYOUT)
-	mkdir -p $(ECO_LAYOUT)/patch
-	$(eco_layout_env) ECO_INPUT=$(ECO_START_ODB) ECO_SDC=$(FUNC_SDC) ECO_WORK=$(ECO_LAYOUT)/patch \
-	  ECO_PATCH=$(ECO_PATCH)/patch.tcl ECO_CHAINS_IN=$(ORFS_REPORTS)/scan_chains.txt ECO_OUTPUT=$@ \
-	  $(call layout_script,flow/eco_layout.tcl) > $(ECO_LAYOUT)/patch/layout.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT)/patch/layout.log; exit 1; }
-	@cat $(ECO_LAYOUT)/patch/layout.txt
-
-# $(call eco_timing,INPUT_STAGE,MODE,SDC,SETUP_MARGIN)
-eco_timing = rm -rf $(ECO_LAYOUT)/$(2) && mkdir -p $(ECO_LAYOUT)/$(2) && \
-  $(eco_layout_env) ECO_INPUT=$(ECO_LAYOUT)/$(1) ECO_SDC=$(3) ECO_WORK=$(ECO_LAYOUT)/$(2) \
-  ECO_CREATED=$(dir $(ECO_LAYOUT)/$(1))created.txt ECO_TOUCHED=$(dir $(ECO_LAYOUT)/$(1))touched.txt \
-  ECO_OUTPUT=$(ECO_LAYOUT)/$(2)/timed.odb \
-  ECO_SETUP_MARGIN=$(4) ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_FILL_PREFIX=eco_fill_$(2)_ \
-  $(call layout_script,flow/eco_timing.tcl) > $(ECO_LAYOUT)/$(2)/timing.log 2>&1 \
-  || { tail -20 $(ECO_LAYOUT)/$(2)/timing.log; exit 1; }
-
-$(ECO_LAYOUT)/func/timed.odb: $(ECO_LAYOUT)/patch/patched.odb flow/eco_timing.tcl $(FUNC_SDC)
-	$(call eco_timing,patch/patched.odb,func,$(FUNC_SDC),$(ECO_SETUP_MARGIN))
-	@sed 's/^figure /figure func_/' $(ECO_LAYOUT)/func/timing.txt
-
-$(ECO_LAYOUT)/shift/timed.odb: $(ECO_LAYOUT)/func/timed.odb $(SHIFT_SDC)
-	$(call eco_timing,func/timed.odb,shift,$(SHIFT_SDC),)
-	@sed 's/^figure /figure shift_/' $(ECO_LAYOUT)/shift/timing.txt
+	mkdir -p $(ECO_METAL)
+	BALLARAT_FLOW_DIR=$(CURDIR)/flow ECO_INPUT=$(ECO_START_ODB) ECO_SDC=$(FUNC_SDC) ECO_WORK=$(ECO_METAL) \
+	  ECO_EDITS=$< ECO_OUTPUT=$@ MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 \
+	  $(call layout_script,flow/eco_metal.tcl) > $(ECO_METAL)/layout.log 2>&1 \
+	  || { tail -20 $(ECO_METAL)/layout.log; exit 1; }
+	@cat $(ECO_METAL)/layout.txt
 
 # FINAL VIEWS
 # The final DEF, netlist and SPEF at both corners from the functional pass, the routed figures of each mode,
-# the chain list for the scan flush, and the figures of every step in eco.txt.
-$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/shift/timed.odb flow/eco_finish.tcl flow/stage_report.tcl
+# the chain list for the scan flush (the chains are the start's), and the figures of every step in eco.txt.
+$(ECO_LAYOUT)/final.def: $(ECO_METAL)/metal.odb flow/eco_finish.tcl flow/stage_report.tcl flow/extraction.tcl
 	for mode in func shift; do \
-	  FINISH_INPUT=$(ECO_LAYOUT)/shift/timed.odb ECO_MODE=$$mode ECO_SDC=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ) \
-	  ECO_START_FILLERS=$(ECO_LAYOUT)/patch/start_fillers.txt BALLARAT_BUILD=$(ECO_LAYOUT) BALLARAT_FLOW_DIR=$(CURDIR)/flow \
+	  FINISH_INPUT=$(ECO_METAL)/metal.odb ECO_MODE=$$mode ECO_SDC=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ) \
+	  ECO_START_FILLERS=$(ECO_METAL)/start_fillers.txt BALLARAT_BUILD=$(ECO_LAYOUT) BALLARAT_FLOW_DIR=$(CURDIR)/flow \
 	  $(call layout_script,flow/eco_finish.tcl) > $(ECO_LAYOUT)/finish_$$mode.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT)/finish_$$mode.log; exit 1; }; done
-	cp $(ECO_LAYOUT)/patch/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt
-	{ sed 's/^figure /figure patch_/' $(ECO_PATCH)/patch.txt | grep '^figure'; \
-	  sed 's/^figure /figure layout_/' $(ECO_LAYOUT)/patch/layout.txt; \
-	  for mode in func shift; do sed "s/^figure /figure $${mode}_eco_/" $(ECO_LAYOUT)/$$mode/timing.txt; done; \
+	cp $(ORFS_REPORTS)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt
+	{ grep '^figure' $(ECO_SPARES)/spares.txt | sed 's/^figure /figure spares_/'; \
+	  sed 's/^figure /figure layout_/' $(ECO_METAL)/layout.txt; \
 	  for mode in func shift; do sed "s/^figure /figure $${mode}_/" $(ECO_LAYOUT)/routed_$${mode}_timing.txt; done; \
 	} > $(ECO_LAYOUT)/eco.txt
-	@grep "slack_ns\|cells_\|existing\|rerouted\|violations" $(ECO_LAYOUT)/eco.txt
+	@grep "slack_ns\|cells_\|dont_touch\|rerouted\|violations" $(ECO_LAYOUT)/eco.txt
 
 # GDS
 # The flow's merge, seal ring and fill on the ECO's final DEF, from a flow folder of its own.
@@ -165,14 +139,6 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/config_finish.mk flow/fill
 	  for pid in $$pids; do wait $$pid || { cat $(ECO_GDS_DIR)/fill_*.log; exit 1; }; done
 	python3 flow/fill.py --merge $(ECO_GDS_DIR)/sealed.gds $(foreach name,$(FILL_NAMES),$(ECO_GDS_DIR)/fill_$(name).gds) $@
 	@tail -qn 1 $(ECO_GDS_DIR)/fill_*.log
-
-# FROZEN TABLE
-# The removed cells for the except list of the ECO's [frozen] table, eight names a line. New registers and
-# tree cells are listed by their name patterns beside them.
-eco-frozen-table: $(ECO_LAYOUT)/final.def
-	@{ printf 'except = [\n'; \
-	  sort $(ECO_LAYOUT)/patch/removed.txt | awk '{printf "%s\"%s\"", (NR % 8 == 1 ? (NR > 1 ? ",\n  " : "  ") : ", "), $$1} END {print ""}'; \
-	  printf ']\n'; }
 
 # HAND-OFF VIEWS
 # The views of flow/views.mk on the ECO layout, from a folder laid out as the flow's results.
