@@ -1,0 +1,37 @@
+include = "signoff/ballarat.limits.toml"
+# The kit's extra DRC rules, which the whole sign-off of a design of over 10,000 cells leaves out, on the same
+# layout. make signoff runs this configuration with --only drc beside the whole sign-off, so that every release,
+# and a later metal-only change, is held to them.
+name = "ballarat-eco-extra"
+design = "build/eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/synth/synth.v"
+def = "build/eco/layout/final.def"
+gds = "build/eco/layout/final.gds"
+
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[decks]
+extra_rules = true
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "bondpad_70x70"
+lib = "flow/views/bondpad_70x70.lib"
+model = ["flow/views/bondpad_70x70.v"]
