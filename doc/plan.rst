@@ -912,6 +912,36 @@ incomplete group, an untied input, a connected output, a distance over 300 um or
 1,000 um. The scan and floorplan checks count the spare flip-flops apart from the chains. The spares are
 1% to 3% of the placed cells.
 
+A metal-only change lists the spares that it takes into use in a table (``eco/spares_used.txt``, one line
+a cell with its master, its group and the function it takes), and ``make spare_cells SPARES_USED=<table>``
+reads it. A cell in the table may have any connection, while every other spare is held to its ties as
+before, so a used cell that the table leaves out fails, as does a line that names no spare cell of the
+layout or another master. A group counts as complete while it keeps a free cell (unused, tied and open)
+of every type that a group holds. Every standard cell stays within 300 um of a complete group, except the
+cells whose nearest group on the unchanged base is one that the change used. For those the script prints
+the distance to the next complete group and holds it to 530 um.
+
+We derive that bound from the lattice. In the turned frame u = x + y, v = x - y the staggered lattice of
+pitch p = 250 um is a square grid of pitch 2p, on which the Manhattan distance is the larger of the two
+differences. A cell lies within p of its own lattice point on both axes, so the neighbouring point on the
+axis of its larger offset is at most 2p = 500 um away. Groups that fell on a macro, its keep-out or the
+40 um station band moved to the nearest place where they fit, and this raised the built reach from p to
+the 265.2 um measured on release 1.3. We take the bound at twice that reach, 2 x 265 = 530 um. The
+script also prints, for the base, the farthest distance that the use of any one group would leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.3's final DEF (run 034)
+     - farthest cell from the next complete group
+   * - any one group used, the largest over the 82 groups
+     - 493.6 um (a cell of ``spare_3_8``'s share, to ``spare_4_8``)
+   * - 12 cells of ``spare_1_8`` and ``spare_2_8`` in a trial table, both groups left incomplete
+     - 462.6 um (to ``spare_3_8``)
+
+Every single group of release 1.3 can therefore be used within the bound. Other pairs of groups were not
+measured.
+
 Floorplan
 ---------
 

@@ -172,3 +172,18 @@ def _net_wires(body, layer, special, default_width, path):
                 else:
                     shapes.append((net, ax - half, min(ay, by), ax + half, max(ay, by), width))
     return shapes
+
+
+# TABLE OF USED SPARES
+def read_spares_used(path):
+    """Lines of a table of spare cells taken into use: tab-separated instance, master, group and function,
+    '#' lines being comments. Returns [(line number, instance, master, group, function)]."""
+    entries = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 4 or not all(fields):
+            raise LayoutError(f"unparsed line {number} of {path} (not four tab-separated fields): {line[:80]}")
+        entries.append((number, *fields))
+    return entries

@@ -87,13 +87,19 @@ test-utilization:
 
 # SPARE CELLS
 # Groups, their ties and places, the farthest cell from a complete group, and each group's distance to a clock
-# leaf of each edge and a reset net that can take one more load
+# leaf of each edge and a reset net that can take one more load. SPARES_USED names the table of the spares
+# that a metal-only change took into use (eco/spares_used.txt), none on release 1.3's layout.
+SPARES_USED ?=
 spare_cells:
 	$(call require_pass,spare_cells,python3 scripts/spare_cells.py --def $(SCRIPTS_DEF) \
-	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)))
+	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)) $(if $(SPARES_USED),--used $(SPARES_USED)))
 
 # Each fault planted in the case must be named, and the sound group whose feeds need a repeater must not be.
+# Then the layout with used spares passes with its table, and fails with a table that leaves a used cell out
+# and names cells that are no spares of the layout, and with one whose used group leaves cells far away.
 SPARE_CASE := $(SCRIPTS_CASES)/spare_cells
+spare_used_run = python3 scripts/spare_cells.py --def $(SPARE_CASE)/used.def $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)) \
+  --used $(SPARE_CASE)/$(1)
 test-spare_cells:
 	$(call expect_failure,spare_cells,python3 scripts/spare_cells.py --def $(SPARE_CASE)/bad.def \
 	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)))
@@ -101,6 +107,13 @@ test-spare_cells:
 	  || { echo "test-spare_cells: FAIL, missed '$$fault'"; exit 1; }; done < $(SPARE_CASE)/expected_faults.txt
 	@! grep -F "spare_cells: spare_1_2" $(SCRIPTS_BUILD)/test_spare_cells.log \
 	  || { echo "test-spare_cells: FAIL, spare_1_2 refused though a repeater brings its feeds within bound"; exit 1; }
+	$(call require_pass,spare_cells,$(call spare_used_run,used_good.txt))
+	$(call expect_failure,spare_cells,$(call spare_used_run,used_bad.txt))
+	@while read -r fault; do grep -qF "$$fault" $(SCRIPTS_BUILD)/test_spare_cells.log \
+	  || { echo "test-spare_cells: FAIL, missed '$$fault'"; exit 1; }; done < $(SPARE_CASE)/used_expected_faults.txt
+	$(call expect_failure,spare_cells,$(call spare_used_run,used_far.txt))
+	@grep -q "^spare_cells: 1505 cells whose nearest group was used over 530 um" $(SCRIPTS_BUILD)/test_spare_cells.log \
+	  || { echo "test-spare_cells: FAIL, the cells left far by a used group were refused for another reason"; exit 1; }
 
 # TOPMETAL2 SPACING
 # On the GDS once it exists (fill included), else on the DEF's supply and signal wires.

@@ -4,9 +4,16 @@ import re
 import statistics
 import sys
 
-from layout_files import Design, LayoutError, read_lef_macros, read_text, section
+from layout_files import Design, LayoutError, read_lef_macros, read_spares_used, read_text, section
 
 REACH_UM = 300.0                 # the specification's distance from any cell to a complete group
+# Cells whose nearest complete group on the unchanged base was a group that a metal-only change used are held
+# to twice the lattice's measured reach instead. In the turned frame u = x + y, v = x - y the staggered
+# lattice of pitch 250 um is a square grid of pitch 500 um on which Manhattan distance is the larger of the
+# two differences. A cell lies within one pitch of its own point on both axes, so the neighbouring point
+# on the axis of its larger offset is at most two pitches away. Groups moved off macros and keep-outs made
+# the built reach 265 um rather than 250 um (release 1.3, run 034), and we take twice that.
+NEXT_GROUP_UM = 2 * 265.0
 FREE_LOADS = 7                   # a net with at most this many loads can take a used spare flop
 SHARE_PCT = (1.0, 3.0)           # spares among the placed cells
 OTHER_CELLS = 63000              # placed cells besides the spares
@@ -125,7 +132,7 @@ class Layout:
 
 
 # CLOCK TREE
-def clock_leaves(layout, port):
+def clock_leaves(layout, port, used=()):
     """Nets of the port's tree that drive flop clock pins, each with its edge: rise where the flops see the
     port's rising edge. Returns the leaves, the flops that the tree clocks, and every net of the tree with its
     edge and whether any flop lies below it (the branches to macro clock pins have none)."""
@@ -157,7 +164,7 @@ def clock_leaves(layout, port):
             elif master.startswith("sg13g2_mux2_") and pin in ("A0", "A1"):
                 following, flip = layout.net_of.get((instance, "X")), False
             else:
-                if FLOP_MASTER.match(master) and pin == "CLK" and not SPARE_NAME.match(instance):
+                if FLOP_MASTER.match(master) and pin == "CLK" and (instance in used or not SPARE_NAME.match(instance)):
                     leaves[net] = "fall" if inverted else "rise"
                     flops.add(instance)
                 continue
@@ -177,7 +184,7 @@ def clock_leaves(layout, port):
     return leaves, flops, tree
 
 
-def reset_tree(layout, flops):
+def reset_tree(layout, flops, used=()):
     """Nets on the reset pins of the given flops, up from them through buffers and inverters and down again,
     each with True where its polarity is the flops' own. Returns the tree and the reset nets proper."""
     tree = {}
@@ -204,7 +211,8 @@ def reset_tree(layout, flops):
         net, active = pending.pop()
         for instance, pin in layout.loads(net):
             master = layout.components[instance]["master"]
-            if pin != "A" or SPARE_NAME.match(instance) or not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            spare = SPARE_NAME.match(instance) and instance not in used
+            if pin != "A" or spare or not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
                 continue
             inverting = master.startswith("sg13g2_inv_")
             output = layout.net_of.get((instance, "Y" if inverting else "X"))
@@ -227,9 +235,44 @@ def read_groups(layout):
     return groups
 
 
-def check_group(layout, group, cells, faults):
-    """Faults of one group's contents and ties; returns True when the group is complete and sound."""
+def pin_faults(layout, group, role, instance):
+    """Faults of one spare cell's connections: an input not on a tie of its group, or tied to the wrong value,
+    a connected output, or an input tie that drives too many inputs or a cell of another group."""
+    faults = []
+    component = layout.components[instance]
+    base = re.sub(r"_\d+$", "", role)
+    for pin, direction in layout.pins[component["master"]].items():
+        net = layout.net_of.get((instance, pin))
+        if direction == "OUTPUT" and base not in INPUT_TIES:
+            others = [connection for connection in layout.nets.get(net, []) if connection != (instance, pin)]
+            if others:
+                faults.append(f"{instance}/{pin} output connected to {net}")
+        elif direction == "OUTPUT":
+            loads = layout.loads(net) if net else []
+            strangers = [f"{i}/{p}" for i, p in loads if not i.startswith(group + "_")]
+            if len(loads) > TIE_FANOUT or strangers:
+                faults.append(f"{instance} drives {len(loads)} inputs" +
+                              (f", {strangers[0]} outside its group" if strangers else ""))
+        elif direction == "INPUT":
+            driver = layout.driver(net) if net else None
+            tie = None
+            if driver and driver[0] != "PIN":
+                match = SPARE_NAME.match(driver[0])
+                role_of_driver = match.group(3) if match else ""
+                if role_of_driver in INPUT_TIES and driver[0].startswith(group + "_"):
+                    tie = "low" if role_of_driver == "input_low" else "high"
+            if tie is None:
+                faults.append(f"{instance}/{pin} untied" + (f" (on {net})" if net else " (open)"))
+            elif role.startswith("flop") and FLOP_TIES.get(pin) not in (None, tie):
+                faults.append(f"{instance}/{pin} tied {tie}, must be {FLOP_TIES[pin]}")
+    return faults
+
+
+def check_group(layout, group, cells, faults, used, notes):
+    """Faults of one group's contents and ties. A cell in use (in the table) may have any connection. Returns
+    whether the group is sound, and the masters of which it keeps a free cell (unused, tied and open)."""
     sound = True
+    free = set()
     missing = [role for role, master in GROUP_ROLES.items()
                if role not in cells or layout.components[cells[role]]["master"] != master]
     if missing:
@@ -250,35 +293,17 @@ def check_group(layout, group, cells, faults):
         if component["status"] == "UNPLACED":
             faults.append(f"{instance} is not placed")
             sound = False
-        for pin, direction in layout.pins[component["master"]].items():
-            net = layout.net_of.get((instance, pin))
-            if direction == "OUTPUT" and base not in INPUT_TIES:
-                others = [connection for connection in layout.nets.get(net, []) if connection != (instance, pin)]
-                if others:
-                    faults.append(f"{instance}/{pin} output connected to {net}")
-                    sound = False
-            elif direction == "OUTPUT":
-                loads = layout.loads(net) if net else []
-                strangers = [f"{i}/{p}" for i, p in loads if not i.startswith(group + "_")]
-                if len(loads) > TIE_FANOUT or strangers:
-                    faults.append(f"{instance} drives {len(loads)} inputs" +
-                                  (f", {strangers[0]} outside its group" if strangers else ""))
-                    sound = False
-            elif direction == "INPUT":
-                driver = layout.driver(net) if net else None
-                tie = None
-                if driver and driver[0] != "PIN":
-                    match = SPARE_NAME.match(driver[0])
-                    role_of_driver = match.group(3) if match else ""
-                    if role_of_driver in INPUT_TIES and driver[0].startswith(group + "_"):
-                        tie = "low" if role_of_driver == "input_low" else "high"
-                if tie is None:
-                    faults.append(f"{instance}/{pin} untied" + (f" (on {net})" if net else " (open)"))
-                    sound = False
-                elif role.startswith("flop") and FLOP_TIES.get(pin) not in (None, tie):
-                    faults.append(f"{instance}/{pin} tied {tie}, must be {FLOP_TIES[pin]}")
-                    sound = False
-    return sound
+        found = pin_faults(layout, group, role, instance)
+        if instance in used:
+            if not found and base not in INPUT_TIES:
+                notes.append(f"{instance} is in the table but still tied and open")
+            continue
+        if found:
+            faults.extend(found)
+            sound = False
+        elif role in GROUP_ROLES:
+            free.add(component["master"])
+    return sound, free
 
 
 def group_centre(layout, cells):
@@ -306,6 +331,18 @@ def nearest(point, places):
         if best is None or distance < best[0]:
             best = (distance, name)
     return best
+
+
+def nearest_two(point, places):
+    """The nearest and the second-nearest of the places, as (distance, name) each."""
+    first = second = (float("inf"), None)
+    for name, place in places:
+        distance = abs(place[0] - point[0]) + abs(place[1] - point[1])
+        if distance < first[0]:
+            first, second = (distance, name), first
+        elif distance < second[0]:
+            second = (distance, name)
+    return first, second
 
 
 def repeated_feed(source, repeaters, direct):
@@ -344,29 +381,69 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--used", help="table of the spare cells taken into use by a metal-only change")
     args = parser.parse_args()
     try:
         layout = Layout(args.def_file, args.lef)
-        leaves, clocked, tree = clock_leaves(layout, args.clock)
+        entries = read_spares_used(args.used) if args.used else []
     except LayoutError as error:
         print(f"spare_cells: FAIL {error}")
         return 1
     faults = []
+    notes = []
+
+    # TABLE OF USED SPARES
+    used = {}
+    for number, instance, master, group, function in entries:
+        component = layout.components.get(instance)
+        match = SPARE_NAME.match(instance)
+        where = f"table line {number}: {instance}"
+        if component is None:
+            faults.append(f"{where} is not a cell of the layout")
+        elif not match:
+            faults.append(f"{where} is no spare cell ({component['master']})")
+        elif component["master"] != master:
+            faults.append(f"{where} is a {component['master']}, the table says {master}")
+        elif group != f"spare_{match.group(1)}_{match.group(2)}":
+            faults.append(f"{where} belongs to spare_{match.group(1)}_{match.group(2)}, the table says {group}")
+        elif instance in used:
+            faults.append(f"{where} is listed twice")
+        else:
+            used[instance] = (group, master, function)
+    try:
+        leaves, clocked, tree = clock_leaves(layout, args.clock, used)
+    except LayoutError as error:
+        print(f"spare_cells: FAIL {error}")
+        return 1
 
     # GROUPS AND THEIR CONTENTS
+    # A group is complete while it is sound and keeps a free cell of every type that a group holds. The
+    # sound groups are the complete ones of the unchanged base.
     groups = read_groups(layout)
     if not groups:
         print(f"spare_cells: FAIL no spare groups in {args.def_file}")
         return 1
-    reset_tree_nets, resets = reset_tree(layout, clocked)
+    reset_tree_nets, resets = reset_tree(layout, clocked, used)
+    cell_types = set(GROUP_ROLES.values())
+    used_groups = {group for group, _, _ in used.values()}
     complete = {}
+    sound_groups = {}
     places = {}
+    states = {}
     for group in sorted(groups, key=lambda name: [int(v) for v in name.split("_")[1:]]):
-        sound = check_group(layout, group, groups[group], faults)
+        sound, free_types = check_group(layout, group, groups[group], faults, used, notes)
         centre, span = group_centre(layout, groups[group])
         places[group] = (centre, span)
+        lacking = sorted(cell_types - free_types)
         if sound and centre is not None:
-            complete[group] = centre
+            sound_groups[group] = centre
+            if not lacking:
+                complete[group] = centre
+        states[group] = ("complete" if group in complete else "incomplete, no free " + ", ".join(lacking)
+                         if sound else "FAULTY")
+        if group in used_groups:
+            count = sum(1 for instance in groups[group].values() if instance in used)
+            states[group] = f"used ({count} cells), {states[group]}"
 
     # COUNTS
     spares = sum(len(cells) for cells in groups.values())
@@ -382,10 +459,16 @@ def main():
         faults.append(f"{placed - spares} placed cells besides the spares, over {OTHER_CELLS}")
 
     # REACH
-    # Every other standard cell, centre to the centre of the nearest complete group
+    # Every other standard cell, centre to the centre of the nearest complete group. A cell whose nearest
+    # group on the base was used is held to the bound for the next complete group instead. The farthest
+    # cell from the second-nearest base group, for any group, is what the use of that one group would leave.
+    base_targets = sorted(sound_groups.items())
     targets = sorted(complete.items())
     worst = (0.0, None, None)
     far = 0
+    next_group = {}
+    far_next = 0
+    without_one = (0.0, None, None)
     for name, component in layout.components.items():
         kind = layout.macros[component["master"]]["class"]
         if not kind.startswith("CORE") or FILLER_MASTER.match(component["master"]) or SPARE_NAME.match(name):
@@ -393,7 +476,19 @@ def main():
         centre = layout.centre(name)
         if centre is None:
             continue
-        found = nearest(centre, targets) if targets else (float("inf"), None)
+        first, second = nearest_two(centre, base_targets)
+        if second[0] > without_one[0]:
+            without_one = (second[0], first[1], second[1])
+        if first[1] in used_groups:
+            found = nearest(centre, targets) if targets else (float("inf"), None)
+            count, farthest = next_group.get(first[1], (0, (0.0, None, None)))
+            if found[0] >= farthest[0]:
+                farthest = (found[0], name, found[1])
+            next_group[first[1]] = (count + 1, farthest)
+            if found[0] > NEXT_GROUP_UM:
+                far_next += 1
+            continue
+        found = first if first[1] in complete else (nearest(centre, targets) if targets else (float("inf"), None))
         if found[0] > worst[0]:
             worst = (found[0], name, found[1])
         if found[0] > REACH_UM:
@@ -401,6 +496,11 @@ def main():
     if far:
         faults.append(f"{far} cells over {REACH_UM:g} um from every complete group, the farthest {worst[1]} "
                       f"at {worst[0]:.1f} um")
+    worst_next = max((farthest for _, farthest in next_group.values()), default=(0.0, None, None))
+    if far_next:
+        faults.append(f"{far_next} cells whose nearest group was used over {NEXT_GROUP_UM:g} um from the next "
+                      f"complete group, the farthest {worst_next[1]} at {worst_next[0]:.1f} um from "
+                      f"{worst_next[2]}")
 
     # FREE LOADS
     # Leaves and reset nets with room for one more load, by the place of their driver
@@ -437,6 +537,8 @@ def main():
              "reset": feed_pins(net for net, active in reset_tree_nets.items() if active)}
 
     print(f"spare_cells: {args.def_file}")
+    print(f"spare_cells: without any one group of the base, the farthest cell of its share is {without_one[0]:.1f} um "
+          f"from the next group ({without_one[1]} to {without_one[2]})")
     print(f"spare_cells: {args.clock} tree leaves {len(leaves)} ("
           + ", ".join(f"{sum(1 for e in leaves.values() if e == edge)} {edge}, {len(free[edge])} of them free"
                       for edge in edges)
@@ -446,13 +548,14 @@ def main():
     # TABLE
     # For each kind the distance to the nearest free load, or 0 where the group holds the matching driver,
     # and then that driver's feed.
-    # The repeated feed goes through the strong buffers of other complete groups, each fed at its centre.
+    # The repeated feed goes through the free strong buffers of other sound groups, each fed at its centre.
     print(f"spare_cells: feeds direct from the group's centre to the nearest pin of a feeding net, and repeated "
-          f"through other complete groups' {REPEATER_ROLE} cells (longest segment, repeaters)")
+          f"through other sound groups' free {REPEATER_ROLE} cells (longest segment, repeaters)")
     header = f"{'group':<12} {'cells':>5} {'x um':>8} {'y um':>8} {'span um':>13} " + \
         " ".join(f"{kind + ' um':>9} {'feed um':>8} {'seg um':>7} {'rep':>3}" for kind in kinds) + "  state"
     print(header)
-    repeaters = {group: centre for group, centre in complete.items() if REPEATER_ROLE in groups[group]}
+    repeaters = {group: centre for group, centre in sound_groups.items()
+                 if REPEATER_ROLE in groups[group] and groups[group][REPEATER_ROLE] not in used}
     direct_feeds = {}
     farthest_load = {kind: 0.0 for kind in kinds}
     feed_lengths = {kind: [] for kind in kinds}
@@ -465,7 +568,7 @@ def main():
         columns = []
         driven = []
         for kind in kinds:
-            if DRIVER_OF_KIND[kind] in groups[group]:
+            if DRIVER_OF_KIND[kind] in groups[group] and groups[group][DRIVER_OF_KIND[kind]] not in used:
                 drivers[kind] += 1
                 driven.append(kind)
                 found = nearest(centre, feeds[kind]) if centre and feeds[kind] else None
@@ -500,14 +603,34 @@ def main():
         place = f"{centre[0]:8.1f} {centre[1]:8.1f} {span[0]:6.1f} x {span[1]:4.1f}" if centre else \
             f"{'-':>8} {'-':>8} {'-':>13}"
         print(f"{group:<12} {len(groups[group]):>5} {place} " + " ".join(columns)
-              + ("  complete" if group in complete else "  FAULTY")
+              + f"  {states[group]}"
               + (f", driver in group: {', '.join(driven)}" if driven else ""))
     all_feeds = [length for kind in kinds for length in feed_lengths[kind]]
     all_segments = [length for kind in kinds for length in segment_lengths[kind]]
     all_counts = [count for kind in kinds for count in repeater_counts[kind]]
 
+    # USED SPARES
+    # The table's cells with their function, then for each used group the cells that had it as their
+    # nearest group on the base and their farthest distance to the next complete group
+    if args.used:
+        print(f"spare_cells: {len(used)} spare cells in use in {len(used_groups)} "
+              f"group{'' if len(used_groups) == 1 else 's'} ({args.used})")
+        for instance, (group, master, function) in sorted(used.items()):
+            print(f"spare_cells: used {instance} {master}: {function}")
+        for group in sorted(used_groups, key=lambda name: [int(v) for v in name.split("_")[1:]]):
+            count, farthest = next_group.get(group, (0, (0.0, None, None)))
+            print(f"spare_cells: {group} {states[group]}, nearest group on the base of {count} cells"
+                  + (f", the farthest {farthest[1]} {farthest[0]:.1f} um from the next complete group {farthest[2]}"
+                     if count else "") + f" (at most {NEXT_GROUP_UM:g} um)")
+    for note in notes:
+        print(f"spare_cells: note: {note}")
+
     # VERDICT
-    summary = (f"{len(complete)} of {len(groups)} groups complete, {spares} spare cells ({share:.2f}% of "
+    summary = (f"{len(complete)} of {len(groups)} groups complete"
+               + (f" ({len(used)} cells in use in {len(used_groups)} group{'' if len(used_groups) == 1 else 's'}, "
+                  f"cells whose group was used at most "
+                  f"{worst_next[0]:.1f} um from the next complete group)" if args.used else "")
+               + f", {spares} spare cells ({share:.2f}% of "
                f"{placed} placed cells), farthest cell {worst[0]:.1f} um from a complete group, farthest free load "
                + ", ".join(f"{kind} {farthest_load[kind]:.1f} um" for kind in kinds)
                + ", drivers " + ", ".join(f"{kind} {drivers[kind]}" for kind in kinds)
@@ -518,6 +641,11 @@ def main():
     print(f"figure spare_cells {spares}")
     print(f"figure spare_share_pct {share:.2f}")
     print(f"figure spare_farthest_cell_um {worst[0]:.1f}")
+    print(f"figure spare_without_one_group_um {without_one[0]:.1f}")
+    if args.used:
+        print(f"figure spare_used_cells {len(used)}")
+        print(f"figure spare_used_groups {len(used_groups)}")
+        print(f"figure spare_next_group_farthest_um {worst_next[0]:.1f}")
     for kind in kinds:
         print(f"figure spare_farthest_free_{kind}_um {farthest_load[kind]:.1f}")
         if load_lengths[kind]:
