@@ -193,6 +193,11 @@ front of each macro's pin edge, where the stations stand. A metal-only change wo
    buffers where the script's feed is long. It is stitched between two neighbours of one chain on the
    same clock tree (scan input, output and enable), and the chain report and the scan flush count it in
    its chain.
+#. List every spare taken into use in a table, one tab-separated line a cell with its master, group and
+   function (``eco/spares_used.txt``). ``make spare_cells SPARES_USED=<table>`` then lets those cells be
+   connected, holds every other spare to its ties, and holds the cells whose group was used to the bound
+   for the next complete group (design plan, section Spare cells). ``make spare-map-doc`` with the same
+   variable marks the used cells in the map.
 #. Step the revision: move the connection of each ``ID`` bit that changes from one cell of its pair to the
    other (``u_core.u_register_file.u_revision.u_bit<N>``, ``u_high`` for 1 and ``u_low`` for 0), and
    ``make revision_cells`` then expects the new ID from the bench.

@@ -588,8 +588,10 @@ test-current_density:
 	  || { echo "test-current_density: FAIL, the missing file was refused for another reason"; exit 1; }
 
 # SPARE CELL MAP
-# doc/spare_map_table.rst from the layout's DEF, for the integration notes
-SPARE_MAP_DOC := doc/spare_map_table.rst
+# doc/spare_map_table.rst from the layout's DEF, for the integration notes, with the used cells marked when
+# SPARES_USED names their table
+SPARE_MAP_DOC ?= doc/spare_map_table.rst
 .PHONY: spare-map-doc
 spare-map-doc:
-	python3 scripts/spare_map.py --def $(SCRIPTS_DEF) --out $(SPARE_MAP_DOC) $(if $(SPARE_MAP_SOURCE),--source "$(SPARE_MAP_SOURCE)")
+	python3 scripts/spare_map.py --def $(SCRIPTS_DEF) --out $(SPARE_MAP_DOC) $(if $(SPARE_MAP_SOURCE),--source "$(SPARE_MAP_SOURCE)") \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
