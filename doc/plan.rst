@@ -873,8 +873,34 @@ would drop the open halves and replace the driving ones. The cells are therefore
 hook before the stage (``flow/hooks/pre_floorplan.tcl``). After global placement each open half moves onto
 its partner, which the placer has set beside the read gate it drives, and detailed placement puts the two
 side by side (``flow/revision_cells.tcl``). ``make revision_cells`` finds all sixteen in the final DEF, in
-pairs within 3 rows and 20 um, each driving half within 25 um of its loads, and requires the bit pattern of
-their connections to equal the ID that the bench reads.
+pairs within 3 rows and 20 um, both halves of each pair within 25.3 um of every load of its bit, and
+requires the bit pattern of their connections to equal the ID that the bench reads.
+
+A metal-only change flips a bit by moving its load to the open half, which then drives it. The bound of
+25.3 um comes from the pairs' geometry. Release 1.3's placement set the two halves of a pair one row
+(3.78 um) and at most 15.8 um apart along it, and every load within 5.7 um of its driving half, so the
+open half lies within 3.78 + 15.8 + 5.7 = 25.3 um of each load. The script holds the open half to the same
+bound, so that any bit can be moved later. Release 1.4 moves bits 2:0 (revision 4), and we measured them on
+release 1.3's final DEF (run 034), centre to centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - driving half to its load
+     - open half to the same load
+   * - 0
+     - 2.4 um (``u_high``)
+     - 7.6 um (``u_low``)
+   * - 1
+     - 2.4 um (``u_high``)
+     - 14.3 um (``u_low``)
+   * - 2
+     - 2.4 um (``u_low``)
+     - 4.3 um (``u_high``)
+
+The halves that will drive the moved bits therefore meet the bound with 11.0 um to spare. On a copy of
+that DEF with the three connections moved the script passes against an expected ID of 0x42410004.
 
 Spare cells
 -----------

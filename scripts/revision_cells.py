@@ -11,9 +11,13 @@ HALVES = {"u_high": ("sg13g2_tiehi", 1), "u_low": ("sg13g2_tielo", 0)}
 ROW_HEIGHT_UM = 3.78
 PAIR_ROWS = 3               # the two halves at most this many rows apart
 PAIR_ACROSS_UM = 20.0       # and at most this far apart along the row, centre to centre
-# The read logic has no names of its own after synthesis, so a pair is beside it when every load of the
-# driving half, the ID read gate, lies this close.
-LOAD_UM = 25.0              # driving half to every load, centre to centre, Manhattan
+# The read logic has no names of its own after synthesis, so a pair is beside it when every load of its bit,
+# the ID read gate, lies close to both halves. A metal-only change moves a bit to the other half, which then
+# drives the same loads. The pairs of release 1.3's placement stood one row and at most 15.8 um apart along
+# it, with loads at most 5.7 um from the driving half, so each half lies within 25.28 um of every load.
+PAIR_SPREAD_UM = ROW_HEIGHT_UM + 15.8
+DRIVER_LOAD_UM = 5.7
+LOAD_UM = PAIR_SPREAD_UM + DRIVER_LOAD_UM   # either half to every load, centre to centre, Manhattan
 
 
 # EXPECTED ID
@@ -128,12 +132,15 @@ def main():
             faults.append(f"bit {bit}: {'both halves drive' if driving else 'neither half drives'} a load")
             continue
         half = driving[0]
+        open_half = "u_low" if half == "u_high" else "u_high"
         bit_value = HALVES[half][1]
         value |= bit_value << bit
         driver = high if half == "u_high" else low
         driver_x, driver_y = (high_x, high_y) if half == "u_high" else (low_x, low_y)
+        partner_x, partner_y = (low_x, low_y) if half == "u_high" else (high_x, high_y)
         net, load_pins = loads[driver.replace("\\", "")]
         farthest = 0.0
+        partner_farthest = 0.0
         load_text = []
         for instance, pin in load_pins:
             if instance == "PIN":
@@ -149,26 +156,34 @@ def main():
             load_x, load_y = centre(design, sizes, load)
             distance = abs(load_x - driver_x) + abs(load_y - driver_y)
             farthest = max(farthest, distance)
+            partner_farthest = max(partner_farthest, abs(load_x - partner_x) + abs(load_y - partner_y))
             load_text.append(f"{instance}/{pin} {design.components[load]['master']}")
         if farthest > LOAD_UM:
-            faults.append(f"bit {bit}: {half} is {farthest:.1f} um from its load (at most {LOAD_UM} um)")
+            faults.append(f"bit {bit}: {half} is {farthest:.1f} um from its load (at most {LOAD_UM:.1f} um)")
+        if partner_farthest > LOAD_UM:
+            faults.append(f"bit {bit}: {open_half}, the open half, is {partner_farthest:.1f} um from its bit's "
+                          f"load (at most {LOAD_UM:.1f} um)")
         rows.append((bit, bit_value, half, high_x, high_y, low_x, low_y, rows_apart, across, farthest,
-                     ", ".join(load_text)))
+                     partner_farthest, ", ".join(load_text)))
 
     # TABLE
     print(f"revision_cells: {design.path}")
     print(f"revision_cells: expected ID 0x{expected:08X} from {source}")
     print(f"{'bit':>3} {'value':>5} {'driver':<7} {'u_high (um)':>20} {'u_low (um)':>20} {'rows':>5} "
-          f"{'across um':>9} {'load um':>8}  loads")
-    for bit, bit_value, half, high_x, high_y, low_x, low_y, rows_apart, across, farthest, load_text in rows:
+          f"{'across um':>9} {'load um':>8} {'open um':>8}  loads")
+    for bit, bit_value, half, high_x, high_y, low_x, low_y, rows_apart, across, farthest, partner, load_text in rows:
         print(f"{bit:>3} {bit_value:>5} {half:<7} {f'{high_x:.2f}, {high_y:.2f}':>20} "
-              f"{f'{low_x:.2f}, {low_y:.2f}':>20} {rows_apart:>5.1f} {across:>9.2f} {farthest:>8.1f}  {load_text}")
+              f"{f'{low_x:.2f}, {low_y:.2f}':>20} {rows_apart:>5.1f} {across:>9.2f} {farthest:>8.1f} {partner:>8.1f}"
+              f"  {load_text}")
+    if rows:
+        print(f"figure revision_load_largest_um {max(row[9] for row in rows):.1f}")
+        print(f"figure revision_open_largest_um {max(row[10] for row in rows):.1f}")
     expected_revision = expected & 0xFF
     if len(rows) == BITS and value != expected_revision:
         faults.append(f"the cells give revision 0x{value:02X}, the expected ID 0x{expected:08X} has "
                       f"0x{expected_revision:02X}")
     rule = (f"pairs within {PAIR_ROWS} rows and {PAIR_ACROSS_UM} um, one half driving, "
-            f"loads within {LOAD_UM} um")
+            f"loads within {LOAD_UM:.1f} um of both halves")
     for fault in faults:
         print(f"revision_cells: {fault}")
     if faults:

@@ -501,7 +501,8 @@ revision_cells_run = python3 scripts/revision_cells.py --def $(1) $(SCRIPTS_LEF_
 revision_cells:
 	$(call require_pass,revision_cells,$(call revision_cells_run,$(SCRIPTS_DEF),$(REVISION_CELLS_ID)))
 
-# The good case must pass, and each bad case must fail for its own reason.
+# The good case and the case with bits 2:0 moved to their other halves (ID 0x42410004) must pass, and each
+# bad case must fail for its own reason.
 test-revision_cells:
 	@mkdir -p $(REVISION_CELLS_CASE)
 	python3 $(SCRIPTS_CASES)/revision_cells/make_cases.py $(REVISION_CELLS_CASE)
@@ -523,6 +524,12 @@ test-revision_cells:
 	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id.sv --constant ID_VALUE))
 	@grep -q "^revision_cells: the cells give revision 0x07" $(SCRIPTS_BUILD)/test_revision_cells.log \
 	  || { echo "test-revision_cells: FAIL, the wrong pattern was refused for another reason"; exit 1; }
+	$(call require_pass,revision_cells,$(call revision_cells_run,$(REVISION_CELLS_CASE)/moved.def,\
+	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id_moved.sv --constant ID_VALUE))
+	$(call expect_failure,revision_cells,$(call revision_cells_run,$(REVISION_CELLS_CASE)/far.def,\
+	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id.sv --constant ID_VALUE))
+	@grep -q "^revision_cells: bit 1: u_low, the open half, is 36.8 um" $(SCRIPTS_BUILD)/test_revision_cells.log \
+	  || { echo "test-revision_cells: FAIL, the far open half was refused for another reason"; exit 1; }
 
 # FLOORPLAN AGAINST RELEASE 1.2
 # The reference is written from release 1.2's final DEF, build/eco/layout/final.def of make signoff on a clean

@@ -7,7 +7,7 @@ ROW = 3780
 SITE = 480
 
 
-def layout(revision, missing=None, moved=None, both=None):
+def layout(revision, missing=None, moved=None, both=None, far=None):
     """Eight pairs in one column with a read gate beside each, as DEF text."""
     components = []
     nets = []
@@ -17,7 +17,11 @@ def layout(revision, missing=None, moved=None, both=None):
         high = f"{PREFIX}{bit}.u_high"
         low = f"{PREFIX}{bit}.u_low"
         low_y = y + ROW if moved != bit else y + 40 * ROW
-        places = {high: ("sg13g2_tiehi", x, y), low: ("sg13g2_tielo", x + 10 * SITE, low_y),
+        low_x = x + 10 * SITE
+        # The far pair stays within 3 rows and 20 um, but its low half is 36 um from the read gate.
+        if far == bit:
+            low_x, low_y = x - 40 * SITE, y + 2 * ROW
+        places = {high: ("sg13g2_tiehi", x, y), low: ("sg13g2_tielo", low_x, low_y),
                   f"read_{bit}": ("sg13g2_a22oi_1", x + 20 * SITE, y)}
         for name, (master, px, py) in places.items():
             if name != (low if missing == bit else None):
@@ -45,6 +49,8 @@ def main():
         "split": layout(0x03, moved=2),
         "both": layout(0x03, both=4),
         "pattern": layout(0x07),
+        "moved": layout(0x04),
+        "far": layout(0x03, far=1),
     }
     for name, text in cases.items():
         (folder / f"{name}.def").write_text(text)
