@@ -201,7 +201,8 @@ front of each macro's pin edge, where the stations stand. A metal-only change wo
 #. Step the revision: move the connection of each ``ID`` bit that changes from one cell of its pair to the
    other (``u_core.u_register_file.u_revision.u_bit<N>``, ``u_high`` for 1 and ``u_low`` for 0), and
    ``make revision_cells`` then expects the new ID from the bench.
-#. Hold the base layers with a frozen table against release 1.3's final DEF, and run the whole
+#. Hold the base layers with a frozen table against release 1.3's final DEF, and the front-end layers of
+   the new GDS, fill included, against release 1.3's GDS (``make front_end_same``). Run the whole
    sign-off, the extra DRC rules and the project's scripts as ``make signoff`` does.
 
 Corners and derates

@@ -602,3 +602,45 @@ SPARE_MAP_DOC ?= doc/spare_map_table.rst
 spare-map-doc:
 	python3 scripts/spare_map.py --def $(SCRIPTS_DEF) --out $(SPARE_MAP_DOC) $(if $(SPARE_MAP_SOURCE),--source "$(SPARE_MAP_SOURCE)") \
 	  $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# FRONT-END LAYERS
+# The front-end layers of the ECO's GDS against release 1.3's as make rebuilds it, compared cell by cell:
+# every cell's own shapes, its instances of cells with front-end shapes, and the top cell's fill. The layer
+# numbers come from the kit's layer properties.
+FRONT_END_REFERENCE ?= $(BALLARAT_BUILD)/final.gds
+FRONT_END_GDS ?= $(ECO_LAYOUT)/final.gds
+FRONT_END_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+FRONT_END_CASE := $(SCRIPTS_BUILD)/front_end_same_case
+front_end_same_run = $(SCRIPTS_PYTHON) scripts/front_end_same.py --lyp $(FRONT_END_LYP) --reference $(1) --gds $(2)
+SIGNOFF_SCRIPT_TESTS += test-front_end_same
+.PHONY: front_end_same test-front_end_same
+
+front_end_same:
+	$(call require_pass,front_end_same,$(call front_end_same_run,$(FRONT_END_REFERENCE),$(FRONT_END_GDS)))
+
+# A copy whose metal alone differs must pass. Then a moved gate in a cell, a moved instance in the top cell,
+# missing active and poly fill, and a new cell with an N-well, each refused for its own reason.
+test-front_end_same:
+	@mkdir -p $(FRONT_END_CASE)
+	$(SCRIPTS_PYTHON) $(SCRIPTS_CASES)/front_end_same/make_cases.py $(FRONT_END_CASE)
+	$(call require_pass,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/metal.gds))
+	$(call expect_failure,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/gate.gds))
+	@grep -q "^front_end_same: cell inverter GatPoly 5/0: 1 shapes against 1, 2 polygons" \
+	  $(SCRIPTS_BUILD)/test_front_end_same.log \
+	  || { echo "test-front_end_same: FAIL, the moved gate was refused for another reason"; exit 1; }
+	$(call expect_failure,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/instance.gds))
+	@grep -q "^front_end_same: cell chip: extra instance of inverter at r0 \*1 20480,10000" \
+	  $(SCRIPTS_BUILD)/test_front_end_same.log \
+	  || { echo "test-front_end_same: FAIL, the moved instance was refused for another reason"; exit 1; }
+	$(call expect_failure,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/fill.gds))
+	@grep -q "^front_end_same: cell chip Activ 1/22: 5 shapes against 6" $(SCRIPTS_BUILD)/test_front_end_same.log \
+	  || { echo "test-front_end_same: FAIL, the missing fill was refused for another reason"; exit 1; }
+	$(call expect_failure,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/extra.gds))
+	@grep -q "^front_end_same: cell well_tap with front-end shapes only in the compared GDS" \
+	  $(SCRIPTS_BUILD)/test_front_end_same.log \
+	  || { echo "test-front_end_same: FAIL, the new cell was refused for another reason"; exit 1; }
