@@ -439,8 +439,12 @@ def main():
             sound_groups[group] = centre
             if not lacking:
                 complete[group] = centre
-        states[group] = ("complete" if group in complete else "incomplete, no free " + ", ".join(lacking)
-                         if sound else "FAULTY")
+        if not sound:
+            states[group] = "FAULTY"
+        elif group in complete:
+            states[group] = "complete"
+        else:
+            states[group] = "incomplete, no free " + ", ".join(lacking)
         if group in used_groups:
             count = sum(1 for instance in groups[group].values() if instance in used)
             states[group] = f"used ({count} cells), {states[group]}"
