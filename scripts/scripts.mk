@@ -87,13 +87,19 @@ test-utilization:
 
 # SPARE CELLS
 # Groups, their ties and places, the farthest cell from a complete group, and each group's distance to a clock
-# leaf of each edge and a reset net that can take one more load
+# leaf of each edge and a reset net that can take one more load. SPARES_USED names the table of the spares
+# that a metal-only change took into use (eco/spares_used.txt), none on release 1.3's layout.
+SPARES_USED ?=
 spare_cells:
 	$(call require_pass,spare_cells,python3 scripts/spare_cells.py --def $(SCRIPTS_DEF) \
-	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)))
+	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)) $(if $(SPARES_USED),--used $(SPARES_USED)))
 
 # Each fault planted in the case must be named, and the sound group whose feeds need a repeater must not be.
+# Then the layout with used spares passes with its table, and fails with a table that leaves a used cell out
+# and names cells that are no spares of the layout, and with one whose used group leaves cells far away.
 SPARE_CASE := $(SCRIPTS_CASES)/spare_cells
+spare_used_run = python3 scripts/spare_cells.py --def $(SPARE_CASE)/used.def $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)) \
+  --used $(SPARE_CASE)/$(1)
 test-spare_cells:
 	$(call expect_failure,spare_cells,python3 scripts/spare_cells.py --def $(SPARE_CASE)/bad.def \
 	  $(foreach lef,$(SCRIPTS_LEFS),--lef $(lef)))
@@ -101,6 +107,13 @@ test-spare_cells:
 	  || { echo "test-spare_cells: FAIL, missed '$$fault'"; exit 1; }; done < $(SPARE_CASE)/expected_faults.txt
 	@! grep -F "spare_cells: spare_1_2" $(SCRIPTS_BUILD)/test_spare_cells.log \
 	  || { echo "test-spare_cells: FAIL, spare_1_2 refused though a repeater brings its feeds within bound"; exit 1; }
+	$(call require_pass,spare_cells,$(call spare_used_run,used_good.txt))
+	$(call expect_failure,spare_cells,$(call spare_used_run,used_bad.txt))
+	@while read -r fault; do grep -qF "$$fault" $(SCRIPTS_BUILD)/test_spare_cells.log \
+	  || { echo "test-spare_cells: FAIL, missed '$$fault'"; exit 1; }; done < $(SPARE_CASE)/used_expected_faults.txt
+	$(call expect_failure,spare_cells,$(call spare_used_run,used_far.txt))
+	@grep -q "^spare_cells: 1505 cells whose nearest group was used over 530 um" $(SCRIPTS_BUILD)/test_spare_cells.log \
+	  || { echo "test-spare_cells: FAIL, the cells left far by a used group were refused for another reason"; exit 1; }
 
 # TOPMETAL2 SPACING
 # On the GDS once it exists (fill included), else on the DEF's supply and signal wires.
@@ -488,7 +501,8 @@ revision_cells_run = python3 scripts/revision_cells.py --def $(1) $(SCRIPTS_LEF_
 revision_cells:
 	$(call require_pass,revision_cells,$(call revision_cells_run,$(SCRIPTS_DEF),$(REVISION_CELLS_ID)))
 
-# The good case must pass, and each bad case must fail for its own reason.
+# The good case and the case with bits 2:0 moved to their other halves (ID 0x42410004) must pass, and each
+# bad case must fail for its own reason.
 test-revision_cells:
 	@mkdir -p $(REVISION_CELLS_CASE)
 	python3 $(SCRIPTS_CASES)/revision_cells/make_cases.py $(REVISION_CELLS_CASE)
@@ -510,6 +524,12 @@ test-revision_cells:
 	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id.sv --constant ID_VALUE))
 	@grep -q "^revision_cells: the cells give revision 0x07" $(SCRIPTS_BUILD)/test_revision_cells.log \
 	  || { echo "test-revision_cells: FAIL, the wrong pattern was refused for another reason"; exit 1; }
+	$(call require_pass,revision_cells,$(call revision_cells_run,$(REVISION_CELLS_CASE)/moved.def,\
+	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id_moved.sv --constant ID_VALUE))
+	$(call expect_failure,revision_cells,$(call revision_cells_run,$(REVISION_CELLS_CASE)/far.def,\
+	  --bench $(SCRIPTS_CASES)/revision_cells/bench_id.sv --constant ID_VALUE))
+	@grep -q "^revision_cells: bit 1: u_low, the open half, is 36.8 um" $(SCRIPTS_BUILD)/test_revision_cells.log \
+	  || { echo "test-revision_cells: FAIL, the far open half was refused for another reason"; exit 1; }
 
 # FLOORPLAN AGAINST RELEASE 1.2
 # The reference is written from release 1.2's final DEF, build/eco/layout/final.def of make signoff on a clean
@@ -575,8 +595,52 @@ test-current_density:
 	  || { echo "test-current_density: FAIL, the missing file was refused for another reason"; exit 1; }
 
 # SPARE CELL MAP
-# doc/spare_map_table.rst from the layout's DEF, for the integration notes
-SPARE_MAP_DOC := doc/spare_map_table.rst
+# doc/spare_map_table.rst from the layout's DEF, for the integration notes, with the used cells marked when
+# SPARES_USED names their table
+SPARE_MAP_DOC ?= doc/spare_map_table.rst
 .PHONY: spare-map-doc
 spare-map-doc:
-	python3 scripts/spare_map.py --def $(SCRIPTS_DEF) --out $(SPARE_MAP_DOC) $(if $(SPARE_MAP_SOURCE),--source "$(SPARE_MAP_SOURCE)")
+	python3 scripts/spare_map.py --def $(SCRIPTS_DEF) --out $(SPARE_MAP_DOC) $(if $(SPARE_MAP_SOURCE),--source "$(SPARE_MAP_SOURCE)") \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# FRONT-END LAYERS
+# The front-end layers of the ECO's GDS against release 1.3's as make rebuilds it, compared cell by cell:
+# every cell's own shapes, its instances of cells with front-end shapes, and the top cell's fill. The layer
+# numbers come from the kit's layer properties.
+FRONT_END_REFERENCE ?= $(BALLARAT_BUILD)/final.gds
+FRONT_END_GDS ?= $(ECO_LAYOUT)/final.gds
+FRONT_END_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+FRONT_END_CASE := $(SCRIPTS_BUILD)/front_end_same_case
+front_end_same_run = $(SCRIPTS_PYTHON) scripts/front_end_same.py --lyp $(FRONT_END_LYP) --reference $(1) --gds $(2)
+SIGNOFF_SCRIPT_TESTS += test-front_end_same
+.PHONY: front_end_same test-front_end_same
+
+front_end_same:
+	$(call require_pass,front_end_same,$(call front_end_same_run,$(FRONT_END_REFERENCE),$(FRONT_END_GDS)))
+
+# A copy whose metal alone differs must pass. Then a moved gate in a cell, a moved instance in the top cell,
+# missing active and poly fill, and a new cell with an N-well, each refused for its own reason.
+test-front_end_same:
+	@mkdir -p $(FRONT_END_CASE)
+	$(SCRIPTS_PYTHON) $(SCRIPTS_CASES)/front_end_same/make_cases.py $(FRONT_END_CASE)
+	$(call require_pass,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/metal.gds))
+	$(call expect_failure,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/gate.gds))
+	@grep -q "^front_end_same: cell inverter GatPoly 5/0: 1 shapes against 1, 2 polygons" \
+	  $(SCRIPTS_BUILD)/test_front_end_same.log \
+	  || { echo "test-front_end_same: FAIL, the moved gate was refused for another reason"; exit 1; }
+	$(call expect_failure,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/instance.gds))
+	@grep -q "^front_end_same: cell chip: extra instance of inverter at r0 \*1 20480,10000" \
+	  $(SCRIPTS_BUILD)/test_front_end_same.log \
+	  || { echo "test-front_end_same: FAIL, the moved instance was refused for another reason"; exit 1; }
+	$(call expect_failure,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/fill.gds))
+	@grep -q "^front_end_same: cell chip Activ 1/22: 5 shapes against 6" $(SCRIPTS_BUILD)/test_front_end_same.log \
+	  || { echo "test-front_end_same: FAIL, the missing fill was refused for another reason"; exit 1; }
+	$(call expect_failure,front_end_same,\
+	  $(call front_end_same_run,$(FRONT_END_CASE)/reference.gds,$(FRONT_END_CASE)/extra.gds))
+	@grep -q "^front_end_same: cell well_tap with front-end shapes only in the compared GDS" \
+	  $(SCRIPTS_BUILD)/test_front_end_same.log \
+	  || { echo "test-front_end_same: FAIL, the new cell was refused for another reason"; exit 1; }
