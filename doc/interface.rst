@@ -251,7 +251,7 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
    * - 0x00
      - ``ID``
      - R
-     - 0x42410003
+     - 0x42410004
      - design identifier (bits 31:8, 0x424100) and revision (bits 7:0), see below
    * - 0x01
      - ``CTRL``
@@ -270,7 +270,8 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
      - 0
      - bit 0 busy, bit 1 sweeping, bit 2 reference present, bit 3 tracking (the drift tracker has taken
        a measurement since the engine reset, never before hop 64, and while ``GATE`` is not 0 also since
-       the last reference gap, and it is not waiting to seed after H rejected hops), bit 4 hop toggle
+       the last reference gap, and it is not waiting to seed after H rejected hops, see GATE 0 after
+       rejected hops below), bit 4 hop toggle
    * - 0x04
      - ``FLAGS``
      - RW1C
@@ -357,6 +358,41 @@ tracker's rules. A host written for release 1.1 that writes ``TRACK_GAINS`` with
 the gate and the gap rule off from the next hop on. Until that write the reset values apply, so the gate
 is on after every chip reset.
 
+GATE 0 after rejected hops
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 a write of ``GATE`` 0 gives release 1.1's tracker from the next hop on, also where the gate
+has rejected measurements before. The tracker reads the copy of ``GATE`` and ``REACQUIRE`` that the engine
+takes at the start of each hop, and it runs late in the hop. A seed after rejected hops is due or pending
+while ``STATUS`` bit 3 is 0 and the tracker's count of rejected hops is not 0. The engine reset, a
+reference gap and a seed all clear that count, so the state alone tells a seed after rejected hops from the
+first seed after a reset or a gap, whatever ``REACQUIRE`` reads.
+
+The hop in which the host writes ``GATE`` 0 still runs on the old copy. Its measurement can be rejected and
+counted, the H-th rejection makes a seed due and ``STATUS`` bit 3 falls at the end of the tracker's run,
+and a seed that was pending is taken if that hop's measurement is taken (``LAG`` bit 10 reads 1).
+
+From the first hop whose copy of ``GATE`` is 0:
+
+- No seed after rejected hops is taken. At the tracker's run in that hop a pending seed is dropped:
+  ``STATUS`` bit 3 reads 1 again, whether or not the hop's measurement is taken, and ``DELAY`` and ``RATE``
+  keep their values. A measurement taken in that hop or later updates them as release 1.1 does, so ``LAG``
+  bits 9 and 10 read 0.
+- The count of rejected hops is cleared in every hop, so no count survives to a later write of a nonzero
+  ``GATE``. After such a write a seed follows only after H new rejected hops.
+- A count of at least H no longer clears tracking, also when the same write lowers ``REACQUIRE`` below the
+  count.
+
+``STATUS`` bit 3 and ``gpio_status[1]``, one ``clk`` cycle later, therefore read 0 from the fall until the
+tracker's run in the first hop with ``GATE`` 0, and 1 from then on. The tracker runs in every hop, so this
+does not wait for a valid measurement.
+
+A reference gap in a hop whose copy of ``GATE`` is not 0 clears tracking and the count and restarts the
+64-hop warm-up, as before. A later write of ``GATE`` 0 does not undo that: the first measurement taken after
+the warm-up seeds ``DELAY`` (``LAG`` bit 10 reads 1), as after the engine reset, where release 1.1, which
+has no gap rule, would have kept tracking. The chip keeps no record of why the warm-up restarted, so this is
+the rule of release 1.4. With ``GATE`` 0 from the engine reset on, the tracker is release 1.1's in every hop.
+
 Where requests meet, the outcomes are these:
 
 - When a flag event and a host write that clears the same flag fall in one ``clk`` cycle, the flag stays
@@ -375,8 +411,8 @@ ID of each release
 ~~~~~~~~~~~~~~~~~~
 
 Bits 7:0 of ``ID`` come from eight revision cells, so that a metal-only change can set the next number
-without touching a base layer. Release 1.3 reads 3, and each later release, a metal-only one too, takes the
-next number. Releases 1.0 to 1.2 read 1, because their revision was a constant of the register file that no
+without touching a base layer. Release 1.3 reads 3 and release 1.4, a metal-only change, reads 4, and
+each later release takes the next number. Releases 1.0 to 1.2 read 1, because their revision was a constant of the register file that no
 release stepped. A host tells release 1.2 from 1.1 by ``TRACK_GAINS``, whose bits 19:16 read 4 after reset
 in release 1.2 and 0 in release 1.1.
 
@@ -389,6 +425,8 @@ in release 1.2 and 0 in release 1.1.
      - 0x42410001
    * - 1.3
      - 0x42410003
+   * - 1.4
+     - 0x42410004
 
 Hop timing and latency
 ----------------------

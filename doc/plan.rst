@@ -432,8 +432,29 @@ setting, and no setting at ten other pairs of tracker gains, meets the model's t
 host that prefers release 1.1's tracker writes GATE 0.
 
 With GATE 0 from the engine reset on, the tracker is release 1.1's bit for bit, the gap rule included.
-A count that reached H while the gate was on has cleared ``tracking``, so after GATE is set to 0 the
-next measurement taken still seeds d.
+In releases 1.2 and 1.3 a count that reached H while the gate was on has cleared ``tracking``, so after GATE
+is set to 0 the next measurement taken still seeds d. Release 1.4 drops such a seed (GATE 0 after rejected
+hops, below).
+
+GATE 0 after rejected hops (release 1.4). From the first hop whose copy of ``GATE`` is 0, no seed after
+rejected hops is taken. A seed after rejected hops is due or pending exactly while ``tracking`` is low and
+the count is not zero, since the engine reset, a gap and a seed all clear the count. We find it from that
+state, not from H, because the write that clears ``GATE`` can also raise ``REACQUIRE`` above the count (104
+rejected hops at H = 104, then a write of GATE 0 and REACQUIRE 0, H = 128). The tracker's next-state logic
+reads ``tracking_kept = tracking or (GATE == 0 and count != 0)`` where it read ``tracking``, so the
+tracker's start in that hop sets ``tracking`` again, whether or not a measurement is taken, and a taken
+measurement updates d and r by rule 3, never by rule 1. While the copy of ``GATE`` is 0 the count clears at
+every edge of the tracker's clock, one more term in its existing clear, and a count of at least H no longer
+clears ``tracking``. Without the clear, a count held over a write of GATE 0 would keep the clock gate's
+term ``tracking and count >= H`` high in every cycle (finding 32 of the review) and would seed at a later
+nonzero ``GATE``. The clock gate and ``STATUS`` bit 3 read the register itself.
+
+The hop of the write still runs on the old copy: it can reject, count, make a seed due, or take a seed that
+was pending. A reference gap while ``GATE`` was nonzero has restarted the warm-up and cleared the count, so
+after a write of GATE 0 the first measurement after the warm-up seeds d, as after the engine reset, where
+release 1.1 would have kept tracking. The layout keeps no record of why the warm-up restarted, and release
+1.4 adds no flip-flop, so we state this as the rule. The rule is built from 11 spare cells on release 1.3's
+layout (Metal-only change of release 1.4, below).
 
 The gate is decided in the tracker's limit step on the registered innovation. A rejected measurement ends
 the update there with ``done``, so the rate path (shift, accumulate and clamp) is never entered. The
@@ -967,6 +988,69 @@ script also prints, for the base, the farthest distance that the use of any one 
 
 Every single group of release 1.3 can therefore be used within the bound. Other pairs of groups were not
 measured.
+
+Metal-only change of release 1.4
+--------------------------------
+
+Release 1.4 is the rule of GATE 0 after rejected hops (Drift tracker) built on release 1.3's routed
+layout with metal and vias alone. The RTL and bench changes are patches (``eco/*.patch``) on a copy of the
+repository, so make rebuilds release 1.3 from the committed files and checks its final DEF against run
+034's MD5 before the change starts. The stage has three steps (``eco/eco.mk``).
+
+1. ``eco/spares.txt`` writes the patched RTL as gates on release 1.3's netlist, with the nets of release 1.3
+   named by a pin of that netlist. ``flow/eco_spares.py`` maps each gate onto a free spare cell: a cell of
+   its own type first, an ``a21oi`` with both AND inputs joined as a NOR2, and a MUX2 as an OR (``x ? x :
+   y``) or as an AND with one input inverted (``s ? 0 : x``). It takes the nearest group to the gate's ends,
+   where a group not yet in use costs half the lattice pitch, so that the change takes few groups. Its table
+   of used cells must equal the committed ``eco/spares_used.txt``.
+2. ``flow/eco_metal.tcl`` frees each used spare's inputs from their ties, connects the gates, moves the
+   five loads and the three revision bits, and then routes the touched nets again, their old wires
+   destroyed, by an incremental global route and a detailed route. dont_touch is lifted from each instance
+   and net that an edit touches and set again after the last edit, and the step fails if the set of
+   dont_touch objects differs from the start's, or if any instance is added, removed, resized or moved. No
+   repair runs, since a repair may add or resize a cell. A path that the change broke would have to be met
+   by the choice of spares, a group's delay cell among them; none was broken.
+3. ``flow/eco_finish.tcl`` writes the final DEF, netlist and SPEF, and the GDS step of release 1.3 merges,
+   seals and fills it again. The metal fill changes where the new wires run, while the front-end fill and
+   every cell stay as they were, which ``make front_end_same`` checks against release 1.3's GDS.
+
+The change takes 11 spare cells in three groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - function
+     - spare cell
+   * - ``count_zero_01``, ``_23``, ``_45``, ``_67``
+     - NOR of two bits of the rejected count
+     - ``spare_1_8_nor_0``, ``spare_1_8_nor_1``, ``spare_1_8_aoi``, ``spare_2_8_nor_0``
+   * - ``count_nonzero_low``, ``count_nonzero_high``
+     - NAND of two of those
+     - ``spare_1_8_nand_1``, ``spare_1_8_nand_0``
+   * - ``count_nonzero``
+     - OR of the two halves
+     - ``spare_1_8_mux``
+   * - ``tracking_dropped_n``
+     - ``a21oi`` of GATE 0 and ``count_nonzero``, or ``tracking``
+     - ``spare_2_8_aoi``
+   * - ``tracking_kept``
+     - its inverse, into the two gates that read ``tracking`` for the next state
+     - ``spare_2_7_inverter_0``
+   * - ``count_clear_gap``
+     - the gap or GATE 0, into the count's clear
+     - ``spare_2_7_mux``
+   * - ``due_gated``
+     - a count of at least H while GATE is not 0, into ``tracking``'s next state
+     - ``spare_2_8_mux``
+
+The five moved loads are the inputs of release 1.3's cells that read ``tracking`` for the next state
+(``_073183_/A``, ``_074343_/C``), the gap in the count's clear (``_074355_/B``, ``_074358_/B``) and the
+clause of a count of at least H (``_075825_/A1``). The clock gate's enable and ``STATUS`` keep the
+register itself. ID bits 0 and 1 move to their ``u_low`` and bit 2 to its ``u_high`` (7.6, 14.3 and 4.3 um
+from their loads, Revision cells). 37 nets are routed again: the 11 new ones, the 8 count bits,
+``tracking``, the nets of GATE 0, the gap and the count of at least H, the eight tie nets that the used
+inputs left, and the six nets of the three revision bits.
 
 Floorplan
 ---------
