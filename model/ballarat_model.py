@@ -312,7 +312,11 @@ def reacquire_hops(reacquire):
 
 
 class DriftTracker:
-    def __init__(self, warm_up=WARM_UP_HOPS):
+    # Release 1.4 drops a seed after rejected hops, due or pending, from the first hop whose copy of GATE is 0.
+    # gate_zero_drops_seed=False gives release 1.3's tracker, which still took it; only release 1.3's unit
+    # vectors need it.
+    def __init__(self, warm_up=WARM_UP_HOPS, gate_zero_drops_seed=True):
+        self.gate_zero_drops_seed = gate_zero_drops_seed
         self.delay = 0
         self.rate = 0
         self.tracking = False
@@ -339,9 +343,19 @@ class DriftTracker:
             self.tracking = False
             self.count = 0
 
+        # GATE 0 in the hop copy. Tracking low with a nonzero count is a seed after rejected hops, due or
+        # pending, since the engine reset, a gap and a seed all clear the count. The tracker drops it at its
+        # start in this hop, so tracking reads 1 again and a measurement updates d and r as in release 1.1.
+        # The count clears in every such hop, so none survives to a later nonzero GATE.
+        if not threshold and self.gate_zero_drops_seed:
+            if self.count:
+                self.tracking = True
+            self.count = 0
+
         # A count of at least H clears tracking, here for a REACQUIRE lowered by the host and below after the
         # H-th rejected hop, so the next measurement seeds d as the first one does. STATUS shows tracking 0
-        # while that seed is pending, and a REACQUIRE raised meanwhile does not cancel it.
+        # while that seed is pending, and a REACQUIRE raised meanwhile does not cancel it. With the rule of
+        # release 1.4 the count is 0 here while the copy of GATE is 0.
         if self.count >= reacquire_hops(reacquire):
             self.tracking = False
 

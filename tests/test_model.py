@@ -2,6 +2,7 @@ import copy
 import hashlib
 import filecmp
 import os
+import subprocess
 import sys
 import tempfile
 import unittest
@@ -297,6 +298,66 @@ class TrackerGate(unittest.TestCase):
             self.assertEqual(outputs == expected, same, f"GATE {gate}")
 
 
+class TrackerGateZero(unittest.TestCase):
+    # Release 1.4: from the first hop whose copy of GATE is 0, no seed after rejected hops is taken.
+    def due_tracker(self, gate=4, reacquire=13, drops=True):
+        tracker = DriftTracker(gate_zero_drops_seed=drops)
+        for _ in range(WARM_UP_HOPS):
+            tracker.update(False, 0, 1, 8, 17, gate, reacquire)
+        tracker.update(True, 1280, 1, 8, 17, gate, reacquire)
+        for _ in range(8 * reacquire):
+            tracker.update(True, 1600, 1, 8, 17, gate, reacquire)
+        return tracker
+
+    def test_gate_zero_with_reacquire_raised_drops_a_due_seed(self):
+        # finding 31's numbers: H 104, then GATE 0 with REACQUIRE 0 (H 128); release 1.3 seeds instead
+        for drops in (True, False):
+            tracker = self.due_tracker(drops=drops)
+            self.assertEqual((tracker.count, tracker.tracking), (104, False))
+            tracker.update(True, 1610, 1, 8, 17, 0, 0)
+            self.assertEqual(tracker.seeded, not drops)
+            if drops:
+                self.assertEqual((tracker.tracking, tracker.count, tracker.rejected), (True, 0, False))
+                self.assertEqual(tracker.delay, (1280 << 8) + ((330 << 8) >> 8))
+                self.assertEqual(tracker.rate, -((330 << 8) << 7))
+
+    def test_pending_seed_is_dropped_without_a_measurement(self):
+        tracker = self.due_tracker(reacquire=1)
+        tracker.update(False, 0, 1, 8, 17, 4, 1)
+        self.assertEqual((tracker.count, tracker.tracking), (8, False))
+        tracker.update(True, 1600, 0, 8, 17, 0, 1)
+        self.assertEqual((tracker.count, tracker.tracking, tracker.delay), (0, True, 1280 << 8))
+        tracker.update(True, 1600, 1, 8, 17, 0, 1)
+        self.assertEqual((tracker.seeded, tracker.delay), (False, (1280 << 8) + 320))
+
+    def test_count_below_h_clears_and_a_later_gate_needs_h_new_rejections(self):
+        tracker = warmed_tracker(gate=4, reacquire=1)
+        for _ in range(5):
+            tracker.update(True, 1600, 1, 8, 17, 4, 1)
+        tracker.update(False, 0, 1, 8, 17, 0, 1)
+        self.assertEqual((tracker.count, tracker.tracking), (0, True))
+        for k in range(8):
+            tracker.update(True, 1600, 1, 8, 17, 4, 1)
+            self.assertEqual((tracker.count, tracker.tracking), (k + 1, k < 7))
+        tracker.update(True, 1600, 1, 8, 17, 4, 1)
+        self.assertTrue(tracker.seeded)
+
+    def test_hop_of_the_write_runs_on_the_old_copy(self):
+        tracker = self.due_tracker(reacquire=1)
+        tracker.update(True, 1590, 1, 8, 17, 4, 1)
+        self.assertEqual((tracker.seeded, tracker.delay), (True, 1590 << 8))
+
+    def test_gap_before_gate_zero_restarts_the_warm_up_and_seeds(self):
+        tracker = warmed_tracker(gate=4, reacquire=1)
+        tracker.update(True, 1600, 1, 8, 17, 4, 1, gap=True)
+        self.assertEqual((tracker.count, tracker.tracking, tracker.hops), (0, False, 1))
+        for _ in range(WARM_UP_HOPS - 1):
+            tracker.update(True, 1600, 1, 8, 17, 0, 1)
+            self.assertFalse(tracker.tracking)
+        tracker.update(True, 1600, 1, 8, 17, 0, 1)
+        self.assertEqual((tracker.seeded, tracker.delay), (True, 1600 << 8))
+
+
 def release_1_1_content(path):
     # Release 1.2 appended four words to params.hex (the TRACK_GAINS write's hop and word, and the gap's
     # first and last frame). Without a write or a gap they read NO_WRITE, 0, NO_WRITE, NO_WRITE, and the
@@ -342,6 +403,38 @@ class GatedChain(unittest.TestCase):
                 self.assertEqual(different, [], name)
             else:
                 self.assertIn("hop_status.hex", different)
+
+    def test_release_1_3_case_files_regenerate(self):
+        # The rule of release 1.4 changes no case of release 1.3, whose runs never set GATE 0 over a count.
+        output = tempfile.mkdtemp()
+        for name, spec in gen_cases.CASES.items():
+            gen_cases.generate_case(name, spec, output)
+            folder = os.path.join(ROOT, "tests", "cases", name)
+            files = sorted(os.listdir(folder))
+            self.assertEqual(sorted(os.listdir(os.path.join(output, name))), files, name)
+            _, different, errors = filecmp.cmpfiles(folder, os.path.join(output, name), files, shallow=False)
+            self.assertEqual(different + errors, [], name)
+
+    def test_release_1_4_drift_fast_drops_the_pending_seed(self):
+        # hops 76 to 83 rejected, GATE 0 written in hop 83: hop 84 updates instead of seeding, GATE 4 is
+        # written again in hop 84, and hops 85 to 92 give release 1.2's seed in hop 93
+        output = tempfile.mkdtemp()
+        result = gen_cases.generate_case("drift_fast", gen_cases.CASES_1_4["drift_fast"], output, "1.4")
+        self.assertEqual(result["rejected"], list(range(76, 84)) + list(range(85, 93)))
+        self.assertEqual(result["seeded"], [64, 93])
+        self.assertEqual(result["gaps"], [0, 94, 95])
+        with open(os.path.join(output, "drift_fast", "params.hex")) as handle:
+            words = [int(line, 16) for line in handle.read().splitlines()[1:]]
+        self.assertEqual(words[24:26] + words[28:], [68, 0x140804, 83, 0x000804, 84, 0x140804])
+
+    def test_release_1_3_tracker_vectors_regenerate(self):
+        output = tempfile.mkdtemp()
+        script = os.path.join(ROOT, "tests", "cases", "drift_tracker", "generate.py")
+        subprocess.run([sys.executable, script, "--out", output], check=True, capture_output=True)
+        folder = os.path.join(ROOT, "tests", "cases", "drift_tracker")
+        for name in ("stimulus.hex", "expected.hex"):
+            self.assertTrue(filecmp.cmp(os.path.join(folder, name), os.path.join(output, name), shallow=False),
+                            name)
 
     def test_gate_fields_are_copied_at_the_hop_start(self):
         timing, first, counts, microphones, reference = demo.prepare(
