@@ -74,6 +74,23 @@ CASES = {
 }
 
 
+# RELEASE 1.4
+# drift_fast gains two TRACK_GAINS writes and nine hops. GATE 0 with REACQUIRE 0 (read as 16, H = 128) is
+# written in hop 83, whose eighth rejection makes the seed due, so hop 84 runs on a copy of GATE 0: the
+# pending seed is dropped and the measurement updates d and r. GATE 4 with REACQUIRE 1 is written again in
+# hop 84, so the count starts from 0 in hop 85, hops 85 to 92 are rejected and hop 93 seeds. The reference
+# gap moves to hop 94. The other cases are release 1.3's, with the longer parameter file.
+CASES_1_4 = copy.deepcopy(CASES)
+CASES_1_4["drift_fast"].update({
+    "hops": 97,
+    "later_gains_writes": [{"hop": 83, "alpha": 4, "beta": 8, "gate": 0, "reacquire": 0},
+                           {"hop": 84, "alpha": 4, "beta": 8, "gate": 4, "reacquire": 1}],
+    "gap": {"hop": 94},
+})
+RELEASES = {"1.3": CASES, "1.4": CASES_1_4}
+LATER_GAINS_WRITES = 2
+
+
 def control_word(registers):
     return 1 | (registers["adapt"] << 1) | (registers["track"] << 2)
 
@@ -196,7 +213,7 @@ def band_power(pair):
     return int(np.sum(real * real + imag * imag))
 
 
-def generate_case(name, spec, root):
+def generate_case(name, spec, root, release="1.3"):
     hops_compared = spec["hops"]
     frames = FIRST_HOP_FRAME + 16 * (hops_compared + 2)
     timing = GapTiming(frames, gap=spec.get("gap"), ref_ppm=spec["ppm"], ref_first_rise=spec["ref_first_rise"],
@@ -218,6 +235,9 @@ def generate_case(name, spec, root):
         writes["step"] = (write["hop"], {"mu": write["mu"], "delta": write["delta"]})
     if gains_write:
         writes["gains"] = (gains_write["hop"], {key: value for key, value in gains_write.items() if key != "hop"})
+    later_gains_writes = spec.get("later_gains_writes", [])
+    for index, later in enumerate(later_gains_writes):
+        writes[f"gains_{index + 2}"] = (later["hop"], {key: value for key, value in later.items() if key != "hop"})
     early = {}
     write_difference = {kind: [] for kind in writes}
     for n, count in enumerate(sample_counts):
@@ -243,7 +263,7 @@ def generate_case(name, spec, root):
             hop = writes[kind][0]
             if kind == "step" and n > hop:
                 write_difference[kind].append(int(np.sum(early_record["outputs"] != records[-1]["outputs"])))
-            if kind == "gains":
+            if kind.startswith("gains"):
                 write_difference[kind].append(int(status_words(early_record) != status_words(records[-1])))
             if n == hop + WRITE_HOPS_CHECKED:
                 if sum(write_difference[kind]) == 0:
@@ -292,6 +312,16 @@ def generate_case(name, spec, root):
         timing.gap_frames[0],
         timing.gap_frames[1],
     ]
+    if release != "1.3":
+        # release 1.4: the hop and word of each later TRACK_GAINS write
+        for index in range(LATER_GAINS_WRITES):
+            kind = f"gains_{index + 2}"
+            if kind in writes:
+                parameters += [writes[kind][0], track_gains_word(dict(registers, **writes[kind][1]))]
+            else:
+                parameters += [NO_WRITE, 0]
+    elif later_gains_writes:
+        raise ValueError(f"{name}: release 1.3's parameter file has no later TRACK_GAINS write")
     write_hex(os.path.join(folder, "params.hex"), parameters, 8)
 
     status = []
@@ -339,13 +369,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
                                                       "tests", "cases"))
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.3",
+                        help="release whose case files are written (1.3, the committed files, by default)")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
-    names = arguments.cases or list(CASES)
+    cases = RELEASES[arguments.release]
+    names = arguments.cases or list(cases)
     check_write_window()
     write_memories(os.path.join(arguments.out, "common"))
     for name in names:
-        result = generate_case(name, CASES[name], arguments.out)
+        result = generate_case(name, cases[name], arguments.out, arguments.release)
         print(f"{result['name']:12s} frames {result['frames']:4d} hops {result['hops']:3d} "
               f"rate {result['rate_min']} .. {result['rate_max']} final {result['rate_final']} "
               f"({result['rate_final'] / 2 ** 40 * 1e6:.1f} ppm, true {result['true_ppm']:.1f} ppm) "
