@@ -67,7 +67,6 @@ class OldTracker:
 class Sequence:
     def __init__(self, release="1.3"):
         # Release 1.3's vectors hold the seed that GATE 0 leaves pending, and carry only the three flags.
-        self.release = release
         self.drops = release != "1.3"
         self.steps = []
         self.last_edges = 0
@@ -99,19 +98,22 @@ class Sequence:
         self.steps.append(step)
         flags = int(tracker.tracking) | int(tracker.rejected) << 1 | int(tracker.seeded) << 2
         if self.drops:
-            tracking_before, tracking_at_start, edges = around_start
+            tracking_before, tracking_at_start, edges, runs = around_start
             if tracker.tracking != tracking_at_start and not (tracker.rejected and not tracker.tracking):
                 raise ValueError(f"step {len(self.steps) - 1}: tracking after the start is not the hop's result")
-            if tracker.rejected:
-                edges += EDGES_REJECTED - EDGES_UPDATED
+            if not runs:
+                edges += EDGES_NOT_TAKEN
+            else:
+                edges += EDGES_REJECTED if tracker.rejected else EDGES_UPDATED
             self.last_edges = edges
             flags |= int(tracking_before) << 3 | int(tracking_at_start) << 4 | (0 if step.reset else edges) << 8
         self.expected += [tracker.rate & 0xFFFFFFFF, tracker.delay & 0xFFFFFFFF, flags]
         return tracker
 
     def around_start(self, step, gap):
-        """Tracking just before the start and just after its edge, and the gated clock's edges of the hop
-        from the hop copy on, for the tracker's rule at the clock (release 1.4)."""
+        """Tracking just before the start and just after its edge, the gated clock's edges from the hop copy
+        to the start, and whether the update sequence runs, for the tracker's rule at the clock (release
+        1.4)."""
         tracker = self.tracker
         gate = step.gate & 15
         hops = reacquire_hops(step.reacquire)
@@ -128,16 +130,9 @@ class Sequence:
         if gate and gap:
             edges += 1
             tracking, count, warm_hops = False, 0, 0
-        before = tracking
         taken = bool(step.valid and step.track) and warm_hops >= WARM_UP_HOPS
         kept = tracking or (not gate and count > 0)
-        at_start = kept or taken
-        if not taken or not kept:
-            edges += EDGES_NOT_TAKEN
-        else:
-            # rejected hops are corrected after the update, which alone knows the innovation
-            edges += EDGES_UPDATED
-        return before, at_start, edges
+        return tracking, kept or taken, edges, taken and kept
 
     def add(self, *args, **kwargs):
         return self.apply(Step(*args, **kwargs))
