@@ -45,7 +45,22 @@
  which now runs 5 hops rather than 8).
  
  Release 1.2's bench ran over the guide of 40 s. Nearly all of the time is the design's evaluation on each
-@@ -201,15 +211,18 @@
+@@ -180,6 +190,14 @@
+      - 47.6 s
+    * - release 1.3
+      - 35.3 s
++   * - release 1.4
++     - 35.5 s and 39.0 s
++
++Release 1.4's figures are from ``signoff run signoff/ballarat_eco.toml --only design,bench,coverage -j 6``
++and ``--only bench -j 6`` on the patched copy (``make eco-source``), at a load average of 11 to 13 from
++other work. Release 1.3's bench, run with ``--only bench -j 6`` between the two, read 41.1 s there, so
++the load moves the figure by more than the nine hops that release 1.4 adds to ``drift_fast`` (20.1 s for
++release 1.3's run and 18.4 s and 20.9 s for release 1.4's in those three runs).
+ 
+ The same command took 46.8 s for release 1.2's bench, with only the ``ID`` value changed, at a load
+ average of about 15.
+@@ -201,15 +219,18 @@
         earlier (the model gives 10.5 dB at this length). The case notes show that an update with the
         wrong conjugate does not converge on these echo paths
     * - ``+test=drift_fast``
@@ -68,7 +83,7 @@
     * - ``+test=drift_slow``
       - 4
       - reference at -497.4 ppm, up to the first valid measurement (hop 3), which the warm-up must ignore:
-@@ -231,7 +244,7 @@
+@@ -231,7 +252,7 @@
       - see below
  
  ``spi``: a frame that starts 30 ns after the chip reset is ignored, and one 100 ns after it is answered.
@@ -77,6 +92,88 @@
  value (``ID_VALUE`` in the bench), here and in the first frame after each reset of ``spi``, ``resets``
  and ``drift_fast``, so every pass of the sign-off reads it at the pins. Every read-write register with ones, zeros and
  patterns (unused bits, ``DELTA`` 0 stored as 1, ``BETA`` clamped to 8 and 24). ``TRACK_GAINS`` with
+@@ -372,7 +393,8 @@
+ The figures below are from ``signoff run signoff/ballarat.toml --only
+ lock,design,bench,coverage,mutants -j 6`` on release 1.3's RTL with this bench. The draw and its
+ verdicts are release 1.2's, mutant for mutant. Three drawn mutants were proved to change no output (7,
+-12, 16) and were replaced.
++12, 16) and were replaced. ``signoff run signoff/ballarat_eco.toml --only mutants -j 6`` on release
++1.4's patched copy gave the same draw and the same verdicts, mutant for mutant, and the same figures.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -392,7 +414,59 @@
+ 
+ A release counts the bench alone, so it misses the bar over all modules. Coverage in the same run was
+ 98.6% of lines and 97.6% of branches by the bench alone. Its bench check reported 44.8 s, since coverage
+-ran beside it.
++ran beside it. Release 1.4's coverage (``--only design,bench,coverage``) is 98.6% of lines and 97.8% of
++branches by the bench alone.
++
++Release 1.4's draw holds no mutant of its change to the tracker. We made eleven by hand, each one
++condition or term of the change inverted, stuck or dropped in the patched copy's ``drift_tracker.sv``,
++built each in a scratch folder, and ran ``drift_fast`` and the tracker's unit bench on it. The unit bench
++fails on all eleven, ``drift_fast`` on nine:
++
++.. list-table::
++   :header-rows: 1
++
++   * - change
++     - ``drift_fast``
++     - unit bench, first failing step
++   * - ``count_nonzero`` stuck at 0
++     - ``RATE after hop 84 is 0xee11e400, expected 0xc0000000``
++     - 873 (``RATE``)
++   * - ``count_nonzero`` stuck at 1
++     - tracking 1 after hop 0
++     - 0 (tracking from the start)
++   * - ``tracking_kept`` without the ``GATE`` term
++     - ``DELAY after hop 93 is 0x0004f671, expected 0x0005dd00``
++     - 548 (``RATE``)
++   * - ``tracking_kept`` with the ``GATE`` term inverted
++     - ``RATE after hop 84`` as in the first row
++     - 548 (``RATE``)
++   * - ``tracking_kept`` stuck at 1
++     - tracking 1 after hop 0
++     - 0 (tracking from the start)
++   * - the default ``tracking <= tracking_kept`` dropped
++     - tracking 0 after hop 84, expected 1
++     - 873 (tracking from the start)
++   * - ``seed`` on ``tracking`` instead of ``tracking_kept``
++     - ``LAG after hop 84 is 0x00000506, expected 0x00000106``
++     - 873 (seeded)
++   * - the first-measurement branch on ``tracking``
++     - ``RATE after hop 84`` as in the first row
++     - 873 (``RATE``)
++   * - the count's clear without the ``GATE`` 0 term
++     - passes
++     - 1505 (tracking before the start, then gated clock edges)
++   * - the count's clear on ``GATE`` set instead of 0
++     - tracking 1 after hop 83, expected 0
++     - 547 (tracking)
++   * - the due clause without its ``GATE`` term
++     - passes
++     - 1287 (tracking before the start)
++
++The two that ``drift_fast`` misses need a hop whose copy of ``GATE`` is 0 and whose count is not 0 at
++its start, and that either takes no measurement (a taken one clears the count through the limit step)
++or starts while tracking with the count at least H. The case has neither: hop 84 takes its measurement,
++and the seed there is pending with tracking low. Either would need a second run of rejected hops, about
++nine more hops (below, not checked). The unit bench covers both.
+ 
+ Three of the mutants fall in the logic of release 1.2, and the bench catches each:
+ 
+@@ -493,6 +567,10 @@
+ - ``REACQUIRE`` 0 (H = 128), ``REACQUIRE`` lowered below or raised above a running count, and the gate's
+   edge (an innovation of exactly G and of G + 1) at the pins. These need long or exactly placed runs of
+   measurements, and the unit bench of the tracker covers them.
++- ``GATE`` 0 written with ``REACQUIRE`` lowered below a running count while tracking, where release 1.4
++  keeps tracking and clears the count, and the gated clock's edges while ``GATE`` is 0. At the pins this
++  needs a second run of eight or more rejected hops while tracking, about nine hops beyond the time
++  budget. The unit bench of the tracker covers both, and counts the gated clock's edges of every hop.
+ - The negative drift past the warm-up, because ``drift_slow`` stops in the warm-up and its case holds 32
+   hops. A negative ``RATE`` is reached only by the change of ``BETA`` in ``drift_fast``.
+ - Scan shift, which the project's scan script covers.
 --- a/tb/ballarat_tb.sv
 +++ b/tb/ballarat_tb.sv
 @@ -26,7 +26,7 @@
