@@ -95,6 +95,8 @@ class Sequence:
                 self.events["reacquired"] += 1
         if gap:
             self.events["gap_on" if gate else "gap_off"] += 1
+        if self.drops and not gate and pending and not before[2]:
+            self.events["dropped"] += 1
         self.steps.append(step)
         flags = int(tracker.tracking) | int(tracker.rejected) << 1 | int(tracker.seeded) << 2
         if self.drops:
@@ -452,7 +454,6 @@ def gate_zero(sequence):
     expect(sequence, "GATE 0 over a due seed", seeded=False, rejected=False, tracking=True, count=0)
     if sequence.tracker.delay == delay:
         raise ValueError("the measurement after GATE 0 leaves d")
-    sequence.events["dropped"] += 1
 
     # a write while the seed is pending: the hop of the write takes no measurement, and the first hop
     # with the copy at 0 takes none either, where tracking must read 1 from the tracker's start
@@ -464,7 +465,6 @@ def gate_zero(sequence):
     expect(sequence, "pending seed dropped in a hop without a measurement", tracking=True, count=0)
     sequence.add(base + 301, gate=0, reacquire=1, alpha=5)
     expect(sequence, "measurement after a dropped seed", seeded=False, rejected=False, tracking=True)
-    sequence.events["dropped"] += 1
 
     # the hop of the write still runs on the old copy: a pending seed is taken in it
     rejections(sequence, 8, 4, 1, offset=-300)
@@ -483,7 +483,6 @@ def gate_zero(sequence):
     expect(sequence, "rejection in the hop of the write", rejected=True, tracking=False, count=8)
     sequence.add(base + 311, gate=0, reacquire=1, alpha=3)
     expect(sequence, "due seed dropped", seeded=False, rejected=False, tracking=True, count=0)
-    sequence.events["dropped"] += 1
 
     # a write with the count below H: tracking stays, the count clears, and the gated clock runs as in
     # release 1.1 over three hops with TRACK 0
@@ -545,6 +544,21 @@ def gate_zero(sequence):
         sequence.add(base + (300 if k % 2 else -300), gate=0, reacquire=1, alpha=15, beta=24)
         expect(sequence, "GATE 0 from the engine reset", tracking=True, rejected=False, count=0)
 
+    # random hops with GATE often 0 over a count, short H, hops without a measurement and gaps
+    rng = random.Random(14)
+    restart(sequence, base, gate=2, reacquire=1)
+    delay = base
+    for _ in range(600):
+        if rng.random() < 0.08:
+            delay += rng.choice([-1, 1]) * rng.randint(60, 400)
+        delay = clamp(delay + rng.randint(-6, 6), -32768, 32767)
+        gap = rng.random() < 0.01
+        gate = 0 if rng.random() < 0.12 else rng.choice([1, 2, 3])
+        sequence.add(delay, alpha=rng.randint(0, 15), beta=rng.randint(6, 26), valid=int(rng.random() > 0.3),
+                     track=int(rng.random() > 0.1), gate=gate, reacquire=rng.choice([1, 1, 2]), recentre=int(gap))
+        if gap and not sequence.tracker.tracking and sequence.tracker.hops < WARM_UP_HOPS:
+            sequence.warm_up(rng, WARM_UP_HOPS - 1, 2, 1, delay)
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -558,7 +572,8 @@ def main():
     if sequence.drops:
         gate_zero(sequence)
     events = sequence.events
-    for name in ("rejected", "seeded", "reacquired", "gap_on", "gap_off", "at_gate", "above_gate"):
+    required = ["rejected", "seeded", "reacquired", "gap_on", "gap_off", "at_gate", "above_gate"]
+    for name in required + (["dropped"] if sequence.drops else []):
         if events[name] == 0:
             raise ValueError(f"the vectors have no {name} step")
 
