@@ -150,8 +150,9 @@ Registers). Everything else that a host sees is release 1.1's.
 
 The reset word of ``TRACK_GAINS`` is 0x00D41108. The engine copies the register at the start of each hop,
 so a write takes effect from the next hop. A driver written for release 1.1 that writes ``TRACK_GAINS``
-with bits 23:16 at zero turns the gate off from then on, and the tracker is then release 1.1's, except
-that a seed already pending after H rejected hops is still taken.
+with bits 23:16 at zero turns the gate off from then on. In releases 1.2 and 1.3 the tracker is then
+release 1.1's except that a seed already due or pending after H rejected hops is still taken. From release
+1.4 it is release 1.1's from the next hop on (section Host software from release 1.4).
 
 With the gate on, a FIFO recentre (``FLAGS`` bit 1) or a hop with the reference missing (``FLAGS`` bit 2)
 restarts the tracker's 64-hop warm-up. ``STATUS`` bit 3 (tracking) falls in that hop, the rate is kept, and
@@ -165,13 +166,27 @@ model note, section Innovation gate). At the reset values the rate no longer rea
 (an rms of 255.7 ppm against 67.2 ppm over 30 model runs). Systems that need the smaller mean error
 should write ``GATE`` 0.
 
+Host software from release 1.4
+------------------------------
+
+Release 1.4 changes no register. A host that wants release 1.1's tracker writes ``TRACK_GAINS`` with
+``GATE`` 0, and from the hop after the write no seed after rejected hops is taken: a seed that the gate
+made due or pending is dropped at the tracker's run in that hop, ``STATUS`` bit 3 and ``gpio_status[1]``
+read 1 again from then on, and ``DELAY`` and ``RATE`` continue from their values. The hop in which the
+write lands still runs on the old ``GATE``, so it can still reject, count and seed; a host that must avoid
+any further seed writes ``GATE`` 0 at least one hop before it relies on the tracker. The count of rejected
+hops clears while ``GATE`` is 0, so a later write of a nonzero ``GATE`` starts afresh and needs H new
+rejected hops before a seed. After a reference gap that came while the gate was on, the warm-up still runs
+its 64 hops and the first measurement after it seeds the delay, also with ``GATE`` 0 written meanwhile
+(interface specification, section GATE 0 after rejected hops).
+
 Release ID
 ----------
 
-``ID`` reads 0x42410003 in release 1.3. Releases 1.0, 1.1 and 1.2 read 0x42410001, and a host tells 1.2
-from 1.1 by ``TRACK_GAINS`` bits 19:16, which read 4 after reset in 1.2 and 0 in 1.1 (interface
-specification, section ID of each release). Each later release, a metal-only one too, reads the next
-number.
+``ID`` reads 0x42410004 in release 1.4 and 0x42410003 in release 1.3. Releases 1.0, 1.1 and 1.2 read
+0x42410001, and a host tells 1.2 from 1.1 by ``TRACK_GAINS`` bits 19:16, which read 4 after reset in 1.2
+and 0 in 1.1 (interface specification, section ID of each release). Each later release, a metal-only one
+too, reads the next number.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -204,6 +219,14 @@ front of each macro's pin edge, where the stations stand. A metal-only change wo
 #. Hold the base layers with a frozen table against release 1.3's final DEF, and the front-end layers of
    the new GDS, fill included, against release 1.3's GDS (``make front_end_same``). Run the whole
    sign-off, the extra DRC rules and the project's scripts as ``make signoff`` does.
+
+Release 1.4 is the first such change (design plan, section Metal-only change of release 1.4). It takes 11
+spare cells: seven of ``spare_1_8`` (both NOR2, the ``a21oi`` as a NOR2, both NAND2 and the MUX2), three of
+``spare_2_8`` (a NOR2, the ``a21oi`` and the MUX2) and one inverter and the MUX2 of ``spare_2_7``, listed in
+``eco/spares_used.txt``. Those three groups are no longer complete, the other 79 are, and every standard
+cell stays within 300 um of a complete group except the cells nearest the used groups, which lie at most
+462.6 um from the next one (run 036). ``ID`` bits 0 and 1 moved to ``u_low`` and bit 2 to ``u_high``. The stage
+routed 37 nets again, and no cell was added, removed, resized or moved.
 
 Corners and derates
 -------------------
