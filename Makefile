@@ -63,15 +63,18 @@ signoff-extra: eco-gds
 	  --out $(BUILD)/signoff/eco_extra
 
 # The project's scripts run in the patched copy, whose bench gives the revision script its ID, on the change's
-# layout, with the table of used spares, and the front-end layers held to release 1.3's GDS.
+# layout, with the table of used spares, and the front-end layers held to release 1.3's GDS. They extract
+# their own SPEF from the final DEF, as on release 1.3's layout, where the flow leaves no final.spef.
 eco-scripts: eco-source
 	status=0; \
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) signoff-scripts $(eco_scripts_settings) || status=1; \
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) front_end_same $(eco_scripts_settings) || status=1; \
 	exit $$status
 eco_scripts_settings = SCRIPTS_LAYOUT=$(ECO_LAYOUT) SCRIPTS_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
+  SCRIPTS_SPEF='$$(SCRIPTS_BUILD)/$$(SCRIPTS_TAG)/extracted.spef' \
   SPARES_USED=$(CURDIR)/$(ECO_SPARES_USED) FRONT_END_REFERENCE=$(BALLARAT_BUILD)/final.gds \
-  FRONT_END_GDS=$(ECO_LAYOUT)/final.gds BUS_PLAN_SPEF=$(CURDIR)/$(BUILD)/signoff/eco/parasitics/slow_1p08V_125C.spef
+  FRONT_END_GDS=$(ECO_LAYOUT)/final.gds SCRIPTS_SIGNOFF_OUT=$(CURDIR)/$(BUILD)/signoff/eco \
+  BUS_PLAN_SPEF=$(CURDIR)/$(BUILD)/signoff/eco/parasitics/slow_1p08V_125C.spef
 
 # Release 1.3 on its own layout, as its release run judged it
 signoff-1.3: gds
