@@ -20,52 +20,87 @@
  
  The bound follows from the specification and the model. ``RATE`` is 0 through hop 64, so at hop 64 it is
  the whole offset, 497.9 ppm, from the true value, and no tighter bound can hold there. The model's
-@@ -132,6 +135,13 @@
- with ``GATE`` copied in every cycle instead of at the hop start was seen to fail with ``RATE after hop 68
- is 0x016dc400, expected 0x027ee400``.
+@@ -115,22 +118,37 @@
+ ``RATE -600724480 (-546.4 ppm) after hop 64, more than 500 ppm from the true 497.9 ppm``. ``drift_slow`` fails
+ at hop 3 (``DELAY after hop 3 is 0x00015c00``, tracking high).
  
-+``drift_fast`` writes ``TRACK_GAINS`` twice more in the same way (words 28 to 31 of ``params.hex``).
-+The write of ``GATE`` 0 with ``REACQUIRE`` 0 in hop 83, whose rejection makes a seed due, must leave hop
-+84 without a seed, since hop 84 is the first hop whose copy of ``GATE`` is 0. H is 128 in that copy, so a
-+tracker that looked for the due seed through H would also seed. The write of ``GATE`` 4 with ``REACQUIRE``
-+1 in hop 84 turns the gate on again from hop 85, and the seed then needs eight new rejections (hops 85 to
-+92).
+-A case whose first ``ref_bclk`` edge lies more than a period after time 0 (``drift_fast``, at 37.6 us)
++A case whose first ``ref_bclk`` edge lies more than a period after time 0 (``drift_fast``, at 42.6 us)
+ gets its bit clock from the first edge of the same grid after time 0, with ``ref_lrclk`` high and no
+ frame before that edge. The I2S port leaves reset only on bit clock edges, and the contract has it take
+ the first frame after the ``rst_n`` release, as a bus whose clock runs from power-up does. With the clock
+-started at 37.6 us the port was still in reset at the first ``ref_lrclk`` fall, lost that frame, and
+-``FIFO`` after hop 0 read 0x10076 against the model's 0x10077.
++started at its first edge (37.6 us in release 1.3's case) the port was still in reset at the first
++``ref_lrclk`` fall, lost that frame, and ``FIFO`` after hop 0 read 0x10076 against the model's 0x10077.
+ 
+ Where the case gives a register write (``workload``, hop 6), the bench writes ``MU`` and ``DELTA`` as one
+ burst 11 us after the hop start seen at the pins, well inside the resample phase, and reads them back
+ after the hop. The model applies the write from the next hop, so a register file that takes it in the
+ same hop fails the comparison from the outputs of hop 7 on. ``drift_fast`` writes ``TRACK_GAINS``
+ (``BETA`` 8, ``GATE`` 4, ``REACQUIRE`` 1) the same way in hop 68 and reads it back. The innovation of hop
+-68 (-17,480) lies beyond the new gate, so a register file that gave the tracker the new ``GATE`` in hop
++68 (-17,465) lies beyond the new gate, so a register file that gave the tracker the new ``GATE`` in hop
+ 68 would reject it, and one that gave it the new ``BETA`` would give another ``RATE``. A copy of the RTL
+ with ``GATE`` copied in every cycle instead of at the hop start was seen to fail with ``RATE after hop 68
+-is 0x016dc400, expected 0x027ee400``.
++is 0x016dc400, expected 0x027ee400`` on release 1.3's case.
 +
++``drift_fast`` writes ``TRACK_GAINS`` four times more in the same way (words 28 to 35 of
++``params.hex``), and ``CTRL`` twice, each after the ``TRACK_GAINS`` write of its hop (words 36 to 39).
++The bench takes ``TRACK`` from the hop copy of ``CTRL`` when it decides whether a hop took its
++measurement. The write of ``GATE`` 0 with ``REACQUIRE`` 0 in hop 83, whose rejection makes a seed due,
++must leave hop 84 without a seed, since hop 84 is the first hop whose copy of ``GATE`` is 0. H is 128 in
++that copy, so a tracker that looked for the due seed through H would also seed. The write of ``GATE`` 4
++with ``REACQUIRE`` 2 (H = 16) in hop 84 turns the gate on again from hop 85, and hops 85 to 92 are
++rejected while tracking stays high. In hop 92 the host writes ``GATE`` 0 with ``REACQUIRE`` 1 (H = 8) and
++``TRACK`` 0, so hop 93 starts while tracking with a count of 8, at least the new H, and takes no
++measurement. Tracking must read 1 after hop 93, since a count of at least H clears tracking only while
++the copy of ``GATE`` is set, and the count must clear although no measurement reaches the limit step.
++``GATE`` 4 and ``TRACK`` 1 are written in hop 93. A count that survived hop 93 would end tracking at the
++copy of hop 94 and seed there; with the count cleared, the seed needs eight new rejections (hops 94 to
++101).
+ 
  With the gate off, ``drift_fast`` keeps ``RATE`` small and positive, so the resampler's read position
  never takes the carry of its phase fraction. ``BETA`` 8 from hop 69 and the positive innovations of hops
- 72 to 75 (the first is +2,753) turn ``RATE`` negative from hop 73, and every output then advances the
-@@ -144,8 +154,8 @@
+@@ -144,9 +162,10 @@
  last ``ref_bclk`` falling edge before it, so the frames keep their grid.
  
  To fit the time budget of the sign-off runs the case runs stop after the hops in the table, so fewer
 -frames are compared than the case files hold. The ten runs simulate 185 ms together, 92 ms of them in
 -``drift_fast``. Release 1.1's runs simulated 175 ms (79 ms in ``drift_fast`` and 12 ms in ``fullscale``,
-+frames are compared than the case files hold. The ten runs simulate 194 ms together, 101 ms of them in
-+``drift_fast``, whose pending seed case added nine hops in release 1.4. Release 1.1's runs simulated 175 ms (79 ms in ``drift_fast`` and 12 ms in ``fullscale``,
- which now runs 5 hops rather than 8).
+-which now runs 5 hops rather than 8).
++frames are compared than the case files hold. The ten runs simulate 203 ms together, 110 ms of them in
++``drift_fast``, whose cases of ``GATE`` 0 added eighteen hops in release 1.4. Release 1.1's runs
++simulated 175 ms (79 ms in ``drift_fast`` and 12 ms in ``fullscale``, which now runs 5 hops rather than
++8).
  
  Release 1.2's bench ran over the guide of 40 s. Nearly all of the time is the design's evaluation on each
-@@ -180,6 +190,14 @@
+ edge of ``clk``, about four passes of the simulator's active region, and the bench can neither skip hops
+@@ -180,6 +199,17 @@
       - 47.6 s
     * - release 1.3
       - 35.3 s
 +   * - release 1.4
-+     - 35.5 s and 39.0 s
++     - 37.5 s alone, 41.0 s and 45.3 s with coverage beside
 +
-+Release 1.4's figures are from ``signoff run signoff/ballarat_eco.toml --only design,bench,coverage -j 6``
-+and ``--only bench -j 6`` on the patched copy (``make eco-source``), at a load average of 11 to 13 from
-+other work. Release 1.3's bench, run with ``--only bench -j 6`` between the two, read 41.1 s there, so
-+the load moves the figure by more than the nine hops that release 1.4 adds to ``drift_fast`` (20.1 s for
-+release 1.3's run and 18.4 s and 20.9 s for release 1.4's in those three runs).
++Release 1.4's figures are from ``signoff run signoff/ballarat_eco.toml --only bench -j 6`` and ``--only
++design,bench,coverage -j 6`` on the patched copy (``make eco-source``) with ``drift_fast`` at 106 hops,
++at a load average of 6.5 to 9 from other work. In the same hour release 1.3's bench read 41.8 s and
++36.6 s with ``--only bench -j 6`` and 41.3 s with ``--only design,bench,coverage -j 6``, so the load
++moves the figure by as much as the eighteen hops that release 1.4 adds to ``drift_fast``. That run took
++20.3 s alone and 21.8 s and 23.0 s with coverage beside, against 18.0 s to 19.7 s for release 1.3's 88
++hops. At release 1.3's unloaded 35.3 s and about 0.19 s a hop, the bench would take about 38.7 s alone
++and, as run 030 read 6.8% slower inside a whole sign-off, about 41.4 s there, over the guide of 40 s.
  
  The same command took 46.8 s for release 1.2's bench, with only the ``ID`` value changed, at a load
  average of about 15.
-@@ -201,15 +219,18 @@
+@@ -201,15 +231,20 @@
         earlier (the model gives 10.5 dB at this length). The case notes show that an update with the
         wrong conjugate does not converge on these echo paths
     * - ``+test=drift_fast``
 -     - 88
-+     - 97
++     - 106
       - reference at +497.9 ppm from the engine reset through the tracker's warm-up (hops 0 to 63, with
         valid measurements from hop 5) and five tracked hops with the gate off: ``DELAY`` set in hop 64,
         ``RATE`` rising from hop 65, each within the bound above. Three I2S port resets after hop 0, each
@@ -76,14 +111,16 @@
 -       warm-up and clears tracking, so the valid measurement of hop 87 is not taken
 +       1, ``BETA`` 8): a negative ``RATE`` from hop 73 and rejected hops 76 to 83, which make a seed due.
 +       ``TRACK_GAINS`` written in hop 83 with ``GATE`` 0 and ``REACQUIRE`` 0: hop 84 updates and does not
-+       seed (``LAG`` bit 10 low, ``STATUS`` bit 3 high after it). ``GATE`` 4 and ``REACQUIRE`` 1 written
-+       again in hop 84: rejected hops 85 to 92, a seed after them in hop 93, and a reference gap (no
-+       reference for hop 94, a recentre in hop 95) that restarts the warm-up and clears tracking, so the
-+       valid measurement of hop 96 is not taken
++       seed (``LAG`` bit 10 low, ``STATUS`` bit 3 high after it). ``GATE`` 4 and ``REACQUIRE`` 2 written
++       in hop 84: rejected hops 85 to 92 while tracking. ``GATE`` 0, ``REACQUIRE`` 1 and ``TRACK`` 0
++       written in hop 92: hop 93 takes no measurement and keeps tracking. ``GATE`` 4 and ``TRACK`` 1
++       written in hop 93: rejected hops 94 to 101, a seed after them in hop 102, and a reference gap (no
++       reference for hop 103, a recentre in hop 104) that restarts the warm-up and clears tracking, so
++       the valid measurement of hop 105 is not taken
     * - ``+test=drift_slow``
       - 4
       - reference at -497.4 ppm, up to the first valid measurement (hop 3), which the warm-up must ignore:
-@@ -231,7 +252,7 @@
+@@ -231,7 +266,7 @@
       - see below
  
  ``spi``: a frame that starts 30 ns after the chip reset is ignored, and one 100 ns after it is answered.
@@ -92,49 +129,52 @@
  value (``ID_VALUE`` in the bench), here and in the first frame after each reset of ``spi``, ``resets``
  and ``drift_fast``, so every pass of the sign-off reads it at the pins. Every read-write register with ones, zeros and
  patterns (unused bits, ``DELTA`` 0 stored as 1, ``BETA`` clamped to 8 and 24). ``TRACK_GAINS`` with
-@@ -372,7 +393,8 @@
+@@ -372,7 +407,9 @@
  The figures below are from ``signoff run signoff/ballarat.toml --only
  lock,design,bench,coverage,mutants -j 6`` on release 1.3's RTL with this bench. The draw and its
  verdicts are release 1.2's, mutant for mutant. Three drawn mutants were proved to change no output (7,
 -12, 16) and were replaced.
 +12, 16) and were replaced. ``signoff run signoff/ballarat_eco.toml --only mutants -j 6`` on release
-+1.4's patched copy gave the same draw and the same verdicts, mutant for mutant, and the same figures.
++1.4's patched copy, with ``drift_fast`` at 97 hops, gave the same draw and the same verdicts, mutant for
++mutant, and the same figures.
  
  .. list-table::
     :header-rows: 1
-@@ -392,7 +414,59 @@
+@@ -392,7 +429,63 @@
  
  A release counts the bench alone, so it misses the bar over all modules. Coverage in the same run was
  98.6% of lines and 97.6% of branches by the bench alone. Its bench check reported 44.8 s, since coverage
 -ran beside it.
-+ran beside it. Release 1.4's coverage (``--only design,bench,coverage``) is 98.6% of lines and 97.8% of
-+branches by the bench alone.
++ran beside it. Release 1.4's coverage (``--only design,bench,coverage``, ``drift_fast`` at 106 hops) is
++98.7% of lines and 97.9% of branches by the bench alone.
 +
 +Release 1.4's draw holds no mutant of its change to the tracker. We made eleven by hand, each one
 +condition or term of the change inverted, stuck or dropped in the patched copy's ``drift_tracker.sv``,
-+built each in a scratch folder, and ran ``drift_fast`` and the tracker's unit bench on it. The unit bench
-+fails on all eleven, ``drift_fast`` on nine:
++built each in a scratch folder with the bench's make rules, and ran ``drift_fast`` at 106 hops on it.
++``drift_fast`` fails on all eleven, and the copy without a mutant passes. The unit bench column is from
++an earlier run of the same eleven mutants on the tracker's vectors, which this change leaves alone, and
++was not repeated:
 +
 +.. list-table::
 +   :header-rows: 1
 +
 +   * - change
-+     - ``drift_fast``
++     - ``drift_fast``, first error
 +     - unit bench, first failing step
 +   * - ``count_nonzero`` stuck at 0
-+     - ``RATE after hop 84 is 0xee11e400, expected 0xc0000000``
++     - ``RATE after hop 84 is 0xedc46800, expected 0xc0000000``
 +     - 873 (``RATE``)
 +   * - ``count_nonzero`` stuck at 1
-+     - tracking 1 after hop 0
++     - tracking 1 after hop 0, expected 0
 +     - 0 (tracking from the start)
 +   * - ``tracking_kept`` without the ``GATE`` term
-+     - ``DELAY after hop 93 is 0x0004f671, expected 0x0005dd00``
++     - ``DELAY after hop 102 is 0x0004f679, expected 0x0005d600``
 +     - 548 (``RATE``)
 +   * - ``tracking_kept`` with the ``GATE`` term inverted
 +     - ``RATE after hop 84`` as in the first row
 +     - 548 (``RATE``)
 +   * - ``tracking_kept`` stuck at 1
-+     - tracking 1 after hop 0
++     - tracking 1 after hop 0, expected 0
 +     - 0 (tracking from the start)
 +   * - the default ``tracking <= tracking_kept`` dropped
 +     - tracking 0 after hop 84, expected 1
@@ -146,31 +186,31 @@
 +     - ``RATE after hop 84`` as in the first row
 +     - 873 (``RATE``)
 +   * - the count's clear without the ``GATE`` 0 term
-+     - passes
++     - ``DELAY after hop 94 is 0x0005de00, expected 0x0004f679``
 +     - 1505 (tracking before the start, then gated clock edges)
 +   * - the count's clear on ``GATE`` set instead of 0
 +     - tracking 1 after hop 83, expected 0
 +     - 547 (tracking)
 +   * - the due clause without its ``GATE`` term
-+     - passes
++     - tracking 0 after hop 93, expected 1
 +     - 1287 (tracking before the start)
 +
-+The two that ``drift_fast`` misses need a hop whose copy of ``GATE`` is 0 and whose count is not 0 at
-+its start, and that either takes no measurement (a taken one clears the count through the limit step)
-+or starts while tracking with the count at least H. The case has neither: hop 84 takes its measurement,
-+and the seed there is pending with tracking low. Either would need a second run of rejected hops, about
-+nine more hops (below, not checked). The unit bench covers both.
++The last but two and the last need a hop whose copy of ``GATE`` is 0 and whose count is not 0 at its
++start, and that either takes no measurement (a taken one clears the count through the limit step) or
++starts while tracking with the count at least H. Hop 93 is both. A count that survives it ends tracking
++at the copy of hop 94, which seeds, and a due clause without its ``GATE`` term ends tracking in hop 93
++itself. Neither case can share hop 84, since hop 84 must take its measurement with tracking low for the
++two mutants on ``tracking``, and each hop whose copy of ``GATE`` is 0 clears the count. So
++``drift_fast`` needs three runs of eight rejected hops and two hops with a copy of ``GATE`` 0.
  
  Three of the mutants fall in the logic of release 1.2, and the bench catches each:
  
-@@ -493,6 +567,10 @@
+@@ -493,6 +586,8 @@
  - ``REACQUIRE`` 0 (H = 128), ``REACQUIRE`` lowered below or raised above a running count, and the gate's
    edge (an innovation of exactly G and of G + 1) at the pins. These need long or exactly placed runs of
    measurements, and the unit bench of the tracker covers them.
-+- ``GATE`` 0 written with ``REACQUIRE`` lowered below a running count while tracking, where release 1.4
-+  keeps tracking and clears the count, and the gated clock's edges while ``GATE`` is 0. At the pins this
-+  needs a second run of eight or more rejected hops while tracking, about nine hops beyond the time
-+  budget. The unit bench of the tracker covers both, and counts the gated clock's edges of every hop.
++- The gated clock's edges while ``GATE`` is 0, which the pins do not show. The unit bench of the
++  tracker counts the gated clock's edges of every hop.
  - The negative drift past the warm-up, because ``drift_slow`` stops in the warm-up and its case holds 32
    hops. A negative ``RATE`` is reached only by the change of ``BETA`` in ``drift_fast``.
  - Scan shift, which the project's scan script covers.
@@ -185,46 +225,53 @@
    localparam logic [3:0] GATE_RESET = 4'd4;
    localparam logic [3:0] REACQUIRE_RESET = 4'd13;
    localparam logic [31:0] TRACK_GAINS_RESET = {8'h0, REACQUIRE_RESET, GATE_RESET, 16'h1108};
-@@ -342,9 +342,10 @@
+@@ -342,9 +342,11 @@
    endtask
  
    // CASE FILES
 -  localparam int MAX_FRAMES = 1536;
 -  localparam int MAX_HOPS = 96;
 -  localparam int PARAM_WORDS = 28;
-+  localparam int MAX_FRAMES = 1664;
-+  localparam int MAX_HOPS = 104;
-+  localparam int PARAM_WORDS = 32;
-+  localparam int GAINS_WRITES = 3;
++  localparam int MAX_FRAMES = 1792;
++  localparam int MAX_HOPS = 112;
++  localparam int PARAM_WORDS = 40;
++  localparam int GAINS_WRITES = 5;
++  localparam int CONTROL_WRITES = 2;
  
    logic [31:0] params [PARAM_WORDS];
    logic [15:0] mic_in [4 * MAX_FRAMES];
-@@ -359,7 +360,8 @@
+@@ -359,7 +361,10 @@
    int compare_first_frame = 0;
    int case_hops = 0;
    int write_hop = -1;          // hop in which MU and DELTA are written, -1 for none
 -  int gains_hop = -1;          // hop in which TRACK_GAINS is written, -1 for none
-+  int gains_hop [GAINS_WRITES] = '{-1, -1, -1};    // hops in which TRACK_GAINS is written, -1 for none
++  int gains_hop [GAINS_WRITES] = '{default: -1};    // hops in which TRACK_GAINS is written, -1 for none
 +  logic [31:0] gains_value [GAINS_WRITES];
++  int control_hop [CONTROL_WRITES] = '{default: -1};    // hops in which CTRL is written, -1 for none
++  logic [31:0] control_value [CONTROL_WRITES];
    int gap_first = -1;          // first I2S frame not sent, -1 for no reference gap
    int gap_after = -1;          // first I2S frame sent after the gap
    string case_root = "tests/cases";
-@@ -400,7 +402,13 @@
+@@ -400,7 +405,17 @@
      compare_first_frame = params[3];
      case_hops = params[17];
      write_hop = params[19] == 32'hFFFF_FFFF ? -1 : int'(params[19]);
 -    gains_hop = params[24] == 32'hFFFF_FFFF ? -1 : int'(params[24]);
 +    for (int i = 0; i < GAINS_WRITES; i++) begin
-+      // the first write in words 24 and 25, the later ones in words 28 to 31
++      // the first write in words 24 and 25, the later ones in words 28 to 35
 +      int word;
 +      word = i == 0 ? 24 : 26 + 2 * i;
 +      gains_hop[i] = params[word] == 32'hFFFF_FFFF ? -1 : int'(params[word]);
 +      gains_value[i] = params[word + 1];
 +    end
++    for (int i = 0; i < CONTROL_WRITES; i++) begin
++      control_hop[i] = params[36 + 2 * i] == 32'hFFFF_FFFF ? -1 : int'(params[36 + 2 * i]);
++      control_value[i] = params[37 + 2 * i];
++    end
      gap_first = params[26] == 32'hFFFF_FFFF ? -1 : int'(params[26]);
      gap_after = params[27] == 32'hFFFF_FFFF ? -1 : int'(params[27]);
      if (case_frames > MAX_FRAMES || case_ref_frames > 3 * MAX_FRAMES + 16 || case_hops > MAX_HOPS ||
-@@ -499,16 +507,16 @@
+@@ -499,16 +514,30 @@
    endtask
  
    // TRACK_GAINS written as one word inside the case's window after the hop start
@@ -243,10 +290,24 @@
        fail($sformatf("bench timing: the TRACK_GAINS write of hop %0d took %.0f to %.0f ns after the hop start, outside %0d to %0d ns",
 -                     gains_hop, frame_start - hop_start, u_spi.frame_end - hop_start, params[22], params[23]));
 +                     gains_hop[index], frame_start - hop_start, u_spi.frame_end - hop_start, params[22], params[23]));
++  endtask
++
++  // CTRL written as one word inside the same window, after a TRACK_GAINS write of the hop
++  task automatic write_control_in_hop(input realtime hop_start, input int index);
++    realtime frame_start;
++    if ($realtime < hop_start + params[22] + 1000.0)
++      wait_until(hop_start + params[22] + 1000.0);
++    frame_start = $realtime;
++    u_spi.write(CTRL, control_value[index]);
++    $display("bench: CTRL 0x%08h written %.1f to %.1f us after the start of hop %0d", control_value[index],
++             (frame_start - hop_start) / 1000.0, (u_spi.frame_end - hop_start) / 1000.0, control_hop[index]);
++    if (frame_start < hop_start + params[22] || u_spi.frame_end > hop_start + params[23])
++      fail($sformatf("bench timing: the CTRL write of hop %0d took %.0f to %.0f ns after the hop start, outside %0d to %0d ns",
++                     control_hop[index], frame_start - hop_start, u_spi.frame_end - hop_start, params[22], params[23]));
    endtask
  
    // REFERENCE GAP
-@@ -541,6 +549,7 @@
+@@ -541,6 +570,7 @@
    logic [31:0] delay_before = 32'h0;
    int rejected_hops = 0;
    int reseeds = 0;             // seeds after H rejected hops
@@ -254,7 +315,7 @@
    int warm_up_restarts = 0;
  
    // the reference bit clock is 3/4 of the microphone bit clock at nominal rate
-@@ -548,9 +557,18 @@
+@@ -548,9 +578,32 @@
      return ((params[5] / 1.0) / (params[7] / 1.0) / 0.75 - 1.0) * 1.0e6;
    endfunction
  
@@ -272,10 +333,24 @@
 +        written = gains_hop[i];
 +      end
 +    return gains;
++  endfunction
++
++  // TRACK that the engine copied at the start of a hop
++  function automatic logic track_of_hop(input int hop);
++    logic track;
++    int written;
++    track = params[12][2];
++    written = -1;
++    for (int i = 0; i < CONTROL_WRITES; i++)
++      if (control_hop[i] >= 0 && control_hop[i] < hop && control_hop[i] > written) begin
++        track = control_value[i][2];
++        written = control_hop[i];
++      end
++    return track;
    endfunction
  
    task automatic check_tracker(input int hop, input logic [31:0] rate, input logic [31:0] delay,
-@@ -568,6 +586,13 @@
+@@ -568,10 +621,17 @@
        tracking_expected = 0;
        rejected_run = 0;
      end
@@ -289,7 +364,12 @@
      // a count of at least H ends tracking, here at the hop copy of a lowered REACQUIRE
      if (rejected_run >= reacquire_hops)
        tracking_expected = 0;
-@@ -615,7 +640,7 @@
+-    taken = params[12][2] && lag[8] && hop - warm_up_start >= WARMUP_HOPS;
++    taken = track_of_hop(hop) && lag[8] && hop - warm_up_start >= WARMUP_HOPS;
+ 
+     if (lag[9] && lag[10])
+       fail_shown($sformatf("LAG 0x%03h after hop %0d: rejected and seeded together", lag, hop));
+@@ -615,7 +675,7 @@
        fail_shown($sformatf("DELAY 0x%08h after hop %0d, inside the warm-up", delay, hop));
      if (hop <= WARMUP_HOPS && rate !== 32'h0)
        fail_shown($sformatf("RATE %0d after hop %0d, inside the warm-up", $signed(rate), hop));
@@ -298,7 +378,7 @@
        rate_ppm = $itor($signed(rate)) / RATE_PER_PPM;
        if (rate_ppm - true_rate_ppm > RATE_BOUND_PPM || true_rate_ppm - rate_ppm > RATE_BOUND_PPM)
          fail_shown($sformatf("RATE %0d (%.1f ppm) after hop %0d, more than %.0f ppm from the true %.1f ppm",
-@@ -763,8 +788,9 @@
+@@ -763,8 +823,12 @@
                         boundary));
        if (hop == write_hop)
          write_step_in_hop(rise);
@@ -307,10 +387,13 @@
 +      for (int i = 0; i < GAINS_WRITES; i++)
 +        if (hop == gains_hop[i])
 +          write_gains_in_hop(rise, i);
++      for (int i = 0; i < CONTROL_WRITES; i++)
++        if (hop == control_hop[i])
++          write_control_in_hop(rise, i);
        wait_not_busy();
        wait_clocks(4);
        check_hop(hop);
-@@ -772,8 +798,9 @@
+@@ -772,8 +836,12 @@
          check_register(MU, params[20], $sformatf("MU written in hop %0d", hop));
          check_register(DELTA, params[21], $sformatf("DELTA written in hop %0d", hop));
        end
@@ -319,22 +402,26 @@
 +      for (int i = 0; i < GAINS_WRITES; i++)
 +        if (hop == gains_hop[i])
 +          check_register(TRACK_GAINS, gains_value[i], $sformatf("TRACK_GAINS written in hop %0d", hop));
++      for (int i = 0; i < CONTROL_WRITES; i++)
++        if (hop == control_hop[i])
++          check_register(CTRL, control_value[i], $sformatf("CTRL written in hop %0d", hop));
        compare_outputs();
        if (hop == i2s_reset_hop)
          reset_i2s_in_right_channel();
-@@ -1565,19 +1592,21 @@
+@@ -1565,19 +1633,22 @@
    endtask
  
    // drift_fast runs from the engine reset through the tracker's warm-up, with three I2S port resets after
 -  // hop 0, and on with the gate off, then on: rejected hops, a seed after H of them and a reference gap.
-+  // hop 0, and on with the gate off, then on: rejected hops, a due seed dropped by GATE 0, a seed after H
-+  // rejected hops once the gate is on again, and a reference gap.
++  // hop 0, and on with the gate off, then on: rejected hops, a due seed dropped by GATE 0, a count cleared
++  // by GATE 0 in a hop without a measurement, a seed after H rejected hops once the gate is on again, and a
++  // reference gap.
    // drift_slow stays in the warm-up at the other end of the range, up to its first valid measurement.
    task automatic test_drift(input bit fast);
 -    watchdog_ns = fast ? 100.0e6 : 12.0e6;
 -    hop_limit = fast ? 88 : 4;
-+    watchdog_ns = fast ? 110.0e6 : 12.0e6;
-+    hop_limit = fast ? 97 : 4;
++    watchdog_ns = fast ? 120.0e6 : 12.0e6;
++    hop_limit = fast ? 106 : 4;
      i2s_reset_hop = fast ? 0 : -1;
      run_case(fast ? "drift_fast" : "drift_slow");
 -    $display("bench: RATE %0d (%.1f ppm) after the last hop, %0d rejected hops, %0d seeds after rejected hops, %0d warm-ups restarted",

@@ -75,20 +75,28 @@ CASES = {
 
 
 # RELEASE 1.4
-# drift_fast gains two TRACK_GAINS writes and nine hops. GATE 0 with REACQUIRE 0 (read as 16, H = 128) is
-# written in hop 83, whose eighth rejection makes the seed due, so hop 84 runs on a copy of GATE 0: the
-# pending seed is dropped and the measurement updates d and r. GATE 4 with REACQUIRE 1 is written again in
-# hop 84, so the count starts from 0 in hop 85, hops 85 to 92 are rejected and hop 93 seeds. The reference
-# gap moves to hop 94. The other cases are release 1.3's, with the longer parameter file.
+# drift_fast gains four TRACK_GAINS writes, two CTRL writes and eighteen hops. GATE 0 with REACQUIRE 0 (read
+# as 16, H = 128) is written in hop 83, whose eighth rejection makes the seed due, so hop 84 runs on a copy
+# of GATE 0: the pending seed is dropped and the measurement updates d and r. GATE 4 with REACQUIRE 2 (H =
+# 16) is written in hop 84, so hops 85 to 92 are rejected while tracking. GATE 0 with REACQUIRE 1 and TRACK
+# 0 are written in hop 92, so hop 93 starts with a count of 8 at H = 8 and takes no measurement: tracking
+# stays high and the count clears. GATE 4 and TRACK 1 are written again in hop 93, hops 94 to 101 are
+# rejected and hop 102 seeds. The reference gap moves to hop 103. At +500 ppm a decimated sample's hand-over
+# reaches a hop boundary near hop 100 from release 1.3's first ref_bclk edge, so the edge moves 5 us later.
+# The other cases are release 1.3's, with the longer parameter file.
 CASES_1_4 = copy.deepcopy(CASES)
 CASES_1_4["drift_fast"].update({
-    "hops": 97,
+    "hops": 106, "ref_first_rise": 42_600_000,
     "later_gains_writes": [{"hop": 83, "alpha": 4, "beta": 8, "gate": 0, "reacquire": 0},
-                           {"hop": 84, "alpha": 4, "beta": 8, "gate": 4, "reacquire": 1}],
-    "gap": {"hop": 94},
+                           {"hop": 84, "alpha": 4, "beta": 8, "gate": 4, "reacquire": 2},
+                           {"hop": 92, "alpha": 4, "beta": 8, "gate": 0, "reacquire": 1},
+                           {"hop": 93, "alpha": 4, "beta": 8, "gate": 4, "reacquire": 1}],
+    "control_writes": [{"hop": 92, "track": 0}, {"hop": 93, "track": 1}],
+    "gap": {"hop": 103},
 })
 RELEASES = {"1.3": CASES, "1.4": CASES_1_4}
-LATER_GAINS_WRITES = 2
+LATER_GAINS_WRITES = 4
+CONTROL_WRITES = 2
 
 
 def control_word(registers):
@@ -238,6 +246,9 @@ def generate_case(name, spec, root, release="1.3"):
     later_gains_writes = spec.get("later_gains_writes", [])
     for index, later in enumerate(later_gains_writes):
         writes[f"gains_{index + 2}"] = (later["hop"], {key: value for key, value in later.items() if key != "hop"})
+    control_writes = spec.get("control_writes", [])
+    for index, control in enumerate(control_writes):
+        writes[f"control_{index + 1}"] = (control["hop"], {"track": control["track"]})
     early = {}
     write_difference = {kind: [] for kind in writes}
     for n, count in enumerate(sample_counts):
@@ -263,7 +274,7 @@ def generate_case(name, spec, root, release="1.3"):
             hop = writes[kind][0]
             if kind == "step" and n > hop:
                 write_difference[kind].append(int(np.sum(early_record["outputs"] != records[-1]["outputs"])))
-            if kind.startswith("gains"):
+            if kind.startswith(("gains", "control")):
                 write_difference[kind].append(int(status_words(early_record) != status_words(records[-1])))
             if n == hop + WRITE_HOPS_CHECKED:
                 if sum(write_difference[kind]) == 0:
@@ -320,8 +331,15 @@ def generate_case(name, spec, root, release="1.3"):
                 parameters += [writes[kind][0], track_gains_word(dict(registers, **writes[kind][1]))]
             else:
                 parameters += [NO_WRITE, 0]
-    elif later_gains_writes:
-        raise ValueError(f"{name}: release 1.3's parameter file has no later TRACK_GAINS write")
+        # the hop and word of each CTRL write, whose run bit stays set
+        for index in range(CONTROL_WRITES):
+            kind = f"control_{index + 1}"
+            if kind in writes:
+                parameters += [writes[kind][0], control_word(dict(registers, **writes[kind][1]))]
+            else:
+                parameters += [NO_WRITE, 0]
+    elif later_gains_writes or control_writes:
+        raise ValueError(f"{name}: release 1.3's parameter file has no later TRACK_GAINS or CTRL write")
     write_hex(os.path.join(folder, "params.hex"), parameters, 8)
 
     status = []

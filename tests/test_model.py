@@ -416,16 +416,18 @@ class GatedChain(unittest.TestCase):
             self.assertEqual(different + errors, [], name)
 
     def test_release_1_4_drift_fast_drops_the_pending_seed(self):
-        # hops 76 to 83 rejected, GATE 0 written in hop 83: hop 84 updates instead of seeding, GATE 4 is
-        # written again in hop 84, and hops 85 to 92 give release 1.2's seed in hop 93
+        # hops 76 to 83 rejected, GATE 0 written in hop 83: hop 84 updates instead of seeding. Hops 85 to 92
+        # are rejected at H 16, GATE 0 with H 8 and TRACK 0 written in hop 92 clear the count of 8 in hop 93,
+        # and after GATE 4 and TRACK 1 in hop 93, hops 94 to 101 give release 1.2's seed in hop 102
         output = tempfile.mkdtemp()
         result = gen_cases.generate_case("drift_fast", gen_cases.CASES_1_4["drift_fast"], output, "1.4")
-        self.assertEqual(result["rejected"], list(range(76, 84)) + list(range(85, 93)))
-        self.assertEqual(result["seeded"], [64, 93])
-        self.assertEqual(result["gaps"], [0, 94, 95])
+        self.assertEqual(result["rejected"], list(range(76, 84)) + list(range(85, 93)) + list(range(94, 102)))
+        self.assertEqual(result["seeded"], [64, 102])
+        self.assertEqual(result["gaps"], [0, 103, 104])
         with open(os.path.join(output, "drift_fast", "params.hex")) as handle:
             words = [int(line, 16) for line in handle.read().splitlines()[1:]]
-        self.assertEqual(words[24:26] + words[28:], [68, 0x140804, 83, 0x000804, 84, 0x140804])
+        self.assertEqual(words[24:26] + words[28:],
+                         [68, 0x140804, 83, 0x000804, 84, 0x240804, 92, 0x100804, 93, 0x140804, 92, 0x3, 93, 0x7])
 
     def test_release_1_3_tracker_vectors_regenerate(self):
         output = tempfile.mkdtemp()
