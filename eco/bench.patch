@@ -135,8 +135,8 @@
  verdicts are release 1.2's, mutant for mutant. Three drawn mutants were proved to change no output (7,
 -12, 16) and were replaced.
 +12, 16) and were replaced. ``signoff run signoff/ballarat_eco.toml --only mutants -j 6`` on release
-+1.4's patched copy, with ``drift_fast`` at 97 hops, gave the same draw and the same verdicts, mutant for
-+mutant, and the same figures.
++1.4's patched copy, with ``drift_fast`` at 106 hops, gave the same draw and the same verdicts, mutant
++for mutant (survivors 8, 18 and 94), and the same figures.
  
  .. list-table::
     :header-rows: 1
