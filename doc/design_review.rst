@@ -393,3 +393,95 @@ reviewed with the requirements and the plan. The covering figures are those of t
        folder) beside the whole sign-off, and fails if they fail.
      - the extra rules' run in run 034 (its time and result); run 032 found slit markers on the supply
        straps, now cured
+
+Review of the revision after release 1.3 (metal-only ECO)
+---------------------------------------------------------
+
+The rule of GATE 0 after rejected hops, built from spare cells on release 1.3's routed layout, was reviewed
+with the requirements, the plan and the layout. The covering figures are those of the working tree's ECO
+(run 036), the release run (run 037) and CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 39
+     - At GATE 4 and REACQUIRE 13 (H = 104) the 104th rejected hop makes a seed due and tracking falls;
+       the host then writes GATE 0 with REACQUIRE 0 (H = 128), and a rule built on the count against H
+       reads nothing pending, so the next measurement still seeds d.
+     - serious
+     - A seed after rejected hops is found from the tracker's state (tracking low with a nonzero count),
+       not from H.
+     - the model's test with these numbers, the tracker's unit bench (case a), ``test=drift_fast`` (GATE 0
+       and REACQUIRE 0 written in hop 83 over the due seed, hop 84 updates with ``LAG`` bits 9 and 10 low),
+       sign-off ``equiv`` and ``rtl`` of the ECO layout against the patched synthesis and RTL
+   * - 40
+     - A count held while GATE is 0 keeps the clock gate's term ``tracking and count >= H`` high in every
+       cycle (about 181 flip-flops clocked, some 0.5 mW) and seeds at a later nonzero GATE.
+     - serious
+     - The count clears at every edge of the tracker's clock while the hop copy of GATE is 0, one more term
+       in its existing clear.
+     - the tracker's unit bench (the gated clock's edges counted in every hop, three hops with TRACK 0
+       after the write, a later write of GATE 4 with no seed), ``test=drift_fast`` (hop 93 starts with
+       GATE 0, a count of 8 over H = 8 and no measurement, and hop 94 on GATE 4 must not seed), sign-off
+       ``power`` of the ECO layout
+   * - 41
+     - The rule as first worded fails against the hop copy (a write early in hop 84 still meets the copy of
+       GATE 4 when the tracker runs late in that hop) and after a reference gap, after which release 1.1
+       would take a measurement that the netlist, with no record of why the warm-up restarted, cannot.
+     - serious
+     - The interface specification states the rule against the hop copy, what the hop of the write still
+       does, and the gap case as part of the rule. No flip-flop is added.
+     - the model's tests and the tracker's unit bench (the hop of the write, a gap before the write)
+   * - 42
+     - The spare script counts a group complete only while every cell is tied and open, so a used group
+       fails ``make spare_cells`` and ``make signoff``.
+     - serious
+     - The script reads the committed table of used spares, counts a group complete while it keeps a free
+       cell of every type, and holds the cells whose group was used to 530 um, a bound derived from the
+       lattice in the design plan.
+     - ``make spare_cells`` on the ECO's DEF with the table (79 of 82 groups complete, those cells at most
+       462.6 um from the next complete group), ``make test-spare_cells``
+   * - 43
+     - The bench's 40 s guide cannot hold a due case and a pending case at the pins.
+     - serious
+     - One pending-seed case at the pins inside ``drift_fast``, the other write cases in the tracker's
+       unit bench. ``drift_fast`` grew from 88 to 106 hops, nine of them so that the main bench catches
+       every hand-made mutant of the new logic (tb/README.rst).
+     - sign-off ``bench`` of the patched copy, alone and in run 037
+   * - 44
+     - The extra rules' time-out is unknown, and their front-end part had not ended after 3 h 20 min.
+     - minor
+     - That part was run to its end on release 1.3's GDS (run 035) and the extra configurations'
+       patience is set from its time.
+     - run 035, the extra rules on the ECO's GDS (run 036)
+   * - 45
+     - The frozen check compares instances and places, while the GDS step redoes the Activ fill.
+     - minor
+     - A project script compares the front-end layers of the ECO's GDS with release 1.3's, cell by cell.
+     - ``make front_end_same`` on the ECO's GDS, ``make test-front_end_same``
+   * - 46
+     - Spare gates and revision cells are dont_touch, and the database refuses to connect or disconnect
+       their pins.
+     - minor
+     - The ECO script lifts dont_touch per instance and net for each edit and sets it again, and fails if
+       the set of dont_touch objects differs from the start's.
+     - the ECO stage's figures (19 lifted, none left lifted, none added)
+   * - 47
+     - A moved ID bit may end past the revision script's load distance.
+     - minor
+     - Bits 0 to 2 were measured on release 1.3's DEF (7.6, 14.3 and 4.3 um from the load), and the bound of
+       25.3 um is stated from the pairs' geometry.
+     - ``make revision_cells`` on the ECO's DEF (0x42410004), ``make test-revision_cells``
+   * - 48
+     - With GATE 0 and a dropped seed, what ``STATUS`` bit 3 and its pin show is unstated.
+     - minor
+     - They read 0 from the fall until the tracker's run in the first hop with GATE 0, and 1 from then on,
+       whether or not a measurement is taken (interface specification).
+     - the tracker's unit bench (tracking just before and after each start), ``test=drift_fast``
+       (``STATUS`` bit 3 back to 1 in hop 84)
