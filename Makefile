@@ -51,14 +51,14 @@ measure = python3 scripts/measure.py --table $(PARTS) --part $(1) --
 signoff:
 	status=0; \
 	$(call measure,release_1_3_layout) $(MAKE) --no-print-directory gds || status=1; \
-	$(call measure,eco_layout) $(MAKE) --no-print-directory eco-gds eco-synth || status=1; \
+	$(call measure,eco_layout) $(MAKE) --no-print-directory eco-source eco-gds eco-synth || status=1; \
 	$(call measure,whole_signoff) signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	  --out $(BUILD)/signoff/eco || status=1; \
 	$(call measure,project_scripts) $(MAKE) --no-print-directory eco-scripts || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules on the change's GDS
-signoff-extra: eco-gds
+signoff-extra: eco-source eco-gds
 	$(call measure,extra_rules) signoff run $(ECO_EXTRA_CONFIG) --only drc -j $(EXTRA_SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff/eco_extra
 
