@@ -1,7 +1,10 @@
 include = "signoff/ballarat.limits.toml"
-# The kit's extra DRC rules, which the whole sign-off of a design of over 10,000 cells leaves out, on the same
-# layout. make signoff runs this configuration with --only drc beside the whole sign-off, so that every release,
-# and a later metal-only change, is held to them.
+# The kit's extra DRC rules, which the whole sign-off of a design of over 10,000 cells leaves out, on
+# the change's layout. make signoff-extra runs it with --only drc after make signoff,
+# never beside the whole sign-off, whose memory it would take. Each deck may run 180 minutes times
+# patience. The front-end part (179 rules, flat on one thread) has not ended in any run: it ran 1 h 55 min
+# and over 3 h 20 min without a result (runs 035 and 034), so patience stays 4 (12 h), above every time
+# measured.
 name = "ballarat-eco-extra"
 design = "build/eco/design.json"
 patience = 4
