@@ -40,7 +40,7 @@ eco-bench: eco-source
 # Every part runs even when another fails, and any failure fails the target. Each part's time and peak memory
 # go to build/release_parts.tsv. SIGNOFF_ARGS=--record renews runs/signoff.csv. The kit's extra DRC rules on
 # the same GDS are make signoff-extra, run after this target from the same checkout: the two do not fit in
-# this machine's memory side by side, and their front-end part alone runs for hours (see the design plan).
+# this machine's memory side by side, and their front-end part alone runs for hours (run 035).
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_CONFIG := signoff/ballarat_eco.toml
 ECO_EXTRA_CONFIG := signoff/ballarat_eco_extra.toml

@@ -16,16 +16,16 @@ ballarat,timed_endpoints,49289
 ballarat,wire_length_um,3.70136e+06
 ballarat-eco,bench_error_loop_cycles,9
 ballarat-eco,bench_hop_cycles,48951
-ballarat-eco,cell_area_um2,1.08445e+06
+ballarat-eco,cell_area_um2,1.11119e+06
 ballarat-eco,core_area_um2,1.15204e+07
 ballarat-eco,die_area_um2,1.8115e+07
 ballarat-eco,excepted_endpoints,833
 ballarat-eco,exceptions,16
-ballarat-eco,hold_slack_ns,0.113377
+ballarat-eco,hold_slack_ns,0.114323
 ballarat-eco,max_delays_ns,11.428
 ballarat-eco,period_ns,11.428
-ballarat-eco,power_mw,24.6846
-ballarat-eco,setup_slack_ns,1.02458
-ballarat-eco,synth_cells,50921
+ballarat-eco,power_mw,24.9768
+ballarat-eco,setup_slack_ns,1.10048
+ballarat-eco,synth_cells,50983
 ballarat-eco,timed_endpoints,49289
-ballarat-eco,wire_length_um,3.68847e+06
+ballarat-eco,wire_length_um,3.70674e+06
