@@ -33,3 +33,6 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 032,2026-12-26,7924b1d (run 030's clean clone),release 1.2's GDS: the extra DRC rules (four of six parts),,,,,,11 (Slt.c),,,,,031_new_base.rst
 033,2026-12-26,546883e and 1a977c3 (working trees),routed with spares (flow timing; sign-off subsets on the first),1.073,1.073,,0.120,0,0 (route),1111193,50829,64428,51.8,031_new_base.rst
 034,2026-12-26,05172e3 (flow and configurations as 5200d34),release 1.3: make signoff from a clean checkout (whole sign-off run again by hand after two out-of-memory stops; extra rules' front-end part unfinished),1.100,1.100,0.000,0.114,0,0,1111193,50793,64428,51.8,034_release.rst
+035,2026-12-26,02e9f41 (run 034's build) and 868170e (working tree),the extra DRC rules on release 1.3's GDS (every part clean but the front-end part; it never ended) and on the change's (the latch-up part extra4 also stopped),,,,,,0 (711 Pad.fR noted),,,,,035_extra_rules.rst
+036,2026-12-26,868170e to c12b65a (working tree),release 1.4's metal-only change (sign-off subsets and the project's scripts),1.100,1.100,,0.114,,0 (route),1111193,50983,64428,51.8,036_metal_eco.rst
+037,2026-12-26,3d6689b,release 1.4: make signoff from a clean checkout (release 1.3 rebuilt from RTL; the metal-only change; whole sign-off; the project's scripts; then make signoff-extra),1.100,1.100,0.000,0.114,0,0,1111193,50983,64428,51.8,037_release.rst
