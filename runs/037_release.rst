@@ -32,16 +32,15 @@ the measuring wrapper (build/release_parts.tsv):
      - 3.0 GB
      - every script passed
    * - the extra DRC rules (``make signoff-extra``, afterwards)
-     - started at 17:46, still running at 18:52
+     - started at 17:46; nine parts ended by 19:41
      - 6.9 GB the largest part
-     - eight of ten parts ended clean; ``extra4`` and ``extra0`` running
+     - nine of ten parts ended clean; ``extra0`` running at landing
 
 In ``make signoff-extra`` the database step took 19 minutes, and the parts then ran eight at a time: ``extra1``
 (12 min), ``extra2`` (14), ``extra5`` (10), ``back`` (19, with the 711 ``Pad.fR`` markers of the kit's bond
 pads, noted), ``wells`` (10), ``front`` (19), ``density`` (30) and ``extra3`` (12) ended with no marker. The
-latch-up part ``extra4``, which took 105 min on release 1.3's GDS, and the front-end part ``extra0`` were
-still running 46 minutes in, when this record was written and the release was landed; their results are not
-part of this record.
+latch-up part ``extra4`` ended clean after 95 min (19:41). The front-end part ``extra0`` was still running
+when the release was landed, 96 minutes in, and its result is not part of this record.
 
 The peak is the sum of the resident memory of the part's processes, read every 2 s. Two earlier tries at
 the same commit's flow did not count. The first (at a58ee11) stopped at the sign-off, which found no
