@@ -57,10 +57,15 @@ signoff:
 	$(call measure,project_scripts) $(MAKE) --no-print-directory eco-scripts || status=1; \
 	exit $$status
 
-# The kit's extra DRC rules on the change's GDS
-signoff-extra: eco-source eco-gds
-	$(call measure,extra_rules) signoff run $(ECO_EXTRA_CONFIG) --only drc -j $(EXTRA_SIGNOFF_THREADS) \
-	  --out $(BUILD)/signoff/eco_extra
+# The kit's extra DRC rules on the change's GDS, as make builds it. The build and the rules are measured
+# apart; build/extra_parts.tsv gets each deck's first and last sighting and peak, and the machine's largest
+# use while the rules ran. On this die the sign-off runs four decks at once and the density rules beside
+# them; in run 037 (-j 8) their peaks added to 27.3 GB at most, and the sign-off's own process to 5 to 7 GB
+# more, which leaves side work about 5 GB under 40 GB until the short decks have ended.
+signoff-extra:
+	$(call measure,extra_rules_layout) $(MAKE) --no-print-directory eco-source eco-gds
+	python3 scripts/measure.py --table $(PARTS) --part extra_rules --subparts $(BUILD)/extra_parts.tsv -- \
+	  signoff run $(ECO_EXTRA_CONFIG) --only drc -j $(EXTRA_SIGNOFF_THREADS) --out $(BUILD)/signoff/eco_extra
 
 # The project's scripts run in the patched copy, whose bench gives the revision script its ID, on the change's
 # layout, with the table of used spares, and the front-end layers held to release 1.3's GDS. They extract
@@ -96,6 +101,10 @@ test-measure:
 	  test $$? -eq 3 || { echo "test-measure: the command's exit status was lost"; exit 1; }
 	awk -F'\t' '$$1 == "failing" && $$3 >= 0.2 && $$4 == 3 {found = 1} END {exit !found}' $(BUILD)/test_measure.tsv \
 	  || { echo "test-measure: the table lacks the part's peak or status"; exit 1; }
+	python3 scripts/measure.py --table $(BUILD)/test_measure.tsv --part decks --subparts $(BUILD)/test_subparts.tsv -- \
+	  python3 -c "import time; block = bytearray(300 << 20); time.sleep(5)" -r deck.drc
+	awk -F'\t' '$$1 == "deck.drc" && $$5 >= 0.2 {found = 1} END {exit !found}' $(BUILD)/test_subparts.tsv \
+	  || { echo "test-measure: the subpart table lacks the deck or its peak"; exit 1; }
 	@echo "test-measure: PASS"
 
 clean:
