@@ -2,12 +2,14 @@ include = "signoff/ballarat.limits.toml"
 # The kit's extra DRC rules, which the whole sign-off of a design of over 10,000 cells leaves out, on
 # the change's layout. make signoff-extra runs it with --only drc after make signoff,
 # never beside the whole sign-off, whose memory it would take. Each deck may run 180 minutes times
-# patience. The front-end part (179 rules, flat on one thread) has not ended in any run: it ran 1 h 55 min
-# and over 3 h 20 min without a result (runs 035 and 034), so patience stays 4 (12 h), above every time
-# measured.
+# patience. The front-end part (179 rules, flat on one thread) has not ended in any run (1 h 55 min and
+# over 3 h 20 min, runs 035 and 034), so its run is given a time-out that ends inside a session of 8 h
+# that must land within 6 h: the GDS build (about 14 min), the database step (about 19 min), the
+# front-end deck in the first four decks from there, 261 min for it (patience 1.45), and 40 min to record
+# and land the verdict, started first in the session.
 name = "ballarat-eco-extra"
 design = "build/eco/design.json"
-patience = 4
+patience = 1.45
 
 [files]
 synth = "build/eco/synth/synth.v"
