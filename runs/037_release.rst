@@ -74,8 +74,16 @@ The whole sign-off's last lines:
    nets_rerouted 38
 
 The frozen check passed with every item kept (ports, pins, pin order, outline, base layers, clock tree)
-and counts 38 nets routed again, one more than the stage's own count of 37; we did not trace the
-difference. The bench check passed its 16 items but notes that the ten runs took 47 s in
+and counts 38 nets routed again, one more than the stage's own count of 37. The 38th is
+``u_core.u_ref_resampler.multiplicand[14]``, whose connections are unchanged. We compared every net of
+the check's start and final DEFs (``frozen/start.def`` and ``final.def`` in the run's folder): 37 nets
+differ in their connections, exactly the stage's list (``build/eco/layout/metal/touched.txt``), and this
+one differs in its wires alone. The detailed router moved one Metal3 jog of it and the Metal2 drop under
+that jog 1.68 um upwards, at x = 3733 um and y = 845 um, beside the cells of spare group 2_7, whose inputs
+``spare_2_7_input_low_1_net`` and ``spare_2_7_input_low_2_net`` the change freed from their ties and
+routed anew 1 to 3 um away. The stage counts the nets whose wires it destroyed, and the check every net
+whose wires differ, so the router's move of a neighbour makes the difference. The net is a data bit of
+the resampler's multiplier; run 037's timing and DRC figures include it. The bench check passed its 16 items but notes that the ten runs took 47 s in
 all, over the 40 s guide. ``lock`` is not applicable in a clone outside the project's folder, as in run
 034.
 
