@@ -450,6 +450,34 @@ test-cell-causes:
 	@grep -q "^cell_causes: FAIL 1 cells of no known family, the first stray_hold" $(SCRIPTS_BUILD)/test_cell_causes.log \
 	  || { echo "test-cell-causes: FAIL, the stray cell was refused for another reason"; exit 1; }
 
+# CLOCK TREE
+# The clk tree of two layouts level by level: cells, wire, pin and wire capacitance and power of every tree
+# net, where the trees part, how far placement moved their clock pins, and the macro clock branches. Each
+# layout is one of the layout tool's databases with the SPEF of the same name beside it. It is a survey, not
+# a sign-off script, so it fails only on a missing or unread input.
+CLOCK_TREE_LAYOUT ?= build/ballarat/orfs/results/ihp-sg13g2/ballarat/base/6_final.odb
+CLOCK_TREE_BEFORE ?=
+CLOCK_TREE_CORNER ?= typ_1p20V_25C
+CLOCK_TREE_BUILD := $(SCRIPTS_BUILD)/clock_tree
+# $(call clock_tree_run,LAYOUT,OUTPUT_STEM)
+clock_tree_run = SCRIPTS_LAYOUT=$(1) SCRIPTS_SPEF=$(basename $(1)).spef SCRIPTS_SDC=constraints/ballarat_func.sdc \
+  SCRIPTS_CORNER=$(CLOCK_TREE_CORNER) SCRIPTS_NETS=$(2)_nets.tsv SCRIPTS_SINKS=$(2)_sinks.tsv \
+  $(call layout_script,scripts/clock_tree_levels.tcl) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
+  grep '^clock_tree_levels: ' $(2).log; grep -q '^clock_tree_levels: done' $(2).log
+
+.PHONY: clock-tree
+clock-tree: THREADS = 2
+clock-tree:
+	@test -n "$(CLOCK_TREE_BEFORE)" || { echo "clock-tree: FAIL CLOCK_TREE_BEFORE names no layout"; exit 1; }
+	@mkdir -p $(CLOCK_TREE_BUILD)
+	@$(call clock_tree_run,$(CLOCK_TREE_BEFORE),$(CLOCK_TREE_BUILD)/before)
+	@$(call clock_tree_run,$(CLOCK_TREE_LAYOUT),$(CLOCK_TREE_BUILD)/after)
+	python3 scripts/clock_tree_compare.py --label before --nets $(CLOCK_TREE_BUILD)/before_nets.tsv \
+	  --sinks $(CLOCK_TREE_BUILD)/before_sinks.tsv --label after --nets $(CLOCK_TREE_BUILD)/after_nets.tsv \
+	  --sinks $(CLOCK_TREE_BUILD)/after_sinks.tsv > $(CLOCK_TREE_BUILD)/comparison.txt
+	@grep -q '^clock_tree_compare: done' $(CLOCK_TREE_BUILD)/comparison.txt
+	@echo "clock-tree: $(CLOCK_TREE_BUILD)/comparison.txt"
+
 # HOLD DIFFERENCE
 # Hold slack of the same endpoints in the flow's views (the global routes' estimate, the routed extraction
 # before the timing ECO, the finish stage's) and in the sign-off's extraction, in the functional mode. It
