@@ -9,6 +9,8 @@ NET_COLUMNS = ["net", "level", "parent", "part", "gate", "driver", "master", "x_
 SINK_COLUMNS = ["pin", "master", "kind", "net", "level", "x_um", "y_um"]
 NUMBERS = ["x_um", "y_um", "wire_um", "pin_ff", "wire_ff", "internal_uw", "switching_uw", "leakage_uw"]
 UPPER_PARTS = ("root", "tree")
+# The tree builder's nets, without the branches that the flow adds after it
+TREE_PARTS = ("root", "tree", "gated")
 
 
 def fail(text):
@@ -90,12 +92,14 @@ def summary(nets, leaf_nets):
     return result
 
 
-# The first level at which a net of one tree holds registers that no net of the other holds
+# The first level at which a net of the tree builder's in one layout holds registers that no net of the other
+# holds
 def part_point(first, second, labels):
     signatures = [collections.defaultdict(set), collections.defaultdict(set)]
     for side, nets in enumerate((first, second)):
         for row in nets:
-            signatures[side][row["level"]].add((row["signature"], row["sinks"]))
+            if row["part"] in TREE_PARTS:
+                signatures[side][row["level"]].add((row["signature"], row["sinks"]))
     print("\nnets whose registers a net of the other tree at the same level holds exactly")
     print(f"{'level':>5} {labels[0]:>14} {labels[1]:>14}")
     parted = None
@@ -108,7 +112,7 @@ def part_point(first, second, labels):
 
 
 def show_level(level, nets, label):
-    rows = sorted((r for r in nets if r["level"] == level), key=lambda r: -r["sinks"])
+    rows = sorted((r for r in nets if r["level"] == level and r["part"] in TREE_PARTS), key=lambda r: -r["sinks"])
     print(f"  {label}, level {level}:")
     for row in rows[:12]:
         print(f"    {row['net']} {row['part']} {row['master']} at ({row['x_um']:.0f}, {row['y_um']:.0f}) "

@@ -143,11 +143,12 @@ for {set index 0} {$index < [llength $order]} {incr index} {
 if {$other_loads > 0} { fail "$other_loads loads of the clk tree are neither cells of the tree nor clock pins" }
 
 # Sinks below each net, from the leaves up, as a count and a checksum of their sorted names, so that two
-# layouts' nets that hold the same registers can be matched.
+# layouts' nets that hold the same registers can be matched. The macro and synchronizer branches are the
+# flow's, built after the tree, so their pins are left out of the nets that they split from.
 set children [dict create]
 foreach net $order {
-  set parent [lindex [dict get $info [$net getName]] 1]
-  if {$parent ne "-"} { dict lappend children $parent [$net getName] }
+  lassign [dict get $info [$net getName]] level parent gate part
+  if {$parent ne "-" && $part ni {branch synchronizer}} { dict lappend children $parent [$net getName] }
 }
 set below [dict create]
 foreach net [lreverse $order] {
