@@ -478,6 +478,31 @@ clock-tree:
 	@grep -q '^clock_tree_compare: done' $(CLOCK_TREE_BUILD)/comparison.txt
 	@echo "clock-tree: $(CLOCK_TREE_BUILD)/comparison.txt"
 
+# CLOCK TREE BUILDER
+# The tree builder alone on the placement stage's database, as the flow's tree stage runs it, with the spare
+# cells whose centres lie between CLOCK_TREE_SPARES_FROM and CLOCK_TREE_SPARES_TO um along x taken out first
+# (both empty keeps them all). It prints the tree's cells and its leaves by the registers that they drive.
+# The cells left out and the options are those of the platform and flow/config.mk, and of CTS_ARGS in
+# flow/config_cts.mk. A survey: it fails only on a missing or unread input.
+CLOCK_TREE_PLACED ?= build/ballarat/orfs/results/ihp-sg13g2/ballarat/base/3_place.odb
+CLOCK_TREE_SPARES_FROM ?=
+CLOCK_TREE_SPARES_TO ?=
+CLOCK_TREE_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_sdf* sg13g2_dllrq_1
+CLOCK_TREE_OPTIONS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 160 \
+  -max_skew 0.25
+
+.PHONY: clock-tree-builder
+clock-tree-builder: THREADS = 4
+clock-tree-builder:
+	@mkdir -p $(CLOCK_TREE_BUILD)
+	@SCRIPTS_LAYOUT=$(CLOCK_TREE_PLACED) SCRIPTS_SDC=$(basename $(CLOCK_TREE_PLACED)).sdc \
+	  SCRIPTS_DONT_USE="$(CLOCK_TREE_DONT_USE)" SCRIPTS_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" \
+	  SCRIPTS_SPARES_FROM=$(CLOCK_TREE_SPARES_FROM) SCRIPTS_SPARES_TO=$(CLOCK_TREE_SPARES_TO) \
+	  SCRIPTS_OUTPUT=$(CLOCK_TREE_BUILD)/builder.tsv $(call layout_script,scripts/clock_tree_builder.tcl) \
+	  > $(CLOCK_TREE_BUILD)/builder.log 2>&1 || { tail -20 $(CLOCK_TREE_BUILD)/builder.log; exit 1; }
+	@grep '^clock_tree_builder: ' $(CLOCK_TREE_BUILD)/builder.log
+	@grep -q '^clock_tree_builder: done' $(CLOCK_TREE_BUILD)/builder.log
+
 # HOLD DIFFERENCE
 # Hold slack of the same endpoints in the flow's views (the global routes' estimate, the routed extraction
 # before the timing ECO, the finish stage's) and in the sign-off's extraction, in the functional mode. It
