@@ -45,6 +45,37 @@ def read_table(path, columns):
     return rows
 
 
+# The sign-off's power of each instance with the workload's activity (power/instances.tsv of a power run),
+# in uW by instance name
+def read_power(path):
+    table = {}
+    try:
+        with open(path, newline="") as handle:
+            reader = csv.reader(handle, delimiter="\t")
+            header = next(reader, None)
+            if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+                fail(f"{path}: header {header}")
+            for number, fields in enumerate(reader, 2):
+                if len(fields) != 6:
+                    fail(f"{path} line {number}: wrong number of fields")
+                try:
+                    table[fields[0]] = float(fields[5]) * 1e6
+                except ValueError:
+                    fail(f"{path} line {number}: a total that is not a number")
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    return table
+
+
+def workload(rows, table):
+    if table is None:
+        return None
+    missing = [row["driver"] for row in rows if row["driver"] not in table]
+    if missing:
+        fail(f"no sign-off power for {len(missing)} tree drivers, the first {missing[0]}")
+    return sum(table[row["driver"]] for row in rows)
+
+
 def power(row):
     return row["internal_uw"] + row["switching_uw"] + row["leakage_uw"]
 
@@ -60,10 +91,11 @@ def masters(rows):
     return " ".join(f"{count} {name}" for name, count in sorted(counts.items()))
 
 
-def level_table(label, nets, leaf_nets):
-    print(f"\n{label}: ungated tree levels (cells, wire, pin and wire capacitance, power)")
+def level_table(label, nets, leaf_nets, table):
+    print(f"\n{label}: ungated tree levels (cells, wire, pin and wire capacitance, power at the clock's rate and"
+          f" with the workload's activity)")
     print(f"{'level':>5} {'nets':>5} {'wire um':>9} {'pin fF':>8} {'wire fF':>8} {'int uW':>8} {'sw uW':>8} "
-          f"{'total uW':>9}  cells")
+          f"{'total uW':>9} {'work uW':>8}  cells")
     by_level = collections.defaultdict(list)
     for row in nets:
         if row["part"] in UPPER_PARTS:
@@ -71,24 +103,28 @@ def level_table(label, nets, leaf_nets):
     for level in sorted(by_level):
         rows = by_level[level]
         leaf = sum(1 for row in rows if row["net"] in leaf_nets)
+        work = workload(rows, table)
         print(f"{level:>5} {len(rows):>5} {sum(r['wire_um'] for r in rows):>9.0f} {sum(r['pin_ff'] for r in rows):>8.1f} "
               f"{sum(r['wire_ff'] for r in rows):>8.1f} {sum(r['internal_uw'] for r in rows):>8.1f} "
-              f"{sum(r['switching_uw'] for r in rows):>8.1f} {sum(power(r) for r in rows):>9.1f}  "
+              f"{sum(r['switching_uw'] for r in rows):>8.1f} {sum(power(r) for r in rows):>9.1f} "
+              f"{'-' if work is None else f'{work:.1f}':>8}  "
               f"{masters(rows)}{f' ({leaf} leaves)' if leaf else ''}")
 
 
-def summary(nets, leaf_nets):
+def summary(nets, leaf_nets, table):
     groups = collections.OrderedDict()
     groups["ungated tree above the leaves"] = [r for r in nets if r["part"] in UPPER_PARTS and r["net"] not in leaf_nets]
     groups["ungated leaves"] = [r for r in nets if r["part"] in UPPER_PARTS and r["net"] in leaf_nets]
-    groups["below the clock gates"] = [r for r in nets if r["part"] == "gated"]
+    groups["below the gates, above the leaves"] = [r for r in nets if r["part"] == "gated" and r["net"] not in leaf_nets]
+    groups["below the gates, leaves"] = [r for r in nets if r["part"] == "gated" and r["net"] in leaf_nets]
     groups["macro branches"] = [r for r in nets if r["part"] == "branch"]
     groups["synchronizer branch"] = [r for r in nets if r["part"] == "synchronizer"]
     groups["whole tree"] = nets
     result = collections.OrderedDict()
     for name, rows in groups.items():
+        work = workload(rows, table)
         result[name] = (len(rows), sum(r["wire_um"] for r in rows), sum(r["pin_ff"] for r in rows),
-                        sum(r["wire_ff"] for r in rows), sum(power(r) for r in rows))
+                        sum(r["wire_ff"] for r in rows), sum(power(r) for r in rows), -1.0 if work is None else work)
     return result
 
 
@@ -170,22 +206,27 @@ def main():
     parser.add_argument("--label", action="append", required=True, help="name of each layout, twice")
     parser.add_argument("--nets", action="append", required=True, help="nets table of each layout, twice")
     parser.add_argument("--sinks", action="append", required=True, help="sinks table of each layout, twice")
+    parser.add_argument("--power", action="append", help="the sign-off's power/instances.tsv of each layout, twice")
     arguments = parser.parse_args()
     if not (len(arguments.label) == len(arguments.nets) == len(arguments.sinks) == 2):
         fail("give --label, --nets and --sinks twice each")
     nets = [read_table(path, NET_COLUMNS) for path in arguments.nets]
     sinks = [read_table(path, SINK_COLUMNS) for path in arguments.sinks]
+    if arguments.power is not None and len(arguments.power) != 2:
+        fail("give --power twice or not at all")
+    tables = [read_power(path) for path in arguments.power] if arguments.power else [None, None]
     leaf_sets = [leaves(nets[side], sinks[side]) for side in (0, 1)]
 
     for side in (0, 1):
-        level_table(arguments.label[side], nets[side], leaf_sets[side])
+        level_table(arguments.label[side], nets[side], leaf_sets[side], tables[side])
 
-    print("\nparts of the tree: nets, wire um, pin fF, wire fF, power uW")
-    sums = [summary(nets[side], leaf_sets[side]) for side in (0, 1)]
+    print("\nparts of the tree, each layout's figure then the other's: nets, wire um, pin fF, wire fF, power uW at"
+          " the clock's rate, power uW with the workload's activity (-1 without a sign-off table)")
+    sums = [summary(nets[side], leaf_sets[side], tables[side]) for side in (0, 1)]
     for name in sums[0]:
         a, b = sums[0][name], sums[1][name]
-        print(f"  {name:<32} " + "  ".join(f"{x:>9.1f} {y:>9.1f}" for x, y in zip(a, b))
-              + f"  change {b[4] - a[4]:+.1f} uW")
+        print(f"  {name:<34} " + "  ".join(f"{x:>9.1f} {y:>9.1f}" for x, y in zip(a, b))
+              + f"  change {b[4] - a[4]:+.1f} and {b[5] - a[5]:+.1f} uW")
 
     parted = part_point(nets[0], nets[1], arguments.label)
     if parted is None:

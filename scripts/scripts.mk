@@ -458,6 +458,10 @@ test-cell-causes:
 CLOCK_TREE_LAYOUT ?= build/ballarat/orfs/results/ihp-sg13g2/ballarat/base/6_final.odb
 CLOCK_TREE_BEFORE ?=
 CLOCK_TREE_CORNER ?= typ_1p20V_25C
+# Optional: each layout's per-instance power from a sign-off power run (power/instances.tsv of its folder),
+# which adds the power with the workload's activity
+CLOCK_TREE_POWER_BEFORE ?=
+CLOCK_TREE_POWER_AFTER ?=
 CLOCK_TREE_BUILD := $(SCRIPTS_BUILD)/clock_tree
 # $(call clock_tree_run,LAYOUT,OUTPUT_STEM)
 clock_tree_run = SCRIPTS_LAYOUT=$(1) SCRIPTS_SPEF=$(basename $(1)).spef SCRIPTS_SDC=constraints/ballarat_func.sdc \
@@ -474,7 +478,8 @@ clock-tree:
 	@$(call clock_tree_run,$(CLOCK_TREE_LAYOUT),$(CLOCK_TREE_BUILD)/after)
 	python3 scripts/clock_tree_compare.py --label before --nets $(CLOCK_TREE_BUILD)/before_nets.tsv \
 	  --sinks $(CLOCK_TREE_BUILD)/before_sinks.tsv --label after --nets $(CLOCK_TREE_BUILD)/after_nets.tsv \
-	  --sinks $(CLOCK_TREE_BUILD)/after_sinks.tsv > $(CLOCK_TREE_BUILD)/comparison.txt
+	  --sinks $(CLOCK_TREE_BUILD)/after_sinks.tsv $(if $(CLOCK_TREE_POWER_BEFORE),--power $(CLOCK_TREE_POWER_BEFORE) \
+	  --power $(CLOCK_TREE_POWER_AFTER)) > $(CLOCK_TREE_BUILD)/comparison.txt || { cat $(CLOCK_TREE_BUILD)/comparison.txt; exit 1; }
 	@grep -q '^clock_tree_compare: done' $(CLOCK_TREE_BUILD)/comparison.txt
 	@echo "clock-tree: $(CLOCK_TREE_BUILD)/comparison.txt"
 
