@@ -989,6 +989,126 @@ script also prints, for the base, the farthest distance that the use of any one 
 Every single group of release 1.3 can therefore be used within the bound. Other pairs of groups were not
 measured.
 
+Clock tree of the next base
+---------------------------
+
+Release 1.3's tree draws 0.53 mW more than that of run 031, its layout before the spare cells, at the same
+RTL and tree settings (run 039, "Run 039: the clock tree's extra power in release 1.3"). The tree builder
+sizes its leaves by the cells on the rows. With the 1,558 spare cells in place at the tree stage it gives
+the ungated front end leaves of four or five registers on ``sg13g2_buf_2``, 270 more leaves and a larger
+tree above them. With about 150 spare cells or fewer left it builds leaves of seven or eight registers,
+wherever the groups stand. The next base therefore builds the tree first:
+
+- The spare groups are placed at the start of the tree stage's hook, after the tree and before the macro
+  clock branches, the synchronizer branch and the spare leaf drivers, with a detailed placement that
+  legalizes them. Their lattice, contents, keep-out of the station band and checks stay as in section Spare
+  cells. The setup repair of the placement stage then runs without them, as the tree builder does.
+- The tree builder's settings stay as they are. Limiting it to cells of x4 and larger builds large leaves
+  on release 1.3's placement too, but every cell grows and the tree draws more (run 039, trial 1).
+- The macro branch search stays as it is. A long branch is long because of its split: every routed branch
+  over 1 mm lies within 3% of the Manhattan distance from its split to the pin. The tap macros at the east
+  end meet the hold margin only from the trunk above its westward detour, and splits within the tree
+  stage's slew bound would cost 55 to 57 delay cells a macro (section Macro clocks), so the next base keeps
+  these branches. A shorter branch needs an east trunk without that detour, which the tree builder decides,
+  and stays open.
+
+In run 039's trial 2 this order gave run 031's tree cell for cell on main's sources (1,956 tree buffers,
+every one of 1,288 leaf clusters the same). The groups still reach every cell within 263.8 um, and their
+legalization moved 326 clock pins by at most 10.1 um. We expect the next base's tree to be that of run 031,
+with the figures below: the power with the workload's activity from the sign-off's per-instance power on
+run 031's layout, and the branches and hold from trial 2's tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the tree (levels from the ``clk`` pad)
+     - nets
+     - routed wire (um)
+     - power, release 1.3 (mW)
+     - power expected (mW)
+   * - ungated, levels 0 to 9 (the trunk to the channel)
+     - 10
+     - 2,050
+     - 0.111
+     - 0.113
+   * - ungated, levels 10 to 19
+     - 40
+     - 5,964
+     - 0.298
+     - 0.253
+   * - ungated, levels 20 to 26
+     - 89
+     - 9,557
+     - 0.597
+     - 0.466
+   * - ungated, level 27
+     - 31
+     - 5,669
+     - 0.240
+     - 0.214
+   * - ungated, level 28
+     - 81
+     - 17,016
+     - 0.825
+     - 0.708
+   * - ungated, levels 29 and 30 (523 of the 526 ungated leaves)
+     - 524
+     - 41,418
+     - 3.948
+     - 3.773
+   * - below the clock gates
+     - 1,090
+     - 108,248
+     - 0.910
+     - 0.862
+   * - macro and synchronizer branches
+     - 30
+     - 13,042
+     - 0.110
+     - 0.116
+   * - whole tree
+     - 1,895
+     - 202,963
+     - 7.039
+     - 6.507
+
+The nets and wire are run 031's. Above the leaves the tree is expected to draw 2.14 mW against release
+1.3's 2.62 mW, and the whole chip close to run 031's 24.441 mW at sign-off against release 1.3's 24.976 mW,
+since the spare cells add only their leakage (0.35 uW in release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro clock pin
+     - branch length, tree stage (um)
+     - hold at its inputs, tree stage (ns)
+   * - ``u_taps_m0_even``, ``u_taps_m0_odd``
+     - 1,114, 1,327
+     - +0.039, +0.054
+   * - ``u_taps_m1_even``, ``u_taps_m1_odd``
+     - 340, 301
+     - +0.131, +0.132
+   * - ``u_taps_m2_even``, ``u_taps_m2_odd``
+     - 405, 1,768
+     - +0.118, +0.111
+   * - ``u_taps_m3_even``, ``u_taps_m3_odd``
+     - 2,569, 2,766
+     - +0.138, +0.052
+   * - ``u_history``, ``u_coef``, ``u_window``
+     - 336, 622, 472
+     - +0.133, +0.108, +0.113
+   * - ``u_frames`` A_CLK, B_CLK
+     - 459, 430
+     - +0.116, +0.103
+
+Three macros stay short of the 0.10 ns margin at the tree stage, so hold repair pads their pins: run 031's
+layout had 58 delay cells in front of macro pins (38 of them at ``u_taps_m0_even``), within the release's
+bound of 100, where release 1.3 had 16. The m0 macros' hold follows the lane 0 leaves that the builder
+makes, and release 1.3's tree gave them +0.087 and +0.076 ns by chance. Trial 2's tree stage read +1.109 ns
+of setup and +0.246 ns of hold at the slow corner and +0.100 ns of hold at the fast corner. ``make
+clock-tree`` with run 031's layout as ``CLOCK_TREE_BEFORE`` shows whether the next base's tree is run
+031's, level by level.
+
 Metal-only change of release 1.4
 --------------------------------
 

@@ -84,10 +84,10 @@ Where the power goes
 
 With the workload's activity the tree accounts for 0.532 mW of the 0.535 mW between the two sign-off
 figures. Every level above the leaves, gated or not, draws 2.140 mW in run 031's layout and 2.617 mW in
-release 1.3's, the pad included (+0.477 mW). The figures in the README (section Open items), 2.09 and 2.56 mW
-(+0.47 mW), agree in their difference but lie 0.05 to 0.06 mW lower in both layouts. The project does not record how those
-levels were delimited, so we could not match them exactly. The tree's wire grew by 7,800 um (4%), while its
-nets grew by a quarter. The extra power is in cells and pins more than in wire.
+release 1.3's, the pad included (+0.477 mW). The figures in the README (section Open items), 2.09 and 2.56
+mW (+0.47 mW), agree in their difference but lie 0.05 to 0.06 mW lower in both layouts. The project does not
+record how those levels were delimited, so we could not match them exactly. The tree's wire grew by 7,800 um
+(4%), while its nets grew by a quarter. The extra power is in cells and pins more than in wire.
 
 The ungated levels (power with the workload's activity, capacitance from the flow's extraction):
 
@@ -313,9 +313,9 @@ The ungated levels (power with the workload's activity, capacitance from the flo
 
 The trunk from the pad down to the channel and west (levels 1 to 9, one inverter each) is the same in both.
 At level 12 the two trees part. Both split the registers at level 10 into the west part (1,834 registers)
-and the rest (7,232). Run 031 keeps the rest on one ``inv_16`` at level 12 and splits it below, while release
-1.3 splits it at level 12 into 2,021 and 5,211 registers on a ``buf_8`` and a ``buf_16``. Below that, only 35 of run
-031's 1,288 leaf clusters hold the same registers in release 1.3, which has 1,558.
+and the rest (7,232). Run 031 keeps the rest on one ``inv_16`` at level 12 and splits it below, while
+release 1.3 splits it at level 12 into 2,021 and 5,211 registers on a ``buf_8`` and a ``buf_16``. Below
+that, only 35 of run 031's 1,288 leaf clusters hold the same registers in release 1.3, which has 1,558.
 
 .. list-table::
    :header-rows: 1
