@@ -1105,7 +1105,9 @@ Three macros stay short of the 0.10 ns margin at the tree stage, so hold repair 
 layout had 58 delay cells in front of macro pins (38 of them at ``u_taps_m0_even``), within the release's
 bound of 100, where release 1.3 had 16. The m0 macros' hold follows the lane 0 leaves that the builder
 makes, and release 1.3's tree gave them +0.087 and +0.076 ns by chance. Trial 2's tree stage read +1.109 ns
-of setup and +0.246 ns of hold at the slow corner and +0.100 ns of hold at the fast corner. ``make
+of setup and +0.246 ns of hold at the slow corner and +0.100 ns of hold at the fast corner, and its global
+route +1.025 ns, +0.196 ns and +0.100 ns with an overflow of 2, as run 031's did (+1.035, +0.197, +0.101,
+1). ``make
 clock-tree`` with run 031's layout as ``CLOCK_TREE_BEFORE`` shows whether the next base's tree is run
 031's, level by level.
 

@@ -422,7 +422,10 @@ every net. The changes were not committed.
   drivers to 78 groups for the falling edge, 29 for the rising edge and 29 for the reset (release 1.3:
   78, 45, 29). Their legalization moved 326 clock pins, by 10.1 um at most. The tree stage read +1.109 ns of
   setup and +0.246 ns of hold at the slow corner and +0.100 ns of hold at the fast corner (release 1.3:
-  +1.074, +0.229, +0.100).
+  +1.074, +0.229, +0.100). A second build of the same change through global route (``make grt
+  THREADS=4``, 3 min 23 s) gave the same tree and branches, and read +1.025 ns of setup, +0.196 ns of
+  hold at the slow corner, +0.100 ns at the fast corner and an overflow of 2 (run 031: +1.035, +0.197,
+  +0.101, 1; release 1.3: +1.092, +0.217, +0.100, 0).
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +572,7 @@ Release 1.3's tree happened to give them more of it.
 What was not run
 ----------------
 
-Trial 2 stopped at the tree stage, so its routed tree, routed branches, delay cells and sign-off power are
+Trial 2 stopped at global route, so its routed tree, routed branches, delay cells and sign-off power are
 not measured. Since its tree is run 031's, we expect run 031's routed figures. The builder's point of
 change was bracketed by the number of spare cells only, not by their area or by a measure of the rows.
 Neither layout had a whole sign-off here, only ``--only power``. The m3 odd branch stays 2.8 mm long in
