@@ -1009,8 +1009,10 @@ wherever the groups stand. The next base therefore builds the tree first:
   over 1 mm lies within 3% of the Manhattan distance from its split to the pin. The tap macros at the east
   end meet the hold margin only from the trunk above its westward detour, and splits within the tree
   stage's slew bound would cost 55 to 57 delay cells a macro (section Macro clocks), so the next base keeps
-  these branches. A shorter branch needs an east trunk without that detour, which the tree builder decides,
-  and stays open.
+  these branches. A margin of 0.05 ns in the search shortens only the m2 odd branch, from 1.77 to 0.43 mm,
+  and the hold repair then pads its pins with 61 ``sg13g2_buf_1`` (run 039, trial 3), so the margin stays at
+  0.10 ns. A shorter m3 branch needs an east trunk without that detour, which the tree builder decides, and
+  stays open.
 
 In run 039's trial 2 this order gave run 031's tree cell for cell on main's sources (1,956 tree buffers,
 every one of 1,288 leaf clusters the same). The groups still reach every cell within 263.8 um, and their
@@ -1101,9 +1103,9 @@ since the spare cells add only their leakage (0.35 uW in release 1.3).
      - 459, 430
      - +0.116, +0.103
 
-Three macros stay short of the 0.10 ns margin at the tree stage, so hold repair pads their pins: run 031's
-layout had 58 delay cells in front of macro pins (38 of them at ``u_taps_m0_even``), within the release's
-bound of 100, where release 1.3 had 16. The m0 macros' hold follows the lane 0 leaves that the builder
+Three macros stay short of the 0.10 ns margin at the tree stage, so hold repair pads their pins: trial 2's
+tree stage put 45 delay cells in front of macro pins and run 031's routed layout had 58 (38 of them at
+``u_taps_m0_even``), within the release's bound of 100, where release 1.3 had 16. The m0 macros' hold follows the lane 0 leaves that the builder
 makes, and release 1.3's tree gave them +0.087 and +0.076 ns by chance. Trial 2's tree stage read +1.109 ns
 of setup and +0.246 ns of hold at the slow corner and +0.100 ns of hold at the fast corner, and its global
 route +1.025 ns, +0.196 ns and +0.100 ns with an overflow of 2, as run 031's did (+1.035, +0.197, +0.101,

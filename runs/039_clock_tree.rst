@@ -466,6 +466,13 @@ every net. The changes were not committed.
      - 1.42 to 3.15
      - 1.60 to 3.76
 
+A third trial repeated trial 2 with the macro branch search's hold margin at 0.05 ns instead of 0.10 ns
+(``MACRO_CLOCK_HOLD_MARGIN=0.05``, through the tree stage, 3 min 5 s). It shortened only the branch of
+m2 odd, from 1,768 to 433 um (+0.076 ns at the tree stage), and moved ``u_window``'s split (363 um,
++0.064 ns). The m3 branches kept their splits at level 6. The tree stage's hold repair then put 49 delay
+cells and 272 ``sg13g2_buf_1`` in front of macro pins, against 45 and 191 in trial 2 (``make cell-causes``
+on the tree stage's DEF), 61 of the buffers at m2 odd.
+
 Macro clock branches
 --------------------
 
@@ -567,7 +574,8 @@ The far tap macros and their delay cells
 The counts come from ``make cell-causes`` on both final DEFs. In run 031 the other delay cells stand in
 front of ``u_window`` (8), ``u_frames`` (6), ``u_taps_m3_odd`` (4) and ``u_history`` (2). The m0 macros'
 hold at the tree stage depends on how the builder clusters lane 0's stations, so it changes with the tree.
-Release 1.3's tree happened to give them more of it.
+Release 1.3's tree happened to give them more of it. Already at the tree stage the hold repair puts 5
+delay cells in front of macro pins in release 1.3 and 45 in trial 2 (36 at m0 even, 4 at m3 odd).
 
 What was not run
 ----------------
