@@ -343,11 +343,11 @@ that, only 35 of run 031's 1,288 leaf clusters hold the same registers in releas
      - 560
 
 The leaves of four or five registers stand in the centre of the channel, 2,400 to 4,800 um along x, on the
-ungated tree. Release 1.3 has 754 ungated leaves of five registers or fewer, run 031 has 32. Their
-registers are mostly the hop sequencer's (1,524), the reference decimator's (455), the register file's
-(404), the step control's (297) and the TDM port's (161). The lanes' leaves keep seven or eight registers
-in both layouts. Placement moved 6,624 of the 9,081 clock pins
-between the two layouts, by 1.4 um at the median, 9.0 um at the 90th percentile and 29.5 um at most.
+ungated tree. Release 1.3 has 754 ungated leaves of five registers or fewer, run 031 has 32. Their registers
+are mostly the hop sequencer's (1,524), the reference decimator's (455), the register file's (404), the step
+control's (297) and the TDM port's (161). The lanes' leaves keep seven or eight registers in both layouts.
+Placement moved 6,624 of the 9,081 clock pins between the two layouts, by 1.4 um at the median, 9.0 um at
+the 90th percentile and 29.5 um at most.
 
 The cause: the spare cells at the tree stage
 --------------------------------------------
@@ -409,15 +409,17 @@ Trials through the tree stage
 -----------------------------
 
 Two trials ran the flow of main's sources through the tree stage (``make cts THREADS=4``, 3 min 13 s and
-3 min 20 s), with the tree read by ``make clock-tree`` on the placement's estimate, at the clock's rate on
-every net. The changes were not committed.
+3 min 20 s), with the tree read by ``scripts/clock_tree_levels.tcl`` on the placement's estimate
+(``SCRIPTS_SPEF=placement``), at the clock's rate on every net. Trial 1 set ``CTS_ARGS`` on the make command
+line, and trial 2 moved the line that sources ``flow/spare_cells.tcl`` from the placement's hook after the
+setup repair to the start of the tree stage's hook, followed by ``detailed_placement``. Neither change was
+committed.
 
 - Trial 1 took the tree builder's cells from the x4 to x16 buffers and inverters only (``-buf_list``). It
   gave 1,959 buffers and leaves of seven and eight registers, but every cell is larger, and the tree draws
   more. The m0 macros' best splits reached only -0.043 and -0.033 ns of hold.
-- Trial 2 added the spare groups at the start of the tree stage's hook, after the tree, followed by a
-  detailed placement, instead of after the setup repair of the placement stage. The builder then saw run
-  031's placement and built run 031's tree, cell for cell (1,956 buffers, every one of the 1,288 leaf
+- Trial 2 added the spare groups after the tree instead of before it. The builder then saw a placement
+  without spares, as in run 031, and built run 031's tree, cell for cell (1,956 buffers, every one of the 1,288 leaf
   clusters the same). The spares still reach every cell within 263.8 um, and the stage added spare
   drivers to 78 groups for the falling edge, 29 for the rising edge and 29 for the reset (release 1.3:
   78, 45, 29). Their legalization moved 326 clock pins, by 10.1 um at most. The tree stage read +1.109 ns of
