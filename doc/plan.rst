@@ -993,8 +993,8 @@ Clock tree of the next base
 ---------------------------
 
 Release 1.3's tree draws 0.53 mW more than that of run 031, its layout before the spare cells, at the same
-RTL and tree settings (run 039, "Run 039: the clock tree's extra power in release 1.3"). The tree builder
-sizes its leaves by the cells on the rows. With the 1,558 spare cells in place at the tree stage it gives
+RTL and tree settings (run 039, "Run 039: the clock tree's extra power in release 1.3"). The tree builder's
+leaf sizing follows the amount of cells placed on the rows. With the 1,558 spare cells in place at the tree stage it gives
 the ungated front end leaves of four or five registers on ``sg13g2_buf_2``, 270 more leaves and a larger
 tree above them. With about 150 spare cells or fewer left it builds leaves of seven or eight registers,
 wherever the groups stand. The next base therefore builds the tree first:
@@ -1002,7 +1002,7 @@ wherever the groups stand. The next base therefore builds the tree first:
 - The spare groups are placed at the start of the tree stage's hook, after the tree and before the macro
   clock branches, the synchronizer branch and the spare leaf drivers, with a detailed placement that
   legalizes them. Their lattice, contents, keep-out of the station band and checks stay as in section Spare
-  cells. The setup repair of the placement stage then runs without them, as the tree builder does.
+  cells. The setup repair after global placement runs before them, as it does now.
 - The tree builder's settings stay as they are. Limiting it to cells of x4 and larger builds large leaves
   on release 1.3's placement too, but every cell grows and the tree draws more (run 039, trial 1).
 - The macro branch search stays as it is. A long branch is long because of its split: every routed branch
