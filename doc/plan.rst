@@ -994,10 +994,10 @@ Clock tree of the next base
 
 Release 1.3's tree draws 0.53 mW more than that of run 031, its layout before the spare cells, at the same
 RTL and tree settings (run 039, "Run 039: the clock tree's extra power in release 1.3"). The tree builder's
-leaf sizing follows the amount of cells placed on the rows. With the 1,558 spare cells in place at the tree stage it gives
-the ungated front end leaves of four or five registers on ``sg13g2_buf_2``, 270 more leaves and a larger
-tree above them. With about 150 spare cells or fewer left it builds leaves of seven or eight registers,
-wherever the groups stand. The next base therefore builds the tree first:
+leaf sizing follows the amount of cells placed on the rows. With the 1,558 spare cells in place at the tree
+stage it gives the ungated front end leaves of four or five registers on ``sg13g2_buf_2``, 270 more leaves
+and a larger tree above them. With about 150 spare cells or fewer left it builds leaves of seven or eight
+registers, wherever the groups stand. The next base therefore builds the tree first:
 
 - The spare groups are placed at the start of the tree stage's hook, after the tree and before the macro
   clock branches, the synchronizer branch and the spare leaf drivers, with a detailed placement that
@@ -1105,13 +1105,12 @@ since the spare cells add only their leakage (0.35 uW in release 1.3).
 
 Three macros stay short of the 0.10 ns margin at the tree stage, so hold repair pads their pins: trial 2's
 tree stage put 45 delay cells in front of macro pins and run 031's routed layout had 58 (38 of them at
-``u_taps_m0_even``), within the release's bound of 100, where release 1.3 had 16. The m0 macros' hold follows the lane 0 leaves that the builder
-makes, and release 1.3's tree gave them +0.087 and +0.076 ns by chance. Trial 2's tree stage read +1.109 ns
-of setup and +0.246 ns of hold at the slow corner and +0.100 ns of hold at the fast corner, and its global
-route +1.025 ns, +0.196 ns and +0.100 ns with an overflow of 2, as run 031's did (+1.035, +0.197, +0.101,
-1). ``make
-clock-tree`` with run 031's layout as ``CLOCK_TREE_BEFORE`` shows whether the next base's tree is run
-031's, level by level.
+``u_taps_m0_even``), within the release's bound of 100, where release 1.3 had 16. The m0 macros' hold
+follows the lane 0 leaves that the builder makes, and release 1.3's tree gave them +0.087 and +0.076 ns by
+chance. Trial 2's tree stage read +1.109 ns of setup and +0.246 ns of hold at the slow corner and +0.100 ns
+of hold at the fast corner, and its global route +1.025 ns, +0.196 ns and +0.100 ns with an overflow of 2,
+as run 031's did (+1.035, +0.197, +0.101, 1). ``make clock-tree`` with run 031's layout as
+``CLOCK_TREE_BEFORE`` shows whether the next base's tree is run 031's, level by level.
 
 Metal-only change of release 1.4
 --------------------------------
