@@ -24,10 +24,8 @@ set sdc [setting SCRIPTS_SDC]
 set corner_name [setting SCRIPTS_CORNER]
 set nets_file [setting SCRIPTS_NETS]
 set sinks_file [setting SCRIPTS_SINKS]
-set activity {}
-if {[info exists ::env(SCRIPTS_ACTIVITY)] && $::env(SCRIPTS_ACTIVITY) ne ""} { set activity $::env(SCRIPTS_ACTIVITY) }
 file delete -force $nets_file $sinks_file
-foreach file [concat $layout $sdc [expr {$spef eq "placement" ? {} : $spef}] $activity] {
+foreach file [concat $layout $sdc [expr {$spef eq "placement" ? {} : $spef}]] {
   if {![file exists $file]} { fail "missing $file" }
 }
 
@@ -54,12 +52,6 @@ if {$spef eq "placement"} {
   estimate_parasitics -placement
 } elseif {[catch {read_spef $spef} message]} {
   fail "read_spef $spef: $message"
-}
-if {$activity ne ""} {
-  set kind [expr {[file extension $activity] eq ".saif" ? "-saif" : "-vcd"}]
-  if {[catch {read_power_activities $kind $activity -scope ballarat_tb/u_dut} message]} {
-    fail "read_power_activities $activity: $message"
-  }
 }
 set corner [sta::cmd_corner]
 
