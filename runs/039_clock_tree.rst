@@ -89,7 +89,8 @@ mW (+0.47 mW), agree in their difference but lie 0.05 to 0.06 mW lower in both l
 record how those levels were delimited, so we could not match them exactly. The tree's wire grew by 7,800 um
 (4%), while its nets grew by a quarter. The extra power is in cells and pins more than in wire.
 
-The ungated levels (power with the workload's activity, capacitance from the flow's extraction):
+The ungated levels (capacitance and switching from the flow's extraction, total power from the sign-off's
+per-instance power with the workload's activity):
 
 .. list-table::
    :header-rows: 1
@@ -98,218 +99,218 @@ The ungated levels (power with the workload's activity, capacitance from the flo
      - run 031: cells
      - wire (um)
      - pin, wire (fF)
-     - power (uW)
+     - switching at 87.5 MHz, total with the workload (uW)
      - release 1.3: cells
      - wire (um)
      - pin, wire (fF)
-     - power (uW)
+     - switching at 87.5 MHz, total with the workload (uW)
    * - 0
      - 1 pad
      - 326
      - 23, 27
-     - 10.6
+     - 6.2, 10.6
      - 1 pad
      - 326
      - 23, 28
-     - 10.8
+     - 6.4, 10.8
    * - 1 to 9
-     - 2 inv_8, 7 inv_16
+     - 7 inv_16, 2 inv_8
      - 1,725
-     - 402, 181
-     - 102.7
-     - 2 inv_8, 7 inv_16
-     - 1,697
-     - 392, 168
-     - 100.2
+     - 404, 179
+     - 73.5, 102.6
+     - 7 inv_16, 2 inv_8
+     - 1,696
+     - 394, 169
+     - 70.9, 100.1
    * - 10
      - 1 inv_16, 1 inv_4
      - 512
      - 67, 62
-     - 20.8
+     - 16.2, 20.8
      - 1 inv_16, 1 inv_4
      - 498
      - 67, 63
-     - 21.0
+     - 16.5, 21.0
    * - 11
      - 1 inv_16, 1 inv_8
      - 497
      - 67, 48
-     - 19.8
+     - 14.5, 19.8
      - 1 inv_16, 1 inv_8
      - 567
      - 35, 64
-     - 17.8
+     - 12.4, 17.8
    * - 12
      - 1 inv_16, 1 inv_8
      - 498
      - 51, 54
-     - 18.6
+     - 13.3, 18.6
      - 2 buf_8, 1 buf_16
      - 605
      - 90, 68
-     - 45.5
+     - 19.9, 45.5
    * - 13
      - 2 inv_8, 1 inv_2
      - 579
      - 69, 59
-     - 20.2
+     - 16.1, 20.2
      - 2 inv_8, 1 inv_16
      - 764
      - 111, 78
-     - 31.0
+     - 23.8, 31.0
    * - 14
      - 3 inv_8
      - 494
      - 80, 49
-     - 21.6
+     - 16.3, 21.6
      - 2 inv_16, 1 inv_8
      - 777
      - 97, 72
-     - 30.1
+     - 21.3, 30.1
    * - 15
      - 3 inv_8, 1 inv_4
      - 717
      - 80, 88
-     - 27.3
+     - 21.1, 27.3
      - 4 inv_8, 1 inv_2
      - 785
      - 91, 75
-     - 28.6
+     - 21.0, 28.6
    * - 16
      - 3 inv_8, 1 inv_4
      - 700
      - 91, 82
-     - 28.0
+     - 21.7, 28.0
      - 3 inv_8, 2 inv_4
      - 538
      - 100, 56
-     - 26.9
+     - 19.6, 26.9
    * - 17
      - 3 inv_8, 2 inv_1, 1 inv_4
      - 556
      - 94, 60
-     - 26.4
+     - 19.5, 26.4
      - 4 inv_8, 1 inv_1, 1 inv_2
      - 703
      - 129, 71
-     - 33.2
+     - 25.2, 33.2
    * - 18
      - 3 inv_8, 2 inv_4, 1 inv_1
      - 843
      - 114, 96
-     - 34.1
+     - 26.5, 34.1
      - 2 inv_1, 2 inv_4, 2 inv_8, 1 inv_16
      - 779
      - 83, 86
-     - 30.7
+     - 21.3, 30.7
    * - 19
      - 3 inv_1, 2 inv_2, 1 inv_16, 1 inv_4, 1 inv_8
      - 566
      - 167, 57
-     - 36.5
+     - 28.3, 36.5
      - 3 inv_1, 3 inv_2, 2 inv_8, 1 inv_4
      - 1,145
      - 82, 126
-     - 32.8
+     - 26.3, 32.8
    * - 20
      - 4 inv_4, 3 inv_8, 1 inv_1, 1 inv_16, 1 inv_2
      - 2,358
      - 63, 259
-     - 53.6
+     - 40.5, 53.6
      - 3 buf_1, 3 buf_2, 3 buf_8, 1 buf_16, 1 buf_4
      - 1,504
      - 59, 159
-     - 70.4
+     - 27.5, 70.4
    * - 21
      - 6 buf_1, 4 buf_8, 1 buf_4
      - 58
      - 55, 8
-     - 42.3
+     - 8.0, 42.3
      - 8 buf_4, 3 buf_1, 1 buf_2
      - 740
      - 63, 81
-     - 47.8
+     - 18.1, 47.8
    * - 22
      - 6 buf_1, 3 buf_4, 1 buf_2, 1 buf_8
      - 101
      - 56, 13
-     - 32.0
+     - 8.7, 32.0
      - 6 buf_1, 4 buf_4, 1 buf_16, 1 buf_2
      - 1,343
      - 54, 160
-     - 59.6
+     - 26.9, 59.6
    * - 23
      - 5 buf_1, 4 buf_4, 2 buf_8, 1 buf_2
      - 1,992
      - 77, 221
-     - 69.8
+     - 37.6, 69.8
      - 10 buf_1, 5 buf_4, 1 buf_2, 1 buf_8 (1 leaves)
      - 2,699
      - 134, 301
-     - 88.6
+     - 54.8, 88.6
    * - 24
      - 7 buf_1, 2 buf_16, 2 buf_8, 1 buf_4 (1 leaves)
      - 550
      - 75, 63
-     - 64.9
+     - 17.4, 64.9
      - 5 buf_4, 4 buf_1, 4 buf_16, 4 buf_2, 2 buf_8
      - 555
      - 103, 70
-     - 110.4
+     - 21.8, 110.4
    * - 25
      - 7 buf_1, 4 buf_8, 3 buf_2, 1 buf_4 (1 leaves)
      - 1,293
      - 100, 145
-     - 71.4
+     - 30.9, 71.4
      - 6 buf_2, 4 buf_1, 4 buf_4, 2 buf_16, 2 buf_8 (1 leaves)
      - 680
      - 127, 85
-     - 91.0
+     - 26.8, 91.0
    * - 26
      - 7 buf_8, 4 buf_1, 4 buf_2, 3 buf_4 (1 leaves)
      - 3,206
      - 161, 371
-     - 132.5
+     - 67.1, 132.5
      - 7 buf_1, 6 buf_8, 4 buf_4, 2 buf_2, 1 buf_16 (1 leaves)
      - 2,687
      - 151, 284
-     - 129.0
+     - 54.8, 129.0
    * - 27
      - 11 buf_8, 10 buf_1, 7 buf_2, 3 buf_4
      - 5,669
      - 262, 637
-     - 214.1
+     - 113.2, 214.1
      - 10 buf_4, 9 buf_2, 9 buf_8, 3 buf_1
      - 6,110
      - 357, 706
-     - 240.3
+     - 133.9, 240.3
    * - 28
      - 49 buf_2, 29 buf_4, 2 buf_8, 1 buf_1
      - 17,016
      - 2,141, 2,021
-     - 708.3
+     - 524.4, 708.3
      - 76 buf_2, 27 buf_4, 5 buf_8, 3 buf_1
      - 19,205
      - 2,286, 2,359
-     - 825.0
+     - 585.3, 825.0
    * - 29
      - 493 buf_4, 24 buf_8, 4 buf_1, 1 buf_16, 1 buf_2 (522 leaves)
      - 41,414
      - 10,908, 5,643
-     - 3,771.6
+     - 2,085.5, 3,771.6
      - 509 buf_2, 220 buf_4, 9 buf_1, 5 buf_8, 1 buf_16 (726 leaves)
      - 38,144
      - 9,877, 5,212
-     - 3,462.2
+     - 1,901.2, 3,462.2
    * - 30
      - 1 buf_1 (1 leaves)
      - 4
      - 3, 1
-     - 1.4
+     - 0.5, 1.4
      - 74 buf_2, 29 buf_4, 1 buf_1, 1 buf_8 (105 leaves)
      - 5,408
      - 1,352, 777
-     - 485.7
+     - 268.2, 485.7
 
 The trunk from the pad down to the channel and west (levels 1 to 9, one inverter each) is the same in both.
 At level 12 the two trees part. Both split the registers at level 10 into the west part (1,834 registers)
