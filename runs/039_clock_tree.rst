@@ -546,14 +546,13 @@ report).
      - 20, 640 / 620, +0.114
      - 622, +0.108
 
-Every routed branch lies within 11% of its direct distance (``u_frames`` ``B_CLK`` aside), and those
-over 1 mm within 3%. A long branch is
-long because of its split, not its route. The three long branches of run 031 (m2 odd, m3 even, m3 odd)
-split from the trunk above its westward detour at levels 4 and 6, since that search kept the best hold at
-any split (+0.259 and +0.184 ns where +0.10 ns would do). With the deepest split that meets the margin
-(319bb7d) release 1.3's m2 odd and m3 even branches split at level 19, but m3 odd still meets the margin
-only at level 6. On run 031's tree the same search (trial 2) gives m2 odd 1.77 mm and m3 even 2.57 mm,
-because that tree's east side offers no deeper split that meets the margin.
+Every routed branch lies within 11% of its direct distance (``u_frames`` ``B_CLK`` aside), and those over 1
+mm within 3%. A long branch is long because of its split, not its route. The three long branches of run 031
+(m2 odd, m3 even, m3 odd) split from the trunk above its westward detour at levels 4 and 6, since that
+search kept the best hold at any split (+0.259 and +0.184 ns where +0.10 ns would do). With the deepest
+split that meets the margin (319bb7d) release 1.3's m2 odd and m3 even branches split at level 19, but m3
+odd still meets the margin only at level 6. On run 031's tree the same search (trial 2) gives m2 odd 1.77 mm
+and m3 even 2.57 mm, because that tree's east side offers no deeper split that meets the margin.
 
 The far tap macros and their delay cells
 ----------------------------------------
