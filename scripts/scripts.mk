@@ -450,6 +450,64 @@ test-cell-causes:
 	@grep -q "^cell_causes: FAIL 1 cells of no known family, the first stray_hold" $(SCRIPTS_BUILD)/test_cell_causes.log \
 	  || { echo "test-cell-causes: FAIL, the stray cell was refused for another reason"; exit 1; }
 
+# CLOCK TREE
+# The clk tree of two layouts level by level: cells, wire, pin and wire capacitance and power of every tree
+# net, where the trees part, how far placement moved their clock pins, and the macro clock branches. Each
+# layout is one of the layout tool's databases with the SPEF of the same name beside it. It is a survey, not
+# a sign-off script, so it fails only on a missing or unread input.
+CLOCK_TREE_LAYOUT ?= build/ballarat/orfs/results/ihp-sg13g2/ballarat/base/6_final.odb
+CLOCK_TREE_BEFORE ?=
+CLOCK_TREE_CORNER ?= typ_1p20V_25C
+# Optional: each layout's per-instance power from a sign-off power run (power/instances.tsv of its folder),
+# which adds the power with the workload's activity
+CLOCK_TREE_POWER_BEFORE ?=
+CLOCK_TREE_POWER_AFTER ?=
+CLOCK_TREE_BUILD := $(SCRIPTS_BUILD)/clock_tree
+# $(call clock_tree_run,LAYOUT,OUTPUT_STEM)
+clock_tree_run = SCRIPTS_LAYOUT=$(1) SCRIPTS_SPEF=$(basename $(1)).spef SCRIPTS_SDC=constraints/ballarat_func.sdc \
+  SCRIPTS_CORNER=$(CLOCK_TREE_CORNER) SCRIPTS_NETS=$(2)_nets.tsv SCRIPTS_SINKS=$(2)_sinks.tsv \
+  $(call layout_script,scripts/clock_tree_levels.tcl) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
+  grep '^clock_tree_levels: ' $(2).log; grep -q '^clock_tree_levels: done' $(2).log
+
+.PHONY: clock-tree
+clock-tree: THREADS = 2
+clock-tree:
+	@test -n "$(CLOCK_TREE_BEFORE)" || { echo "clock-tree: FAIL CLOCK_TREE_BEFORE names no layout"; exit 1; }
+	@mkdir -p $(CLOCK_TREE_BUILD)
+	@$(call clock_tree_run,$(CLOCK_TREE_BEFORE),$(CLOCK_TREE_BUILD)/before)
+	@$(call clock_tree_run,$(CLOCK_TREE_LAYOUT),$(CLOCK_TREE_BUILD)/after)
+	python3 scripts/clock_tree_compare.py --label before --nets $(CLOCK_TREE_BUILD)/before_nets.tsv \
+	  --sinks $(CLOCK_TREE_BUILD)/before_sinks.tsv --label after --nets $(CLOCK_TREE_BUILD)/after_nets.tsv \
+	  --sinks $(CLOCK_TREE_BUILD)/after_sinks.tsv $(if $(CLOCK_TREE_POWER_BEFORE),--power $(CLOCK_TREE_POWER_BEFORE) \
+	  --power $(CLOCK_TREE_POWER_AFTER)) > $(CLOCK_TREE_BUILD)/comparison.txt || { cat $(CLOCK_TREE_BUILD)/comparison.txt; exit 1; }
+	@grep -q '^clock_tree_compare: done' $(CLOCK_TREE_BUILD)/comparison.txt
+	@echo "clock-tree: $(CLOCK_TREE_BUILD)/comparison.txt"
+
+# CLOCK TREE BUILDER
+# The tree builder alone on the placement stage's database, as the flow's tree stage runs it, with the spare
+# cells whose centres lie between CLOCK_TREE_SPARES_FROM and CLOCK_TREE_SPARES_TO um along x taken out first
+# (both empty keeps them all). It prints the tree's cells and its leaves by the registers that they drive.
+# The cells left out and the options are those of the platform and flow/config.mk, and of CTS_ARGS in
+# flow/config_cts.mk. A survey: it fails only on a missing or unread input.
+CLOCK_TREE_PLACED ?= build/ballarat/orfs/results/ihp-sg13g2/ballarat/base/3_place.odb
+CLOCK_TREE_SPARES_FROM ?=
+CLOCK_TREE_SPARES_TO ?=
+CLOCK_TREE_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_sdf* sg13g2_dllrq_1
+CLOCK_TREE_OPTIONS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 160 \
+  -max_skew 0.25
+
+.PHONY: clock-tree-builder
+clock-tree-builder: THREADS = 4
+clock-tree-builder:
+	@mkdir -p $(CLOCK_TREE_BUILD)
+	@SCRIPTS_LAYOUT=$(CLOCK_TREE_PLACED) SCRIPTS_SDC=$(basename $(CLOCK_TREE_PLACED)).sdc \
+	  SCRIPTS_DONT_USE="$(CLOCK_TREE_DONT_USE)" SCRIPTS_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" \
+	  SCRIPTS_SPARES_FROM=$(CLOCK_TREE_SPARES_FROM) SCRIPTS_SPARES_TO=$(CLOCK_TREE_SPARES_TO) \
+	  SCRIPTS_OUTPUT=$(CLOCK_TREE_BUILD)/builder.tsv $(call layout_script,scripts/clock_tree_builder.tcl) \
+	  > $(CLOCK_TREE_BUILD)/builder.log 2>&1 || { tail -20 $(CLOCK_TREE_BUILD)/builder.log; exit 1; }
+	@grep '^clock_tree_builder: ' $(CLOCK_TREE_BUILD)/builder.log
+	@grep -q '^clock_tree_builder: done' $(CLOCK_TREE_BUILD)/builder.log
+
 # HOLD DIFFERENCE
 # Hold slack of the same endpoints in the flow's views (the global routes' estimate, the routed extraction
 # before the timing ECO, the finish stage's) and in the sign-off's extraction, in the functional mode. It
