@@ -2,14 +2,12 @@ include = "signoff/ballarat.limits.toml"
 # The kit's extra DRC rules, which the whole sign-off of a design of over 10,000 cells leaves out, on
 # the change's layout. make signoff-extra runs it with --only drc after make signoff,
 # never beside the whole sign-off, whose memory it would take. Each deck may run 180 minutes times
-# patience. The front-end part (179 rules, flat on one thread) has not ended in any run (1 h 55 min and
-# over 3 h 20 min, runs 035 and 034), so its run is given a time-out that ends inside a session of 8 h
-# that must land within 6 h: the GDS build (about 14 min), the database step (about 19 min), the
-# front-end deck in the first four decks from there, 261 min for it (patience 1.45), and 40 min to record
-# and land the verdict, started first in the session.
+# patience. In run 038, started first in a session with patience 1.45, the front-end part (179 rules, flat
+# on one thread) ended clean after 218 min on a shared machine; patience 1.5 (270 min) is set from that time
+# with a quarter to spare, and still ends inside a session that must land within 6 h.
 name = "ballarat-eco-extra"
 design = "build/eco/design.json"
-patience = 1.45
+patience = 1.5
 
 [files]
 synth = "build/eco/synth/synth.v"
