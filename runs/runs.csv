@@ -36,3 +36,5 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 035,2026-12-26,02e9f41 (run 034's build) and 868170e (working tree),the extra DRC rules on release 1.3's GDS (every part clean but the front-end part; it never ended) and on the change's (the latch-up part extra4 also stopped),,,,,,0 (711 Pad.fR noted),,,,,035_extra_rules.rst
 036,2026-12-26,868170e to c12b65a (working tree),release 1.4's metal-only change (sign-off subsets and the project's scripts),1.100,1.100,,0.114,,0 (route),1111193,50983,64428,51.8,036_metal_eco.rst
 037,2026-12-26,3d6689b,release 1.4: make signoff from a clean checkout (release 1.3 rebuilt from RTL; the metal-only change; whole sign-off; the project's scripts; then make signoff-extra),1.100,1.100,0.000,0.114,0,0,1111193,50983,64428,51.8,037_release.rst
+038,2026-12-26,e6df024,release 1.4's GDS: make signoff-extra from a clean checkout started first in a session (patience 1.45; every part ended clean, the front-end part after 218 min) and diagnosis runs of its rule Act.c on clips and copies of the die,,,,,,0 (711 Pad.fR noted),,,,,038_extra_rules.rst
+039,2026-12-26,45b03ad (run 031's layout) and e6df024 (release 1.3's); trials on e6df024's sources (working tree),the clock trees of run 031's layout and release 1.3's compared; trial 2 (spare groups after the tree) at global route,1.025,1.025,,0.100,2,,,,,,039_clock_tree.rst
