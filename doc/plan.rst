@@ -1298,6 +1298,38 @@ tile's own shapes. Activ fill lands mostly between the core and the pads, since 
 their own Activ and GatPoly. Fill keeps off the SRAMs on Activ and Metal1 to Metal4, and Activ fill off
 the pad cells. GatPoly gets no fill (17.03% against the minimum of 15% in run 018).
 
+Row cuts, from the next base. Every cell of the kit carries a strip of Activ for its substrate and well
+ties along its top and bottom edges, and the fill cells carry the same strips. Cells that abut, and the
+fill cells between them, join these strips into one Activ polygon along each row, up to 6.35 mm long with
+up to 19,324 points on release 1.4's layout. The kit's extra DRC rules run their front-end part flat on
+one thread, and a check against such a polygon pairs it with every gate of its row: the part's rule
+``Act.c`` alone took 2 h 46 min on release 1.4's die, and the whole part 3 h 38 min (run 038), so that
+it fits in no session beside a release run. The next base therefore splits every row into pieces of
+100 um by a gap two sites (0.96 um) wide where no cell and no fill cell stands, in columns at
+x = 370.08 + k x 100 um across the core. A gap of one site
+is too narrow: across it the pSD of the two cells stands 0.17 to 0.30 um apart, under the 0.31 um of rule
+``pSD.b``. On a copy of release 1.4's die without its fill cells (run 038) the part broke only that rule,
+99 times, each in a gap of one site. A gap of two sites keeps pSD at least 0.65 um apart. The main deck's
+rules were not run on such a copy, so the next base's own sign-off is the first to judge the gaps there.
+The columns take about 1% of the row sites. What we expect, from copies of release 1.4's die in run 038
+that stand in for the cut layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run 038)
+     - next base, expected
+   * - longest Activ polygon in the core after merging
+     - 6,349 um, 19,324 points
+     - at most 100 um (99 um and 492 points with the columns cut out of the Activ)
+   * - ``Act.c`` alone, flat, one thread, whole die
+     - 9,984 s (2 h 46 min)
+     - about 2.5 min (146 s with the columns cut out of the Activ)
+   * - the whole front-end part (``extra0``, 179 rules)
+     - 218 min, 7.3 to 8.1 GB, clean
+     - about 15 min and 5 GB (856 s and 4.6 GB on the copy without fill cells)
+
 Long buses
 ----------
 
