@@ -485,3 +485,50 @@ with the requirements, the plan and the layout. The covering figures are those o
        whether or not a measurement is taken (interface specification).
      - the tracker's unit bench (tracking just before and after each start), ``test=drift_fast``
        (``STATUS`` bit 3 back to 1 in hop 84)
+
+Review of the revision after release 1.4 (release 1.4's record, sources of the next base)
+------------------------------------------------------------------------------------------
+
+The completion of release 1.4's record and the next base's sources were reviewed with the requirements and
+the runs. The rows below cover the record, whose figures are those of run 038. The findings on the
+benches' ID constant and on the bench's time belong to the next base's sources and get their rows with
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 49
+     - The extra rules' run does not fit in memory beside side work: the decks' peaks, the sign-off's own
+       process and a 6 GB layout build take the machine past its 47 GB.
+     - serious
+     - The sign-off runs four decks at once on this die, with the density rules beside them, whatever
+       ``-j``; their peaks added to 26.5 GB at most. Side work stayed at single-thread runs of about 1 GB
+       until the short decks had ended, and larger work started only then. ``make signoff-extra`` writes
+       each deck's first and last sighting and peak, and the machine's largest use, to
+       build/extra_parts.tsv. Patience 1.45 counted the GDS build, the database step and the time to land;
+       the front-end part ended in 218 min, and patience is now 1.5 from that time.
+     - run 038 (each part's start, end and peak; the machine's largest use 28.9 GB)
+   * - 50
+     - Once release 1.4's patches are the project's own, make no longer builds release 1.4, and the work
+       that completes its record would judge another layout.
+     - serious
+     - The record (the extra rules' run, its diagnosis, the 38th net) lands first, on a commit that still
+       builds release 1.4, and the README names that commit as where release 1.4 is built and judged. The
+       sources change comes after.
+     - run 038, ``make signoff-extra`` at e6df024, whose build inputs are those of the named commit
+   * - 51
+     - The stand-in for a 'tool:' row cannot be built from the kit's runner (no subset, its main tables
+       beside, one process per core, a killed part merged as passed).
+     - serious
+     - No 'tool:' row was needed: the front-end part ended clean in run 038, after 218 min. A stand-in
+       as the finding describes (the installed maximal deck in one KLayout process, deep mode, threads,
+       judged on the 179 rules) ran once on a clip for its time and memory and is not part of the
+       project. The diagnosis found the part's time in the layout's filled rows, whose tie Activ merges
+       into polygons as long as the row, and the next base splits them.
+     - run 038 (the part's verdict, and the diagnosis)
