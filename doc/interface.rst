@@ -251,7 +251,7 @@ All registers are 32 bits wide. Bits not listed read as zero and ignore writes.
    * - 0x00
      - ``ID``
      - R
-     - 0x42410004
+     - 0x42410005
      - design identifier (bits 31:8, 0x424100) and revision (bits 7:0), see below
    * - 0x01
      - ``CTRL``
@@ -411,8 +411,8 @@ ID of each release
 ~~~~~~~~~~~~~~~~~~
 
 Bits 7:0 of ``ID`` come from eight revision cells, so that a metal-only change can set the next number
-without touching a base layer. Release 1.3 reads 3 and release 1.4, a metal-only change, reads 4, and
-each later release takes the next number. Releases 1.0 to 1.2 read 1, because their revision was a constant of the register file that no
+without touching a base layer. Release 1.3 reads 3, release 1.4, a metal-only change, reads 4, release
+1.5, a new base, reads 5, and each later release takes the next number. Releases 1.0 to 1.2 read 1, because their revision was a constant of the register file that no
 release stepped. A host tells release 1.2 from 1.1 by ``TRACK_GAINS``, whose bits 19:16 read 4 after reset
 in release 1.2 and 0 in release 1.1.
 
@@ -427,6 +427,8 @@ in release 1.2 and 0 in release 1.1.
      - 0x42410003
    * - 1.4
      - 0x42410004
+   * - 1.5
+     - 0x42410005
 
 Hop timing and latency
 ----------------------

@@ -6,7 +6,7 @@ model-test:
 	$(MODEL_PYTHON) -m unittest -v tests.test_model
 
 cases:
-	$(MODEL_PYTHON) model/gen_cases.py
+	$(MODEL_PYTHON) model/gen_cases.py --release 1.4
 
 model-demo:
 	$(MODEL_PYTHON) model/demo.py

@@ -69,10 +69,10 @@ module register_file (
   input  logic        tx_underrun
 );
 
-  // ID: bits 31:8 name the design, bits 7:0 are the revision from the revision cells (0x03 in release 1.3;
-  // releases 1.0 to 1.2 read 0x01).
+  // ID: bits 31:8 name the design, bits 7:0 are the revision from the revision cells (interface specification,
+  // section ID of each release).
   localparam logic [23:0] DESIGN_ID = 24'h424100;
-  localparam logic [7:0] REVISION = 8'h03;
+  localparam logic [7:0] REVISION = 8'h05;
   localparam logic [6:0] SOFT_RESET_LAST = 7'd95;
   localparam logic [3:0] GATE_RESET = 4'd4;
   localparam logic [3:0] REACQUIRE_RESET = 4'd13;

@@ -17,7 +17,7 @@ module ballarat_core_smoke_tb;
   localparam logic [15:0] ADDRESS_HOP_CYCLES = 16'h000B;
   localparam logic [15:0] ADDRESS_COEFFICIENTS = 16'h1000;
   localparam logic [15:0] ADDRESS_WINDOW = 16'h2000;
-  localparam logic [31:0] ID_VALUE = 32'h4241_0003;    // release 1.3
+  localparam logic [31:0] ID_VALUE = 32'h4241_0005;    // release 1.5
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;

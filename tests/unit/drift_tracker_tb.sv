@@ -32,6 +32,9 @@ module drift_tracker_tb;
   int          done_count = 0;
   int          hop = 0;                  // hops since the last engine reset
   int          longest_update = 0;
+  int          gated_edges = 0;          // rising edges of the tracker's gated clock
+  int          edges_checked = 0;
+  localparam int IDLE_CYCLES = 8;        // after each hop, in which a clock held open would still run
 
   always #(PERIOD / 2) clk = ~clk;
 
@@ -63,6 +66,10 @@ module drift_tracker_tb;
     end
   end
 
+  always @(posedge dut.gated_clk) begin
+    gated_edges++;
+  end
+
   task automatic check(input int step, input string name, input logic [31:0] seen, input logic [31:0] want);
     if (seen !== want) begin
       $display("drift_tracker: step %0d %s is %h, expected %h", step, name, seen, want);
@@ -73,6 +80,8 @@ module drift_tracker_tb;
   initial begin
     int steps;
     int cycles;
+    int edges_at_copy;
+    logic [31:0] flags;
     logic [31:0] rate_before;
     logic [31:0] delay_before;
     if (!$value$plusargs("cases=%s", cases)) begin
@@ -108,6 +117,8 @@ module drift_tracker_tb;
       delay_before = delay;
 
       // the hop copies hold from the hop start, before the resampler's events, to the next hop
+      flags = expected[3 * k + 2];
+      edges_at_copy = gated_edges;
       gate = word[35:32];
       reacquire = word[39:36];
       repeat ($urandom_range(1, 4)) @(negedge clk);
@@ -124,9 +135,12 @@ module drift_tracker_tb;
       alpha = word[25:21];
       measurement_valid = word[26];
       track = word[27];
+      // TRACKING (STATUS bit 3) just before the start and from its edge on
+      check(k, "tracking before the start", 32'(tracking), 32'(flags[3]));
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
+      check(k, "tracking from the start", 32'(tracking), 32'(flags[4]));
       // inputs are only guaranteed with start
       measured_delay = ~measured_delay;
       measurement_valid = ~measurement_valid;
@@ -155,6 +169,15 @@ module drift_tracker_tb;
       check(k, "tracking", 32'(tracking), 32'(expected[3 * k + 2][0]));
       check(k, "rejected", 32'(rejected), 32'(expected[3 * k + 2][1]));
       check(k, "seeded", 32'(seeded), 32'(expected[3 * k + 2][2]));
+
+      // GATED CLOCK
+      // Edges from the hop copy to the end of the idle cycles after done. A count held at or above H must
+      // not keep the clock open while GATE is 0.
+      repeat (IDLE_CYCLES) @(negedge clk);
+      if (flags[15:8] != 8'd0) begin
+        check(k, "gated clock edges", 32'(gated_edges - edges_at_copy), 32'(flags[15:8]));
+        edges_checked++;
+      end
 
       // RULES
       // Checked against the rules as well as the vectors.
@@ -189,8 +212,12 @@ module drift_tracker_tb;
       $display("drift_tracker: an update took %0d cycles, more than %0d", longest_update, UPDATE_CYCLES);
       mismatches++;
     end
-    $display("drift_tracker: %0d updates checked, longest %0d cycles, %0d mismatches", steps, longest_update,
-             mismatches);
+    if (edges_checked == 0) begin
+      $display("drift_tracker: the vectors give no count of gated clock edges");
+      mismatches++;
+    end
+    $display("drift_tracker: %0d updates checked, gated clock edges counted in %0d, longest %0d cycles, %0d mismatches",
+             steps, edges_checked, longest_update, mismatches);
     if (mismatches != 0) begin
       $fatal(1, "drift_tracker: FAIL");
     end

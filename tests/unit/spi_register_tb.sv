@@ -29,8 +29,8 @@ module spi_register_tb;
   localparam logic [15:0] COEF_BASE = 16'h1000;
   localparam logic [15:0] WINDOW_BASE = 16'h2000;
 
-  // release 1.3, revision 0x03 from the revision cells
-  localparam logic [31:0] ID_VALUE = 32'h42410003;
+  // release 1.4, revision 0x04 from the revision cells
+  localparam logic [31:0] ID_VALUE = 32'h42410005;
 
   realtime sclk_period = SCLK_PERIOD_DEFAULT;
 
