@@ -17,7 +17,7 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 # Routing layers for the placement report's congestion estimate
 ROUTING_LAYERS := $(shell sed -n 's/^export \(M[AI][NX]_ROUTING_LAYER\) = \(.*\)/\1=\2/p' flow/config.mk)
-FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/pad_straps.tcl flow/tracks.tcl flow/fastroute.tcl flow/stations.tcl flow/row_slots.tcl flow/pad_synchronizers.tcl flow/scan_swap.tcl \
+FLOW_INPUTS := flow/config.mk flow/pdn.tcl flow/pad_straps.tcl flow/tracks.tcl flow/fastroute.tcl flow/stations.tcl flow/row_slots.tcl flow/pad_synchronizers.tcl flow/row_cuts.tcl flow/scan_swap.tcl \
   flow/hooks/pre_floorplan.tcl $(foreach hook,floorplan macro_place pdn global_place_skip_io global_place resize detail_place,flow/hooks/post_$(hook).tcl)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) BALLARAT_BUILD=$(BALLARAT_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
@@ -51,8 +51,7 @@ $(BALLARAT_BUILD)/floorplan.done: $(BALLARAT_BUILD)/floorplan/floorplan.json $(F
 # PLACEMENT
 place: $(BALLARAT_BUILD)/place.done
 
-$(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.tcl flow/revision_cells.tcl \
-  flow/spare_cells.tcl
+$(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.tcl flow/revision_cells.tcl
 	rm -f $(ORFS_RESULTS)/3_* $(DEF_DIR)/3_*
 	$(ORFS) place
 	cp $(DEF_DIR)/3_5_place_dp.def $(BALLARAT_BUILD)/placed.def
@@ -71,7 +70,7 @@ $(BALLARAT_BUILD)/place.done: $(BALLARAT_BUILD)/floorplan.done flow/scan_stitch.
 cts: $(BALLARAT_BUILD)/cts.done
 
 $(BALLARAT_BUILD)/cts.done: $(BALLARAT_BUILD)/place.done flow/config_cts.mk flow/hooks/post_cts.tcl flow/port_delays.tcl \
-  flow/macro_clock.tcl flow/synchronizer_clock.tcl flow/spare_loads.tcl flow/stage_report.tcl
+  flow/macro_clock.tcl flow/synchronizer_clock.tcl flow/spare_cells.tcl flow/spare_loads.tcl flow/stage_report.tcl
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(DEF_DIR)/4_* $(DEF_DIR)/5_* $(BALLARAT_BUILD)/grt.done
 	$(ORFS) cts
 	@grep "^figure" $(BALLARAT_BUILD)/cts_timing.txt

@@ -29,10 +29,13 @@ set spare_high_inputs {flop_0 RESET_B flop_1 RESET_B nand_0 {A B} nand_1 {A B} a
 set spare_tie_fanout 8
 
 # OBSTACLES
-# Macros and the floorplan's keep-outs around them
+# Macros and the floorplan's keep-outs around them. The row cuts are left out: legalization moves a group's
+# cells past them by a site or two.
 set obstacles {}
+set row_cut_limit [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  if {[$box xMax] - [$box xMin] <= $row_cut_limit} continue
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 # The 40 um in front of each macro's pin edge, which faces the channel, hold its stations. Groups legalized

@@ -1,3 +1,7 @@
+# Spares join after the tree, which builds leaves of four or five registers where they stand on the rows at
+# its stage, and before the macro branches and spare leaf drivers, which need their places.
+source $::env(BALLARAT_FLOW_DIR)/spare_cells.tcl
+detailed_placement
 # The GPIO budgets count from the registers' mean clock arrival, which exists only once the tree is built, so
 # the SDC is read again here.
 set ::clock_tree_built 1
