@@ -78,7 +78,7 @@ hold at the macro inputs, and the sign-off times it at every corner.
      - with ``clk`` running and ``test_mode`` and ``scan_en`` low
    * - ``spi_cs_n`` high between frames
      - 100 ns
-     - also from the rise of ``rst_n`` to the first frame, which the port otherwise ignores
+     - also from the rise of ``rst_n`` to the first frame, which the port may otherwise ignore
    * - engine, TDM and I2S soft resets
      - self-timed, 96 ``clk`` cycles
      - started by a write to ``SOFT_RESET``, with no host timing
@@ -88,7 +88,7 @@ Start-up:
 1. Hold ``rst_n`` low for at least 1 us as above.
 2. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises.
 3. Load ``u_coef`` (0x1000 to 0x13FF) and ``u_window`` (0x2000 to 0x20FF) over SPI. The chip never clears
-   them, so a warm restart can skip this step.
+   them, so a warm restart can skip this step unless a chip reset may have cut a write to them.
 4. Write ``MU``, ``DELTA``, ``TRACK_GAINS`` and ``PEAK_MIN`` if the reset values do not suit, then set
    ``RUN``. The first cleaned samples leave 32 frames after hop 0's first frame. The drift tracker takes
    no measurement before hop 64, so ``tracking`` is low and ``RATE`` is 0 until then.

@@ -158,12 +158,13 @@ sync arrives, the bit count stops at the end of the frame and nothing more is re
 next one.
 
 On ``mic_sdout`` the chip sends slots 0 to 4 of each frame, bit b on the falling edge before the rising
-edge that samples bit b. Slots 0 to 3 carry the cleaned microphones and slot 4 the aligned reference.
-The low 16 bits of every slot and slots 5 to 7 are sent as zero. The samples for frame f+1 are fetched
-when frame f has been received. If they have not reached the port by the rising edge that samples the
-frame sync of frame f+1 (which cannot happen in normal operation), frame f+1 is sent as zeros and the
-flag ``tx_underrun`` is set. A late set is dropped and never sent a frame late. The first frame after a
-TDM port reset raises no ``tx_underrun``.
+edge that samples bit b. Slots 0 to 3 carry the cleaned microphones and slot 4 the aligned reference. The
+low 16 bits of every slot and slots 5 to 7 are sent as zero, and ``mic_sdout`` is low while no frame is
+sent. The samples for frame f+1 are fetched when frame f has been received. If they have not reached the
+port by the rising edge that samples the frame sync of frame f+1 (in normal operation only when an engine
+reset cuts the fetch), frame f+1 is sent as zeros and the flag ``tx_underrun`` is set. A frame that
+follows one not received completely is sent as zeros and raises no ``tx_underrun``. A late set is dropped
+and never sent a frame late. The first frame after a TDM port reset raises no ``tx_underrun``.
 
 I2S reference bus
 -----------------
@@ -204,15 +205,16 @@ rising edge. ``spi_mosi`` keeps the general input timing above.
      - reads only, MISO low
    * - data
      - 32 per word
-     - words at the address and the following addresses, as many as the frame holds
+     - words at the address and the following addresses, wrapping from 0xFFFF to 0x0000, as many as the
+       frame holds
 
 A write frame writes each word when its 32nd bit has been sampled. A word cut short by the rise of
 ``spi_cs_n`` is discarded. A read frame fetches the first word in ``clk`` during the dummy bits and every
 further word while the previous one is shifted out. ``spi_miso`` is low outside the data words.
 
-Between frames ``spi_cs_n`` must stay high for at least 100 ns. After the chip reset, the port accepts
-no frame until ``spi_cs_n`` has been high for 100 ns after ``rst_n`` rises. A frame that started
-before that is ignored to its end.
+Between frames ``spi_cs_n`` must stay high for at least 100 ns. After the chip reset, the host keeps
+``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises before its first frame. A frame that starts
+earlier may be ignored to its end.
 
 Address map
 -----------
@@ -351,7 +353,9 @@ The engine copies ``ADAPT``, ``TRACK``, ``MU``, ``DELTA``, ``TRACK_GAINS`` and `
 of every hop, so a write during a hop takes effect from the next hop. ``gpio_irq`` is high while any flag
 is set whose ``IRQ_MASK`` bit is set. ``gpio_status`` carries busy, tracking, reference present and the hop
 toggle as in the port table. Reference present is high when the last hop received at least 8 decimated
-reference samples. The hop toggle changes at the start of every hop.
+reference samples. The hop toggle changes at the start of every hop. ``gpio_irq`` and ``gpio_status``
+follow the flags and state they show by one ``clk`` cycle, so ``gpio_status[3]`` changes at the end of
+the hop-start cycle. The engine reset clears the hop toggle.
 
 ``GATE`` and ``REACQUIRE`` are new in release 1.2, and the design plan (Drift tracker) gives the
 tracker's rules. A host written for release 1.1 that writes ``TRACK_GAINS`` with bits 23:16 zero turns
@@ -446,15 +450,16 @@ aligned with the cleaned microphones.
 
 While ``RUN`` is 0 no hop starts. A hop already running completes. ``RUN`` is sampled when a hop's
 collection of frames starts and again at its 16th frame. If it is low at the 16th frame, the hop is
-dropped and its number is used by the next one. Received frames are not counted, and the outputs are
-zero from the next frame that would have belonged to a new hop. Setting ``RUN`` again continues with the
-next hop number from the next complete frame, and the first frame after that sends zeros. A stopped
-engine keeps its taps and tracker state.
+dropped and its number is used by the next one. Received frames are not counted, and the outputs are zero
+from the frame after the one whose hand-over found ``RUN`` low. Setting ``RUN`` again continues with the
+next hop number from the next complete frame, and the first frame after that sends zeros. A stopped engine
+keeps its taps and tracker state.
 
 ``busy`` is also high during the zero sweep. A hop that becomes due while ``busy`` is high waits, with
-the reference write count taken when it became due, and starts when the running hop ends. At most one
-hop waits. What happens when a second one becomes due behind it is not specified, since a hop takes
-about 56% of its period.
+the reference write count taken when it became due, and starts when the running hop ends. A frame whose
+samples are fetched before the hop that made them has ended carries free content. At most one hop waits.
+What happens when a second one becomes due behind it is not specified, since a hop takes about 56% of its
+period.
 
 A hop normally keeps ``busy`` high for about 49,000 of its 87,500 cycles. ``HOP_CYCLES`` gives the
 measured figure.
@@ -498,11 +503,12 @@ frame, including the one that writes it.
 No port accepts a transfer while its logic is in reset. After its reset, the TDM port waits for the next
 frame sync and the I2S port for the next falling edge of ``ref_lrclk`` (a fall seen at the first edge out
 of reset is not taken). A frame that was in progress is lost, and no partial frame reaches the engine. A
-port's sending half starts no transfer until it has seen that the receiving half is out of reset, and the
-receiving half takes its acknowledge from the synchronized request when it leaves reset, so a reset of one
-port alone neither creates nor loses a transfer between clocks. Frames lost in a TDM reset are not
-counted, so later hop boundaries move by the lost frames. Samples lost in an I2S reset are handled by the
-reference FIFO rules of the plan.
+TDM port reset sets ``mic_sdout`` low at once, at any point of the bit clock. A port's sending half starts
+no transfer until it has seen that the receiving half is out of reset, and the receiving half takes its
+acknowledge from the synchronized request when it leaves reset, so a reset of one port alone neither
+creates nor loses a transfer between clocks. Frames lost in a TDM reset are not counted, so later hop
+boundaries move by the lost frames. Samples lost in an I2S reset are handled by the reference FIFO rules
+of the plan.
 
 An engine reset during a hop abandons that hop. The transmit buffer is cleared by the sweep, so the
 outputs are zero until the new hop 2 is sent. A chip reset during an SPI frame drops the rest of the frame,
