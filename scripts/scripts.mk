@@ -88,7 +88,7 @@ test-utilization:
 # SPARE CELLS
 # Groups, their ties and places, the farthest cell from a complete group, and each group's distance to a clock
 # leaf of each edge and a reset net that can take one more load. SPARES_USED names the table of the spares
-# that a metal-only change took into use (eco/spares_used.txt), none on release 1.3's layout.
+# that a metal-only change took into use, none on a base layout.
 SPARES_USED ?=
 spare_cells:
 	$(call require_pass,spare_cells,python3 scripts/spare_cells.py --def $(SCRIPTS_DEF) \
