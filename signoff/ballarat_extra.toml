@@ -1,13 +1,12 @@
 include = "signoff/ballarat.limits.toml"
-# The kit's extra DRC rules, which the whole sign-off of a design of over 10,000 cells leaves out, on
-# release 1.3's layout. make signoff-1.3-extra runs it with --only drc,
-# never beside the whole sign-off, whose memory it would take. Each deck may run 180 minutes times
-# patience. The front-end part (179 rules, flat on one thread) has not ended in any run: it ran 1 h 55 min
-# and over 3 h 20 min without a result (runs 035 and 034), so patience stays 4 (12 h), above every time
-# measured.
+# The kit's extra DRC rules, which the whole sign-off of a design of over 10,000 cells leaves out, on the
+# layout that make builds. make signoff-extra runs it with --only drc after make signoff, never beside the
+# whole sign-off, whose memory it would take. Each deck may run 180 minutes times patience. On release 1.4's
+# die, without row cuts, the longest part (the front-end part, 179 rules flat on one thread) ended clean
+# after 218 min and the next (extra4) after 104 min (run 038); patience 1.5 (270 min) holds both.
 name = "ballarat-extra"
 design = "design.json"
-patience = 4
+patience = 1.5
 
 [files]
 synth = "build/ballarat/synth.v"
