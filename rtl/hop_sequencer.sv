@@ -166,6 +166,7 @@ module hop_sequencer (
   logic        tx_read;
   logic        tx_half;
   logic [3:0]  tx_index;
+  logic [1:0]  tx_stale;                 // by transmit half
   logic        rx_pending;
   logic [1:0]  rx_microphone;
   logic [63:0] rx_hold;
@@ -344,9 +345,22 @@ module hop_sequencer (
   // A frame is counted when it continues a collection, or starts one while RUN is set after the sweep.
   // The transmit data of the next frame is fetched from the half of the hop that frame will belong to.
   assign rx_counted = collecting || (run && !sweeping);
-  assign tx_read = rx_counted && ((frame_index != 4'd15) || run);
+  assign tx_read = rx_counted && ((frame_index != 4'd15) || run) && !(tx_half ? tx_stale[1] : tx_stale[0]);
   assign tx_half = collect_hop[0] ^ (frame_index == 4'd15);
   assign tx_index = frame_index + 4'd1;
+
+  // A frame that is not counted and a dropped hop make both transmit halves stale, and a stale half is
+  // sent as zeros. A half is read again once a hop of its parity has been collected, because a hop still
+  // running at the stop writes its half after it.
+  always_ff @(posedge clk or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      tx_stale <= 2'b11;
+    end else if (rx_valid && (!rx_counted || ((frame_index == 4'd15) && !run))) begin
+      tx_stale <= 2'b11;
+    end else if (rx_valid && (frame_index == 4'd15)) begin
+      tx_stale <= tx_stale & ~{collect_hop[0], !collect_hop[0]};
+    end
+  end
 
   // The hop counters change at most once a frame, so their increments are taken a cycle ahead.
   always_ff @(posedge clk or negedge engine_reset_n) begin

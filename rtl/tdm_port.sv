@@ -168,11 +168,14 @@ module tdm_port (
 
   // BIT CLOCK HALF: TRANSMIT
   // expect_load marks a frame handed to clk, whose successor must have its
-  // samples by the next frame sync. A set still waiting when the next frame
-  // is handed to clk missed its frame and is dropped, so no set goes out a
-  // frame late and the fresh set for the next frame is not refused.
+  // samples by the next frame sync. load_allowed marks the one frame sync at
+  // which a waiting set may be loaded: the first after a hand-over, or the
+  // first after a reset. A set waiting at any other frame sync or at a
+  // hand-over missed its frame and is dropped, so no set goes out late and
+  // the fresh set for the next frame is not refused.
   logic        tx_pending;
   logic        expect_load;
+  logic        load_allowed;
   logic        underrun;
   logic [79:0] tx_shift;
 
@@ -192,12 +195,15 @@ module tdm_port (
   always_ff @(posedge bit_clk or negedge bit_reset_n) begin
     if (!bit_reset_n) begin
       expect_load <= 1'b0;
+      load_allowed <= 1'b1;
       underrun_toggle <= 1'b0;
     end else begin
       if (rx_send) begin
         expect_load <= 1'b1;
+        load_allowed <= 1'b1;
       end else if (frame_start) begin
         expect_load <= 1'b0;
+        load_allowed <= 1'b0;
       end
       if (underrun) begin
         underrun_toggle <= ~underrun_toggle;
@@ -209,7 +215,7 @@ module tdm_port (
   always_ff @(posedge bit_clk or negedge bit_reset_n) begin
     if (!bit_reset_n) begin
       tx_shift <= 80'd0;
-    end else if (frame_start && tx_pending) begin
+    end else if (frame_start && tx_pending && load_allowed) begin
       tx_shift <= {tx_hold[15:0], tx_hold[31:16], tx_hold[47:32], tx_hold[63:48], tx_hold[79:64]};
     end else if (frame_start) begin
       tx_shift <= 80'd0;
