@@ -133,8 +133,7 @@ module tdm_port_tb;
   int           master_frame = 0;
   int           master_position = 0;
   int           skip_sync_frame = -1;
-  int           cut_frame = -1;
-  int           cut_position = -1;
+  int           cut_at [int];            // position of an early frame sync, by frame
   logic [255:0] wire_bits;
 
   initial begin
@@ -162,7 +161,7 @@ module tdm_port_tb;
 
   always @(negedge bit_clk) begin
     mic_fsync = ((master_position == 255) && (master_frame + 1 != skip_sync_frame))
-                || ((master_frame == cut_frame) && (master_position == cut_position));
+                || (cut_at.exists(master_frame) && (master_position == cut_at[master_frame]));
     mic_sdin = frame_pattern[master_frame][master_position];
   end
 
@@ -337,6 +336,7 @@ module tdm_port_tb;
   int last_tx_load = -1;
   int tx_count = 0;
   int tx_due_count = 0;
+  bit sent_zero [MAX_FRAMES];
 
   function automatic int first_synced_after(input realtime when);
     for (int m = 1; m <= master_frame; m++) begin
@@ -379,6 +379,7 @@ module tdm_port_tb;
       end
     end
     disturbed = frame_cut[m] || reset_between(sync_time[m] - 2 * BIT_PERIOD, $realtime);
+    sent_zero[m] = (bits == '0);
     if (((bits & ~data_mask) != '0) && !disturbed) begin
       fail($sformatf("frame %0d has ones outside slots 0 to 4", m));
     end
@@ -389,13 +390,14 @@ module tdm_port_tb;
         if (!disturbed) begin
           fail($sformatf("frame %0d carries %h, which was never loaded", m, value));
         end
-        // a frame cut by an early sync counts for the set whose first bits it carries
+        // A frame cut by an early sync counts for the set whose first bits it carries, up to the
+        // bit that was on the wire when the sync was sampled.
         if (frame_cut[m]) begin
           logic [79:0] sent_mask;
           sent_mask = '0;
           for (int s = 0; s < 5; s++) begin
             for (int k = 0; k < 16; k++) begin
-              sent_mask[16 * s + 15 - k] = (32 * s + k < frame_cut_position[m]);
+              sent_mask[16 * s + 15 - k] = (32 * s + k <= frame_cut_position[m]);
             end
           end
           for (int j = last_tx_load + 1; j < loads; j++) begin
@@ -510,21 +512,49 @@ module tdm_port_tb;
 
     // a frame sync at bit 60 restarts the frame; the cut frame is not received
     underruns_start = underrun_count;
-    cut_frame = master_frame + 2;
-    cut_position = 60;
-    while (master_frame <= cut_frame) begin
+    frame = master_frame + 2;
+    cut_at[frame] = 60;
+    while (master_frame <= frame) begin
       @(posedge bit_clk);
     end
     for (int k = 0; k < loads; k++) begin
-      if (tx_due(k, $realtime) == cut_frame) begin
+      if (tx_due(k, $realtime) == frame) begin
         load_may[k] = 1'b1;
       end
     end
     wait_frames(4);
-    if (frame_received[cut_frame]) begin
+    if (frame_received[frame]) begin
       fail("frame cut by an early frame sync was received");
     end
     expect_underruns(underruns_start, 0, "early frame sync");
+
+    // A frame of 129 or 130 bit clocks makes the set of the next one late, and that next frame lasts
+    // 128 bit clocks or fewer, so it is not received. The late set is dropped: the two frames after
+    // the long one send zeros with one underrun, and the third sends its own set.
+    for (int variant = 0; variant < 4; variant++) begin
+      int long_frame;
+      underruns_start = underrun_count;
+      long_frame = master_frame + 1;
+      cut_at[long_frame] = 128 + (variant % 2);
+      cut_at[long_frame + 1] = (variant < 2) ? 127 : 40;
+      while (master_frame < long_frame) begin
+        @(posedge bit_clk);
+      end
+      late_load = 1'b1;
+      wait_frames(5);
+      if (!frame_received[long_frame] || frame_received[long_frame + 1]) begin
+        fail($sformatf("late set case %0d: frames %0d and %0d received %b%b", variant, long_frame,
+                       long_frame + 1, frame_received[long_frame], frame_received[long_frame + 1]));
+      end
+      if (!sent_zero[long_frame + 1] || !sent_zero[long_frame + 2]) begin
+        fail($sformatf("late set case %0d: frames %0d and %0d after the late set are not zero", variant,
+                       long_frame + 1, long_frame + 2));
+      end
+      if (sent_zero[long_frame + 3]) begin
+        fail($sformatf("late set case %0d: frame %0d is zero", variant, long_frame + 3));
+      end
+      expect_underruns(underruns_start, 1, $sformatf("late set case %0d", variant));
+    end
     $display("tdm_port: frame sync cases done");
 
     // engine loads in each of the first cycles after the port leaves reset
