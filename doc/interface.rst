@@ -452,8 +452,8 @@ While ``RUN`` is 0 no hop starts. A hop already running completes. ``RUN`` is sa
 collection of frames starts and again at its 16th frame. If it is low at the 16th frame, the hop is
 dropped and its number is used by the next one. Received frames are not counted, and the outputs are zero
 from the frame after the one whose hand-over found ``RUN`` low. Setting ``RUN`` again continues with the
-next hop number from the next complete frame, and the first frame after that sends zeros. A stopped engine
-keeps its taps and tracker state.
+next hop number from the next complete frame, and every frame sends zeros until the outputs of that hop,
+32 frames after its first frame. A stopped engine keeps its taps and tracker state.
 
 ``busy`` is also high during the zero sweep. A hop that becomes due while ``busy`` is high waits, with
 the reference write count taken when it became due, and starts when the running hop ends. A frame whose
