@@ -13,12 +13,15 @@ set row_cut_pitch [expr {208 * $site_width}]
 
 set placed {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  if {![string match CORE* [[$inst getMaster] getType]] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
+  if {[$box yMax] <= [$core yMin] || [$box yMin] >= [$core yMax]} continue
   lappend placed [list [$box xMin] [$box xMax]]
 }
 
 set row_cuts 0
+set first {}
+set moved_most 0
 for {set x [expr {[$core xMin] + $row_cut_pitch}]} {$x + $row_cut_width <= [$core xMax]} {incr x $row_cut_pitch} {
   set left $x
   set moved 1
@@ -32,7 +35,11 @@ for {set x [expr {[$core xMin] + $row_cut_pitch}]} {$x + $row_cut_width <= [$cor
       }
     }
   }
+  if {$left + $row_cut_width > [$core xMax]} break
   odb::dbBlockage_create $block $left [$core yMin] [expr {$left + $row_cut_width}] [$core yMax]
+  if {$first eq {}} { set first $left }
+  set moved_most [expr {max($moved_most, $left - $x)}]
   incr row_cuts
 }
-puts "row cuts: $row_cuts columns of [expr {double($row_cut_width) / $dbu}] um"
+puts "row cuts: $row_cuts columns of [expr {double($row_cut_width) / $dbu}] um, the first at [expr {double($first) / $dbu}] um,\
+  moved past placed cells by at most [expr {double($moved_most) / $dbu}] um"
