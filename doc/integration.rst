@@ -180,10 +180,20 @@ rejected hops before a seed. After a reference gap that came while the gate was 
 its 64 hops and the first measurement after it seeds the delay, also with ``GATE`` 0 written meanwhile
 (interface specification, section GATE 0 after rejected hops).
 
+Host software from release 1.5
+------------------------------
+
+Release 1.5 changes no register. After ``RUN`` is cleared and set again, ``mic_sdout`` sends zeros in every
+frame until the outputs of the restarted hop, 32 frames after its first frame. Earlier releases sent the
+outputs of the two hops before the stop there, part of them a second time, so a host that discarded those
+frames after a restart can keep doing so. A sample set that misses its frame is never sent later
+(interface specification, sections TDM8 microphone bus and Hop timing and latency).
+
 Release ID
 ----------
 
-``ID`` reads 0x42410004 in release 1.4 and 0x42410003 in release 1.3. Releases 1.0, 1.1 and 1.2 read
+``ID`` reads 0x42410005 in release 1.5, 0x42410004 in release 1.4 and 0x42410003 in release 1.3. Releases
+1.0, 1.1 and 1.2 read
 0x42410001, and a host tells 1.2 from 1.1 by ``TRACK_GAINS`` bits 19:16, which read 4 after reset in 1.2
 and 0 in 1.1 (interface specification, section ID of each release). Each later release, a metal-only one
 too, reads the next number.
@@ -191,11 +201,11 @@ too, reads the next number.
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 1.3 is a base for metal-only changes. Its spare groups (design plan, section Spare cells) stand on
+Every base from release 1.3 on, release 1.5 too, takes metal-only changes. Its spare groups (design plan, section Spare cells) stand on
 a 250 um lattice over the standard-cell area, and ``make spare_cells`` prints the map of the built layout:
 each group's name, place and cells, the distance to a clock leaf or reset net with room for one more load,
 and the feed of each spare leaf driver. The spare cell map (``make spare-map-doc``) gives the 82 groups of
-release 1.3 by lattice row with their places and spare leaf drivers. The groups keep out of the 40 um in
+release 1.5 by lattice row with their places and spare leaf drivers. The groups keep out of the 40 um in
 front of each macro's pin edge, where the stations stand. A metal-only change works as follows.
 
 #. Write the change as RTL and find the logic it needs, in the kit cells that the groups hold.
@@ -216,11 +226,12 @@ front of each macro's pin edge, where the stations stand. A metal-only change wo
 #. Step the revision: move the connection of each ``ID`` bit that changes from one cell of its pair to the
    other (``u_core.u_register_file.u_revision.u_bit<N>``, ``u_high`` for 1 and ``u_low`` for 0), and
    ``make revision_cells`` then expects the new ID from the bench.
-#. Hold the base layers with a frozen table against release 1.3's final DEF, and the front-end layers of
-   the new GDS, fill included, against release 1.3's GDS (``make front_end_same``). Run the whole
+#. Hold the base layers with a frozen table against the base's final DEF, and the front-end layers of
+   the new GDS, fill included, against the base's GDS (``make front_end_same``). Run the whole
    sign-off, the extra DRC rules and the project's scripts as ``make signoff`` does.
 
-Release 1.4 is the first such change (design plan, section Metal-only change of release 1.4). It takes 11
+Release 1.4 was the first such change, on release 1.3 (design plan, section Metal-only change of release
+1.4); its stage runs at commit 24061be. It takes 11
 spare cells: seven of ``spare_1_8`` (both NOR2, the ``a21oi`` as a NOR2, both NAND2 and the MUX2), three of
 ``spare_2_8`` (a NOR2, the ``a21oi`` and the MUX2) and one inverter and the MUX2 of ``spare_2_7``, listed in
 ``eco/spares_used.txt``. Those three groups are no longer complete, the other 79 are, and every standard

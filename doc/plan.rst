@@ -926,13 +926,14 @@ that DEF with the three connections moved the script passes against an expected 
 Spare cells
 -----------
 
-Release 1.3 is a base that can take a metal-only change. Groups of spare cells named ``spare_<row>_<column>``
+Every base from release 1.3 on can take a metal-only change. Groups of spare cells named ``spare_<row>_<column>``
 stand on a staggered lattice over the standard-cell area, rows 250 um apart and groups 500 um apart along
 a row, alternate rows shifted by half that, so that every point lies within 250 um (Manhattan) of a lattice
 point. A point that falls on a macro, its keep-out or the core's edge moves to the nearest place where the
 group fits, and the flow stops if any placed cell is more than 280 um from a group, which leaves 20 um of
-the specification's 300 um to detailed placement (``flow/spare_cells.tcl``). They are made after the setup
-repair that follows global placement and before detailed placement, which legalizes them.
+the specification's 300 um to detailed placement (``flow/spare_cells.tcl``). They are made at the start of
+the clock tree stage's hook, after the tree, and a detailed placement legalizes them (section Clock tree
+and spare groups).
 
 Each group holds two inverters, two NAND2, two NOR2, an AND-OR-invert (``a21oi``), a MUX2, an XOR2, a strong
 buffer (``buf_8``), a hold delay cell (``dlygate4sd3``), two scan flip-flops with reset of the design's kind
