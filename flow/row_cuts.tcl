@@ -1,15 +1,15 @@
 # ROW CUTS
 # Every cell and fill cell carries tie Activ along its top and bottom edges, which abutting cells join into
 # one polygon a row long. The extra DRC rules' front-end part pairs such a polygon with every gate of its
-# row and ran for hours on release 1.4's die, so a column two sites wide every 208 sites (99.84 um) stays
-# free of cells and fill cells. One site is too narrow, since the pSD of the cells on either side then
-# breaks pSD.b. In a row where a cell is already placed on the column, that row's piece of the cut moves
-# right past the cell.
+# row and ran for hours on release 1.4's die, so a column five sites wide every 208 sites (99.84 um) stays
+# free of cells and fill cells. The cells' NWell reaches 0.24 um past their edges, and five sites keep it
+# 1.92 um apart, over the 1.80 um of NW.b1 and the 0.62 um of NW.b; two sites broke NW.b. In a row where
+# a cell is already placed on the column, that row's piece of the cut moves right past the cell.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_cut_width [expr {2 * $site_width}]
+set row_cut_width [expr {5 * $site_width}]
 set row_cut_pitch [expr {208 * $site_width}]
 
 set placed {}

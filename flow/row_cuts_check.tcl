@@ -2,7 +2,7 @@
 # No cell or fill cell may stand in a row cut (flow/row_cuts.tcl), or its row's tie Activ joins again.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set row_cut_limit [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set row_cut_limit [expr {5 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 set bin_width [expr {10 * [$block getDbUnitsPerMicron]}]
 set pieces 0
 set bins [dict create]

@@ -30,9 +30,9 @@ set spare_tie_fanout 8
 
 # OBSTACLES
 # Macros and the floorplan's keep-outs around them. The row cuts are left out: legalization moves a group's
-# cells past them by a site or two.
+# cells past them by a few sites.
 set obstacles {}
-set row_cut_limit [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set row_cut_limit [expr {5 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box xMax] - [$box xMin] <= $row_cut_limit} continue
