@@ -3,8 +3,9 @@
 # one polygon a row long. The extra DRC rules' front-end part pairs such a polygon with every gate of its
 # row and ran for hours on release 1.4's die, so a column five sites wide every 208 sites (99.84 um) stays
 # free of cells and fill cells. The cells' NWell reaches 0.24 um past their edges, and five sites keep it
-# 1.92 um apart, over the 1.80 um of NW.b1 and the 0.62 um of NW.b; two sites broke NW.b. In a row where
-# a cell is already placed on the column, that row's piece of the cut moves right past the cell.
+# 1.92 um apart, over the 1.80 um of NW.b1 and the 0.62 um of NW.b; two sites broke NW.b. A row where a
+# cell is already placed on the column stays uncut there. Moving that row's piece instead left it beside
+# its NWell neighbour's at an offset that broke NW.b too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -20,26 +21,9 @@ foreach inst [$block getInsts] {
   lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# The first site at or right of x where a cut of the given width meets no placed cell between y1 and y2.
-# The flow sources its hooks inside a procedure, so everything comes in as an argument.
-proc row_cut_place {x y1 y2 placed origin site_width width} {
-  set moved 1
-  while {$moved} {
-    set moved 0
-    foreach box $placed {
-      lassign $box a b c d
-      if {$x < $c && $x + $width > $a && $y1 < $d && $y2 > $b} {
-        set x [expr {$origin + int(ceil(double($c - $origin) / $site_width)) * $site_width}]
-        set moved 1
-      }
-    }
-  }
-  return $x
-}
-
 set row_cuts 0
 set pieces 0
-set moved_most 0
+set skipped 0
 for {set x [expr {[$core xMin] + $row_cut_pitch}]} {$x + $row_cut_width <= [$core xMax]} {incr x $row_cut_pitch} {
   # rows that a placed cell holds on the column
   set held {}
@@ -56,13 +40,8 @@ for {set x [expr {[$core xMin] + $row_cut_pitch}]} {$x + $row_cut_width <= [$cor
       incr pieces
     }
     if {$y2 > $bottom} {
-      set moved [row_cut_place $x [expr {max($y1, $bottom)}] $y2 $placed [$core xMin] $site_width $row_cut_width]
-      set moved_most [expr {max($moved_most, $moved - $x)}]
-      if {$moved + $row_cut_width <= [$core xMax]} {
-        odb::dbBlockage_create $block $moved [expr {max($y1, $bottom)}] [expr {$moved + $row_cut_width}] $y2
-        incr pieces
-      }
       set bottom $y2
+      incr skipped
     }
   }
   if {$bottom < [$core yMax]} {
@@ -71,5 +50,5 @@ for {set x [expr {[$core xMin] + $row_cut_pitch}]} {$x + $row_cut_width <= [$cor
   }
   incr row_cuts
 }
-puts "row cuts: $row_cuts columns of [expr {double($row_cut_width) / $dbu}] um in $pieces pieces, moved past placed\
-  cells by at most [expr {double($moved_most) / $dbu}] um"
+puts "row cuts: $row_cuts columns of [expr {double($row_cut_width) / $dbu}] um in $pieces pieces, $skipped rows left\
+  uncut where a cell was placed"
