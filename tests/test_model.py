@@ -404,11 +404,10 @@ class GatedChain(unittest.TestCase):
             else:
                 self.assertIn("hop_status.hex", different)
 
-    def test_release_1_3_case_files_regenerate(self):
-        # The rule of release 1.4 changes no case of release 1.3, whose runs never set GATE 0 over a count.
+    def test_case_files_regenerate(self):
         output = tempfile.mkdtemp()
-        for name, spec in gen_cases.CASES.items():
-            gen_cases.generate_case(name, spec, output)
+        for name, spec in gen_cases.CASES_1_4.items():
+            gen_cases.generate_case(name, spec, output, "1.4")
             folder = os.path.join(ROOT, "tests", "cases", name)
             files = sorted(os.listdir(folder))
             self.assertEqual(sorted(os.listdir(os.path.join(output, name))), files, name)
@@ -429,10 +428,10 @@ class GatedChain(unittest.TestCase):
         self.assertEqual(words[24:26] + words[28:],
                          [68, 0x140804, 83, 0x000804, 84, 0x240804, 92, 0x100804, 93, 0x140804, 92, 0x3, 93, 0x7])
 
-    def test_release_1_3_tracker_vectors_regenerate(self):
+    def test_tracker_vectors_regenerate(self):
         output = tempfile.mkdtemp()
         script = os.path.join(ROOT, "tests", "cases", "drift_tracker", "generate.py")
-        subprocess.run([sys.executable, script, "--out", output], check=True, capture_output=True)
+        subprocess.run([sys.executable, script, "--release", "1.4", "--out", output], check=True, capture_output=True)
         folder = os.path.join(ROOT, "tests", "cases", "drift_tracker")
         for name in ("stimulus.hex", "expected.hex"):
             self.assertTrue(filecmp.cmp(os.path.join(folder, name), os.path.join(output, name), shallow=False),
