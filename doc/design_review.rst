@@ -490,9 +490,8 @@ Review of the revision after release 1.4 (release 1.4's record, sources of the n
 ------------------------------------------------------------------------------------------
 
 The completion of release 1.4's record and the next base's sources were reviewed with the requirements and
-the runs. The rows below cover the record, whose figures are those of run 038. The findings on the
-benches' ID constant and on the bench's time belong to the next base's sources and get their rows with
-them.
+the runs. Rows 49 to 51 cover the record, whose figures are those of run 038. Rows 52 and 53, on the
+benches' ID constant and on the bench's time, belong to the new base's sources (runs 041 to 043).
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +531,21 @@ them.
        project. The diagnosis found the part's time in the layout's filled rows, whose tie Activ merges
        into polygons as long as the row, and the next base splits them.
      - run 038 (the part's verdict, and the diagnosis)
+   * - 52
+     - With one revision file for the cells and the benches, a new base built with the revision left at 4
+       reads 0x42410004 like release 1.4, and every check passes.
+     - serious
+     - Every bench keeps ``ID_VALUE`` as its own constant, written from the interface specification's
+       table, apart from the register file's ``REVISION``, and release 1.5's sources step both to 5. The
+       revision script takes the expected ID from the top-level bench's constant.
+     - run 041's whole sign-off: ``ID`` 0x42410005 read at the pins in the bench on the RTL and in the
+       gate-level runs on the synthesized and final netlists, and ``make revision_cells`` against the
+       bench's constant
+   * - 53
+     - The bench's time is measured where the sign-off does not bind: 37.5 s alone but 47 s inside release
+       1.4's whole sign-off.
+     - serious
+     - The guide of 40 s binds inside a whole sign-off, and the release runs measure it there. The bench
+       was not made faster in this job, whose tests add 4.2 ms of simulated time to the control run.
+     - the whole sign-offs of runs 041 to 043: 68, 51 and 43 s, each with other work beside it, a miss
+       listed in the README

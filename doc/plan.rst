@@ -990,128 +990,28 @@ script also prints, for the base, the farthest distance that the use of any one 
 Every single group of release 1.3 can therefore be used within the bound. Other pairs of groups were not
 measured.
 
-Clock tree of the next base
+Clock tree and spare groups
 ---------------------------
 
-Release 1.3's tree draws 0.53 mW more than that of run 031, its layout before the spare cells, at the same
-RTL and tree settings (run 039, "Run 039: the clock tree's extra power in release 1.3"). The tree builder's
-leaf sizing follows the amount of cells placed on the rows. With the 1,558 spare cells in place at the tree
-stage it gives the ungated front end leaves of four or five registers on ``sg13g2_buf_2``, 270 more leaves
-and a larger tree above them. With about 150 spare cells or fewer left it builds leaves of seven or eight
-registers, wherever the groups stand. The next base therefore builds the tree first:
+Release 1.3's tree drew 0.53 mW more than that of run 031, its layout before the spare cells, at the same
+RTL and tree settings (run 039, "Run 039: the clock tree's extra power in release 1.3"). The tree
+builder's leaf sizing follows the amount of cells placed on the rows. With the 1,558 spare cells in place
+at the tree stage it gave the ungated front end leaves of four or five registers on ``sg13g2_buf_2``,
+270 more leaves and a larger tree above them. From release 1.5 the tree comes first:
 
 - The spare groups are placed at the start of the tree stage's hook, after the tree and before the macro
   clock branches, the synchronizer branch and the spare leaf drivers, with a detailed placement that
   legalizes them. Their lattice, contents, keep-out of the station band and checks stay as in section Spare
-  cells. The setup repair after global placement runs before them, as it does now.
+  cells. The setup repair after global placement runs before the tree, as before.
 - The tree builder's settings stay as they are. Limiting it to cells of x4 and larger builds large leaves
   on release 1.3's placement too, but every cell grows and the tree draws more (run 039, trial 1).
-- The macro branch search stays as it is. A long branch is long because of its split: every routed branch
-  over 1 mm lies within 3% of the Manhattan distance from its split to the pin. The tap macros at the east
-  end meet the hold margin only from the trunk above its westward detour, and splits within the tree
-  stage's slew bound would cost 55 to 57 delay cells a macro (section Macro clocks), so the next base keeps
-  these branches. A margin of 0.05 ns in the search shortens only the m2 odd branch, from 1.77 to 0.43 mm,
-  and the hold repair then pads its pins with 61 ``sg13g2_buf_1`` (run 039, trial 3), so the margin stays at
-  0.10 ns. A shorter m3 branch needs an east trunk without that detour, which the tree builder decides, and
-  stays open.
+- The macro branch search stays as it is, with its hold margin of 0.10 ns (section Macro clocks). A long
+  branch is long because of its split, and a margin of 0.05 ns shortens only the m2 odd branch and then
+  costs 61 ``sg13g2_buf_1`` at its pins (run 039, trial 3).
 
-In run 039's trial 2 this order gave run 031's tree cell for cell on main's sources (1,956 tree buffers,
-every one of 1,288 leaf clusters the same). The groups still reach every cell within 263.8 um, and their
-legalization moved 326 clock pins by at most 10.1 um. We expect the next base's tree to be that of run 031,
-with the figures below: the power with the workload's activity from the sign-off's per-instance power on
-run 031's layout, and the branches and hold from trial 2's tree stage.
-
-.. list-table::
-   :header-rows: 1
-
-   * - part of the tree (levels from the ``clk`` pad)
-     - nets
-     - routed wire (um)
-     - power, release 1.3 (mW)
-     - power expected (mW)
-   * - ungated, levels 0 to 9 (the trunk to the channel)
-     - 10
-     - 2,050
-     - 0.111
-     - 0.113
-   * - ungated, levels 10 to 19
-     - 40
-     - 5,964
-     - 0.298
-     - 0.253
-   * - ungated, levels 20 to 26
-     - 89
-     - 9,557
-     - 0.597
-     - 0.466
-   * - ungated, level 27
-     - 31
-     - 5,669
-     - 0.240
-     - 0.214
-   * - ungated, level 28
-     - 81
-     - 17,016
-     - 0.825
-     - 0.708
-   * - ungated, levels 29 and 30 (523 of the 526 ungated leaves)
-     - 524
-     - 41,418
-     - 3.948
-     - 3.773
-   * - below the clock gates
-     - 1,090
-     - 108,248
-     - 0.910
-     - 0.862
-   * - macro and synchronizer branches
-     - 30
-     - 13,042
-     - 0.110
-     - 0.116
-   * - whole tree
-     - 1,895
-     - 202,963
-     - 7.039
-     - 6.507
-
-The nets and wire are run 031's. Above the leaves the tree is expected to draw 2.14 mW against release
-1.3's 2.62 mW, and the whole chip close to run 031's 24.441 mW at sign-off against release 1.3's 24.976 mW,
-since the spare cells add only their leakage (0.35 uW in release 1.3).
-
-.. list-table::
-   :header-rows: 1
-
-   * - macro clock pin
-     - branch length, tree stage (um)
-     - hold at its inputs, tree stage (ns)
-   * - ``u_taps_m0_even``, ``u_taps_m0_odd``
-     - 1,114, 1,327
-     - +0.039, +0.054
-   * - ``u_taps_m1_even``, ``u_taps_m1_odd``
-     - 340, 301
-     - +0.131, +0.132
-   * - ``u_taps_m2_even``, ``u_taps_m2_odd``
-     - 405, 1,768
-     - +0.118, +0.111
-   * - ``u_taps_m3_even``, ``u_taps_m3_odd``
-     - 2,569, 2,766
-     - +0.138, +0.052
-   * - ``u_history``, ``u_coef``, ``u_window``
-     - 336, 622, 472
-     - +0.133, +0.108, +0.113
-   * - ``u_frames`` A_CLK, B_CLK
-     - 459, 430
-     - +0.116, +0.103
-
-Three macros stay short of the 0.10 ns margin at the tree stage, so hold repair pads their pins: trial 2's
-tree stage put 45 delay cells in front of macro pins and run 031's routed layout had 58 (38 of them at
-``u_taps_m0_even``), within the release's bound of 100, where release 1.3 had 16. The m0 macros' hold
-follows the lane 0 leaves that the builder makes, and release 1.3's tree gave them +0.087 and +0.076 ns by
-chance. Trial 2's tree stage read +1.109 ns of setup and +0.246 ns of hold at the slow corner and +0.100 ns
-of hold at the fast corner, and its global route +1.025 ns, +0.196 ns and +0.100 ns with an overflow of 2,
-as run 031's did (+1.035, +0.197, +0.101, 1). ``make clock-tree`` with run 031's layout as
-``CLOCK_TREE_BEFORE`` shows whether the next base's tree is run 031's, level by level.
+The builder still reads the placement itself, so the tree varies with it: the trials of run 040 gave
+1,897 to 2,424 buffers with the spares placed after the tree, and the layouts of runs 042 and 043 1,962
+and 2,040 (run 031: 1,956).
 
 Metal-only change of release 1.4
 --------------------------------
@@ -1299,37 +1199,21 @@ tile's own shapes. Activ fill lands mostly between the core and the pads, since 
 their own Activ and GatPoly. Fill keeps off the SRAMs on Activ and Metal1 to Metal4, and Activ fill off
 the pad cells. GatPoly gets no fill (17.03% against the minimum of 15% in run 018).
 
-Row cuts, from the next base. Every cell of the kit carries a strip of Activ for its substrate and well
-ties along its top and bottom edges, and the fill cells carry the same strips. Cells that abut, and the
-fill cells between them, join these strips into one Activ polygon along each row, up to 6.35 mm long with
-up to 19,324 points on release 1.4's layout. The kit's extra DRC rules run their front-end part flat on
-one thread, and a check against such a polygon pairs it with every gate of its row: the part's rule
-``Act.c`` alone took 2 h 46 min on release 1.4's die, and the whole part 3 h 38 min (run 038), so that
-it fits in no session beside a release run. The next base therefore splits every row into pieces of
-100 um by a gap two sites (0.96 um) wide where no cell and no fill cell stands, in columns at
-x = 370.08 + k x 100 um across the core. A gap of one site
-is too narrow: across it the pSD of the two cells stands 0.17 to 0.30 um apart, under the 0.31 um of rule
-``pSD.b``. On a copy of release 1.4's die without its fill cells (run 038) the part broke only that rule,
-99 times, each in a gap of one site. A gap of two sites keeps pSD at least 0.65 um apart. The main deck's
-rules were not run on such a copy, so the next base's own sign-off is the first to judge the gaps there.
-The columns take about 1% of the row sites. What we expect, from copies of release 1.4's die in run 038
-that stand in for the cut layout:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.4 (run 038)
-     - next base, expected
-   * - longest Activ polygon in the core after merging
-     - 6,349 um, 19,324 points
-     - at most 100 um (99 um and 492 points with the columns cut out of the Activ)
-   * - ``Act.c`` alone, flat, one thread, whole die
-     - 9,984 s (2 h 46 min)
-     - about 2.5 min (146 s with the columns cut out of the Activ)
-   * - the whole front-end part (``extra0``, 179 rules)
-     - 218 min, 7.3 to 8.1 GB, clean
-     - about 15 min and 5 GB (856 s and 4.6 GB on the copy without fill cells)
+Row cuts. Every cell of the kit carries a strip of Activ for its substrate and well ties along its top and
+bottom edges, and the fill cells carry the same strips. Cells that abut, and the fill cells between them,
+join these strips into one Activ polygon along each row, up to 6.35 mm long with 19,324 points on release
+1.4's layout. The kit's extra DRC rules run their front-end part flat on one thread, and a check against
+such a polygon pairs it with every gate of its row: the part's rule ``Act.c`` alone took 2 h 46 min on
+release 1.4's die, and the whole part 3 h 38 min (run 038). From release 1.5 a column five sites (2.40 um)
+wide every 208 sites (99.84 um) across the core holds no cell and no fill cell, a placement blockage from
+the grid stage on (``flow/row_cuts.tcl``). A row where a cell already stands on the column at that stage
+(stations, synchronizers, revision cells) stays uncut there. The fill stage fails if a cell stands in a
+cut. The cells' NWell reaches 0.24 um past their edges, so a cut of five sites keeps it 1.92 um apart,
+over the 0.62 um of ``NW.b`` and the 1.80 um of ``NW.b1``. Cuts of two sites broke ``NW.b`` at every cut
+(run 041), and a cut of one site also breaks ``pSD.b`` (run 038). A held row's piece moved past its cell
+left it offset from the piece of the row that shares its NWell, whose notch broke ``NW.b`` (run 042). The
+columns take 2.4% of the row sites. The front-end part's time with the cuts has not been measured yet:
+the one try ran beside a whole sign-off and was stopped before a deck ended (run 042).
 
 Long buses
 ----------
