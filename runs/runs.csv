@@ -36,8 +36,9 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 035,2026-12-26,02e9f41 (run 034's build) and 868170e (working tree),the extra DRC rules on release 1.3's GDS (every part clean but the front-end part; it never ended) and on the change's (the latch-up part extra4 also stopped),,,,,,0 (711 Pad.fR noted),,,,,035_extra_rules.rst
 036,2026-12-26,868170e to c12b65a (working tree),release 1.4's metal-only change (sign-off subsets and the project's scripts),1.100,1.100,,0.114,,0 (route),1111193,50983,64428,51.8,036_metal_eco.rst
 037,2026-12-26,3d6689b,release 1.4: make signoff from a clean checkout (release 1.3 rebuilt from RTL; the metal-only change; whole sign-off; the project's scripts; then make signoff-extra),1.100,1.100,0.000,0.114,0,0,1111193,50983,64428,51.8,037_release.rst
-038,2026-12-26,e6df024,release 1.4's GDS: make signoff-extra from a clean checkout started first in a session (patience 1.45; every part ended clean, the front-end part after 218 min) and diagnosis runs of its rule Act.c on clips and copies of the die,,,,,,0 (711 Pad.fR noted),,,,,038_extra_rules.rst
+038,2026-12-26,e6df024,"release 1.4's GDS: make signoff-extra from a clean checkout started first in a session (patience 1.45; every part ended clean, the front-end part after 218 min) and diagnosis runs of its rule Act.c on clips and copies of the die",,,,,,0 (711 Pad.fR noted),,,,,038_extra_rules.rst
 039,2026-12-26,45b03ad (run 031's layout) and e6df024 (release 1.3's); trials on e6df024's sources (working tree),the clock trees of run 031's layout and release 1.3's compared; trial 2 (spare groups after the tree) at global route,1.025,1.025,,0.100,2,,,,,,039_clock_tree.rst
 040,2026-12-27,dc88770 f25e2ab 36aaebe d7c2811 (trials at THREADS=8),row cuts and spare groups after the tree: three trials to GDS; trial 3 at d7c2811 with 469 cut pieces clear at the fill stage,1.026,1.026,0.000,0.120,3,0 (route),1109805,50973,64068,51.8,040_row_cuts.rst
 041,2026-12-27,3bb8e31,release 1.5's first try: make signoff from a clean checkout (row cuts of two sites; SIGNOFF FAIL on drc with 16969 NW.b markers and on the MISO load's five unlisted capacitance items),1.029,1.029,0.000,0.112,,16969 (NW.b),1109805,50937,64068,51.8,041_nwell_space.rst
 042,2026-12-27,3455ca7,release 1.5's second try: make signoff from a clean checkout (row cuts of five sites with moved pieces; 8 NW.b markers in the wells deck; stopped in the density deck) and the extra rules on its GDS (stopped before a deck ended),,,,,,8 (NW.b),,,,,042_row_cut_offsets.rst
+043,2026-12-27,d7ef83b,release 1.5 layout: make signoff from a clean checkout (row cuts of five sites with held rows uncut; whole sign-off stopped by the kernel at 1129 s; project scripts but current_density passed) and signoff --only drc (front-end and wells decks without marker; density unfinished at landing),1.018 (flow),,,0.121 (flow),3,0 in front and wells,,,63873,51.8,043_release_layout.rst
