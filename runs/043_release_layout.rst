@@ -43,8 +43,8 @@ only a whole sign-off writes.
 build/signoff/drc_only. Its decks started at 15:26. The front-end deck ended at 15:33 with no marker, the
 wells deck (``nwell nbulay``, 667 s) at 15:37 with no marker, where run 041 had 16,969 ``NW.b`` markers and
 run 042 eight, and the back-end deck (598 s) with only the 711 ``Pad.fR`` markers of the kit's bond pads,
-which the sign-off does not count. The density deck was still running when the work was landed, so the
-``drc`` check has no verdict:
+which the sign-off does not count. The density deck was stopped before landing, 25 min in, at the
+Metal2 fill rules (about 15 min a metal after Metal1's), so the ``drc`` check has no verdict:
 
 ::
 
