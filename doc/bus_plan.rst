@@ -210,10 +210,10 @@ Routed table
 slow-corner SPEF and writes its table to doc/bus_plan_table.rst, included below. ``SCRIPTS_DEF`` and
 ``BUS_PLAN_SPEF`` name the layout and the SPEF, and the file's first lines name both. The target fails,
 and leaves the file as it was, when any trunk or branch stage has negative slack or the script cannot
-read the layout. The table below comes from the release 1.2 layout (the ECO's final DEF, identical in the
-release run 030 and in the working tree) and run 030's SPEF, with ``SCRIPTS_DEF=build/eco/layout/final.def``
-and ``BUS_PLAN_SPEF=build/signoff/eco/parasitics/slow_1p08V_125C.spef``. The ECO touched none of the
-buses, and every figure of the table is release 1.1's (run 026).
+read the layout. The table below comes from release 1.5's layout and the slow-corner SPEF of its whole
+sign-off, both of run 044 (``make signoff`` on a clean checkout of 6b039da), with the defaults
+``SCRIPTS_DEF=build/ballarat/final.def`` and ``BUS_PLAN_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef``.
+Its worst stage is the trunk of the m0 odd tap read bus at +2.127 ns.
 
 The history buses each count the read station, which both share, and its stage. Bits are the station
 flops that synthesis keeps.

@@ -413,6 +413,10 @@ Each view is checked when it is made, and a rule fails on a tool error or a miss
   from the committed SDC's.
 
 ``make test-views-check`` plants one fault of each kind in copies of the views and must see each refused.
+``make views`` on release 1.5's layout, in the release run's checkout (run 044), read every view back:
+24 pins in the LEF and in each model, 4 supply pins, 7090 x 2555 um, 0.003 ns between model and flat port
+slack, and the written SDC agreeing in all six sessions (+1.018 ns of clk setup at the slow corner in the
+flow's view), and ``make test-views-check`` refused each planted fault on those views.
 ``make eco-views`` on release 1.4's layout, in the release run's checkout (run 037), read every view back:
 24 pins in the LEF and in each model, 4 supply pins, 7090 x 2555 um, 0.003 ns between model and flat port
 slack, and the written SDC agreeing in all six sessions (+1.073 ns of clk setup at the slow corner in the
