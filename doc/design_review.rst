@@ -538,9 +538,9 @@ benches' ID constant and on the bench's time, belong to the new base's sources (
      - Every bench keeps ``ID_VALUE`` as its own constant, written from the interface specification's
        table, apart from the register file's ``REVISION``, and release 1.5's sources step both to 5. The
        revision script takes the expected ID from the top-level bench's constant.
-     - run 041's whole sign-off: ``ID`` 0x42410005 read at the pins in the bench on the RTL and in the
-       gate-level runs on the synthesized and final netlists, and ``make revision_cells`` against the
-       bench's constant
+     - the whole sign-offs of runs 041 and 044 (release 1.5): ``ID`` 0x42410005 read at the pins in the
+       bench on the RTL and in the gate-level runs on the synthesized and final netlists, and ``make
+       revision_cells`` against the bench's constant
    * - 53
      - The bench's time is measured where the sign-off does not bind: 37.5 s alone but 47 s inside release
        1.4's whole sign-off.
@@ -548,4 +548,4 @@ benches' ID constant and on the bench's time, belong to the new base's sources (
      - The guide of 40 s binds inside a whole sign-off, and the release runs measure it there. The bench
        was not made faster in this job, whose tests add 4.2 ms of simulated time to the control run.
      - the whole sign-offs of runs 041 to 043: 68, 51 and 43 s, each with other work beside it, a miss
-       listed in the README
+       listed in the README; release 1.5's (run 044), with the machine to itself: 33.4 s

@@ -1011,7 +1011,8 @@ at the tree stage it gave the ungated front end leaves of four or five registers
 
 The builder still reads the placement itself, so the tree varies with it: the trials of run 040 gave
 1,897 to 2,424 buffers with the spares placed after the tree, and the layouts of runs 042 and 043 1,962
-and 2,040 (run 031: 1,956).
+and 2,040 (run 031: 1,956). Release 1.5 (run 044) has run 043's layout and its 2,040 buffers on 1,405
+leaves.
 
 Metal-only change of release 1.4
 --------------------------------
@@ -1212,8 +1213,9 @@ cut. The cells' NWell reaches 0.24 um past their edges, so a cut of five sites k
 over the 0.62 um of ``NW.b`` and the 1.80 um of ``NW.b1``. Cuts of two sites broke ``NW.b`` at every cut
 (run 041), and a cut of one site also breaks ``pSD.b`` (run 038). A held row's piece moved past its cell
 left it offset from the piece of the row that shares its NWell, whose notch broke ``NW.b`` (run 042). The
-columns take 2.4% of the row sites. The front-end part's time with the cuts has not been measured yet:
-the one try ran beside a whole sign-off and was stopped before a deck ended (run 042).
+columns take 2.4% of the row sites. With the cuts the extra rules' front-end part took 24.7 min on
+release 1.5's die and the latch-up part 9.8 min, against 218 and 104 min on release 1.4's (run 038), and the
+extra rules ended in 45.5 min with no marker (run 044).
 
 Long buses
 ----------
