@@ -43,3 +43,4 @@ run,date,commit,stage,setup_wns_clk_ns,setup_wns_ns,tns_ns,hold_ns,overflow,drc,
 042,2026-12-27,3455ca7,release 1.5's second try: make signoff from a clean checkout (row cuts of five sites with moved pieces; 8 NW.b markers in the wells deck; stopped in the density deck) and the extra rules on its GDS (stopped before a deck ended),,,,,,8 (NW.b),,,,,042_row_cut_offsets.rst
 043,2026-12-27,d7ef83b,release 1.5 layout: make signoff from a clean checkout (row cuts of five sites with held rows uncut; whole sign-off stopped by the kernel at 1129 s; project scripts but current_density passed) and signoff --only drc (front-end and wells decks without marker; density unfinished at landing),1.018 (flow),,,0.121 (flow),3,0 in front and wells,,,63873,51.8,043_release_layout.rst
 044,2026-12-27,6b039da,release 1.5: make signoff from a clean checkout (SIGNOFF FAIL on electrical alone: the MISO load's five unlisted capacitance items; 27 checks passed; project scripts passed) and make signoff-extra (every part clean in 45.5 min; front-end part 24.7 min),1.021,1.021,0.000,0.115,3,0,1108662,50937,63873,51.8,044_release.rst
+045,2026-12-27,12781ff,release 1.5 judged again: make signoff from a clean checkout with one pending row for each MISO capacitance item (SIGNOFF OPEN; electrical open on the six rows alone; 27 checks passed; project scripts passed; final DEF as run 044),1.021,1.021,0.000,0.115,3,0,1108662,50937,63873,51.8,045_release_pending_rows.rst
