@@ -466,23 +466,34 @@ them side by side at that thread count each.
 Open items
 ----------
 
-The release 1.2 run (run 030), like those of releases 1.1 (run 026) and 1.0 (run 018), ended SIGNOFF OPEN
-with one open check, the load on ``spi_miso``, which is the one row of ``signoff/pending``. Its key covers
-both configurations, release 1.1's and the ECO's:
+Release 1.5's whole sign-off (run 045) ended SIGNOFF OPEN with one open check, the load on ``spi_miso``.
+It fails the electrical check's capacitance item of both modes at the three corners, each on the one pin
+``u_pad_spi_miso/pad`` (``sg13g2_IOPadTriOut16mA``), and ``signoff/pending`` has one row for each:
 
 .. list-table::
    :header-rows: 1
 
    * - row
      - figure
-     - cause
-   * - ``ballarat*:electrical:capacitance/*``
-     - 10.251 pF against 10 pF on ``u_pad_spi_miso/pad`` (``sg13g2_IOPadTriOut16mA``, slow corner), with
-       MISO data at 8.106 ns and enable at 6.289 ns against 12 ns each (run 014)
-     - The kit characterizes its three-state pads only up to 10 pF of total load, so the specification's
-       10 pF board load plus the pad's own pin (0.16 to 0.39 pF) lies outside the tables of every one
-       of them. The 4 mA pads miss the data budget (12.79 ns), and a push-pull pad cannot release the
-       shared MISO line.
+   * - ``ballarat*:electrical:capacitance/func/slow_1p08V_125C``
+     - 10.251 pF against 10 pF
+   * - ``ballarat*:electrical:capacitance/func/typ_1p20V_25C``
+     - 10.243 pF against 10 pF
+   * - ``ballarat*:electrical:capacitance/func/fast_1p32V_m40C``
+     - 10.237 pF against 10 pF
+   * - ``ballarat*:electrical:capacitance/shift/slow_1p08V_125C``
+     - 10.251 pF against 10 pF
+   * - ``ballarat*:electrical:capacitance/shift/typ_1p20V_25C``
+     - 10.243 pF against 10 pF
+   * - ``ballarat*:electrical:capacitance/shift/fast_1p32V_m40C``
+     - 10.237 pF against 10 pF
+
+Every row gives the same cause. The kit characterizes its three-state pads only up to 10 pF of total
+load, so the specification's 10 pF board load plus the pad's own pin (0.16 to 0.39 pF) lies outside the
+tables of every one of them. The TriOut16mA pad in place met the MISO data and enable times at the slow
+corner (8.106 ns and 6.289 ns against 12 ns each, run 014); the 4 mA pads missed the data budget
+(12.79 ns), and a push-pull pad cannot release the shared MISO line. A capacitance item of another corner
+or mode, or any other electrical item, is under no row and fails the run.
 
 The record of run 014 ("Run 014: MISO pad survey") gives the survey of every three-state pad. The timer
 extrapolates the delay over the last 0.25 pF, which cost about 45 ps there.
